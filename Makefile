@@ -1,0 +1,45 @@
+# BOWDEN-EDV verifier cluster
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all help cases sim lint ci ci-function ci-flow ci-early check-floorplan clean
+
+all: edv_tile-place edv_cluster-place
+
+help:
+	@echo "cases           regenerate tests/cases from the reference model"
+	@echo "sim             build and run every bench run in Verilator"
+	@echo "lint            Verilator lint of both levels"
+	@echo "edv_tile-*      tile flow stages: synth floorplan place abstract"
+	@echo "edv_cluster-*   cluster flow stages: synth floorplan place"
+	@echo "ci              the checks that run on every landing"
+
+include flow/tile.mk
+include flow/cluster.mk
+-include tb/sim.mk
+
+# reference model and vectors
+cases:
+	python3 model/gen_cases.py
+
+# function checks by signoff, both levels
+ci-function:
+	signoff lock
+	signoff run signoff/edv_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_edv_tile
+	signoff run signoff/edv_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_edv_cluster
+
+# constraints before routing, both levels
+ci-early: edv_tile-place edv_cluster-synth
+	signoff run signoff/edv_tile.toml --early $(EDV_TILE_PLACED_ODB) --out $(BUILD)/signoff/early_edv_tile
+	signoff run signoff/edv_cluster.toml --early $(EDV_CLUSTER_SYNTH_V) --out $(BUILD)/signoff/early_edv_cluster
+
+check-floorplan: edv_tile-place
+	python3 scripts/check_floorplan.py --level edv_tile --odb $(EDV_TILE_PLACED_ODB)
+
+ci: ci-function ci-early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/edv_tile $(BUILD)/edv_cluster $(BUILD)/signoff

@@ -1,0 +1,438 @@
+BOWDEN-EDV verifier cluster
+===========================
+
+The verifier cluster checks candidate alignments for the long-read mapper. It
+takes query segments and candidate reference windows from the chaining cluster,
+computes a banded edit distance for each candidate with a Myers bit-vector
+engine, and sends the best score, its end column and a checkpoint of the
+difference vectors to the traceback cluster. The cluster is built in ASAP7 as
+two hardened levels, ``edv_tile`` and ``edv_cluster``, and runs at 1,066 MHz
+(0.938 ns) at the SS corner (0.63 V, 100 C).
+
+Ports, packets and records are listed in :doc:`interface`. This page explains
+how the cluster produces them.
+
+Function
+--------
+
+Each candidate is scored against one 128-base query segment (m = 128). The
+alignment is semi-global: the whole query is aligned, and it may start and end
+anywhere in the reference window. Costs are unit (match 0, mismatch, insertion
+and deletion 1). Let ``D[i][j]`` be the distance of query bases 1 to i against
+the window ending at reference base j, with ``D[i][0] = i`` and ``D[0][j] = 0``.
+The candidate's result is
+
+* best score: the least ``D[128][j]`` over the window's columns j = 1 to n;
+* best end column: the lowest j that gives the best score;
+* checkpoint: the vertical differences ``D[i][c] - D[i-1][c]`` for i = 1 to 128
+  after the checkpoint column c, coded as ``Pv`` (bit ``i - 1`` set for +1) and
+  ``Mv`` (bit ``i - 1`` set for -1), taken only when n is at least c.
+
+Scores never exceed 128, so 8 bits hold them. A query or reference N matches
+nothing, not even another N.
+
+We compute ``D[128][j]`` column by column with Myers' bit-vector recurrence.
+For each reference base, ``Eq`` is the match mask of that base (bit i set where
+query base i + 1 equals it, and all zeros for N):
+
+.. code-block:: text
+
+   Xv = Eq | Mv
+   Xh = (((Eq & Pv) + Pv) ^ Pv) | Eq
+   Ph = Mv | ~(Xh | Pv)
+   Mh = Pv & Xh
+   score = score + Ph[127] - Mh[127]
+   Ph = Ph << 1
+   Mh = Mh << 1
+   Pv = Mh | ~(Xv | Ph)
+   Mv = Ph & Xv
+
+A candidate starts with ``Pv`` all ones, ``Mv`` all zeros and score 128. Free
+start means that a zero is shifted into ``Ph`` and ``Mh`` at row 0. The
+reference model in ``model/`` computes the same figures both with the
+recurrence and with the plain dynamic program, and the two agree on every test
+case.
+
+Example: with the query 128 copies of A and a 160-base window of A, the score
+falls by one in each of the first 128 columns, so the best score is 0 at column
+128. A window whose bases 33 to 160 equal the query gives 0 at column 160.
+
+Throughput
+~~~~~~~~~~
+
+A tile advances one candidate by four reference columns every cycle, which is
+512 cells (4 x 128) a cycle. A 160-base candidate takes 40 passes. With all 16
+tiles busy the cluster computes 8,192 cells a cycle, or 0.4 candidates a cycle
+at 160 bases. The bench measures ``cells_per_tile_cycle`` over the steady
+window of the sustained workload: the cells (128 times the window length) of
+the results that arrive between the quarter and three quarters of the run's
+results, divided by the cycles between those two arrivals and by ``TILES``.
+The target is at least 486, 95% of 512.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   job_* --> parser --+--> mask builder --> mask queue (2 x 64x256) --+
+                      |                                              |
+                      +--> reference buffer (4 x 256x128) <-- bank --+--> dispatcher
+                      |         ^ requests            | words        |
+                      |         |                     v              v
+                      |    request chains <---- 16 tiles <---- 4 quadrant feeders
+                      |                             |
+                      |                       gather chains
+                      |                             v
+                      +--> configuration    checkpoint store (2 x 256x128)
+                                                    v
+                                             result packer --> result FIFO --> res_*
+
+Job parser
+~~~~~~~~~~
+
+Beats enter through a two-entry skid buffer, so ``job_tready`` comes from a
+register. The parser keeps a packet-start flag that only ``job_tlast`` moves,
+so a beat that follows a beat without ``job_tlast`` is never read as a header.
+After every compute reset the flag is in the discard state, and the parser
+discards every beat up to the first ``job_tlast`` without counting it. This is
+why the source sends a flush after a reset.
+
+A packet that breaks a rule in :doc:`interface` is dropped up to its
+``job_tlast`` and the dropped-packet count goes up by one. A candidate beat 0
+is written to its reference row at once, so a candidate that is dropped on beat
+1 simply releases its row.
+
+A configuration packet waits until the in-flight count is zero. The count goes
+up when a candidate's second beat is accepted and down when the packer judges a
+result. Then the new threshold, default length, checkpoint column and tile mask
+are applied together. The checkpoint column goes to every tile as
+``cfg_checkpoint`` in units of 4 bases. The threshold stays in the packer.
+
+The parser resolves a candidate's window length field of 0 to the configured
+default before it writes header byte 0, so the tiles always see a length of 1
+to 40.
+
+Mask builder and mask queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder holds beat 0 of a segment and, with beat 1, forms the four 128-bit
+masks and writes them into row ``index`` of both ``edv_sram_64x256``: A in bits
+127 to 0 and C in 255 to 128 of the first, G and T likewise in the second. Each
+row has a state:
+
+===========  ==============================================================
+state        meaning
+===========  ==============================================================
+free         no segment
+open         masks written, candidates of this segment accepted
+closing      the last candidate accepted, runs still to be dealt
+===========  ==============================================================
+
+A segment packet waits for a free row. A candidate needs an open row, and its
+last flag moves the row to closing. The row is free again once the last run of
+the segment has been dealt and the masks for that run have been read. So a
+reused index can never give a tile another segment's masks.
+
+Reference buffer
+~~~~~~~~~~~~~~~~
+
+Four ``edv_sram_256x128`` banks. A candidate takes one row in all four banks,
+from a free list of 256 rows. Bank k holds header byte k and bases 40k to
+40k + 39. Beat 0 writes banks 0 and 1 and beat 1 writes banks 2 and 3. A write
+always wins its bank, and reads wait in a queue for each bank that is served in
+arrival order. The row is freed when word 3 has been read for its slot. Every
+candidate reads all four words, whatever its window, because the tag is in
+words 2 and 3.
+
+Each bank sees 0.4 writes and 0.4 reads a cycle at full rate (80% busy), so the
+tiles request a word well before they need it (see the next-word buffer).
+
+Dispatcher and feeders
+~~~~~~~~~~~~~~~~~~~~~~
+
+Accepted candidates enter a 32-entry dispatch queue in arrival order. The
+dispatcher deals them in runs of consecutive candidates of one segment. It
+deals a run of eight while at least 16 such candidates are queued, and deals
+the rest of a group (1 to 15) as one run once the group is closed by the last
+flag or by a candidate of another segment. So a segment of nine goes to one
+tile as one run, and a segment of 64 goes out in runs of eight to eight tiles.
+Eight candidates a segment are needed for full throughput, not for correct
+results.
+
+For each tile and each of its two mask sets the dispatcher keeps the segment
+held and the count of candidates dealt but not yet finished. A run goes to a
+tile that holds its segment in a set with room, else to the next enabled tile,
+counting round, that has a set with no candidates. A tile takes a run only
+while its count over both sets plus the run stays at most 24, so its candidate
+queue (16 entries) never overflows. When the tile does not hold the masks, the
+dispatcher reads the mask row and sends the four mask words before the
+assignments. The count of a set falls when the tile's result for it reaches
+the packer, and a set with a zero count can be reloaded. No pass in the tile
+uses a set then, because every candidate of that set has left the tile.
+
+Four feeders, one a quadrant of four tiles (west-north, west-south,
+east-north, east-south), carry a 128-bit word and its sideband one word a
+cycle from the centre, through register stages in the channel, to their
+tiles. Each feeder takes words from a 4 x 4 crossbar behind the banks and from
+the dispatcher. Checkpoint row releases ride on the feeder beside the word, so
+they never wait for it.
+
+Two request chains, west and east, bring word requests from the tiles to the
+bank queues, and two gather chains bring checkpoints and result records to
+the checkpoint store. A chain is a line of registers, one place for each
+column of tiles, that moves every cycle. A tile puts its item into an empty
+place, and the item from upstream goes first. The centre opens a chain only
+while its queues have room for every item that can still be in it, so a chain
+never stalls.
+
+Tile
+~~~~
+
+A tile is an eight-slot Myers engine. Slot state circulates through an
+eight-stage ring, so one pass enters every cycle and a pass takes exactly
+eight cycles. A pass advances one slot by four reference columns.
+
+The 128-bit additions are split at bit 64 with the carry registered. Column c
+of a pass takes stages 2c and 2c + 1: the low half (bits 63 to 0) in stage 2c,
+and the high half, with the registered carry and bit 63 of the low half's
+``Ph`` and ``Mh``, in stage 2c + 1. Each stage also selects and registers the
+64-bit ``Eq`` half that the next stage needs, so every addition starts from
+flip-flops and the mask select runs beside the adder, not in front of it.
+
+=====  =====================================================================
+stage  work
+=====  =====================================================================
+0      column 3 score update of the slot's previous pass (applied exactly
+       once, hold pass or not), result capture into the result register
+       beside the ring, column 0 low
+1      column 0 high
+2      column 1 low, column 0 score
+3      column 1 high
+4      column 2 low, column 1 score
+5      column 2 high
+6      column 3 low, column 2 score
+7      column 3 high, checkpoint capture, word request, and for the slot's
+       next pass the base fetch, word swap, entry or hold choice and column
+       0's ``Eq``
+=====  =====================================================================
+
+Each score step updates the best score when the new score is lower, so the
+lowest column wins a tie. A new candidate starts its best score at 255, so its
+first column always sets it.
+
+A slot holds a current word and a next word of 120 bases and a header byte
+each, beside the ring, so a request has about 80 cycles (ten passes) to be
+answered. When a slot starts word k it requests word k + 1, and when it starts
+word 3 it requests word 0 of the next candidate from the tile's queue. A slot
+whose window ends within a word still takes the remaining words for their
+header bytes, and keeps its result until word 3 has arrived.
+
+No pass stalls the ring. A slot whose next word has not arrived, whose
+checkpoint has no free row or buffer, or whose result has no room, goes round
+unchanged (a hold pass). The check is made in stage 7 before the pass enters,
+and room is reserved then. Where the checkpoint and the end fall in the same
+pass, the result follows one cycle later on the room reserved before that
+pass.
+
+The tile holds two mask sets, the loaded segment and the next, and each pass
+carries a set bit. Base codes and the set bit are replicated for every 32-bit
+group, so no flip-flop drives more than 24 loads. Stage registers are named
+``s<stage>_<signal>`` so the stage-balance report can group their endpoints.
+
+Clock gates: each stage's registers are gated by the slot-valid of the pass in
+that stage, and a tile-level gate stops the tile core when ``tile_enable`` is
+low and the tile is empty (no slot, no queued candidate, no output item and
+all 16 checkpoint rows free). Every gate is open while ``tile_reset`` is high.
+The input registers and the gate enables run on the free clock, so a word can
+arrive at any time.
+
+Checkpoint store and result packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two gather chains meet at the checkpoint store. A checkpoint is written
+into row ``16 * tile + local row`` of the two paired ``edv_sram_256x128``
+(``Pv`` in the first, ``Mv`` in the second). A result record goes to the
+packer's queue with its tile number. Writes win the store, and the packer's
+drain reads wait.
+
+The packer judges each record against the threshold, decrements the
+in-flight count and the dispatcher's set count, and fills the next record of
+the open result beat. A record within threshold whose checkpoint was written
+has its row read after the result beat, and each such checkpoint becomes one
+more beat of the packet. The row is returned to its tile once read, and at
+once for a record that is not within threshold. The packer writes whole
+packets into the result FIFO, beat by beat, and marks the last.
+
+Result FIFO
+~~~~~~~~~~~
+
+Eight entries of 257 bits (data and last) in flip-flops, written on ``clk`` and
+read on ``fabric_clk``. The write side publishes a Gray-coded count of whole
+packets, which steps by one at every ``tlast``, through ``edv_sync`` on each
+bit. The read side reads entries while its own packet count differs from the
+published one, up to and including each ``tlast`` entry. The read entry
+pointer goes back to the write side in Gray code for the full check. Both
+crossing counts step by one, so a skewed sample is either the old or the new
+value. The packet format keeps packets at five beats or fewer, so a packet
+always fits.
+
+Resets
+------
+
+``rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released
+through ``edv_reset_sync``. Every register then resets synchronously, because
+the ASAP7 scan flip-flops have no asynchronous reset. Only the reset
+synchronizers use DFFASRHQNx1, and they stay out of the scan chains.
+
+The compute reset reaches the tiles through a reset pipeline of register
+stages in the channel and two stages inside each tile. ``job_tready`` is the
+AND of the skid buffer's ready and a reset-done register that a matching
+chain sets one cycle after the reset has left the farthest tile, and the
+asynchronously asserted synchronizer output forces it low at once.
+
+The result FIFO keeps its packets across a compute reset. Its storage and the
+published write state (the packet count and the entry pointer at the last
+``tlast``) are not cleared by ``rst_n``. After ``rst_n`` alone the write
+pointer returns to the last published position, so a part-written packet is
+dropped and whole ones still leave. The fabric reset clears the read side
+and sets a realign request. The write side, seeing the request through a
+synchronizer, clears its pointers and published count and answers with an
+acknowledge, and holds the packer until the request has fallen again. The read
+side drops its request when it sees the acknowledge and reads nothing until
+the acknowledge has fallen. At power-up both resets are asserted, and the same
+handshake clears the write side.
+
+Clocks and modes
+----------------
+
+=============  ==========  ==========  ===========================================
+clock          ``func``    ``shift``   reaches
+=============  ==========  ==========  ===========================================
+``clk``        0.938 ns    10 ns       tiles, every centre register, SRAM clocks,
+                                       the FIFO write side
+``fabric_clk`` 1.25 ns     10 ns       FIFO read side and the output register
+=============  ==========  ==========  ===========================================
+
+The two clocks are asynchronous. The only crossings are the FIFO's two Gray
+pointers, the realign request and acknowledge, the FIFO entries read under the
+published count, and the two resets. In ``shift`` mode ``scan_en`` is 1 and is
+timed as an input.
+
+Sizes and margins
+-----------------
+
+Stage budget
+~~~~~~~~~~~~
+
+A ring stage at SS with LVT flops has 938 ps less 28 ps of setup
+uncertainty, about 40 ps of derate (5% of the data path), 81 ps of
+clock-to-output (SDFHx1), 25 ps of setup and about 20 ps of skew, which leaves
+about 744 ps for logic. A stage's path is the ``Eq`` flop, the 64-bit prefix
+add with carry-in, ``Xh``, ``Ph`` and ``Mh``, and the new ``Pv`` and ``Mv``
+half. The mask select for the next stage runs beside it from the base and set
+flops and ends in the next stage's ``Eq`` register. The stage-balance target
+asks that every stage's worst path lies within 120 ps of the worst stage.
+
+Tile
+~~~~
+
+=======================================  =========
+item                                     flops
+=======================================  =========
+ring (8 stages of about 300 bits)        2,400
+next-stage ``Eq`` registers (8 x 64)     512
+slot word buffers (8 x 2 x 128)          2,048
+mask sets (2 x 4 x 128)                  1,024
+queue, output, request and control       about 700
+=======================================  =========
+
+That is about 6,700 flops and, with the datapath, about 26,000 cells and
+4,000 um2 of cells with SDFHx1 at 0.36 um2 each. At 58% utilization the core
+is about 83 x 83 um. The cell count and the outline are taken from the first
+synthesis (see ``runs/``).
+
+The 6,700 flops give 18 scan chains of at most 373 flops, under the limit of
+400.
+
+Cluster
+~~~~~~~
+
+``TILES`` is set so that ``TILES`` times the tile's cells plus the top's
+cells comes nearest 432,000, within 12 to 16. The top logic is planned at
+about 16,000 cells and 9,000 flops (channel stages of the feeders, chains and
+reset pipeline, SRAM read registers, the FIFO and the packer), with a ceiling
+of 32,000.
+
+==========================  ======================  =====
+macro                       size (um)               count
+==========================  ======================  =====
+fakeram_256x128             16.72 x 84.0            6
+fakeram7_64x256             33.25 x 46.8            2
+==========================  ======================  =====
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                          north edge: job_* pins over the centre
+  +--------------------------------------------------------------------------------+
+  | T   T   T   T  |  mask queue (2)   parser     |  T   T   T   T   north row, R0  |
+  |                |  ref |ref  ref| ref ckpt|ckpt |                  pins south     |
+ W|===== channel: feeders, requests, gather and reset, clock trunk =================|E
+  |                |  (pairs back to back)        |                  south row, MX  |
+  | T   T   T   T  |  packer   result FIFO        |  T   T   T   T   pins north     |
+  +--------------------------------------------------------------------------------+
+                          south edge: res_* pins under the centre
+
+The cluster is a strip of about 5:1 between its two neighbours. With 16
+tiles of about 83 um it is about 950 x 182 um. Tiles sit in two rows with
+plain channels of at most 12 um between them. The north row is placed R0 with
+every tile pin on its south edge, and the south row is mirrored (MX), so the
+same pins face north across the middle channel. The pins are ordered along the
+edge as the feeder and gather buses run.
+
+The centre, about 190 um wide, holds all eight SRAMs and most of the top
+logic. The six 256x128 macros have all their pins on one vertical edge, so
+they stand upright across the middle channel in back-to-back pairs with the
+pin edges facing outwards and about 4 um of pin channel each. The two 64x256
+macros sit above them near the job pins with about 13 um of pin channel, and
+the checkpoint pair is the one nearest the result pins.
+
+East-west buses run in the middle channel and over the tiles on M6, which is
+the only east-west layer free over a tile. The tile's M6 straps take at most
+15% of its M6 tracks and its abstract blocks M6 only on them, so at least half
+of the M6 tracks over each tile row are left to the cluster. Feeders, chains
+and the reset pipeline have a register stage at every second tile column,
+about 190 um a stage.
+
+Clock tree
+----------
+
+``clk`` enters at the west end, runs along the middle channel to the centre,
+and from there a balanced tree reaches the tile clock pins and the centre's
+registers. The top tree is balanced against the tiles' own insertion delay,
+which their timing views carry. SRAM clock pins hang on the register tree,
+not on a separate macro tree. ``fabric_clk`` runs to the FIFO's read side and
+the output registers only.
+
+Scan
+----
+
+Scan is full, with chains of at most 400 flops, each in one clock domain. The
+flops are swapped for SDFH by a script after the floorplan and stitched by
+location after global placement. Each tile has 18 chains and the top about 24
+on ``clk`` and one on ``fabric_clk``, each with its own ``scan_in`` and
+``scan_out`` bit on the west end. The reset synchronizers stay out of the
+chains, and no chain ends on a synchronizer's first stage. Scan chains are
+not stitched in this release of the flow, so the ports exist and the chains
+are tied off in the RTL.
+
+Power
+-----
+
+Tiles carry power on M1 and M2 rails and M5 and M6 straps, with supply pins on
+M6. The cluster joins them from M7 straps and carries power on an M8 and M9
+mesh, fed at its M9 block pins. The 3% static drop budget for each rail is
+split into 1.2% inside the tile and 1.8% from the cluster's pins to the tile's
+pins, because the two drops add. Each SRAM is counted at 3 mW.

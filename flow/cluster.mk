@@ -1,0 +1,37 @@
+# edv_cluster flow targets, run from the repository root
+
+EDV_CLUSTER_THREADS ?= 4
+EDV_CLUSTER_WORK = build/edv_cluster
+EDV_CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/edv_cluster/config.mk \
+	WORK_HOME=$(CURDIR)/$(EDV_CLUSTER_WORK) \
+	NUM_CORES=$(EDV_CLUSTER_THREADS)
+EDV_CLUSTER_RESULTS = $(EDV_CLUSTER_WORK)/results/asap7/edv_cluster/base
+EDV_CLUSTER_SYNTH_V = $(EDV_CLUSTER_RESULTS)/1_2_yosys.v
+EDV_CLUSTER_PLACED_ODB = $(EDV_CLUSTER_RESULTS)/3_place.odb
+
+.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place
+
+# Each stage starts again from the database that the previous one saved.
+edv_cluster-synth:
+	$(EDV_CLUSTER_ORFS) clean_synth
+	$(EDV_CLUSTER_ORFS) synth
+
+# Both modes' constraints are read on the floorplan, each in a session of its
+# own, and must match every name and leave no endpoint unconstrained.
+edv_cluster-floorplan:
+	test -f $(EDV_CLUSTER_RESULTS)/1_synth.odb
+	$(EDV_CLUSTER_ORFS) clean_floorplan
+	$(EDV_CLUSTER_ORFS) do-floorplan
+	for mode in func shift; do \
+		$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/edv_cluster/check_modes.tcl \
+			RUN_LOG_NAME_STEM=2_5_check_$$mode EDV_CHECK_MODE=$$mode \
+			EDV_CHECK_ODB=2_floorplan.odb || exit 1; \
+	done
+
+edv_cluster-place:
+	test -f $(EDV_CLUSTER_RESULTS)/2_floorplan.odb
+	$(EDV_CLUSTER_ORFS) clean_place
+	$(EDV_CLUSTER_ORFS) do-place
+	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/edv_cluster/place_report.tcl \
+		RUN_LOG_NAME_STEM=3_6_place_report

@@ -1,0 +1,80 @@
+# edv_cluster: ORFS settings for the cluster top, ASAP7
+
+export EDV_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+EDV_CLUSTER_FLOW := $(EDV_ROOT)/flow/edv_cluster
+
+export PLATFORM = asap7
+export DESIGN_NAME = edv_cluster
+export DESIGN_NICKNAME = edv_cluster
+
+# design
+# The tile is a hardened block at this level: its RTL stays out and its
+# Liberty view stands in for it during synthesis.
+export VERILOG_FILES ?= $(filter-out $(EDV_ROOT)/rtl/edv_tile%,$(sort $(wildcard $(EDV_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = edv_tile
+export SDC_FILE = $(EDV_ROOT)/constraints/edv_cluster_func.sdc
+export EDV_CLUSTER_SDC = $(SDC_FILE)
+
+# hardened tile
+export EDV_TILE_ABSTRACT ?= $(EDV_ROOT)/build/edv_tile/abstract
+EDV_TILE_LEF = $(EDV_TILE_ABSTRACT)/edv_tile.lef
+EDV_TILE_LIB_SLOW = $(EDV_TILE_ABSTRACT)/edv_tile_slow.lib
+EDV_TILE_LIB_FAST = $(EDV_TILE_ABSTRACT)/edv_tile_fast.lib
+
+# SRAMs
+# The kit has a typical view only, read at every corner. The SDC derates it.
+EDV_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+EDV_SRAM_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+export ADDITIONAL_LEFS = $(EDV_TILE_LEF) $(EDV_SRAM_LEFS)
+
+# libraries and corners
+# Flops and clock buffers come from the first flavour named.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(EDV_DRIVER_LIB_SS) $(EDV_TILE_LIB_SLOW) $(EDV_SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(EDV_DRIVER_LIB_FF) $(EDV_TILE_LIB_FAST) $(EDV_SRAM_LIBS)
+export DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# The port driver in the SDC is an RVT buffer, so that flavour's buffer
+# library is read at every corner and its cells are kept out of the netlist.
+EDV_DRIVER_LIB_SS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+EDV_DRIVER_LIB_FF = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export ADDITIONAL_LIBS = $(EDV_DRIVER_LIB_SS) $(EDV_TILE_LIB_SLOW) $(EDV_SRAM_LIBS)
+
+# The platform assigns this list after the design's settings, so the whole
+# list is given here with override. DFFHQx4 has no scan twin, and plain flops
+# are swapped for SDFH after the floorplan.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# synthesis
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# Tile channels and the centre's width are set here, and outline.tcl builds
+# the strip around the tile's own outline.
+export EDV_TILE_GAP = 8.64
+export EDV_MIDDLE_CHANNEL = 11.88
+export EDV_CENTRE_WIDTH = 190.08
+export EDV_EDGE_X = 6.48
+export EDV_EDGE_Y = 1.08
+export PRE_FLOORPLAN_TCL = $(EDV_CLUSTER_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(EDV_CLUSTER_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(EDV_CLUSTER_FLOW)/scan_flops.tcl
+export MACRO_PLACEMENT_TCL = $(EDV_CLUSTER_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(EDV_CLUSTER_FLOW)/power_grid.tcl
+export POST_PDN_TCL = $(EDV_CLUSTER_FLOW)/floorplan_checks.tcl
+
+# routing layers: signals up to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(EDV_CLUSTER_FLOW)/place_checks.tcl

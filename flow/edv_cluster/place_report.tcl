@@ -1,0 +1,97 @@
+# Placed timing at both corners, worst paths with their levels and length,
+# channel congestion from a global route, and the layout pictures
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(EDV_CLUSTER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set timing_file $::env(REPORTS_DIR)/3_place_timing.rpt
+set paths_file $::env(REPORTS_DIR)/3_place_paths.rpt
+set congestion_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+
+# Location of a timing pin in um, from its instance pin or port
+proc pin_xy { pin } {
+  set object [sta::sta_to_db_pin $pin]
+  if { $object == "NULL" } {
+    set object [sta::sta_to_db_port [$pin port]]
+  }
+  set box [$object getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# One line a path: slack, cells between the registers, the straight distance
+# from start to end, and the length of the wires the path runs along.
+proc path_line { path_end } {
+  set pins [[$path_end path] pins]
+  set cells 0
+  set wire 0.0
+  set previous [pin_xy [lindex $pins 0]]
+  foreach pin [lrange $pins 1 end] {
+    lassign [pin_xy $pin] x y
+    if { $previous != {} && [$pin is_load] } {
+      lassign $previous px py
+      set wire [expr { $wire + abs($x - $px) + abs($y - $py) }]
+    }
+    if { [$pin is_driver] } {
+      incr cells
+    }
+    set previous [list $x $y]
+  }
+  set start [lindex $pins 0]
+  set end [lindex $pins end]
+  lassign [pin_xy $start] sx sy
+  lassign [pin_xy $end] ex ey
+  return [format "%8.1f %4d %7.1f %7.1f  %s -> %s" [sta::time_sta_ui [$path_end slack]] \
+    $cells [expr { abs($ex - $sx) + abs($ey - $sy) }] $wire \
+    [get_full_name $start] [get_full_name $end]]
+}
+
+# summary
+set summary {}
+foreach corner {slow fast} {
+  foreach clock {clk fabric_clk} {
+    set setup [find_timing_paths -path_delay max -corner $corner -to [get_clocks $clock] -group_path_count 1]
+    set hold [find_timing_paths -path_delay min -corner $corner -to [get_clocks $clock] -group_path_count 1]
+    lappend summary [format "%-5s %-10s setup %8.1f hold %8.1f" $corner $clock \
+      [sta::time_sta_ui [[lindex $setup 0] slack]] [sta::time_sta_ui [[lindex $hold 0] slack]]]
+  }
+}
+set stream [open $timing_file w]
+puts $stream "Placed timing, ideal clocks, placement parasitics (ps)\n"
+puts $stream [join $summary "\n"]
+puts $stream ""
+close $stream
+foreach line $summary {
+  puts "timing: $line"
+}
+report_tns -digits 1 >> $timing_file
+report_wns -digits 1 >> $timing_file
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 >> $timing_file
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 >> $timing_file
+
+# worst paths at the slow corner, one for each endpoint
+set stream [open $paths_file w]
+puts $stream "   slack cells  dist um  wire um  startpoint -> endpoint"
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                   -endpoint_path_count 1 -sort_by_slack] {
+  puts $stream [path_line $path_end]
+}
+close $stream
+
+# congestion
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_report_file $congestion_file -verbose
+gui::dump_heatmap Routing $::env(REPORTS_DIR)/3_place_congestion.csv
+
+# pictures
+if { [ord::openroad_gui_compiled] } {
+  gui::show "source $::env(EDV_ROOT)/flow/edv_cluster/place_images.tcl" false
+}

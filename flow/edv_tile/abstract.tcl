@@ -1,0 +1,121 @@
+# Tile abstract for the cluster: one corner's Liberty view a session, and the LEF
+
+set corner $::env(EDV_ABSTRACT_CORNER)
+set lib_variable [dict get {slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES} $corner]
+set out_dir $::env(WORK_HOME)/abstract
+file mkdir $out_dir
+
+source $::env(PLATFORM_TCL)
+foreach lib $::env($lib_variable) {
+  read_liberty $lib
+}
+
+# newest saved stage
+foreach stem { 6_final 5_route 4_cts 3_place } {
+  set db_file $::env(RESULTS_DIR)/$stem.odb
+  if { [file exists $db_file] } {
+    break
+  }
+}
+if { ![file exists $db_file] } {
+  error "no placed database in $::env(RESULTS_DIR)"
+}
+puts "Abstract of $db_file, corner $corner"
+read_db $db_file
+source $::env(SET_RC_TCL)
+
+# write_timing_model adds the driving cell of the clock port to every arc,
+# so the views are written from the functional SDC without driving cells.
+set sdc_in [open $::env(EDV_TILE_SDC)]
+set sdc_file $out_dir/edv_tile_abstract.sdc
+set sdc_out [open $sdc_file w]
+foreach line [split [read $sdc_in] "\n"] {
+  if { ![string match "set_driving_cell *" $line] } {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $sdc_file
+
+set spef_file $::env(RESULTS_DIR)/$stem.spef
+if { [file exists $spef_file] } {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
+if { $stem != "3_place" } {
+  set_propagated_clock [all_clocks]
+}
+write_timing_model -library_name edv_tile_$corner -cell_name edv_tile $out_dir/edv_tile_$corner.lib
+
+if { $corner != "slow" } {
+  exit
+}
+
+# The cluster routes over the tile on M6, so M6 is blocked only on the
+# straps. The signal layers are blocked over the whole die.
+set lef_file $out_dir/edv_tile.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_rect [format "%.3f %.3f %.3f %.3f" \
+  [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set signal_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getType] == "ROUTING" } {
+    lappend signal_layers [$layer getName]
+  }
+  if { [$layer getName] == $::env(MAX_ROUTING_LAYER) } {
+    break
+  }
+}
+set strap_rects {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] == "M6" } {
+        lappend strap_rects [format "%.3f %.3f %.3f %.3f" \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      }
+    }
+  }
+}
+
+set lef [open $lef_file]
+set lines [split [read $lef] "\n"]
+close $lef
+set obs_start [lsearch -exact $lines "  OBS"]
+set obs_end [lsearch -start $obs_start -exact $lines "  END"]
+set kept {}
+set layer ""
+foreach line [lrange $lines [expr { $obs_start + 1 }] [expr { $obs_end - 1 }]] {
+  if { [regexp {^\s*LAYER (\S+) ;} $line -> layer] } {
+    continue
+  }
+  if { $layer ni $signal_layers && $layer != "M6" } {
+    dict lappend kept $layer $line
+  }
+}
+set obs [list "  OBS"]
+dict for {layer rects} $kept {
+  lappend obs "    LAYER $layer ;" {*}$rects
+}
+foreach layer $signal_layers {
+  lappend obs "    LAYER $layer ;" "     RECT  $die_rect ;"
+}
+lappend obs "    LAYER M6 ;"
+foreach rect [lsort -unique $strap_rects] {
+  lappend obs "     RECT  $rect ;"
+}
+set lines [concat [lrange $lines 0 $obs_start-1] $obs [lrange $lines $obs_end end]]
+set lef [open $lef_file w]
+puts -nonewline $lef [join $lines "\n"]
+close $lef
+puts "LEF in $lef_file: $signal_layers blocked, M6 on [llength [lsort -unique $strap_rects]] straps"

@@ -1,0 +1,54 @@
+# edv_tile: ORFS settings for the hardened tile, ASAP7
+
+export EDV_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+EDV_TILE_FLOW := $(EDV_ROOT)/flow/edv_tile
+
+export PLATFORM = asap7
+export DESIGN_NAME = edv_tile
+export DESIGN_NICKNAME = edv_tile
+
+# design
+export VERILOG_FILES ?= $(sort $(wildcard $(EDV_ROOT)/rtl/edv_tile*.sv)) $(EDV_ROOT)/rtl/edv_clock_gate.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(EDV_ROOT)/constraints/edv_tile_func.sdc
+export EDV_TILE_SDC = $(SDC_FILE)
+
+# libraries and corners
+# Flops and clock buffers come from the first flavour named.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(EDV_DRIVER_LIB_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(EDV_DRIVER_LIB_FF)
+export DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# The port driver in the SDC is an RVT buffer, so that flavour's buffer
+# library is read at every corner and its cells are kept out of the netlist.
+EDV_DRIVER_LIB_SS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+EDV_DRIVER_LIB_FF = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export ADDITIONAL_LIBS = $(EDV_DRIVER_LIB_SS)
+
+# The platform assigns this list after the design's settings, so the whole
+# list is given here with override. DFFHQx4 has no scan twin, and plain flops
+# are swapped for SDFH after the floorplan.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# synthesis
+# The stock full-adder map builds ripple carries, which the 64-bit halves of
+# the ring can't afford, so adders stay on the Kogge-Stone lookahead.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export EDV_TILE_UTILIZATION = 58
+export PRE_FLOORPLAN_TCL = $(EDV_TILE_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(EDV_TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(EDV_TILE_FLOW)/scan_flops.tcl
+export PDN_TCL = $(EDV_TILE_FLOW)/power_grid.tcl
+export POST_PDN_TCL = $(EDV_TILE_FLOW)/floorplan_checks.tcl
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_DETAIL_PLACE_TCL = $(EDV_TILE_FLOW)/place_checks.tcl

@@ -1,0 +1,34 @@
+# edv_tile flow targets, run from the repository root
+
+EDV_TILE_THREADS ?= 6
+EDV_TILE_WORK = build/edv_tile
+EDV_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/edv_tile/config.mk \
+	WORK_HOME=$(CURDIR)/$(EDV_TILE_WORK) \
+	NUM_CORES=$(EDV_TILE_THREADS)
+EDV_TILE_RESULTS = $(EDV_TILE_WORK)/results/asap7/edv_tile/base
+
+.PHONY: edv_tile-synth edv_tile-floorplan edv_tile-place edv_tile-abstract
+
+# Each stage starts again from the database that the previous one saved.
+edv_tile-synth:
+	$(EDV_TILE_ORFS) clean_synth
+	$(EDV_TILE_ORFS) synth
+
+edv_tile-floorplan:
+	test -f $(EDV_TILE_RESULTS)/1_synth.odb
+	$(EDV_TILE_ORFS) clean_floorplan
+	$(EDV_TILE_ORFS) do-floorplan
+
+edv_tile-place:
+	test -f $(EDV_TILE_RESULTS)/2_floorplan.odb
+	$(EDV_TILE_ORFS) clean_place
+	$(EDV_TILE_ORFS) do-place
+
+# One openroad session a corner, since with several corners loaded every
+# timing view gets the slow corner's clock to output.
+edv_tile-abstract:
+	for corner in slow typical fast; do \
+		$(EDV_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/edv_tile/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner EDV_ABSTRACT_CORNER=$$corner || exit 1; \
+	done

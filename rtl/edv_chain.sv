@@ -1,0 +1,152 @@
+// Request or gather chain for one side of the cluster.
+//
+// The chain is a line of registers, one place for each tile column, that
+// moves one place towards the centre every cycle and never stalls. A tile
+// puts its item into a place only when the place upstream of it is empty, so
+// the upstream item always goes first, and the north and south tile of a
+// column take turns. Single items wait for the centre's open flag. A double
+// item (a checkpoint) goes in two parts in consecutive cycles: the first part
+// is sampled while the tile holds its item, the second part is the take, and
+// the ack follows. Double items ignore open and start only in cycles that
+// make them reach the centre on one parity of the cycle count, so the two
+// chains of a pair never deliver the same part in the same cycle.
+module edv_chain #(
+  parameter int PLACES      = 4,
+  parameter int WIDTH       = 13,
+  parameter int NORTH_TILES = 4,
+  parameter int SOUTH_TILES = 4,
+  parameter int NORTH_FIRST = 0,
+  parameter int SOUTH_FIRST = 4,
+  parameter bit DOUBLE      = 1'b0,
+  parameter bit PHASE       = 1'b0
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    open,
+
+  input  logic [PLACES-1:0]       north_valid,
+  input  logic [PLACES-1:0]       north_double,
+  input  logic [PLACES*WIDTH-1:0] north_first,
+  input  logic [PLACES*WIDTH-1:0] north_second,
+  output logic [PLACES-1:0]       north_ack,
+
+  input  logic [PLACES-1:0]       south_valid,
+  input  logic [PLACES-1:0]       south_double,
+  input  logic [PLACES*WIDTH-1:0] south_first,
+  input  logic [PLACES*WIDTH-1:0] south_second,
+  output logic [PLACES-1:0]       south_ack,
+
+  output logic                    out_valid,
+  output logic [3:0]              out_tile,
+  output logic [WIDTH-1:0]        out_item
+);
+
+  logic [PLACES-1:0]       place_valid;
+  logic [PLACES*4-1:0]     place_tile;
+  logic [PLACES*WIDTH-1:0] place_item;
+  logic [PLACES-1:0]       place_phase;
+  logic [PLACES-1:0]       south_first_turn;
+  logic [PLACES-1:0]       second_pending;
+  logic [PLACES-1:0]       second_north;
+
+  logic [PLACES-1:0] upstream_valid;
+  logic [PLACES-1:0] north_double_item;
+  logic [PLACES-1:0] south_double_item;
+  logic [PLACES-1:0] north_allowed;
+  logic [PLACES-1:0] south_allowed;
+  logic [PLACES-1:0] north_take;
+  logic [PLACES-1:0] south_take;
+  logic [PLACES:0]   insert;
+
+  // Insertion choice, worked from the far end so that a double item only
+  // starts when the column upstream is not inserting.
+  always_comb begin
+    insert[PLACES] = 1'b0;
+    for (int c = PLACES - 1; c >= 0; c--) begin
+      logic free_behind;
+      upstream_valid[c] = (c < PLACES - 1) ? place_valid[(c + 1) % PLACES] : 1'b0;
+      free_behind = ((c < PLACES - 2) ? !place_valid[(c + 2) % PLACES] : 1'b1) && !insert[c+1];
+
+      north_double_item[c] = DOUBLE && north_double[c];
+      south_double_item[c] = DOUBLE && south_double[c];
+      north_allowed[c] = (c < NORTH_TILES) && north_valid[c] && !north_ack[c] &&
+                         (north_double_item[c] ? (place_phase[c] == PHASE && free_behind) : open);
+      south_allowed[c] = (c < SOUTH_TILES) && south_valid[c] && !south_ack[c] &&
+                         (south_double_item[c] ? (place_phase[c] == PHASE && free_behind) : open);
+
+      north_take[c] = !upstream_valid[c] && !second_pending[c] && north_allowed[c] &&
+                      (!south_allowed[c] || !south_first_turn[c]);
+      south_take[c] = !upstream_valid[c] && !second_pending[c] && south_allowed[c] &&
+                      (!north_allowed[c] || south_first_turn[c]);
+      insert[c] = north_take[c] || south_take[c] || second_pending[c];
+    end
+  end
+
+  // Place contents, one AND-OR term a source. The reset is folded into the
+  // terms, so a place clears without a mux of its own.
+  logic [PLACES*WIDTH-1:0] item_next;
+  logic [PLACES*4-1:0]     tile_next;
+
+  always_comb begin
+    for (int c = 0; c < PLACES; c++) begin
+      logic second_from_north;
+      logic second_from_south;
+      second_from_north = second_pending[c] && second_north[c] && !reset;
+      second_from_south = second_pending[c] && !second_north[c] && !reset;
+      item_next[c*WIDTH +: WIDTH] = ({WIDTH{north_take[c] && !reset}} & north_first[c*WIDTH +: WIDTH]) |
+                                    ({WIDTH{south_take[c] && !reset}} & south_first[c*WIDTH +: WIDTH]) |
+                                    ({WIDTH{second_from_north}} & north_second[c*WIDTH +: WIDTH]) |
+                                    ({WIDTH{second_from_south}} & south_second[c*WIDTH +: WIDTH]);
+      tile_next[c*4 +: 4] = ({4{(north_take[c] || second_from_north) && !reset}} & 4'(NORTH_FIRST + c)) |
+                            ({4{(south_take[c] || second_from_south) && !reset}} & 4'(SOUTH_FIRST + c));
+      if (c < PLACES - 1) begin
+        item_next[c*WIDTH +: WIDTH] = item_next[c*WIDTH +: WIDTH] |
+                                      ({WIDTH{upstream_valid[c] && !reset}} & place_item[((c + 1) % PLACES)*WIDTH +: WIDTH]);
+        tile_next[c*4 +: 4] = tile_next[c*4 +: 4] |
+                              ({4{upstream_valid[c] && !reset}} & place_tile[((c + 1) % PLACES)*4 +: 4]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_item <= item_next;
+    place_tile <= tile_next;
+  end
+
+  // Places, acks and turns
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      place_valid <= '0;
+      north_ack <= '0;
+      south_ack <= '0;
+      south_first_turn <= '0;
+      second_pending <= '0;
+      second_north <= '0;
+      for (int c = 0; c < PLACES; c++) begin
+        place_phase[c] <= c[0];
+      end
+    end else begin
+      for (int c = 0; c < PLACES; c++) begin
+        place_phase[c] <= !place_phase[c];
+        place_valid[c] <= upstream_valid[c] || insert[c];
+        second_pending[c] <= (north_take[c] && north_double_item[c]) || (south_take[c] && south_double_item[c]);
+        second_north[c] <= north_take[c];
+        north_ack[c] <= (north_take[c] && !north_double_item[c]) || (second_pending[c] && second_north[c]);
+        south_ack[c] <= (south_take[c] && !south_double_item[c]) || (second_pending[c] && !second_north[c]);
+
+        if (north_take[c]) begin
+          south_first_turn[c] <= 1'b1;
+        end else if (south_take[c]) begin
+          south_first_turn[c] <= 1'b0;
+        end
+
+        assert (!(second_pending[c] && upstream_valid[c]));
+      end
+    end
+  end
+
+  assign out_valid = place_valid[0];
+  assign out_tile = place_tile[3:0];
+  assign out_item = place_item[WIDTH-1:0];
+
+endmodule

@@ -1,0 +1,247 @@
+// Result FIFO between clk and fabric_clk.
+//
+// Eight entries of data and last in flip-flops are written on clk and read on
+// fabric_clk. The write side publishes a Gray count of whole packets at each
+// last beat, and the read side reads while its own packet count differs, so
+// only whole packets cross. The read pointer returns in Gray code for the
+// free count. A fabric reset raises a realign request, and the write side,
+// between packets, clears its pointers and published count and acknowledges.
+// The storage and the published state survive a compute reset, and the write
+// pointer then falls back to the last published entry.
+module edv_result_fifo (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         write_valid,
+  input  logic [255:0] write_data,
+  input  logic         write_last,
+  input  logic         write_busy,
+  output logic [3:0]   write_free,
+  output logic         write_hold,
+
+  input  logic         fabric_clk,
+  input  logic         fabric_reset,
+  output logic [255:0] res_tdata,
+  output logic         res_tvalid,
+  output logic         res_tlast,
+  input  logic         res_tready
+);
+
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] from_gray(input logic [3:0] value);
+    logic [3:0] binary;
+    binary[3] = value[3];
+    for (int i = 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ value[i];
+    end
+    return binary;
+  endfunction
+
+  // Storage, not reset
+  logic [255:0] entry_data [8];
+  logic [7:0]   entry_last;
+
+  // Write side
+  logic [3:0] write_pointer;
+  logic [3:0] published_pointer;
+  logic [3:0] published_count;
+  logic [3:0] published_gray;
+  logic [3:0] read_gray_sync;
+  logic       request_sync;
+  logic       acknowledge;
+  logic [1:0] settle;
+  logic       realign;
+  logic [3:0] pointer_next;
+  logic [3:0] used;
+
+  localparam logic [1:0] READ_REQUEST = 2'd0;
+  localparam logic [1:0] READ_WAIT    = 2'd1;
+  localparam logic [1:0] READ_RUN     = 2'd2;
+
+  logic [1:0] read_state;
+  logic       request;
+  logic       acknowledge_sync;
+  logic [3:0] count_gray_sync;
+  logic [3:0] read_pointer;
+  logic [3:0] read_gray;
+  logic [3:0] read_count;
+  logic [3:0] read_count_gray;
+  logic [7:0] read_select;
+  logic       available;
+  logic       load;
+  logic [255:0] read_data;
+  logic       read_last;
+  logic       output_clk;
+
+  assign realign = request_sync && !write_busy;
+  assign write_hold = request_sync;
+  assign pointer_next = write_pointer + 4'(write_valid);
+  assign used = pointer_next - from_gray(read_gray_sync);
+
+  // Each entry has a gated clock of its own, so the storage needs no
+  // enable mux in front of its flops.
+  for (genvar e = 0; e < 8; e++) begin : gen_entry
+    logic         entry_clk;
+    logic [255:0] data;
+    logic         last;
+
+    edv_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_pointer[2:0] == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= write_data;
+      last <= write_last;
+    end
+
+    assign entry_data[e] = data;
+    assign entry_last[e] = last;
+  end
+
+  // The published state is left alone by the compute reset, so packets
+  // already counted still leave. Only the realign handshake clears it.
+  always_ff @(posedge clk) begin
+    if (realign) begin
+      published_pointer <= '0;
+      published_count <= '0;
+      published_gray <= '0;
+    end else if (write_valid && write_last) begin
+      published_pointer <= pointer_next;
+      published_count <= published_count + 4'd1;
+      published_gray <= to_gray(published_count + 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= published_pointer;
+      acknowledge <= 1'b0;
+      settle <= '0;
+      write_free <= '0;
+    end else begin
+      if (realign) begin
+        write_pointer <= '0;
+      end else begin
+        write_pointer <= pointer_next;
+      end
+      acknowledge <= realign || (acknowledge && request_sync);
+      settle <= {settle[0], 1'b1};
+      // The read pointer synchronizer restarts with the compute reset, so
+      // the free count stays at zero until it has refilled.
+      if (settle[1] && !realign) begin
+        write_free <= 4'd8 - used;
+      end else begin
+        write_free <= '0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : gen_read_sync
+    edv_sync u_sync (
+      .clk   (clk),
+      .reset (reset),
+      .d     (read_gray[i]),
+      .q     (read_gray_sync[i])
+    );
+  end
+
+  edv_sync u_request_sync (
+    .clk   (clk),
+    .reset (reset),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  // Read side
+  assign request = read_state == READ_REQUEST;
+  assign available = (read_state == READ_RUN) && (read_count_gray != count_gray_sync);
+  assign load = available && (!res_tvalid || res_tready);
+
+  // One-hot entry select. The fabric reset clears the select terms, so the
+  // output register loads zero while it is held in reset.
+  always_comb begin
+    read_data = '0;
+    read_last = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      if (read_select[e] && !fabric_reset) begin
+        read_data = read_data | entry_data[e];
+        read_last = read_last | entry_last[e];
+      end
+    end
+  end
+
+  edv_clock_gate u_output_gate (
+    .clk         (fabric_clk),
+    .enable      (load || fabric_reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    res_tdata <= read_data;
+    res_tlast <= read_last;
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_reset) begin
+      read_state <= READ_REQUEST;
+      read_pointer <= '0;
+      read_gray <= '0;
+      read_count <= '0;
+      read_count_gray <= '0;
+      read_select <= 8'd1;
+      res_tvalid <= 1'b0;
+    end else begin
+      case (read_state)
+        READ_REQUEST: begin
+          if (acknowledge_sync) begin
+            read_state <= READ_WAIT;
+          end
+        end
+        READ_WAIT: begin
+          if (!acknowledge_sync) begin
+            read_state <= READ_RUN;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      if (load) begin
+        res_tvalid <= 1'b1;
+        read_select <= {read_select[6:0], read_select[7]};
+        read_pointer <= read_pointer + 4'd1;
+        read_gray <= to_gray(read_pointer + 4'd1);
+        if (read_last) begin
+          read_count <= read_count + 4'd1;
+          read_count_gray <= to_gray(read_count + 4'd1);
+        end
+      end else if (res_tready) begin
+        res_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : gen_count_sync
+    edv_sync u_sync (
+      .clk   (fabric_clk),
+      .reset (fabric_reset),
+      .d     (published_gray[i]),
+      .q     (count_gray_sync[i])
+    );
+  end
+
+  edv_sync u_acknowledge_sync (
+    .clk   (fabric_clk),
+    .reset (fabric_reset),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+# Verilator build and runs of edv_cluster_tb, from the repository root: make -f tb/sim.mk [TESTS="idle drain"]
+
+BUILD ?= build/verif/sim
+JOBS ?= 4
+PERIOD_NS ?= 0.938
+TESTS ?= workload reset_compute reset_fabric last_column config tiles idle drain reuse short malformed
+
+DESIGN ?= $(wildcard rtl/*.sv) $(wildcard models/fakeram*.v) tb/kit_cells.v
+BENCH := tb/edv_cluster_tb.sv
+PROGRAM := $(BUILD)/obj/edv_cluster_tb
+
+.PHONY: all build cases $(TESTS)
+
+all: $(TESTS)
+	@grep -H -e "BENCH" -e "FIGURE" $(TESTS:%=$(BUILD)/%.log)
+
+build: $(PROGRAM)
+
+$(PROGRAM): $(DESIGN) $(BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique -j $(JOBS) --build-jobs $(JOBS) -O1 \
+	  --top-module edv_cluster_tb -Mdir $(BUILD)/obj -o edv_cluster_tb $(DESIGN) $(BENCH) > $(BUILD).build.log 2>&1 \
+	  || (tail -30 $(BUILD).build.log; false)
+
+cases:
+	python3 model/gen_cases.py
+
+$(TESTS): $(PROGRAM)
+	/usr/bin/time -f "$@: %e s wall" $(PROGRAM) +verilator+seed+1 +test=$@ +period_ns=$(PERIOD_NS) > $(BUILD)/$@.log 2>&1; \
+	  tail -3 $(BUILD)/$@.log
