@@ -4,6 +4,7 @@
 create_clock -name clk -period 938 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -66,7 +66,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_compute",
+      "+test=reset_fabric",
+      "+test=last_column",
+      "+test=config",
+      "+test=tiles",
+      "+test=idle",
+      "+test=drain",
+      "+test=reuse",
+      "+test=short",
+      "+test=malformed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,7 +55,17 @@
     "seconds": 40,
     "instance": "dut.gen_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_compute",
+      "+test=reset_fabric",
+      "+test=last_column",
+      "+test=config",
+      "+test=tiles",
+      "+test=idle",
+      "+test=drain",
+      "+test=reuse",
+      "+test=short",
+      "+test=malformed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -164,13 +164,18 @@ bits      width  field                                                     reset
 255:40    216    reserved, ignored
 ========  =====  ========================================================  =======
 
-A configuration packet is a barrier. The parser holds ``job_tready`` low until
-every candidate accepted before it has had its result judged by the result
-packer, and only then applies the new values. A packet whose length field is 0
-or above 40, whose checkpoint column is not a multiple of 4 in the range 4 to
-160, or whose mask enables no tile below ``TILES`` is refused as a whole. The
-previous values stay and the packet counts as dropped. Bits of the mask at or
-above ``TILES`` are ignored.
+A configuration packet whose length field is 0 or above 40, whose checkpoint
+column is not a multiple of 4 in the range 4 to 160, or whose mask enables no
+tile below ``TILES`` is refused as a whole when it arrives. The previous values
+stay and the packet counts as dropped at once. Bits of the mask at or above
+``TILES`` are ignored.
+
+A good configuration packet is a barrier. The parser holds ``job_tready`` low
+until every candidate accepted before it has had its result judged by the
+result packer, and only then applies the new values. While it waits, the
+dispatcher treats every group in its queue as closed, so a configuration sent
+inside an open segment can't wait for candidates that have not been sent. The
+segment itself stays open, and its later candidates form new runs.
 
 Segment
 ~~~~~~~
@@ -190,8 +195,9 @@ beat  bits      width  field
 ====  ========  =====  ==================================================
 
 The index names a row of the mask queue. A segment whose row is still in use by
-an earlier segment with the same index waits, with ``job_tready`` low, until
-that row is free. When a segment is accepted, every tile's copy of the masks of
+an earlier segment with the same index waits on its first beat, with
+``job_tready`` low, until that row is free. Only then are its length rules
+checked. When a segment is accepted, every tile's copy of the masks of
 that index is marked stale, so new runs of the new segment always load fresh
 masks.
 
@@ -299,9 +305,11 @@ reset            effect
                  published to the result FIFO still leave whole on the result
                  port, and a packet being written is discarded.
 ``fabric_rst_n`` Clears the read side of the result FIFO and the output register,
-                 and holds ``res_tvalid`` low. Packets in the FIFO are discarded.
-                 The packer holds its beats until the two sides of the FIFO have
-                 realigned, so no result still in the compute domain is lost.
+                 and holds ``res_tvalid`` low. Packets in the FIFO are discarded,
+                 and so is a packet that the packer is writing when the write
+                 side sees the realign request. The packer holds its beats until
+                 the two sides of the FIFO have realigned, so no result that has
+                 not yet been written into the FIFO is lost.
 both             The state after power-up. The FIFO starts empty.
 ===============  ==================================================================
 
@@ -346,8 +354,12 @@ Where two requests meet on one resource, the outcome is as follows.
 Tile ports
 ----------
 
-``edv_tile`` is a hardened block. Every input except ``clk`` goes into a
-register before any logic, and every output comes straight from a register.
+``edv_tile`` is a hardened block. Every output comes straight from a
+register, and every input except ``clk``, ``scan_en``, ``req_ack`` and
+``gather_ack`` goes into a register before any logic. The two acknowledges
+drive the load enables of the output registers, because the handshake below
+lets the tile load its next item in the cycle of the acknowledge, and
+``scan_en`` drives the clock gates' test enables.
 
 .. list-table::
    :header-rows: 1

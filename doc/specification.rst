@@ -227,16 +227,21 @@ word 3 it requests word 0 of the next candidate from the tile's queue. A slot
 whose window ends within a word still takes the remaining words for their
 header bytes, and keeps its result until word 3 has arrived.
 
-No pass stalls the ring. A slot whose next word has not arrived, whose
-checkpoint has no free row or buffer, or whose result has no room, goes round
-unchanged (a hold pass). The check is made in stage 7 before the pass enters,
-and room is reserved then. Where the checkpoint and the end fall in the same
-pass, the result follows one cycle later on the room reserved before that
-pass.
+No pass stalls the ring. A slot whose next word has not arrived, or whose
+checkpoint has no free row or buffer, goes round unchanged (a hold pass). The
+check is made in stage 7 before the pass enters, and the checkpoint row and
+buffer are reserved then. After a candidate's final pass, the slot's next turn
+applies the pending column-3 score step in stage 0 and captures the result
+into the result register if that register is free and word 3 has arrived.
+Otherwise the turn is a hold pass that keeps the final state, with the score
+step already applied, and the capture is tried again on the next turn. So the
+step is applied exactly once whatever the back-pressure, and a candidate's
+checkpoint always leaves the tile before its result.
 
 The tile holds two mask sets, the loaded segment and the next, and each pass
-carries a set bit. Base codes and the set bit are replicated for every 32-bit
-group, so no flip-flop drives more than 24 loads. Stage registers are named
+carries a set bit. Each stage registers the next stage's mask choice (set and
+base) as a one-hot select in four copies, one for each 16-bit group, so every
+select flop drives 16 mask multiplexers. Stage registers are named
 ``s<stage>_<signal>`` so the stage-balance report can group their endpoints.
 
 Clock gates: each stage's registers are gated by the slot-valid of the pass in

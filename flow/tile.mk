@@ -1,5 +1,6 @@
 # edv_tile flow targets, run from the repository root
 
+FLOW_HOME ?= /opt/orfs/flow
 EDV_TILE_THREADS ?= 6
 EDV_TILE_WORK = build/edv_tile
 EDV_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

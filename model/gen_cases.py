@@ -73,6 +73,9 @@ class Script:
         self.settled = len(self.cluster.accepted)
 
     def fabric_reset(self, allowance, hold=5):
+        # The allowance is the most results that the reset may discard with the packets in the 8 FIFO entries and
+        # the output register: 7 with the port stalled and a checkpoint beat for every record, 11 with a free port,
+        # where one packet may be cut halfway, and 36 when one-beat packets of four records can fill the FIFO.
         self.op(RESET_FABRIC, hold, 0, allowance)
 
     def config(self, threshold=16, default_length=40, checkpoint=96, mask=0xFFFF, reserved=0, gap=0):
@@ -314,7 +317,7 @@ def last_column():
             script.config(threshold=255, checkpoint=checkpoint)
             script.run(8, 4, reference=at_end)
             script.run(8, 160, reference=at_end)
-            script.run(6, lambda s: s.random.choice((4, 160)), reference=at_end, length_field=None)
+            script.run(6, lambda s: s.random.choice((4, 160)), reference=at_end)
         script.config(threshold=3, checkpoint=160)
         script.run(8, 160, reference=at_end)
     script.ready(FREE)
@@ -324,7 +327,7 @@ def last_column():
 def configuration():
     script = Script("config", 105)
     script.flush()
-    within = lambda s, query, bases: s.scored(query, bases, lambda best, end: best <= 255, most_edits=8)
+    within = lambda s, query, bases: s.near(query, s.random.randint(0, 8), bases)
 
     # Windows around the checkpoint column
     script.config(threshold=255, checkpoint=96)

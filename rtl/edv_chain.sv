@@ -4,7 +4,8 @@
 // moves one place towards the centre every cycle and never stalls. A tile
 // puts its item into a place only when the place upstream of it is empty, so
 // the upstream item always goes first, and the north and south tile of a
-// column take turns. Single items wait for the centre's open flag. A double
+// column take turns. Single items wait for the centre's open flag for their
+// kind of item (for a request, the flag of its bank). A double
 // item (a checkpoint) goes in two parts in consecutive cycles: the first part
 // is sampled while the tile holds its item, the second part is the take, and
 // the ack follows. Double items ignore open and start only in cycles that
@@ -22,7 +23,8 @@ module edv_chain #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
-  input  logic                    open,
+  input  logic [PLACES-1:0]       north_open,
+  input  logic [PLACES-1:0]       south_open,
 
   input  logic [PLACES-1:0]       north_valid,
   input  logic [PLACES-1:0]       north_double,
@@ -70,9 +72,9 @@ module edv_chain #(
       north_double_item[c] = DOUBLE && north_double[c];
       south_double_item[c] = DOUBLE && south_double[c];
       north_allowed[c] = (c < NORTH_TILES) && north_valid[c] && !north_ack[c] &&
-                         (north_double_item[c] ? (place_phase[c] == PHASE && free_behind) : open);
+                         (north_double_item[c] ? (place_phase[c] == PHASE && free_behind) : north_open[c]);
       south_allowed[c] = (c < SOUTH_TILES) && south_valid[c] && !south_ack[c] &&
-                         (south_double_item[c] ? (place_phase[c] == PHASE && free_behind) : open);
+                         (south_double_item[c] ? (place_phase[c] == PHASE && free_behind) : south_open[c]);
 
       north_take[c] = !upstream_valid[c] && !second_pending[c] && north_allowed[c] &&
                       (!south_allowed[c] || !south_first_turn[c]);

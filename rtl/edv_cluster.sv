@@ -112,15 +112,19 @@ module edv_cluster #(
   logic             segment_close;
   logic [5:0]       close_index;
   logic             alloc_valid;
+  logic             alloc_next;
   logic [7:0]       alloc_row;
   logic             alloc_take;
   logic             release_valid;
   logic [7:0]       release_row;
+  logic             reserve_low;
+  logic             reserve_high;
   logic             write_valid;
   logic             write_high;
   logic [7:0]       write_row;
   logic [255:0]     write_data;
   logic             push_ready;
+  logic             push_ready_next;
   logic             push_valid;
   logic [7:0]       push_row;
   logic [5:0]       push_segment;
@@ -154,15 +158,19 @@ module edv_cluster #(
     .segment_close      (segment_close),
     .close_index        (close_index),
     .alloc_valid        (alloc_valid),
+    .alloc_next         (alloc_next),
     .alloc_row          (alloc_row),
     .alloc_take         (alloc_take),
     .release_valid      (release_valid),
     .release_row        (release_row),
+    .reserve_low        (reserve_low),
+    .reserve_high       (reserve_high),
     .write_valid        (write_valid),
     .write_high         (write_high),
     .write_row          (write_row),
     .write_data         (write_data),
     .dispatch_ready     (push_ready),
+    .dispatch_ready_next (push_ready_next),
     .dispatch_push      (push_valid),
     .dispatch_row       (push_row),
     .dispatch_segment   (push_segment),
@@ -228,6 +236,7 @@ module edv_cluster #(
     .push_segment      (push_segment),
     .push_last         (push_last),
     .push_ready        (push_ready),
+    .push_ready_next   (push_ready_next),
     .stale_valid       (stale_valid),
     .stale_index       (stale_index),
     .done_valid        (judged),
@@ -255,7 +264,7 @@ module edv_cluster #(
   assign message_data = message_mask ? mask_read_data : {119'd0, message_assignment};
 
   // Request chains
-  logic [1:0]   request_open;
+  logic [7:0]   request_open;
   logic [1:0]   request_valid;
   logic [7:0]   request_tile;
   logic [25:0]  request_item;
@@ -272,6 +281,8 @@ module edv_cluster #(
     localparam int NORTH_TILES = (TILES - NORTH_FIRST > QUAD) ? QUAD : TILES - NORTH_FIRST;
     localparam int SOUTH_TILES = (TILES - SOUTH_FIRST > QUAD) ? QUAD : TILES - SOUTH_FIRST;
 
+    logic [QUAD-1:0]      north_req_open;
+    logic [QUAD-1:0]      south_req_open;
     logic [QUAD-1:0]      north_req_valid;
     logic [QUAD*13-1:0]   north_req_item;
     logic [QUAD-1:0]      north_req_ack;
@@ -296,6 +307,7 @@ module edv_cluster #(
                                              tile_req_word[(NORTH_FIRST + c)*2 +: 2],
                                              tile_req_slot[(NORTH_FIRST + c)*3 +: 3]};
         assign tile_req_ack[NORTH_FIRST + c] = north_req_ack[c];
+        assign north_req_open[c] = request_open[s*4 + int'(tile_req_word[(NORTH_FIRST + c)*2 +: 2])];
         assign north_gather_valid[c] = tile_gather_valid[NORTH_FIRST + c];
         assign north_gather_double[c] = !tile_gather_kind[NORTH_FIRST + c];
         assign north_gather_first[c*134 +: 134] = {tile_gather_kind[NORTH_FIRST + c],
@@ -308,6 +320,7 @@ module edv_cluster #(
       end else begin : gen_no_north
         logic unused_ack;
         assign unused_ack = north_req_ack[c] ^ north_gather_ack[c];
+        assign north_req_open[c] = 1'b0;
         assign north_req_valid[c] = 1'b0;
         assign north_req_item[c*13 +: 13] = '0;
         assign north_gather_valid[c] = 1'b0;
@@ -322,6 +335,7 @@ module edv_cluster #(
                                              tile_req_word[(SOUTH_FIRST + c)*2 +: 2],
                                              tile_req_slot[(SOUTH_FIRST + c)*3 +: 3]};
         assign tile_req_ack[SOUTH_FIRST + c] = south_req_ack[c];
+        assign south_req_open[c] = request_open[s*4 + int'(tile_req_word[(SOUTH_FIRST + c)*2 +: 2])];
         assign south_gather_valid[c] = tile_gather_valid[SOUTH_FIRST + c];
         assign south_gather_double[c] = !tile_gather_kind[SOUTH_FIRST + c];
         assign south_gather_first[c*134 +: 134] = {tile_gather_kind[SOUTH_FIRST + c],
@@ -334,6 +348,7 @@ module edv_cluster #(
       end else begin : gen_no_south
         logic unused_ack;
         assign unused_ack = south_req_ack[c] ^ south_gather_ack[c];
+        assign south_req_open[c] = 1'b0;
         assign south_req_valid[c] = 1'b0;
         assign south_req_item[c*13 +: 13] = '0;
         assign south_gather_valid[c] = 1'b0;
@@ -355,7 +370,8 @@ module edv_cluster #(
     ) u_request_chain (
       .clk          (clk),
       .reset        (core_reset),
-      .open         (request_open[s]),
+      .north_open   (north_req_open),
+      .south_open   (south_req_open),
       .north_valid  (north_req_valid),
       .north_double ('0),
       .north_first  (north_req_item),
@@ -385,7 +401,8 @@ module edv_cluster #(
     ) u_gather_chain (
       .clk          (clk),
       .reset        (core_reset),
-      .open         (gather_open[s]),
+      .north_open   ({QUAD{gather_open[s]}}),
+      .south_open   ({QUAD{gather_open[s]}}),
       .north_valid  (north_gather_valid),
       .north_double (north_gather_double),
       .north_first  (north_gather_first),
@@ -417,10 +434,13 @@ module edv_cluster #(
     .reset             (core_reset),
     .scan_en           (scan_en),
     .alloc_valid       (alloc_valid),
+    .alloc_next        (alloc_next),
     .alloc_row         (alloc_row),
     .alloc_take        (alloc_take),
     .release_valid     (release_valid),
     .release_row       (release_row),
+    .reserve_low       (reserve_low),
+    .reserve_high      (reserve_high),
     .write_valid       (write_valid),
     .write_high        (write_high),
     .write_row         (write_row),
@@ -448,8 +468,9 @@ module edv_cluster #(
   logic         free_valid;
   logic [3:0]   free_tile;
   logic [3:0]   free_row;
-  logic         fifo_valid;
+  logic [3:0]   fifo_quarters;
   logic [255:0] fifo_data;
+  logic         fifo_advance;
   logic         fifo_last;
   logic [3:0]   fifo_free;
   logic         fifo_hold;
@@ -477,7 +498,6 @@ module edv_cluster #(
   edv_result_packer u_packer (
     .clk            (clk),
     .reset          (core_reset),
-    .scan_en        (scan_en),
     .record_valid   (record_valid),
     .record         (record),
     .record_pop     (record_pop),
@@ -494,8 +514,9 @@ module edv_cluster #(
     .drain_row      (drain_row),
     .drain_accept   (drain_accept),
     .drain_data     (drain_data),
-    .fifo_valid     (fifo_valid),
+    .fifo_quarters  (fifo_quarters),
     .fifo_data      (fifo_data),
+    .fifo_advance   (fifo_advance),
     .fifo_last      (fifo_last),
     .fifo_free      (fifo_free),
     .fifo_hold      (fifo_hold),
@@ -506,8 +527,9 @@ module edv_cluster #(
     .clk          (clk),
     .reset        (core_reset),
     .scan_en      (scan_en),
-    .write_valid  (fifo_valid),
+    .write_quarters (fifo_quarters),
     .write_data   (fifo_data),
+    .write_advance (fifo_advance),
     .write_last   (fifo_last),
     .write_busy   (packet_busy),
     .write_free   (fifo_free),

@@ -21,6 +21,7 @@ module edv_dispatcher #(
   input  logic [5:0]       push_segment,
   input  logic             push_last,
   output logic             push_ready,
+  output logic             push_ready_next,
 
   input  logic             stale_valid,
   input  logic [5:0]       stale_index,
@@ -114,6 +115,9 @@ module edv_dispatcher #(
 
     head_size = group_size[group_head] - deal_length + 6'(append && group_newest == group_head);
     newest_size = group_size[group_newest] + 6'd1;
+
+    push_ready_next = (candidate_count + 6'(push_valid) - 6'(candidate_pop) < 6'd32) &&
+                      (group_count + 4'(create) - 4'(deal && deal_final) < 4'(GROUPS));
   end
 
   always_ff @(posedge clk) begin
@@ -168,8 +172,7 @@ module edv_dispatcher #(
       end
       group_count <= group_count + 4'(create) - 4'(deal && deal_final);
 
-      push_ready <= (candidate_count + 6'(push_valid) - 6'(candidate_pop) < 6'd32) &&
-                    (group_count + 4'(create) - 4'(deal && deal_final) < 4'(GROUPS));
+      push_ready <= push_ready_next;
     end
   end
 

@@ -97,17 +97,17 @@ module edv_feeder #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid <= '0;
-      stage_local <= '0;
-      stage_kind <= '0;
-      stage_slot <= '0;
-      stage_index <= '0;
-      stage_data <= '0;
-      stage_free_valid <= '0;
-      stage_free_local <= '0;
-      stage_free_row <= '0;
-      stage_checkpoint <= '0;
-      stage_enable <= '0;
+      stage_valid[0] <= 1'b0;
+      stage_local[1:0] <= '0;
+      stage_kind[1:0] <= '0;
+      stage_slot[2:0] <= '0;
+      stage_index[1:0] <= '0;
+      stage_data[127:0] <= '0;
+      stage_free_valid[0] <= 1'b0;
+      stage_free_local[1:0] <= '0;
+      stage_free_row[3:0] <= '0;
+      stage_checkpoint[5:0] <= '0;
+      stage_enable[TILE_COUNT-1:0] <= '0;
     end else begin
       stage_valid[0] <= message_valid || bank_valid;
       stage_local[1:0] <= centre_local;
@@ -120,20 +120,22 @@ module edv_feeder #(
       stage_free_row[3:0] <= free_row;
       stage_checkpoint[5:0] <= cfg_checkpoint;
       stage_enable[TILE_COUNT-1:0] <= cfg_enable;
+    end
 
-      for (int j = 1; j < STAGES; j++) begin
-        stage_valid[j] <= stage_valid[j-1];
-        stage_local[j*2 +: 2] <= stage_local[(j-1)*2 +: 2];
-        stage_kind[j*2 +: 2] <= stage_kind[(j-1)*2 +: 2];
-        stage_slot[j*3 +: 3] <= stage_slot[(j-1)*3 +: 3];
-        stage_index[j*2 +: 2] <= stage_index[(j-1)*2 +: 2];
-        stage_data[j*128 +: 128] <= stage_data[(j-1)*128 +: 128];
-        stage_free_valid[j] <= stage_free_valid[j-1];
-        stage_free_local[j*2 +: 2] <= stage_free_local[(j-1)*2 +: 2];
-        stage_free_row[j*4 +: 4] <= stage_free_row[(j-1)*4 +: 4];
-        stage_checkpoint[j*6 +: 6] <= stage_checkpoint[(j-1)*6 +: 6];
-        stage_enable[j*TILE_COUNT +: TILE_COUNT] <= stage_enable[(j-1)*TILE_COUNT +: TILE_COUNT];
-      end
+    // The channel stages copy the centre register, which is zero during
+    // reset, so they clear a cycle later without a reset term of their own.
+    for (int j = 1; j < STAGES; j++) begin
+      stage_valid[j] <= stage_valid[j-1];
+      stage_local[j*2 +: 2] <= stage_local[(j-1)*2 +: 2];
+      stage_kind[j*2 +: 2] <= stage_kind[(j-1)*2 +: 2];
+      stage_slot[j*3 +: 3] <= stage_slot[(j-1)*3 +: 3];
+      stage_index[j*2 +: 2] <= stage_index[(j-1)*2 +: 2];
+      stage_data[j*128 +: 128] <= stage_data[(j-1)*128 +: 128];
+      stage_free_valid[j] <= stage_free_valid[j-1];
+      stage_free_local[j*2 +: 2] <= stage_free_local[(j-1)*2 +: 2];
+      stage_free_row[j*4 +: 4] <= stage_free_row[(j-1)*4 +: 4];
+      stage_checkpoint[j*6 +: 6] <= stage_checkpoint[(j-1)*6 +: 6];
+      stage_enable[j*TILE_COUNT +: TILE_COUNT] <= stage_enable[(j-1)*TILE_COUNT +: TILE_COUNT];
     end
   end
 

@@ -35,16 +35,20 @@ module edv_job_parser #(
   output logic [5:0]       close_index,
 
   input  logic             alloc_valid,
+  input  logic             alloc_next,
   input  logic [7:0]       alloc_row,
   output logic             alloc_take,
   output logic             release_valid,
   output logic [7:0]       release_row,
+  output logic             reserve_low,
+  output logic             reserve_high,
   output logic             write_valid,
   output logic             write_high,
   output logic [7:0]       write_row,
   output logic [255:0]     write_data,
 
   input  logic             dispatch_ready,
+  input  logic             dispatch_ready_next,
   output logic             dispatch_push,
   output logic [7:0]       dispatch_row,
   output logic [5:0]       dispatch_segment,
@@ -248,6 +252,24 @@ module edv_job_parser #(
     end
   end
 
+  // Bank reservation for the next cycle, from the beat that will then be at
+  // the head, so a bank read never meets the parser's write. A beat that will
+  // wait for a row or for dispatch room reserves nothing, because the reads
+  // it would block are what frees rows and room.
+  logic [1:0] next_type;
+  logic       next_valid;
+
+  always_comb begin
+    next_valid = count_next != 2'd0;
+    if (!load[0]) begin
+      next_type = first_data[1:0];
+    end else if (shift) begin
+      next_type = second_data[1:0];
+    end else begin
+      next_type = job_tdata[1:0];
+    end
+  end
+
   // Bank write, with a zero length resolved to the default in header byte 0
   always_comb begin
     write_row = (mode == MODE_CANDIDATE) ? candidate_row : alloc_row;
@@ -266,6 +288,8 @@ module edv_job_parser #(
   always_ff @(posedge clk) begin
     if (reset) begin
       mode <= MODE_DISCARD;
+      reserve_low <= 1'b0;
+      reserve_high <= 1'b0;
       inflight <= '0;
       drop_count <= '0;
       candidate_row <= '0;
@@ -277,6 +301,8 @@ module edv_job_parser #(
       cfg_enable <= '1;
     end else begin
       mode <= mode_next;
+      reserve_low <= next_valid && mode_next == MODE_START && next_type == 2'd3 && alloc_next;
+      reserve_high <= next_valid && mode_next == MODE_CANDIDATE && dispatch_ready_next;
       inflight <= inflight + 10'(dispatch_push) - 10'(result_judged);
       if (drop) begin
         drop_count <= drop_count + 15'd1;

@@ -45,14 +45,11 @@ module edv_mask_queue (
     .gated_clk   (hold_clk)
   );
 
+  // The gate is open during reset and the parser's head beat is then zero,
+  // so the hold register clears through its input.
   always_ff @(posedge hold_clk) begin
-    if (reset) begin
-      hold_index <= '0;
-      hold_bases <= '0;
-    end else begin
-      hold_index <= hold_segment;
-      hold_bases <= hold_query;
-    end
+    hold_index <= hold_segment;
+    hold_bases <= hold_query;
   end
 
   // Mask decode

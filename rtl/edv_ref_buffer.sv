@@ -1,9 +1,11 @@
 // Reference buffer: four 256x128 banks holding one row per candidate.
 //
-// The parser's beats are written through a register, beat 0 into banks 0
-// and 1 and beat 1 into banks 2 and 3, and a write always wins its bank.
+// The parser writes beat 0 into banks 0 and 1 and beat 1 into banks 2 and 3.
+// It reserves the pair a cycle ahead, so a write never meets a read.
 // Word requests wait in a queue for each chain and bank, and a one-bit order
-// queue for each bank keeps the two chains' requests in arrival order. A read
+// queue for each bank keeps the two chains' requests in arrival order. Each
+// chain has an open flag for each bank, so one busy bank does not hold back
+// requests to the others. A read
 // is issued only when the word's feeder is free in the next cycle, so the
 // word goes from the bank output straight into the feeder register. Rows
 // come from a 256-bit free list and return to it when word 3 has been read
@@ -17,11 +19,14 @@ module edv_ref_buffer #(
   input  logic         scan_en,
 
   output logic         alloc_valid,
+  output logic         alloc_next,
   output logic [7:0]   alloc_row,
   input  logic         alloc_take,
   input  logic         release_valid,
   input  logic [7:0]   release_row,
 
+  input  logic         reserve_low,
+  input  logic         reserve_high,
   input  logic         write_valid,
   input  logic         write_high,
   input  logic [7:0]   write_row,
@@ -30,7 +35,7 @@ module edv_ref_buffer #(
   input  logic [1:0]   request_valid,
   input  logic [7:0]   request_tile,
   input  logic [25:0]  request_item,
-  output logic [1:0]   request_open,
+  output logic [7:0]   request_open,
 
   input  logic [3:0]   quadrant_reserved,
   output logic [3:0]   word_valid,
@@ -51,26 +56,7 @@ module edv_ref_buffer #(
   localparam int E_QUADRANT = 13;
   localparam int E_WIDTH = 15;
 
-  // Write register
-  logic         bank_write_valid;
-  logic         bank_write_high;
-  logic [7:0]   bank_write_row;
-  logic [255:0] bank_write_data;
-  logic [3:0]   bank_write;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      bank_write_valid <= 1'b0;
-      bank_write_high <= 1'b0;
-      bank_write_row <= '0;
-      bank_write_data <= '0;
-    end else begin
-      bank_write_valid <= write_valid;
-      bank_write_high <= write_high;
-      bank_write_row <= write_row;
-      bank_write_data <= write_data;
-    end
-  end
+  logic [3:0] bank_write;
 
   // Row returned by a dropped candidate, held for a cycle in which bank 3
   // does not free one
@@ -151,8 +137,8 @@ module edv_ref_buffer #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_write[b] = bank_write_valid && (bank_write_high == b[1]);
-      can_read[b] = (order_count[b] != '0) && !bank_write[b] &&
+      bank_write[b] = write_valid && (write_high == b[1]);
+      can_read[b] = (order_count[b] != '0) && !(b[1] ? reserve_high : reserve_low) &&
                     !quadrant_reserved[front[b][E_QUADRANT +: 2]] && !(b == 3 && held_valid);
     end
     for (int q = 0; q < 4; q++) begin
@@ -180,6 +166,9 @@ module edv_ref_buffer #(
 
   // Queue pointers, order queues and the open flags
   always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((bank_write & issue) == '0);
+    end
     if (reset) begin
       for (int b = 0; b < 4; b++) begin
         for (int x = 0; x < 2; x++) begin
@@ -195,8 +184,6 @@ module edv_ref_buffer #(
       request_open <= '0;
     end else begin
       for (int x = 0; x < 2; x++) begin
-        logic room;
-        room = 1'b1;
         for (int b = 0; b < 4; b++) begin
           logic [3:0] count_next;
           count_next = queue_count[x][b] + 4'(push[x][b]) - 4'(pop[x][b]);
@@ -207,9 +194,8 @@ module edv_ref_buffer #(
             queue_head[x][b] <= queue_head[x][b] + 3'd1;
           end
           queue_count[x][b] <= count_next;
-          room = room && (4'(DEPTH) - count_next >= 4'(OPEN_ROOM));
+          request_open[x*4 + b] <= 4'(DEPTH) - count_next >= 4'(OPEN_ROOM);
         end
-        request_open[x] <= room;
       end
 
       for (int b = 0; b < 4; b++) begin
@@ -254,9 +240,9 @@ module edv_ref_buffer #(
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     edv_sram_256x128 u_sram (
       .rd_out  (word_data[b*128 +: 128]),
-      .addr_in (bank_write[b] ? bank_write_row : front[b][E_ROW +: 8]),
+      .addr_in (bank_write[b] ? write_row : front[b][E_ROW +: 8]),
       .we_in   (bank_write[b]),
-      .wd_in   (bank_write_data[(b % 2)*128 +: 128]),
+      .wd_in   (write_data[(b % 2)*128 +: 128]),
       .clk     (clk),
       .ce_in   (bank_write[b] || issue[b])
     );
@@ -308,6 +294,7 @@ module edv_ref_buffer #(
     bit_first = first_one(group_bits);
     lowest_row = {encode(group_first), encode(bit_first)};
     refill = (!alloc_valid || alloc_take) && (group_any != '0);
+    alloc_next = refill || (alloc_valid && !alloc_take);
 
     return_valid = issue[3] || held_valid;
     return_row = held_valid ? held_row : front[3][E_ROW +: 8];
@@ -330,11 +317,9 @@ module edv_ref_buffer #(
           end
         end
       end
+      alloc_valid <= alloc_next;
       if (refill) begin
-        alloc_valid <= 1'b1;
         alloc_row <= lowest_row;
-      end else if (alloc_take) begin
-        alloc_valid <= 1'b0;
       end
       held_valid <= release_valid;
       held_row <= release_row;

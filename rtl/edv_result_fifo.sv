@@ -1,7 +1,9 @@
 // Result FIFO between clk and fabric_clk.
 //
 // Eight entries of data and last in flip-flops are written on clk and read on
-// fabric_clk. The write side publishes a Gray count of whole packets at each
+// fabric_clk. An entry is written in 64-bit quarters, so the packer can place
+// each record of a result beat as it comes, and the pointer advances when the
+// beat is whole. The write side publishes a Gray count of whole packets at each
 // last beat, and the read side reads while its own packet count differs, so
 // only whole packets cross. The read pointer returns in Gray code for the
 // free count. A fabric reset raises a realign request, and the write side,
@@ -12,8 +14,9 @@ module edv_result_fifo (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         write_valid,
+  input  logic [3:0]   write_quarters,
   input  logic [255:0] write_data,
+  input  logic         write_advance,
   input  logic         write_last,
   input  logic         write_busy,
   output logic [3:0]   write_free,
@@ -78,26 +81,37 @@ module edv_result_fifo (
 
   assign realign = request_sync && !write_busy;
   assign write_hold = request_sync;
-  assign pointer_next = write_pointer + 4'(write_valid);
+  assign pointer_next = write_pointer + 4'(write_advance);
   assign used = pointer_next - from_gray(read_gray_sync);
 
-  // Each entry has a gated clock of its own, so the storage needs no
-  // enable mux in front of its flops.
+  // Each quarter of an entry has a gated clock of its own, so the storage
+  // needs no enable mux in front of its flops.
   for (genvar e = 0; e < 8; e++) begin : gen_entry
-    logic         entry_clk;
     logic [255:0] data;
     logic         last;
 
-    edv_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_valid && write_pointer[2:0] == 3'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+    for (genvar q = 0; q < 4; q++) begin : gen_quarter
+      logic        quarter_clk;
+      logic [63:0] quarter;
 
-    always_ff @(posedge entry_clk) begin
-      data <= write_data;
-      last <= write_last;
+      edv_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_quarters[q] && write_pointer[2:0] == 3'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (quarter_clk)
+      );
+
+      always_ff @(posedge quarter_clk) begin
+        quarter <= write_data[q*64 +: 64];
+      end
+
+      assign data[q*64 +: 64] = quarter;
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_advance && write_pointer[2:0] == 3'(e)) begin
+        last <= write_last;
+      end
     end
 
     assign entry_data[e] = data;
@@ -111,7 +125,7 @@ module edv_result_fifo (
       published_pointer <= '0;
       published_count <= '0;
       published_gray <= '0;
-    end else if (write_valid && write_last) begin
+    end else if (write_advance && write_last) begin
       published_pointer <= pointer_next;
       published_count <= published_count + 4'd1;
       published_gray <= to_gray(published_count + 4'd1);

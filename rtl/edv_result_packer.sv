@@ -1,16 +1,17 @@
 // Result packer: judges tile results and writes result packets.
 //
 // Each record from the checkpoint store is judged against the threshold,
-// reported back to the parser and dispatcher, and placed in the next of four
-// slots of the open result beat. The packet closes with four records, or
-// after 16 cycles without a new one, once the FIFO has room for all of it.
-// The result beat goes first, then one checkpoint beat for each drained row
-// in record order, and each row goes back to its tile once read, or at once
-// when its candidate is not within threshold.
+// reported back to the parser and dispatcher, and written straight into the
+// next of the four quarters of the result beat, which waits in the FIFO
+// entry at its write pointer. A packet opens only when the FIFO has room for
+// its largest size, and it closes with four records, or after 16 cycles
+// without a new one, when the unused quarters are written with zero. Then
+// comes one checkpoint beat for each drained row in record order, and each
+// row goes back to its tile once read, or at once when its candidate is not
+// within threshold.
 module edv_result_packer (
   input  logic         clk,
   input  logic         reset,
-  input  logic         scan_en,
 
   input  logic         record_valid,
   input  logic [47:0]  record,
@@ -32,8 +33,9 @@ module edv_result_packer (
   input  logic         drain_accept,
   input  logic [255:0] drain_data,
 
-  output logic         fifo_valid,
+  output logic [3:0]   fifo_quarters,
   output logic [255:0] fifo_data,
+  output logic         fifo_advance,
   output logic         fifo_last,
   input  logic [3:0]   fifo_free,
   input  logic         fifo_hold,
@@ -41,6 +43,7 @@ module edv_result_packer (
 );
 
   localparam int IDLE_LIMIT = 16;
+  localparam int PACKET_MAX = 5;
 
   // Tile record fields
   logic [15:0] record_tag;
@@ -53,6 +56,7 @@ module edv_result_packer (
   logic [3:0]  record_tile;
   logic        in_threshold;
   logic        drain;
+  logic [63:0] formatted;
 
   always_comb begin
     record_tag = record[15:0];
@@ -65,10 +69,11 @@ module edv_result_packer (
     record_tile = record[47:44];
     in_threshold = record_score <= cfg_threshold;
     drain = in_threshold && record_checkpoint;
+    formatted = {1'b1, drop_count, drain ? cfg_checkpoint : 8'd0, drain, in_threshold,
+                 record_segment, record_end, record_score, record_tag};
   end
 
   // Open packet
-  logic [63:0] slot_record [4];
   logic [2:0]  slot_count;
   logic [3:0]  slot_drain;
   logic [7:0]  slot_row [4];
@@ -81,16 +86,17 @@ module edv_result_packer (
   logic        data_last;
   logic [1:0]  out_first;
 
+  logic        draining;
+  logic        can_open;
   logic        close;
-  logic [2:0]  packet_beats;
   logic        drain_free;
   logic        take;
 
   always_comb begin
-    packet_busy = (out_drain != '0) || data_pending;
-    packet_beats = 3'd1 + 3'(slot_drain[0]) + 3'(slot_drain[1]) + 3'(slot_drain[2]) + 3'(slot_drain[3]);
-    close = ((slot_count == 3'd4) || (slot_count != '0 && idle == 5'(IDLE_LIMIT))) &&
-            !packet_busy && !fifo_hold && (4'(packet_beats) <= fifo_free);
+    draining = (out_drain != '0) || data_pending;
+    packet_busy = (slot_count != '0) || draining;
+    can_open = !draining && !fifo_hold && (fifo_free >= 4'(PACKET_MAX));
+    close = (slot_count == 3'd4) || (slot_count != '0 && idle == 5'(IDLE_LIMIT));
 
     out_first = '0;
     for (int r = 3; r >= 0; r--) begin
@@ -102,44 +108,28 @@ module edv_result_packer (
     drain_row = out_row[out_first];
     drain_free = drain_accept;
 
-    take = record_valid && (slot_count != 3'd4) && !close &&
+    take = record_valid && !close && (slot_count != '0 || can_open) &&
            !(record_checkpoint && !in_threshold && drain_free);
     record_pop = take;
   end
 
-  // Record slots on gated clocks. A slot loads its record when judged and
-  // clears at close or reset, because the record term is then zero.
-  logic [63:0] formatted;
-
-  assign formatted = {1'b1, drop_count, drain ? cfg_checkpoint : 8'd0, drain, in_threshold,
-                      record_segment, record_end, record_score, record_tag};
-
-  for (genvar r = 0; r < 4; r++) begin : gen_slot
-    logic        fill;
-    logic        slot_clk;
-    logic [63:0] slot;
-
-    assign fill = take && slot_count[1:0] == 2'(r);
-
-    edv_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (fill || close || reset),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      slot <= {64{fill && !reset}} & formatted;
-    end
-
-    assign slot_record[r] = slot;
-  end
-
-  // FIFO write, result beat at close and checkpoint beats after their reads
+  // FIFO writes: a record into its quarter, zero into the unused quarters at
+  // close, and whole checkpoint beats after their reads. These never fall in
+  // one cycle, because a packet opens only after the last one has drained.
   always_comb begin
-    fifo_valid = close || data_pending;
+    fifo_quarters = '0;
+    fifo_advance = close || data_pending;
     fifo_last = close ? (slot_drain == '0) : data_last;
-    fifo_data = close ? {slot_record[3], slot_record[2], slot_record[1], slot_record[0]} : drain_data;
+    if (take) begin
+      fifo_quarters[slot_count[1:0]] = 1'b1;
+    end
+    if (close) begin
+      fifo_quarters = ~((4'b0001 << slot_count) - 4'b0001);
+    end
+    if (data_pending) begin
+      fifo_quarters = 4'b1111;
+    end
+    fifo_data = ({256{take}} & {4{formatted}}) | ({256{data_pending}} & drain_data);
   end
 
   always_ff @(posedge clk) begin

@@ -137,7 +137,11 @@ module edv_tile_control (
     && (!first_checkpoint || checkpoint_room);
   assign advance = continuing && (!swap_due || next_full[turn_read])
     && (!checkpoint_due || checkpoint_room);
-  assign take_candidate = queue_ready && !bound_valid[turn_read] && !next_full[turn_read]
+
+  // The swap that moves word 3 in frees the next word in the same turn, so the
+  // next candidate can be taken then and its word 0 gets the whole word time.
+  assign take_candidate = queue_ready && !bound_valid[turn_read]
+    && (!next_full[turn_read] || (advance && next_index == 6'd30))
     && !request_pending[turn_read] && !request_outstanding[turn_read]
     && (!finish_valid || header_done[turn_read]);
 

@@ -6,6 +6,23 @@ synth = "build/edv_tile/results/asap7/edv_tile/base/1_synth.v"
 odb = "build/edv_tile/results/asap7/edv_tile/base/6_final.odb"
 gds = "build/edv_tile/results/asap7/edv_tile/base/6_final.gds"
 
+# Port budgets of the tile, derived from the cluster's channel registers
+# (constraints/edv_tile_func.sdc gives the derivation).
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [-0.02, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [-0.02, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/edv_tile_func.sdc"]

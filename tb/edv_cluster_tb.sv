@@ -328,8 +328,8 @@ module edv_cluster_tb;
   // Result sink
   int packet_beat = 0;
   int packet_checkpoints = 0;
-  int packet_slot [4];
-  int checkpoint_slot [4];
+  int packet_slot [4] = '{-1, -1, -1, -1};
+  int checkpoint_slot [4] = '{-1, -1, -1, -1};
   bit packet_skip = 1'b0;
   longint packet_cycle = 0;
   logic [31:0] lfsr = 32'h1;

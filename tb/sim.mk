@@ -12,19 +12,24 @@ PROGRAM := $(BUILD)/obj/edv_cluster_tb
 .PHONY: all build cases $(TESTS)
 
 all: $(TESTS)
-	@grep -H -e "BENCH" -e "FIGURE" $(TESTS:%=$(BUILD)/%.log)
+	@grep -h -e "^FIGURE" $(BUILD)/workload.log 2>/dev/null || true
+	@failed=0; for test in $(TESTS); do \
+	  verdict=$$(grep -v -e "^- " -e "^FIGURE" $(BUILD)/$$test.log | grep . | tail -1); \
+	  echo "$$test: $$verdict"; [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
 
 build: $(PROGRAM)
 
 $(PROGRAM): $(DESIGN) $(BENCH)
+	@mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique -j $(JOBS) --build-jobs $(JOBS) -O1 \
-	  --top-module edv_cluster_tb -Mdir $(BUILD)/obj -o edv_cluster_tb $(DESIGN) $(BENCH) > $(BUILD).build.log 2>&1 \
-	  || (tail -30 $(BUILD).build.log; false)
+	  --x-initial unique --x-assign unique -j $(JOBS) --build-jobs $(JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module edv_cluster_tb -Mdir $(BUILD)/obj -o edv_cluster_tb $(DESIGN) $(BENCH) > $(BUILD)/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/build.log; false)
 
 cases:
 	python3 model/gen_cases.py
 
 $(TESTS): $(PROGRAM)
-	/usr/bin/time -f "$@: %e s wall" $(PROGRAM) +verilator+seed+1 +test=$@ +period_ns=$(PERIOD_NS) > $(BUILD)/$@.log 2>&1; \
-	  tail -3 $(BUILD)/$@.log
+	@$(PROGRAM) +verilator+seed+1 +test=$@ +period_ns=$(PERIOD_NS) > $(BUILD)/$@.log 2>&1 || true
+	@grep -h -e "cpu" $(BUILD)/$@.log | sed "s/^- Verilator/$@/"

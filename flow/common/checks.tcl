@@ -78,6 +78,19 @@ proc check_endpoints { mode } {
   puts "Endpoints: all constrained in mode $mode"
 }
 
+# Runs a constraint check script on the current database in a fresh session
+# for each mode, so every SDC is read on its own.
+proc check_constraints_by_mode { script modes } {
+  set check_db $::env(OBJECTS_DIR)/constraint_check.odb
+  write_db $check_db
+  foreach mode $modes {
+    set ::env(EDV_CHECK_DB) $check_db
+    set ::env(EDV_CHECK_MODE) $mode
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $script >@ stdout 2>@ stderr
+  }
+  file delete $check_db
+}
+
 # Reads an SDC with every object query made strict, so a pattern or a
 # driving cell that matches nothing stops the read. Run it in a session of its
 # own, since the queries stay strict afterwards.

@@ -1,4 +1,4 @@
-# Checks shared by the floorplan and placement stages. Each returns the
+# Cluster checks beside those in flow/common/checks.tcl. Each returns the
 # number of failures it printed.
 
 proc box_microns { box } {
@@ -109,33 +109,6 @@ proc check_channels { { limit 12.0 } } {
     }
   }
   puts "check: tile channel widths [join [lsort -unique -real $widths] {, }] um"
-  return $failures
-}
-
-# Every supply pin of every instance is on a net of its own kind.
-proc check_supply_pins { } {
-  set failures 0
-  set pins 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      set kind [[$iterm getMTerm] getSigType]
-      if { $kind != "POWER" && $kind != "GROUND" } {
-        continue
-      }
-      incr pins
-      set net [$iterm getNet]
-      if { $net == "NULL" } {
-        if { $failures < 20 } {
-          puts "check: supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
-        }
-        incr failures
-      } elseif { [$net getSigType] != $kind } {
-        puts "check: supply pin [$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
-        incr failures
-      }
-    }
-  }
-  puts "check: $pins supply pins looked at, $failures unconnected or misconnected"
   return $failures
 }
 

@@ -1,5 +1,6 @@
 # Floorplan checks: macros legal and apart, tile channels, every supply pin on the grid
 
+source $::env(EDV_ROOT)/flow/common/checks.tcl
 source $::env(EDV_ROOT)/flow/edv_cluster/checks.tcl
 
 # The M6 obstructions over the tiles only served pdngen.
@@ -10,9 +11,10 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
+check_supply_pins
+
 set failures [check_macros]
 incr failures [check_channels]
-incr failures [check_supply_pins]
 incr failures [check_macro_supply]
 
 foreach net {VDD VSS} {

@@ -16,9 +16,10 @@ set congestion_file $::env(REPORTS_DIR)/3_place_congestion.rpt
 
 # Location of a timing pin in um, from its instance pin or port
 proc pin_xy { pin } {
-  set object [sta::sta_to_db_pin $pin]
-  if { $object == "NULL" } {
-    set object [sta::sta_to_db_port [$pin port]]
+  if { [$pin is_top_level_port] } {
+    set object [[ord::get_db_block] findBTerm [get_full_name $pin]]
+  } else {
+    set object [sta::sta_to_db_pin $pin]
   }
   set box [$object getBBox]
   return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
@@ -28,11 +29,11 @@ proc pin_xy { pin } {
 # One line a path: slack, cells between the registers, the straight distance
 # from start to end, and the length of the wires the path runs along.
 proc path_line { path_end } {
-  set pins [[$path_end path] pins]
-  set cells 0
+  set pins [lreverse [[$path_end path] pins]]
+  set cells -1
   set wire 0.0
-  set previous [pin_xy [lindex $pins 0]]
-  foreach pin [lrange $pins 1 end] {
+  set previous {}
+  foreach pin $pins {
     lassign [pin_xy $pin] x y
     if { $previous != {} && [$pin is_load] } {
       lassign $previous px py
@@ -52,14 +53,23 @@ proc path_line { path_end } {
     [get_full_name $start] [get_full_name $end]]
 }
 
+# Worst slack in ps of the paths that one clock captures. Path objects live
+# only until the next search, so the slack is read at once.
+proc worst_slack { delay corner clock } {
+  set paths [find_timing_paths -path_delay $delay -corner $corner -to [get_clocks $clock] \
+    -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    return nan
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
 # summary
 set summary {}
 foreach corner {slow fast} {
   foreach clock {clk fabric_clk} {
-    set setup [find_timing_paths -path_delay max -corner $corner -to [get_clocks $clock] -group_path_count 1]
-    set hold [find_timing_paths -path_delay min -corner $corner -to [get_clocks $clock] -group_path_count 1]
     lappend summary [format "%-5s %-10s setup %8.1f hold %8.1f" $corner $clock \
-      [sta::time_sta_ui [[lindex $setup 0] slack]] [sta::time_sta_ui [[lindex $hold 0] slack]]]
+      [worst_slack max $corner $clock] [worst_slack min $corner $clock]]
   }
 }
 set stream [open $timing_file w]

@@ -34,8 +34,9 @@ export ADDITIONAL_LIBS = $(EDV_DRIVER_LIB_SS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 # synthesis
-# The stock full-adder map builds ripple carries, which the 64-bit halves of
-# the ring can't afford, so adders stay on the Kogge-Stone lookahead.
+# The stock adder map turns full adders into FAx1 cells, which are slow at
+# SS, so the RTL's Kogge-Stone carries are left to ABC. The generic abc pass
+# inside synth is skipped, so ABC maps once, onto the libraries.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0

@@ -12,11 +12,4 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Both modes' SDCs are read strictly against the swapped netlist.
-set check_db $::env(OBJECTS_DIR)/constraint_check.odb
-write_db $check_db
-foreach mode { func shift } {
-  set ::env(EDV_CHECK_DB) $check_db
-  set ::env(EDV_CHECK_MODE) $mode
-  exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $::env(EDV_ROOT)/flow/edv_tile/check_constraints.tcl >@ stdout 2>@ stderr
-}
-file delete $check_db
+check_constraints_by_mode $::env(EDV_ROOT)/flow/edv_tile/check_constraints.tcl { func shift }

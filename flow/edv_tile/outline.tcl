@@ -12,8 +12,9 @@ set growth [scan_swap_growth]
 set utilization [expr { $::env(EDV_TILE_UTILIZATION) / 100.0 }]
 set core_area [expr { ($cell_area + $growth) / $utilization }]
 
-# Rows come in pairs and the width is a whole number of 0.432 um steps, which
-# holds the site (0.054) and the M3 and M5 track pitches (0.036, 0.048).
+# Rows come in pairs, so a tile mirrored in the south row of the cluster has
+# the same rails at its edges. The width is a whole number of 0.432 um steps,
+# which holds the site (0.054) and the M3 and M5 track pitches (0.036, 0.048).
 set row_pair 0.54
 set step 0.432
 set core_height [expr { round(sqrt($core_area) / $row_pair) * $row_pair }]

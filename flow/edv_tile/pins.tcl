@@ -3,8 +3,7 @@
 # The north row of the cluster sees this edge facing the channel, and the
 # mirrored south row sees it facing north, with the same order from west to
 # east. Scan sits at the west end, then the feeder, request and gather buses
-# in the bit order of the channel, then the slow control pins. The clock goes
-# in the middle of the edge with free tracks either side.
+# in the bit order of the channel, then the slow control pins.
 set groups {
   {scan_en scan_in scan_out}
   {feed_data feed_valid feed_kind feed_slot feed_index}

@@ -1,8 +1,7 @@
-# Tile timing summary: setup at the slow corner, hold at the fast one, the
-# worst path of each ring stage, and the SLVT share of the cells
+# Tile timing summary, with the worst path of each ring stage
 
-# Stage registers are named s<stage>_<signal>, so the instance's leaf name
-# gives the stage.
+# Stage registers are named s<stage>_<signal>, so a part of the instance
+# name that starts with s<stage>_ gives the stage.
 proc stage_data_pins { } {
   set pins {}
   foreach pin [all_registers -edge_triggered -data_pins] {
@@ -39,6 +38,16 @@ proc worst_pin { pins } {
   return [list $worst $worst_slack]
 }
 
+proc master_count { pattern } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [[$inst getMaster] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc flavour_share { flavour } {
   set total 0
   set counted 0
@@ -68,9 +77,11 @@ proc write_timing_report { file_name } {
   puts $report [format "hold WNS (fast)   %8.1f ps" $hold_wns]
   puts $report [format "hold WNS (slow)   %8.1f ps" $hold_slow]
   puts $report [format "SLVT cells        %8d of %d (%.1f%%)" $slvt $cells [expr { 100.0 * $slvt / $cells }]]
+  puts $report [format "scan flops        %8d" [master_count SDF*]]
+  puts $report [format "clock gates       %8d" [master_count ICG*]]
   puts $report ""
 
-  # worst endpoint of each ring stage
+  # worst endpoint of each stage
   set stages [stage_data_pins]
   set worst_of {}
   foreach stage [lsort -integer [dict keys $stages]] {
@@ -90,5 +101,5 @@ proc write_timing_report { file_name } {
   report_checks -scenes fast -path_delay min -group_path_count 3 \
     -fields {slew cap fanout} -digits 1 >> $file_name
   puts "Timing report in $file_name"
-  puts [exec head -[expr { 6 + [dict size $worst_of] }] $file_name]
+  puts [exec head -[expr { 8 + [dict size $worst_of] }] $file_name]
 }
