@@ -30,25 +30,26 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # job stream from the chaining cluster, on clk
-set job_clock [at_mean_arrival clk]
+set compute_clock [at_mean_arrival clk]
 set job_inputs [get_ports {job_tdata[*] job_tvalid job_tlast}]
-set_input_delay -max 375 {*}$job_clock $job_inputs
-set_input_delay -min 0 {*}$job_clock $job_inputs
-set_output_delay -max 375 {*}$job_clock [get_ports job_tready]
-set_output_delay -min 0 {*}$job_clock [get_ports job_tready]
+set_input_delay -max 375 {*}$compute_clock $job_inputs
+set_input_delay -min 0 {*}$compute_clock $job_inputs
+set_output_delay -max 375 {*}$compute_clock [get_ports job_tready]
+set_output_delay -min 0 {*}$compute_clock [get_ports job_tready]
 
 # result stream to the traceback cluster, on fabric_clk
-set result_clock [at_mean_arrival fabric_clk]
-set_input_delay -max 560 {*}$result_clock [get_ports res_tready]
-set_input_delay -min 0 {*}$result_clock [get_ports res_tready]
+set fabric_clock [at_mean_arrival fabric_clk]
+set_input_delay -max 560 {*}$fabric_clock [get_ports res_tready]
+set_input_delay -min 0 {*}$fabric_clock [get_ports res_tready]
 set result_outputs [get_ports {res_tdata[*] res_tvalid res_tlast}]
-set_output_delay -max 560 {*}$result_clock $result_outputs
-set_output_delay -min 0 {*}$result_clock $result_outputs
+set_output_delay -max 560 {*}$fabric_clock $result_outputs
+set_output_delay -min 0 {*}$fabric_clock $result_outputs
 
 # Scan ports, on the clock of their chain
-# The SI pins are timed with the scan enable low as well, so in this mode the
-# scan ports get the budgets of the stream ports on the same clock. The last
-# chain is the one on fabric_clk.
+# The last chain is the one on fabric_clk. In this mode scan_en holds every
+# scan mux on its data input, so what the scan ports carry is never used, and
+# the farthest tile is 900 um from them. Only their hold is timed here; shift
+# mode times both.
 set last_chain [expr { [llength [get_ports {scan_in[*]}]] - 1 }]
 set compute_scan_inputs {}
 set compute_scan_outputs {}
@@ -56,19 +57,12 @@ for { set chain 0 } { $chain < $last_chain } { incr chain } {
   lappend compute_scan_inputs "scan_in\[$chain\]"
   lappend compute_scan_outputs "scan_out\[$chain\]"
 }
-set compute_scan_inputs [get_ports $compute_scan_inputs]
-set compute_scan_outputs [get_ports $compute_scan_outputs]
-set fabric_scan_input [get_ports "scan_in\[$last_chain\]"]
-set fabric_scan_output [get_ports "scan_out\[$last_chain\]"]
-
-set_input_delay -max 375 {*}$job_clock $compute_scan_inputs
-set_input_delay -min 0 {*}$job_clock $compute_scan_inputs
-set_output_delay -max 375 {*}$job_clock $compute_scan_outputs
-set_output_delay -min 0 {*}$job_clock $compute_scan_outputs
-set_input_delay -max 560 {*}$result_clock $fabric_scan_input
-set_input_delay -min 0 {*}$result_clock $fabric_scan_input
-set_output_delay -max 560 {*}$result_clock $fabric_scan_output
-set_output_delay -min 0 {*}$result_clock $fabric_scan_output
+set_input_delay 0 {*}$compute_clock [get_ports $compute_scan_inputs]
+set_output_delay 0 {*}$compute_clock [get_ports $compute_scan_outputs]
+set_input_delay 0 {*}$fabric_clock [get_ports "scan_in\[$last_chain\]"]
+set_output_delay 0 {*}$fabric_clock [get_ports "scan_out\[$last_chain\]"]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # rst_n and fabric_rst_n are asserted at any time and released through

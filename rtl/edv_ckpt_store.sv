@@ -90,7 +90,7 @@ module edv_ckpt_store #(
 
   // Record queues, one for each chain, entries on gated clocks. The head of
   // the two queues that goes to the packer alternates when both hold one.
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
   localparam int OPEN_ROOM = PLACES + 1;
 
   logic [47:0] record_in [2];
@@ -156,10 +156,10 @@ module edv_ckpt_store #(
         logic [3:0] count_next;
         count_next = queue_count[x] + 4'(record_push[x]) - 4'(record_pop_queue[x]);
         if (record_push[x]) begin
-          queue_tail[x] <= queue_tail[x] + 3'd1;
+          queue_tail[x] <= (queue_tail[x] == 3'(DEPTH - 1)) ? 3'd0 : queue_tail[x] + 3'd1;
         end
         if (record_pop_queue[x]) begin
-          queue_head[x] <= queue_head[x] + 3'd1;
+          queue_head[x] <= (queue_head[x] == 3'(DEPTH - 1)) ? 3'd0 : queue_head[x] + 3'd1;
         end
         queue_count[x] <= count_next;
         gather_open[x] <= 4'(DEPTH) - count_next >= 4'(OPEN_ROOM);

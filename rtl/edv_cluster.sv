@@ -214,15 +214,16 @@ module edv_cluster #(
 
   // Dispatcher
   logic [3:0]   quadrant_reserved;
+  logic         mask_valid;
+  logic [1:0]   mask_quadrant;
+  logic [1:0]   mask_local;
+  logic         mask_set;
+  logic [1:0]   mask_index;
+  logic         message_taken;
   logic         message_valid;
-  logic         message_mask;
   logic [1:0]   message_quadrant;
   logic [1:0]   message_local;
-  logic [2:0]   message_slot;
-  logic [1:0]   message_index;
   logic [8:0]   message_assignment;
-  logic [1:0]   message_kind;
-  logic [127:0] message_data;
 
   edv_dispatcher #(
     .TILES (TILES)
@@ -248,20 +249,18 @@ module edv_cluster #(
     .mask_read_accept  (mask_read_accept),
     .release_valid     (mask_release_valid),
     .release_index     (mask_release_index),
-    .quadrant_reserved (quadrant_reserved),
+    .quadrant_reserved  (quadrant_reserved),
+    .mask_valid         (mask_valid),
+    .mask_quadrant      (mask_quadrant),
+    .mask_local         (mask_local),
+    .mask_set           (mask_set),
+    .mask_index         (mask_index),
+    .message_taken      (message_taken),
     .message_valid      (message_valid),
-    .message_mask       (message_mask),
     .message_quadrant   (message_quadrant),
     .message_local      (message_local),
-    .message_slot       (message_slot),
-    .message_index      (message_index),
     .message_assignment (message_assignment)
   );
-
-  // A mask word comes straight from the mask memory output, in the cycle
-  // after its read was accepted.
-  assign message_kind = message_mask ? 2'd1 : 2'd2;
-  assign message_data = message_mask ? mask_read_data : {119'd0, message_assignment};
 
   // Request chains
   logic [7:0]   request_open;
@@ -435,6 +434,7 @@ module edv_cluster #(
     .scan_en           (scan_en),
     .alloc_valid       (alloc_valid),
     .alloc_next        (alloc_next),
+    .quadrant_reserved (quadrant_reserved),
     .alloc_row         (alloc_row),
     .alloc_take        (alloc_take),
     .release_valid     (release_valid),
@@ -449,7 +449,6 @@ module edv_cluster #(
     .request_tile      (request_tile),
     .request_item      (request_item),
     .request_open      (request_open),
-    .quadrant_reserved (quadrant_reserved),
     .word_valid        (word_valid),
     .word_quadrant     (word_quadrant),
     .word_local        (word_local),
@@ -469,6 +468,7 @@ module edv_cluster #(
   logic [3:0]   free_tile;
   logic [3:0]   free_row;
   logic [3:0]   fifo_quarters;
+  logic [2:0]   fifo_offset;
   logic [255:0] fifo_data;
   logic         fifo_advance;
   logic         fifo_last;
@@ -515,6 +515,7 @@ module edv_cluster #(
     .drain_accept   (drain_accept),
     .drain_data     (drain_data),
     .fifo_quarters  (fifo_quarters),
+    .fifo_offset    (fifo_offset),
     .fifo_data      (fifo_data),
     .fifo_advance   (fifo_advance),
     .fifo_last      (fifo_last),
@@ -528,6 +529,7 @@ module edv_cluster #(
     .reset        (core_reset),
     .scan_en      (scan_en),
     .write_quarters (fifo_quarters),
+    .write_offset (fifo_offset),
     .write_data   (fifo_data),
     .write_advance (fifo_advance),
     .write_last   (fifo_last),
@@ -541,6 +543,17 @@ module edv_cluster #(
     .res_tlast    (res_tlast),
     .res_tready   (res_tready)
   );
+
+  // An assignment goes out in a cycle with no bank or mask word for its
+  // quadrant
+  always_comb begin
+    message_taken = message_valid && !(mask_valid && mask_quadrant == message_quadrant);
+    for (int b = 0; b < 4; b++) begin
+      if (word_valid[b] && word_quadrant[b*2 +: 2] == message_quadrant) begin
+        message_taken = 1'b0;
+      end
+    end
+  end
 
   // Feeders and the reset pipeline, one for each quadrant
   logic [1:0] free_quadrant;
@@ -582,12 +595,14 @@ module edv_cluster #(
       .word_local      (word_local),
       .word_slot       (word_slot),
       .word_data       (word_data),
+      .mask_valid      (mask_valid && mask_quadrant == 2'(q)),
+      .mask_local      (mask_local),
+      .mask_set        (mask_set),
+      .mask_index      (mask_index),
+      .mask_data       (mask_read_data),
       .message_valid   (message_valid && message_quadrant == 2'(q)),
       .message_local   (message_local),
-      .message_kind    (message_kind),
-      .message_slot    (message_slot),
-      .message_index   (message_index),
-      .message_data    (message_data),
+      .message_assignment (message_assignment),
       .free_valid      (free_valid && free_quadrant == 2'(q)),
       .free_local      (free_local),
       .free_row        (free_row),

@@ -7,7 +7,9 @@
 // mask set we keep the segment held and the candidates dealt but not yet
 // judged, pick a tile that holds the masks or else the next enabled tile with
 // an empty set, send the four mask words when needed and then one assignment
-// a candidate.
+// a candidate. A mask word goes from the mask memory output straight to its
+// feeder, which the mask read keeps free of bank words. An assignment waits
+// in the message register until its feeder has a cycle without a bank word.
 module edv_dispatcher #(
   parameter int TILES = 16
 ) (
@@ -37,18 +39,22 @@ module edv_dispatcher #(
   output logic [5:0]       release_index,
 
   output logic [3:0]       quadrant_reserved,
+  output logic             mask_valid,
+  output logic [1:0]       mask_quadrant,
+  output logic [1:0]       mask_local,
+  output logic             mask_set,
+  output logic [1:0]       mask_index,
+
+  input  logic             message_taken,
   output logic             message_valid,
-  output logic             message_mask,
   output logic [1:0]       message_quadrant,
   output logic [1:0]       message_local,
-  output logic [2:0]       message_slot,
-  output logic [1:0]       message_index,
   output logic [8:0]       message_assignment
 );
 
   localparam int QUAD = (TILES + 3) / 4;
   localparam int LIMIT = 24;
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 4;
 
   localparam logic [2:0] STATE_IDLE   = 3'd0;
   localparam logic [2:0] STATE_MATCH  = 3'd1;
@@ -89,10 +95,10 @@ module edv_dispatcher #(
   logic [5:0]        group_size [GROUPS];
   logic [GROUPS-1:0] group_closed;
   logic [GROUPS-1:0] group_last;
-  logic [2:0]        group_head;
-  logic [2:0]        group_tail;
-  logic [3:0]        group_count;
-  logic [2:0]        group_newest;
+  logic [1:0]        group_head;
+  logic [1:0]        group_tail;
+  logic [2:0]        group_count;
+  logic [1:0]        group_newest;
   logic              newest_open;
   logic              append;
   logic              create;
@@ -103,7 +109,7 @@ module edv_dispatcher #(
   logic [5:0]        newest_size;
 
   always_comb begin
-    group_newest = group_tail - 3'd1;
+    group_newest = group_tail - 2'd1;
     newest_open = (group_count != '0) && !group_closed[group_newest];
     append = push_valid && newest_open && (group_segment[group_newest] == push_segment);
     create = push_valid && !append;
@@ -117,7 +123,7 @@ module edv_dispatcher #(
     newest_size = group_size[group_newest] + 6'd1;
 
     push_ready_next = (candidate_count + 6'(push_valid) - 6'(candidate_pop) < 6'd32) &&
-                      (group_count + 4'(create) - 4'(deal && deal_final) < 4'(GROUPS));
+                      (group_count + 3'(create) - 3'(deal && deal_final) < 3'(GROUPS));
   end
 
   always_ff @(posedge clk) begin
@@ -150,7 +156,7 @@ module edv_dispatcher #(
         group_size[group_tail] <= 6'd1;
         group_closed[group_tail] <= push_last;
         group_last[group_tail] <= push_last;
-        group_tail <= group_tail + 3'd1;
+        group_tail <= group_tail + 2'd1;
         if (group_count != '0) begin
           group_closed[group_newest] <= 1'b1;
         end
@@ -168,9 +174,9 @@ module edv_dispatcher #(
         group_size[group_head] <= head_size;
       end
       if (deal && deal_final) begin
-        group_head <= group_head + 3'd1;
+        group_head <= group_head + 2'd1;
       end
-      group_count <= group_count + 4'(create) - 4'(deal && deal_final);
+      group_count <= group_count + 3'(create) - 3'(deal && deal_final);
 
       push_ready <= push_ready_next;
     end
@@ -279,22 +285,24 @@ module edv_dispatcher #(
     pick = (state == STATE_PICK) && (pick_vector != '0);
   end
 
-  // Mask reads and messages. The mask word goes from the memory output
-  // straight to the feeder, so the quadrant is kept free while a read is
-  // asked for, whether or not it is accepted.
+  // Mask reads and assignments. Mask reads start only once an earlier
+  // assignment has left, so words to one tile stay in order, and each read
+  // keeps its quadrant free of bank words for the cycle its word comes out.
   logic [1:0] mask_word;
+  logic       message_free;
   logic       send_assign;
   logic       run_done;
 
   always_comb begin
-    mask_read_valid = state == STATE_MASK;
+    message_free = !message_valid || message_taken;
+    mask_read_valid = state == STATE_MASK && !message_valid;
     mask_read_index = run_segment;
     mask_read_word = mask_word;
-    send_assign = state == STATE_ASSIGN;
+    send_assign = state == STATE_ASSIGN && message_free;
     candidate_pop = send_assign;
     run_done = send_assign && (run_dealt == run_length - 4'd1);
     quadrant_reserved = '0;
-    quadrant_reserved[2'(run_tile / QUAD)] = mask_read_valid || send_assign;
+    quadrant_reserved[2'(run_tile / QUAD)] = mask_read_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -315,12 +323,16 @@ module edv_dispatcher #(
       release_valid <= 1'b0;
       release_index <= '0;
       run_load <= 1'b0;
+      mask_valid <= 1'b0;
+      mask_index <= '0;
       commit <= 1'b0;
       stale_pending <= 1'b0;
       stale_pending_index <= '0;
     end else begin
       release_valid <= run_done && run_release;
       release_index <= run_segment;
+      mask_valid <= mask_read_accept;
+      mask_index <= mask_word;
       commit <= pick;
       stale_pending <= stale_valid && state == STATE_MATCH;
       stale_pending_index <= stale_index;
@@ -363,7 +375,9 @@ module edv_dispatcher #(
           end
         end
         default: begin
-          run_dealt <= run_dealt + 4'd1;
+          if (send_assign) begin
+            run_dealt <= run_dealt + 4'd1;
+          end
           if (run_done) begin
             state <= STATE_IDLE;
           end
@@ -413,24 +427,25 @@ module edv_dispatcher #(
     end
   end
 
-  // Message fields; a mask word's data comes from the mask memory
+  // The run's tile for mask words
+  assign mask_quadrant = 2'(run_tile / QUAD);
+  assign mask_local = 2'(run_tile % QUAD);
+  assign mask_set = run_set;
+
+  // Message register for assignments, held until its feeder takes it
   always_ff @(posedge clk) begin
     if (reset) begin
       message_valid <= 1'b0;
-      message_mask <= 1'b0;
       message_quadrant <= '0;
       message_local <= '0;
-      message_slot <= '0;
-      message_index <= '0;
       message_assignment <= '0;
-    end else begin
-      message_valid <= mask_read_accept || send_assign;
-      message_mask <= mask_read_accept;
+    end else if (send_assign) begin
+      message_valid <= 1'b1;
       message_quadrant <= 2'(run_tile / QUAD);
       message_local <= 2'(run_tile % QUAD);
-      message_slot <= {2'b00, mask_read_accept && run_set};
-      message_index <= {2{mask_read_accept}} & mask_word;
       message_assignment <= {run_set, candidate_row[candidate_head]};
+    end else if (message_taken) begin
+      message_valid <= 1'b0;
     end
   end
 

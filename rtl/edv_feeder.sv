@@ -1,9 +1,10 @@
 // Quadrant feeder: carries one word a cycle from the centre to the tiles of
 // one quadrant.
 //
-// The centre register takes the dispatcher's message or the bank word read
-// for this quadrant in the previous cycle, never both, because a bank is only
-// read when the dispatcher has left the quadrant free. The register and its
+// The centre register takes a mask word from the mask memory, whose read kept
+// the quadrant free of bank words, or the bank word read for this quadrant in
+// the previous cycle, or else the dispatcher's assignment, which waits for a
+// cycle without either. The register and its
 // copies in the channel, one for every two tile columns, also carry a
 // checkpoint row release and the configuration, and each tile decodes its
 // own valid bits from the stage in front of its column.
@@ -21,12 +22,15 @@ module edv_feeder #(
   input  logic [11:0]             word_slot,
   input  logic [511:0]            word_data,
 
+  input  logic                    mask_valid,
+  input  logic [1:0]              mask_local,
+  input  logic                    mask_set,
+  input  logic [1:0]              mask_index,
+  input  logic [127:0]            mask_data,
+
   input  logic                    message_valid,
   input  logic [1:0]              message_local,
-  input  logic [1:0]              message_kind,
-  input  logic [2:0]              message_slot,
-  input  logic [1:0]              message_index,
-  input  logic [127:0]            message_data,
+  input  logic [8:0]              message_assignment,
 
   input  logic                    free_valid,
   input  logic [1:0]              free_local,
@@ -46,11 +50,12 @@ module edv_feeder #(
   output logic [TILE_COUNT*6-1:0] tile_checkpoint
 );
 
-  // Centre word, from the message or from the one bank read for this
-  // quadrant. Each source is an AND-OR term with the reset folded in, so the
+  // Centre word, from the one bank read for this quadrant or from the
+  // message. Each source is an AND-OR term with the reset folded in, so the
   // register needs no hold or reset mux.
   logic [3:0]   hit;
   logic         bank_valid;
+  logic         take_mask;
   logic         take_message;
   logic [1:0]   centre_local;
   logic [1:0]   centre_kind;
@@ -59,26 +64,29 @@ module edv_feeder #(
   logic [127:0] centre_data;
 
   always_comb begin
-    take_message = message_valid && !reset;
-    centre_local = {2{take_message}} & message_local;
-    centre_kind = {2{take_message}} & message_kind;
-    centre_slot = {3{take_message}} & message_slot;
-    centre_index = {2{take_message}} & message_index;
-    centre_data = {128{take_message}} & message_data;
     for (int b = 0; b < 4; b++) begin
       hit[b] = word_valid[b] && (word_quadrant[b*2 +: 2] == 2'(QUADRANT)) && !reset;
+    end
+    bank_valid = hit != '0;
+    take_mask = mask_valid && !reset;
+    take_message = message_valid && !bank_valid && !mask_valid && !reset;
+    centre_local = ({2{take_mask}} & mask_local) | ({2{take_message}} & message_local);
+    centre_kind = {take_message, take_mask};
+    centre_slot = {2'b00, take_mask && mask_set};
+    centre_index = {2{take_mask}} & mask_index;
+    centre_data = ({128{take_mask}} & mask_data) | ({128{take_message}} & {119'd0, message_assignment});
+    for (int b = 0; b < 4; b++) begin
       centre_local = centre_local | ({2{hit[b]}} & word_local[b*2 +: 2]);
       centre_slot = centre_slot | ({3{hit[b]}} & word_slot[b*3 +: 3]);
       centre_index = centre_index | ({2{hit[b]}} & 2'(b));
       centre_data = centre_data | ({128{hit[b]}} & word_data[b*128 +: 128]);
     end
-    bank_valid = hit != '0;
   end
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(message_valid && bank_valid));
       assert ((hit & (hit - 4'd1)) == '0);
+      assert (!(mask_valid && bank_valid));
     end
   end
 
@@ -109,7 +117,7 @@ module edv_feeder #(
       stage_checkpoint[5:0] <= '0;
       stage_enable[TILE_COUNT-1:0] <= '0;
     end else begin
-      stage_valid[0] <= message_valid || bank_valid;
+      stage_valid[0] <= mask_valid || bank_valid || message_valid;
       stage_local[1:0] <= centre_local;
       stage_kind[1:0] <= centre_kind;
       stage_slot[2:0] <= centre_slot;

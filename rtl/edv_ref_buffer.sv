@@ -5,9 +5,9 @@
 // Word requests wait in a queue for each chain and bank, and a one-bit order
 // queue for each bank keeps the two chains' requests in arrival order. Each
 // chain has an open flag for each bank, so one busy bank does not hold back
-// requests to the others. A read
-// is issued only when the word's feeder is free in the next cycle, so the
-// word goes from the bank output straight into the feeder register. Rows
+// requests to the others. At most one bank a cycle reads for each feeder,
+// none while the dispatcher reads a mask word for it, and the word goes from
+// the bank output straight into the feeder register. Rows
 // come from a 256-bit free list and return to it when word 3 has been read
 // or when the parser drops a candidate.
 module edv_ref_buffer #(
@@ -32,12 +32,13 @@ module edv_ref_buffer #(
   input  logic [7:0]   write_row,
   input  logic [255:0] write_data,
 
+  input  logic [3:0]   quadrant_reserved,
+
   input  logic [1:0]   request_valid,
   input  logic [7:0]   request_tile,
   input  logic [25:0]  request_item,
   output logic [7:0]   request_open,
 
-  input  logic [3:0]   quadrant_reserved,
   output logic [3:0]   word_valid,
   output logic [7:0]   word_quadrant,
   output logic [7:0]   word_local,
@@ -46,15 +47,16 @@ module edv_ref_buffer #(
 );
 
   localparam int QUAD = (TILES + 3) / 4;
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
   localparam int OPEN_ROOM = PLACES + 1;
 
-  // Queue entry fields
+  // Queue entry fields. The chain gives the side, so an entry keeps only
+  // whether its tile is in the south quadrant of that side.
   localparam int E_ROW = 0;
   localparam int E_SLOT = 8;
   localparam int E_LOCAL = 11;
-  localparam int E_QUADRANT = 13;
-  localparam int E_WIDTH = 15;
+  localparam int E_SOUTH = 13;
+  localparam int E_WIDTH = 14;
 
   logic [3:0] bank_write;
 
@@ -75,7 +77,7 @@ module edv_ref_buffer #(
       tile = request_tile[x*4 +: 4];
       item = request_item[x*13 +: 13];
       word_in[x] = item[4:3];
-      entry_in[x] = {E_WIDTH{!reset}} & {2'(tile / QUAD), 2'(tile % QUAD), item[2:0], item[12:5]};
+      entry_in[x] = {E_WIDTH{!reset}} & {1'((tile / QUAD) % 2), 2'(tile % QUAD), item[2:0], item[12:5]};
       for (int b = 0; b < 4; b++) begin
         push[x][b] = request_valid[x] && (word_in[x] == 2'(b));
       end
@@ -121,11 +123,13 @@ module edv_ref_buffer #(
   logic [4:0]  order_count [4];
   logic [3:0]  front_east;
   logic [E_WIDTH-1:0] front [4];
+  logic [1:0]  front_quadrant [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       front_east[b] = order[b][order_head[b]];
       front[b] = front_east[b] ? queue_front[1][b] : queue_front[0][b];
+      front_quadrant[b] = {front_east[b], front[b][E_SOUTH]};
     end
   end
 
@@ -139,13 +143,13 @@ module edv_ref_buffer #(
     for (int b = 0; b < 4; b++) begin
       bank_write[b] = write_valid && (write_high == b[1]);
       can_read[b] = (order_count[b] != '0) && !(b[1] ? reserve_high : reserve_low) &&
-                    !quadrant_reserved[front[b][E_QUADRANT +: 2]] && !(b == 3 && held_valid);
+                    !quadrant_reserved[front_quadrant[b]] && !(b == 3 && held_valid);
     end
     for (int q = 0; q < 4; q++) begin
       logic [3:0] wants;
       logic [7:0] doubled;
       for (int b = 0; b < 4; b++) begin
-        wants[b] = can_read[b] && front[b][E_QUADRANT +: 2] == 2'(q);
+        wants[b] = can_read[b] && front_quadrant[b] == 2'(q);
       end
       // rotate so the bank after the last one granted comes first
       doubled = {wants, wants} >> (last_bank[q] + 2'd1);
@@ -188,10 +192,10 @@ module edv_ref_buffer #(
           logic [3:0] count_next;
           count_next = queue_count[x][b] + 4'(push[x][b]) - 4'(pop[x][b]);
           if (push[x][b]) begin
-            queue_tail[x][b] <= queue_tail[x][b] + 3'd1;
+            queue_tail[x][b] <= (queue_tail[x][b] == 3'(DEPTH - 1)) ? 3'd0 : queue_tail[x][b] + 3'd1;
           end
           if (pop[x][b]) begin
-            queue_head[x][b] <= queue_head[x][b] + 3'd1;
+            queue_head[x][b] <= (queue_head[x][b] == 3'(DEPTH - 1)) ? 3'd0 : queue_head[x][b] + 3'd1;
           end
           queue_count[x][b] <= count_next;
           request_open[x*4 + b] <= 4'(DEPTH) - count_next >= 4'(OPEN_ROOM);
@@ -230,7 +234,7 @@ module edv_ref_buffer #(
     end else begin
       word_valid <= issue;
       for (int b = 0; b < 4; b++) begin
-        word_quadrant[b*2 +: 2] <= front[b][E_QUADRANT +: 2];
+        word_quadrant[b*2 +: 2] <= front_quadrant[b];
         word_local[b*2 +: 2] <= front[b][E_LOCAL +: 2];
         word_slot[b*3 +: 3] <= front[b][E_SLOT +: 3];
       end

@@ -2,8 +2,8 @@
 //
 // Eight entries of data and last in flip-flops are written on clk and read on
 // fabric_clk. An entry is written in 64-bit quarters, so the packer can place
-// each record of a result beat as it comes, and the pointer advances when the
-// beat is whole. The write side publishes a Gray count of whole packets at each
+// each record of a result beat as it comes, also a few entries ahead of the
+// pointer, and the pointer advances when the beat at it is whole. The write side publishes a Gray count of whole packets at each
 // last beat, and the read side reads while its own packet count differs, so
 // only whole packets cross. The read pointer returns in Gray code for the
 // free count. A fabric reset raises a realign request, and the write side,
@@ -15,6 +15,7 @@ module edv_result_fifo (
   input  logic         reset,
   input  logic         scan_en,
   input  logic [3:0]   write_quarters,
+  input  logic [2:0]   write_offset,
   input  logic [255:0] write_data,
   input  logic         write_advance,
   input  logic         write_last,
@@ -59,6 +60,7 @@ module edv_result_fifo (
   logic       realign;
   logic [3:0] pointer_next;
   logic [3:0] used;
+  logic [2:0] write_entry;
 
   localparam logic [1:0] READ_REQUEST = 2'd0;
   localparam logic [1:0] READ_WAIT    = 2'd1;
@@ -82,6 +84,7 @@ module edv_result_fifo (
   assign realign = request_sync && !write_busy;
   assign write_hold = request_sync;
   assign pointer_next = write_pointer + 4'(write_advance);
+  assign write_entry = write_pointer[2:0] + write_offset;
   assign used = pointer_next - from_gray(read_gray_sync);
 
   // Each quarter of an entry has a gated clock of its own, so the storage
@@ -96,7 +99,7 @@ module edv_result_fifo (
 
       edv_clock_gate u_gate (
         .clk         (clk),
-        .enable      (write_quarters[q] && write_pointer[2:0] == 3'(e)),
+        .enable      (write_quarters[q] && write_entry == 3'(e)),
         .test_enable (scan_en),
         .gated_clk   (quarter_clk)
       );

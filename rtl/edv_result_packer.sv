@@ -2,13 +2,15 @@
 //
 // Each record from the checkpoint store is judged against the threshold,
 // reported back to the parser and dispatcher, and written straight into the
-// next of the four quarters of the result beat, which waits in the FIFO
-// entry at its write pointer. A packet opens only when the FIFO has room for
-// its largest size, and it closes with four records, or after 16 cycles
-// without a new one, when the unused quarters are written with zero. Then
-// comes one checkpoint beat for each drained row in record order, and each
-// row goes back to its tile once read, or at once when its candidate is not
-// within threshold.
+// next of the four quarters of the result beat in its FIFO entry. A record is
+// taken only while the FIFO has room for every beat it adds (the result beat
+// for the first record, a checkpoint beat for a drained one), and a packet
+// closes with four records, or after 16 cycles without a new one, when the
+// unused quarters are written with zero. Then comes one checkpoint beat for each
+// drained row in record order, and each row goes back to its tile once read,
+// or at once when its candidate is not within threshold. The next packet
+// collects records while the last one drains, in the entry after the drained
+// beats still to come, and closes once they are written.
 module edv_result_packer (
   input  logic         clk,
   input  logic         reset,
@@ -34,6 +36,7 @@ module edv_result_packer (
   input  logic [255:0] drain_data,
 
   output logic [3:0]   fifo_quarters,
+  output logic [2:0]   fifo_offset,
   output logic [255:0] fifo_data,
   output logic         fifo_advance,
   output logic         fifo_last,
@@ -43,7 +46,6 @@ module edv_result_packer (
 );
 
   localparam int IDLE_LIMIT = 16;
-  localparam int PACKET_MAX = 5;
 
   // Tile record fields
   logic [15:0] record_tag;
@@ -87,16 +89,22 @@ module edv_result_packer (
   logic [1:0]  out_first;
 
   logic        draining;
-  logic        can_open;
+  logic [2:0]  ahead;
+  logic [3:0]  reserved;
+  logic        room;
   logic        close;
   logic        drain_free;
   logic        take;
 
   always_comb begin
     draining = (out_drain != '0) || data_pending;
+    ahead = 3'(out_drain[0]) + 3'(out_drain[1]) + 3'(out_drain[2]) + 3'(out_drain[3]);
     packet_busy = (slot_count != '0) || draining;
-    can_open = !draining && !fifo_hold && (fifo_free >= 4'(PACKET_MAX));
-    close = (slot_count == 3'd4) || (slot_count != '0 && idle == 5'(IDLE_LIMIT));
+    // beats still owed to the FIFO, and what this record would add
+    reserved = 4'(ahead) + 4'(data_pending) + 4'(slot_count != '0) +
+               4'(slot_drain[0]) + 4'(slot_drain[1]) + 4'(slot_drain[2]) + 4'(slot_drain[3]);
+    room = fifo_free >= reserved + 4'(slot_count == '0) + 4'(drain);
+    close = ((slot_count == 3'd4) || (slot_count != '0 && idle == 5'(IDLE_LIMIT))) && !draining;
 
     out_first = '0;
     for (int r = 3; r >= 0; r--) begin
@@ -108,16 +116,18 @@ module edv_result_packer (
     drain_row = out_row[out_first];
     drain_free = drain_accept;
 
-    take = record_valid && !close && (slot_count != '0 || can_open) &&
-           !(record_checkpoint && !in_threshold && drain_free);
+    take = record_valid && !close && slot_count != 3'd4 && room && (slot_count != '0 || !fifo_hold) &&
+           !data_pending && !(record_checkpoint && !in_threshold && drain_free);
     record_pop = take;
   end
 
   // FIFO writes: a record into its quarter, zero into the unused quarters at
-  // close, and whole checkpoint beats after their reads. These never fall in
-  // one cycle, because a packet opens only after the last one has drained.
+  // close, and whole checkpoint beats after their reads. A record waits for a
+  // cycle without a checkpoint beat, and a packet closes only after the last
+  // one has drained, so they never fall in one cycle.
   always_comb begin
     fifo_quarters = '0;
+    fifo_offset = take ? ahead : 3'd0;
     fifo_advance = close || data_pending;
     fifo_last = close ? (slot_drain == '0) : data_last;
     if (take) begin

@@ -12,7 +12,6 @@ export DESIGN_NICKNAME = edv_cluster
 # Liberty view stands in for it during synthesis.
 export VERILOG_FILES ?= $(filter-out $(EDV_ROOT)/rtl/edv_tile%,$(sort $(wildcard $(EDV_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_BLACKBOXES = edv_tile
 export SDC_FILE = $(EDV_ROOT)/constraints/edv_cluster_func.sdc
 export EDV_CLUSTER_SDC = $(SDC_FILE)
 

@@ -98,7 +98,7 @@ close $stream
 
 # congestion
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $congestion_file -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file -verbose
 gui::dump_heatmap Routing $::env(REPORTS_DIR)/3_place_congestion.csv
 
 # pictures
