@@ -17,8 +17,10 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
 
 # The SRAMs come with a typical view only, so their cells carry 10% instead of 5%.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
@@ -45,11 +47,8 @@ set result_outputs [get_ports {res_tdata[*] res_tvalid res_tlast}]
 set_output_delay -max 560 {*}$fabric_clock $result_outputs
 set_output_delay -min 0 {*}$fabric_clock $result_outputs
 
-# Scan ports, on the clock of their chain
-# The last chain is the one on fabric_clk. In this mode scan_en holds every
-# scan mux on its data input, so what the scan ports carry is never used, and
-# the farthest tile is 900 um from them. Only their hold is timed here; shift
-# mode times both.
+# Scan ports, on the clock of their chain. The last chain is the one on
+# fabric_clk.
 set last_chain [expr { [llength [get_ports {scan_in[*]}]] - 1 }]
 set compute_scan_inputs {}
 set compute_scan_outputs {}
@@ -61,6 +60,9 @@ set_input_delay 0 {*}$compute_clock [get_ports $compute_scan_inputs]
 set_output_delay 0 {*}$compute_clock [get_ports $compute_scan_outputs]
 set_input_delay 0 {*}$fabric_clock [get_ports "scan_in\[$last_chain\]"]
 set_output_delay 0 {*}$fabric_clock [get_ports "scan_out\[$last_chain\]"]
+# In this mode scan_en holds every scan mux on its data input, so what the
+# scan ports carry is never used, and the farthest tile is 950 um from them.
+# Only their hold is timed here. Shift mode times both.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 

@@ -13,8 +13,10 @@ set_clock_uncertainty -setup 38 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # on-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
 
 # The SRAMs come with a typical view only, so their cells carry 10% instead of 5%.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]

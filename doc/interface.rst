@@ -9,8 +9,8 @@ which chip integration sees as the pins of the hardened ``edv_tile``.
 Cluster ports
 -------------
 
-``TILES`` is 16 in this release. The scan width is ``SCAN_CHAINS = 18 * TILES + 25``
-(313 with 16 tiles).
+``TILES`` is 13 in this release (see the specification, sizes). The scan width
+is ``SCAN_CHAINS = 19 * TILES + 25`` (272 with 13 tiles).
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,9 @@ Cluster ports
      -
      - Scan chain outputs, one a chain
 
-Scan chain ``18 * t + k`` (k from 0 to 17) runs through tile ``t``. Chains
-``18 * TILES`` to ``18 * TILES + 23`` are the cluster's own ``clk`` chains and
-chain ``18 * TILES + 24`` is the ``fabric_clk`` chain. Scan flops are inserted
+Scan chain ``19 * t + k`` (k from 0 to 18) runs through tile ``t``. Chains
+``19 * TILES`` to ``19 * TILES + 23`` are the cluster's own ``clk`` chains and
+chain ``19 * TILES + 24`` is the ``fabric_clk`` chain. Scan flops are inserted
 after synthesis, so the RTL ties the cluster's own ``scan_out`` bits low.
 
 Both streams follow the AXI4-Stream rules: ``tvalid`` never depends on
@@ -461,11 +461,11 @@ lets the tile load its next item in the cycle of the acknowledge, and
      - Scan shift enable
    * - ``scan_in``
      - in
-     - 18
+     - 19
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 18
+     - 19
      - Scan chain outputs, tied low in the RTL
 
 Request and gather handshake

@@ -61,9 +61,9 @@ Throughput
 ~~~~~~~~~~
 
 A tile advances one candidate by four reference columns every cycle, which is
-512 cells (4 x 128) a cycle. A 160-base candidate takes 40 passes. With all 16
-tiles busy the cluster computes 8,192 cells a cycle, or 0.4 candidates a cycle
-at 160 bases. The bench measures ``cells_per_tile_cycle`` over the steady
+512 cells (4 x 128) a cycle. A 160-base candidate takes 40 passes. With all 13
+tiles busy the cluster computes 6,656 cells a cycle, or 0.33 candidates a
+cycle at 160 bases (8,192 and 0.4 with 16 tiles). The bench measures ``cells_per_tile_cycle`` over the steady
 window of the sustained workload: the cells (128 times the window length) of
 the results that arrive between the quarter and three quarters of the run's
 results, divided by the cycles between those two arrivals and by ``TILES``.
@@ -79,7 +79,7 @@ Data flow
                       +--> reference buffer (4 x 256x128) <-- bank --+--> dispatcher
                       |         ^ requests            | words        |
                       |         |                     v              v
-                      |    request chains <---- 16 tiles <---- 4 quadrant feeders
+                      |    request chains <---- 13 tiles <---- 4 quadrant feeders
                       |                             |
                       |                       gather chains
                       |                             v
@@ -170,8 +170,8 @@ assignments. The count of a set falls when the tile's result for it reaches
 the packer, and a set with a zero count can be reloaded. No pass in the tile
 uses a set then, because every candidate of that set has left the tile.
 
-Four feeders, one a quadrant of four tiles (west-north, west-south,
-east-north, east-south), carry a 128-bit word and its sideband one word a
+Four feeders, one a quadrant of the tiles (west-north, west-south,
+east-north, east-south, up to four tiles each), carry a 128-bit word and its sideband one word a
 cycle from the centre, through register stages in the channel, to their
 tiles. Each feeder takes words from a 4 x 4 crossbar behind the banks and from
 the dispatcher. Checkpoint row releases ride on the feeder beside the word, so
@@ -341,32 +341,44 @@ asks that every stage's worst path lies within 120 ps of the worst stage.
 Tile
 ~~~~
 
-=======================================  =========
+The plan estimated the tile at about 6,700 flops and 26,000 cells. The first
+synthesis (run ``tile-place-2`` in ``runs/``) gave these figures.
+
+=======================================  ===========
 item                                     flops
-=======================================  =========
-ring (8 stages of about 300 bits)        2,400
-next-stage ``Eq`` registers (8 x 64)     512
-slot word buffers (8 x 2 x 128)          2,048
+=======================================  ===========
+ring: ``Pv`` and ``Mv`` halves           2,048
+ring: next-stage ``Eq`` registers        512
+ring: one-hot mask selects and control   605
+slot word buffers                        1,872
 mask sets (2 x 4 x 128)                  1,024
-queue, output, request and control       about 700
-=======================================  =========
+checkpoint buffer and gather register    512
+slot control, queue and requests         831
+total                                    7,404
+=======================================  ===========
 
-That is about 6,700 flops and, with the datapath, about 26,000 cells and
-4,000 um2 of cells with SDFHx1 at 0.36 um2 each. At 58% utilization the core
-is about 83 x 83 um. The cell count and the outline are taken from the first
-synthesis (see ``runs/``).
-
-The 6,700 flops give 18 scan chains of at most 373 flops, under the limit of
-400.
+That is 29,780 cells (27,606 without buffers) and 4,295 um2, or 4,835 um2
+once the flops are swapped for SDFHx1. At 58% utilization the die is 93.3 x
+93.4 um. The 7,404 flops need 19 scan chains of at most 390 flops, since 18
+chains would hold 412 each, over the limit of 400.
 
 Cluster
 ~~~~~~~
 
-``TILES`` is set so that ``TILES`` times the tile's cells plus the top's
-cells comes nearest 432,000, within 12 to 16. The top logic is planned at
-about 16,000 cells and 9,000 flops (channel stages of the feeders, chains and
-reset pipeline, SRAM read registers, the FIFO and the packer), with a ceiling
-of 32,000.
+The first synthesis of the top gave 37,842 cells of its own logic, with
+9,213 flops (run ``cluster-place-1``). We set ``TILES`` so that ``TILES``
+times the tile's cells plus the top's cells comes nearest 432,000:
+
+=======  ===========  ===============
+TILES    cells        from 432,000
+=======  ===========  ===============
+12       395,202      -36,798
+13       424,982      -7,018
+14       454,762      +22,762
+=======  ===========  ===============
+
+So ``TILES`` is 13. The top's flops fill 24 chains on ``clk`` and one on
+``fabric_clk``, so the cluster has 19 x 13 + 25 = 272 scan chains.
 
 ==========================  ======================  =====
 macro                       size (um)               count
@@ -390,8 +402,9 @@ Floorplan
   +--------------------------------------------------------------------------------+
                           south edge: res_* pins under the centre
 
-The cluster is a strip of about 5:1 between its two neighbours. With 16
-tiles of about 83 um it is about 950 x 182 um. Tiles sit in two rows with
+The cluster is a strip of about 5:1 between its two neighbours. With 13
+tiles of 93.3 um, seven in the north row and six in the south row, it is
+about 1,000 x 200 um. Tiles sit in two rows with
 plain channels of at most 12 um between them. The north row is placed R0 with
 every tile pin on its south edge, and the south row is mirrored (MX), so the
 same pins face north across the middle channel. The pins are ordered along the
@@ -426,7 +439,7 @@ Scan
 
 Scan is full, with chains of at most 400 flops, each in one clock domain. The
 flops are swapped for SDFH by a script after the floorplan and stitched by
-location after global placement. Each tile has 18 chains and the top about 24
+location after global placement. Each tile has 19 chains and the top 24
 on ``clk`` and one on ``fabric_clk``, each with its own ``scan_in`` and
 ``scan_out`` bit on the west end. The reset synchronizers stay out of the
 chains, and no chain ends on a synchronizer's first stage. Scan chains are

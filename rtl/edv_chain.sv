@@ -1,16 +1,14 @@
 // Request or gather chain for one side of the cluster.
 //
 // The chain is a line of registers, one place for each tile column, that
-// moves one place towards the centre every cycle and never stalls. A tile
-// puts its item into a place only when the place upstream of it is empty, so
-// the upstream item always goes first, and the north and south tile of a
-// column take turns. Single items wait for the centre's open flag for their
-// kind of item (for a request, the flag of its bank). A double
-// item (a checkpoint) goes in two parts in consecutive cycles: the first part
-// is sampled while the tile holds its item, the second part is the take, and
-// the ack follows. Double items ignore open and start only in cycles that
-// make them reach the centre on one parity of the cycle count, so the two
-// chains of a pair never deliver the same part in the same cycle.
+// moves towards the centre every cycle and never stalls. A tile inserts its
+// item only into a place whose upstream neighbour is empty, so the upstream
+// item goes first, and the north and south tile of a column take turns. A
+// single item waits for the centre's open flag (for a request, its bank's
+// flag), while a checkpoint goes as two parts in consecutive cycles, sampled
+// while the tile holds it, and is acked after the second. Checkpoints start
+// only in cycles that bring them to the centre on one parity of the cycle
+// count, opposite for the two chains of a pair.
 module edv_chain #(
   parameter int PLACES      = 4,
   parameter int WIDTH       = 13,
@@ -84,8 +82,8 @@ module edv_chain #(
     end
   end
 
-  // Place contents, one AND-OR term a source. The reset is folded into the
-  // terms, so a place clears without a mux of its own.
+  // Place contents. The reset is folded into the AND-OR terms, so a place
+  // clears without a mux of its own.
   logic [PLACES*WIDTH-1:0] item_next;
   logic [PLACES*4-1:0]     tile_next;
 

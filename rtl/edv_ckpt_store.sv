@@ -1,12 +1,11 @@
 // Checkpoint store: where the two gather chains meet.
 //
-// Checkpoints are written into row 16 * tile + local row of the two 256x128
-// memories, Pv in the first and Mv in the second, each half in the cycle it
-// arrives. The chains deliver first parts on opposite cycle parities, so
-// each memory takes at most one write a cycle, and a write always wins over
-// the packer's drain read, which needs both memories. Result records enter a
-// queue for each chain, and a chain stays open only while its queue could
-// take every record still in the chain.
+// A checkpoint arrives in two parts and each half is written into row
+// 16 * tile + local row of its own 256x128 memory (Pv in the first, Mv in the
+// second) in the cycle it arrives. Because the chains deliver first parts on
+// opposite cycle parities, each memory takes at most one write a cycle, and a
+// write always wins over the packer's drain read. Result records wait in a
+// queue for each chain, whose room sets that chain's open flag.
 module edv_ckpt_store #(
   parameter int PLACES = 4
 ) (
@@ -88,8 +87,7 @@ module edv_ckpt_store #(
     .ce_in   (mv_write || drain_accept)
   );
 
-  // Record queues, one for each chain, entries on gated clocks. The head of
-  // the two queues that goes to the packer alternates when both hold one.
+  // Record queues, one for each chain, taken in turn
   localparam int DEPTH = 6;
   localparam int OPEN_ROOM = PLACES + 1;
 
@@ -134,13 +132,33 @@ module edv_ckpt_store #(
     assign queue_front[x] = entry[queue_head[x]];
   end
 
+  // Output register in front of the packer, so the packer judges a record
+  // from flops. It refills from the queues, taking them in turn, whenever it
+  // is empty or its record is taken.
+  logic        refill;
+  logic        take_west;
+  logic        take_east;
+  logic        output_clk;
+
   always_comb begin
     from_east = (queue_count[1] != '0) && (queue_count[0] == '0 || east_first);
-    record_valid = (queue_count[0] != '0) || (queue_count[1] != '0);
-    record = from_east ? queue_front[1] : queue_front[0];
+    refill = (!record_valid || record_pop) && (queue_count[0] != '0 || queue_count[1] != '0);
+    take_west = refill && !from_east;
+    take_east = refill && from_east;
   end
 
-  assign record_pop_queue = {record_pop && from_east, record_pop && !from_east};
+  assign record_pop_queue = {take_east, take_west};
+
+  edv_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (refill || reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    record <= ({48{take_west && !reset}} & queue_front[0]) | ({48{take_east && !reset}} & queue_front[1]);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -150,8 +168,10 @@ module edv_ckpt_store #(
         queue_count[x] <= '0;
       end
       east_first <= 1'b0;
+      record_valid <= 1'b0;
       gather_open <= '0;
     end else begin
+      record_valid <= refill || (record_valid && !record_pop);
       for (int x = 0; x < 2; x++) begin
         logic [3:0] count_next;
         count_next = queue_count[x] + 4'(record_push[x]) - 4'(record_pop_queue[x]);
@@ -165,7 +185,7 @@ module edv_ckpt_store #(
         gather_open[x] <= 4'(DEPTH) - count_next >= 4'(OPEN_ROOM);
         assert (count_next <= 4'(DEPTH));
       end
-      if (record_pop) begin
+      if (refill) begin
         east_first <= !from_east;
       end
     end

@@ -1,13 +1,13 @@
 // BOWDEN-EDV verifier cluster: the centre units, the channel and the tiles.
 //
-// Jobs enter through the parser, which fills the mask queue and the
-// reference buffer and queues candidates for the dispatcher. Four quadrant
-// feeders carry reference words, mask words and assignments out to the
-// tiles, and two request chains and two gather chains bring word requests,
-// checkpoints and result records back to the centre. The packer turns
-// results into packets for the result FIFO, which crosses to fabric_clk.
+// The parser fills the mask queue and the reference buffer and queues
+// candidates for the dispatcher. Four quadrant feeders carry reference words,
+// mask words and assignments out to the tiles, and two request chains and two
+// gather chains bring word requests, checkpoints and result records back.
+// The packer turns results into packets for the result FIFO, which crosses
+// to fabric_clk.
 module edv_cluster #(
-  parameter int TILES = 16
+  parameter int TILES = 13
 ) (
   input  logic                clk,
   input  logic                fabric_clk,
@@ -25,12 +25,40 @@ module edv_cluster #(
   input  logic                res_tready,
 
   input  logic                scan_en,
-  input  logic [18*TILES+24:0] scan_in,
-  output logic [18*TILES+24:0] scan_out
+  input  logic [19*TILES+24:0] scan_in,
+  output logic [19*TILES+24:0] scan_out
 );
 
+  // Quadrants, west-north, west-south, east-north and east-south, share the
+  // tiles as evenly as they go, the first ones taking one more. Tiles are
+  // numbered quadrant by quadrant, and by column from the centre outwards.
   localparam int QUAD = (TILES + 3) / 4;
   localparam int STAGES = (QUAD + 1) / 2;
+
+  function automatic int quadrant_size(input int quadrant);
+    return TILES / 4 + ((quadrant < TILES % 4) ? 1 : 0);
+  endfunction
+
+  function automatic int quadrant_first(input int quadrant);
+    int first;
+    first = 0;
+    for (int q = 0; q < quadrant; q++) begin
+      first += quadrant_size(q);
+    end
+    return first;
+  endfunction
+
+  // Quadrant and column of a tile number
+  function automatic logic [3:0] place_of(input logic [3:0] tile);
+    logic [3:0] place;
+    place = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (int'(tile) >= quadrant_first(q)) begin
+        place = {2'(q), 2'(int'(tile) - quadrant_first(q))};
+      end
+    end
+    return place;
+  endfunction
 
   // Resets
   logic                core_reset_n;
@@ -136,45 +164,45 @@ module edv_cluster #(
   edv_job_parser #(
     .TILES (TILES)
   ) u_parser (
-    .clk                (clk),
-    .reset              (core_reset),
-    .scan_en            (scan_en),
-    .reset_done         (reset_done),
-    .reset_n_sync       (core_reset_n),
-    .job_tdata          (job_tdata),
-    .job_tvalid         (job_tvalid),
-    .job_tlast          (job_tlast),
-    .job_tready         (job_tready),
-    .cfg_threshold      (cfg_threshold),
-    .cfg_checkpoint     (cfg_checkpoint),
-    .cfg_enable         (cfg_enable),
-    .drop_count         (drop_count),
-    .result_judged      (judged),
-    .row_free           (row_free),
-    .row_open           (row_open),
-    .segment_hold       (segment_hold),
-    .segment_write      (segment_write),
-    .head_beat          (head_beat),
-    .segment_close      (segment_close),
-    .close_index        (close_index),
-    .alloc_valid        (alloc_valid),
-    .alloc_next         (alloc_next),
-    .alloc_row          (alloc_row),
-    .alloc_take         (alloc_take),
-    .release_valid      (release_valid),
-    .release_row        (release_row),
-    .reserve_low        (reserve_low),
-    .reserve_high       (reserve_high),
-    .write_valid        (write_valid),
-    .write_high         (write_high),
-    .write_row          (write_row),
-    .write_data         (write_data),
-    .dispatch_ready     (push_ready),
+    .clk                 (clk),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .reset_done          (reset_done),
+    .reset_n_sync        (core_reset_n),
+    .job_tdata           (job_tdata),
+    .job_tvalid          (job_tvalid),
+    .job_tlast           (job_tlast),
+    .job_tready          (job_tready),
+    .cfg_threshold       (cfg_threshold),
+    .cfg_checkpoint      (cfg_checkpoint),
+    .cfg_enable          (cfg_enable),
+    .drop_count          (drop_count),
+    .result_judged       (judged),
+    .row_free            (row_free),
+    .row_open            (row_open),
+    .segment_hold        (segment_hold),
+    .segment_write       (segment_write),
+    .head_beat           (head_beat),
+    .segment_close       (segment_close),
+    .close_index         (close_index),
+    .alloc_valid         (alloc_valid),
+    .alloc_next          (alloc_next),
+    .alloc_row           (alloc_row),
+    .alloc_take          (alloc_take),
+    .release_valid       (release_valid),
+    .release_row         (release_row),
+    .reserve_low         (reserve_low),
+    .reserve_high        (reserve_high),
+    .write_valid         (write_valid),
+    .write_high          (write_high),
+    .write_row           (write_row),
+    .write_data          (write_data),
+    .dispatch_ready      (push_ready),
     .dispatch_ready_next (push_ready_next),
-    .dispatch_push      (push_valid),
-    .dispatch_row       (push_row),
-    .dispatch_segment   (push_segment),
-    .dispatch_last      (push_last)
+    .dispatch_push       (push_valid),
+    .dispatch_row        (push_row),
+    .dispatch_segment    (push_segment),
+    .dispatch_last       (push_last)
   );
 
   // Mask queue
@@ -213,52 +241,60 @@ module edv_cluster #(
   );
 
   // Dispatcher
-  logic [3:0]   quadrant_reserved;
+  logic [3:0]   mask_tile;
   logic         mask_valid;
-  logic [1:0]   mask_quadrant;
-  logic [1:0]   mask_local;
   logic         mask_set;
   logic [1:0]   mask_index;
   logic         message_taken;
   logic         message_valid;
+  logic [3:0]   message_tile;
+  logic [8:0]   message_assignment;
+  logic [1:0]   mask_quadrant;
+  logic [1:0]   mask_local;
   logic [1:0]   message_quadrant;
   logic [1:0]   message_local;
-  logic [8:0]   message_assignment;
+  logic [3:0]   quadrant_reserved;
+
+  // A mask read keeps its quadrant free of bank words for the cycle in which
+  // its word comes out of the mask memory.
+  always_comb begin
+    {mask_quadrant, mask_local} = place_of(mask_tile);
+    {message_quadrant, message_local} = place_of(message_tile);
+    quadrant_reserved = '0;
+    quadrant_reserved[mask_quadrant] = mask_read_valid;
+  end
 
   edv_dispatcher #(
     .TILES (TILES)
   ) u_dispatcher (
-    .clk               (clk),
-    .reset             (core_reset),
-    .scan_en           (scan_en),
-    .tile_enable       (cfg_enable),
-    .push_valid        (push_valid),
-    .push_row          (push_row),
-    .push_segment      (push_segment),
-    .push_last         (push_last),
-    .push_ready        (push_ready),
-    .push_ready_next   (push_ready_next),
-    .stale_valid       (stale_valid),
-    .stale_index       (stale_index),
-    .done_valid        (judged),
-    .done_tile         (judged_tile),
-    .done_set          (judged_set),
-    .mask_read_valid   (mask_read_valid),
-    .mask_read_index   (mask_read_index),
-    .mask_read_word    (mask_read_word),
-    .mask_read_accept  (mask_read_accept),
-    .release_valid     (mask_release_valid),
-    .release_index     (mask_release_index),
-    .quadrant_reserved  (quadrant_reserved),
+    .clk                (clk),
+    .reset              (core_reset),
+    .scan_en            (scan_en),
+    .tile_enable        (cfg_enable),
+    .push_valid         (push_valid),
+    .push_row           (push_row),
+    .push_segment       (push_segment),
+    .push_last          (push_last),
+    .push_ready         (push_ready),
+    .push_ready_next    (push_ready_next),
+    .stale_valid        (stale_valid),
+    .stale_index        (stale_index),
+    .done_valid         (judged),
+    .done_tile          (judged_tile),
+    .done_set           (judged_set),
+    .mask_read_valid    (mask_read_valid),
+    .mask_read_index    (mask_read_index),
+    .mask_read_word     (mask_read_word),
+    .mask_read_accept   (mask_read_accept),
+    .release_valid      (mask_release_valid),
+    .release_index      (mask_release_index),
+    .mask_tile          (mask_tile),
     .mask_valid         (mask_valid),
-    .mask_quadrant      (mask_quadrant),
-    .mask_local         (mask_local),
     .mask_set           (mask_set),
     .mask_index         (mask_index),
     .message_taken      (message_taken),
     .message_valid      (message_valid),
-    .message_quadrant   (message_quadrant),
-    .message_local      (message_local),
+    .message_tile       (message_tile),
     .message_assignment (message_assignment)
   );
 
@@ -275,10 +311,10 @@ module edv_cluster #(
   logic [267:0] gather_item;
 
   for (genvar s = 0; s < 2; s++) begin : gen_side
-    localparam int NORTH_FIRST = 2 * s * QUAD;
-    localparam int SOUTH_FIRST = (2 * s + 1) * QUAD;
-    localparam int NORTH_TILES = (TILES - NORTH_FIRST > QUAD) ? QUAD : TILES - NORTH_FIRST;
-    localparam int SOUTH_TILES = (TILES - SOUTH_FIRST > QUAD) ? QUAD : TILES - SOUTH_FIRST;
+    localparam int NORTH_FIRST = quadrant_first(2 * s);
+    localparam int SOUTH_FIRST = quadrant_first(2 * s + 1);
+    localparam int NORTH_TILES = quadrant_size(2 * s);
+    localparam int SOUTH_TILES = quadrant_size(2 * s + 1);
 
     logic [QUAD-1:0]      north_req_open;
     logic [QUAD-1:0]      south_req_open;
@@ -425,8 +461,18 @@ module edv_cluster #(
   logic [11:0]  word_slot;
   logic [511:0] word_data;
 
+  logic [5:0]   request_place;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      logic [3:0] place;
+      place = place_of(request_tile[x*4 +: 4]);
+      request_place[x*3 +: 3] = place[2:0];
+      assert (!request_valid[x] || place[3] == x[0]);
+    end
+  end
+
   edv_ref_buffer #(
-    .TILES  (TILES),
     .PLACES (QUAD)
   ) u_ref_buffer (
     .clk               (clk),
@@ -446,7 +492,7 @@ module edv_cluster #(
     .write_row         (write_row),
     .write_data        (write_data),
     .request_valid     (request_valid),
-    .request_tile      (request_tile),
+    .request_place     (request_place),
     .request_item      (request_item),
     .request_open      (request_open),
     .word_valid        (word_valid),
@@ -525,23 +571,23 @@ module edv_cluster #(
   );
 
   edv_result_fifo u_result_fifo (
-    .clk          (clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
+    .clk            (clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
     .write_quarters (fifo_quarters),
-    .write_offset (fifo_offset),
-    .write_data   (fifo_data),
-    .write_advance (fifo_advance),
-    .write_last   (fifo_last),
-    .write_busy   (packet_busy),
-    .write_free   (fifo_free),
-    .write_hold   (fifo_hold),
-    .fabric_clk   (fabric_clk),
-    .fabric_reset (fabric_reset),
-    .res_tdata    (res_tdata),
-    .res_tvalid   (res_tvalid),
-    .res_tlast    (res_tlast),
-    .res_tready   (res_tready)
+    .write_offset   (fifo_offset),
+    .write_data     (fifo_data),
+    .write_advance  (fifo_advance),
+    .write_last     (fifo_last),
+    .write_busy     (packet_busy),
+    .write_free     (fifo_free),
+    .write_hold     (fifo_hold),
+    .fabric_clk     (fabric_clk),
+    .fabric_reset   (fabric_reset),
+    .res_tdata      (res_tdata),
+    .res_tvalid     (res_tvalid),
+    .res_tlast      (res_tlast),
+    .res_tready     (res_tready)
   );
 
   // An assignment goes out in a cycle with no bank or mask word for its
@@ -559,12 +605,11 @@ module edv_cluster #(
   logic [1:0] free_quadrant;
   logic [1:0] free_local;
 
-  assign free_quadrant = 2'(free_tile / QUAD);
-  assign free_local = 2'(free_tile % QUAD);
+  assign {free_quadrant, free_local} = place_of(free_tile);
 
   for (genvar q = 0; q < 4; q++) begin : gen_quadrant
-    localparam int FIRST = q * QUAD;
-    localparam int COUNT = (TILES - FIRST > QUAD) ? QUAD : TILES - FIRST;
+    localparam int FIRST = quadrant_first(q);
+    localparam int COUNT = quadrant_size(q);
 
     logic [STAGES-1:0] reset_stage;
     logic              unused_reset_stage;
@@ -588,35 +633,35 @@ module edv_cluster #(
       .TILE_COUNT (COUNT),
       .STAGES     (STAGES)
     ) u_feeder (
-      .clk             (clk),
-      .reset           (core_reset),
-      .word_valid      (word_valid),
-      .word_quadrant   (word_quadrant),
-      .word_local      (word_local),
-      .word_slot       (word_slot),
-      .word_data       (word_data),
-      .mask_valid      (mask_valid && mask_quadrant == 2'(q)),
-      .mask_local      (mask_local),
-      .mask_set        (mask_set),
-      .mask_index      (mask_index),
-      .mask_data       (mask_read_data),
-      .message_valid   (message_valid && message_quadrant == 2'(q)),
-      .message_local   (message_local),
+      .clk                (clk),
+      .reset              (core_reset),
+      .word_valid         (word_valid),
+      .word_quadrant      (word_quadrant),
+      .word_local         (word_local),
+      .word_slot          (word_slot),
+      .word_data          (word_data),
+      .mask_valid         (mask_valid && mask_quadrant == 2'(q)),
+      .mask_local         (mask_local),
+      .mask_set           (mask_set),
+      .mask_index         (mask_index),
+      .mask_data          (mask_read_data),
+      .message_valid      (message_valid && message_quadrant == 2'(q)),
+      .message_local      (message_local),
       .message_assignment (message_assignment),
-      .free_valid      (free_valid && free_quadrant == 2'(q)),
-      .free_local      (free_local),
-      .free_row        (free_row),
-      .cfg_checkpoint  (cfg_checkpoint[7:2]),
-      .cfg_enable      (cfg_enable[FIRST +: COUNT]),
-      .tile_feed_valid (tile_feed_valid[FIRST +: COUNT]),
-      .tile_feed_kind  (tile_feed_kind[FIRST*2 +: COUNT*2]),
-      .tile_feed_slot  (tile_feed_slot[FIRST*3 +: COUNT*3]),
-      .tile_feed_index (tile_feed_index[FIRST*2 +: COUNT*2]),
-      .tile_feed_data  (tile_feed_data[FIRST*128 +: COUNT*128]),
-      .tile_free_valid (tile_free_valid[FIRST +: COUNT]),
-      .tile_free_row   (tile_free_row[FIRST*4 +: COUNT*4]),
-      .tile_enable     (tile_enable[FIRST +: COUNT]),
-      .tile_checkpoint (tile_checkpoint[FIRST*6 +: COUNT*6])
+      .free_valid         (free_valid && free_quadrant == 2'(q)),
+      .free_local         (free_local),
+      .free_row           (free_row),
+      .cfg_checkpoint     (cfg_checkpoint[7:2]),
+      .cfg_enable         (cfg_enable[FIRST +: COUNT]),
+      .tile_feed_valid    (tile_feed_valid[FIRST +: COUNT]),
+      .tile_feed_kind     (tile_feed_kind[FIRST*2 +: COUNT*2]),
+      .tile_feed_slot     (tile_feed_slot[FIRST*3 +: COUNT*3]),
+      .tile_feed_index    (tile_feed_index[FIRST*2 +: COUNT*2]),
+      .tile_feed_data     (tile_feed_data[FIRST*128 +: COUNT*128]),
+      .tile_free_valid    (tile_free_valid[FIRST +: COUNT]),
+      .tile_free_row      (tile_free_row[FIRST*4 +: COUNT*4]),
+      .tile_enable        (tile_enable[FIRST +: COUNT]),
+      .tile_checkpoint    (tile_checkpoint[FIRST*6 +: COUNT*6])
     );
   end
 
@@ -645,15 +690,15 @@ module edv_cluster #(
       .gather_data    (tile_gather_data[t*256 +: 256]),
       .gather_ack     (tile_gather_ack[t]),
       .scan_en        (scan_en),
-      .scan_in        (scan_in[t*18 +: 18]),
-      .scan_out       (scan_out[t*18 +: 18])
+      .scan_in        (scan_in[t*19 +: 19]),
+      .scan_out       (scan_out[t*19 +: 19])
     );
   end
 
   // The cluster's own chains are stitched after synthesis
   logic unused_scan_in;
 
-  assign scan_out[18*TILES +: 25] = '0;
-  assign unused_scan_in = ^scan_in[18*TILES +: 25];
+  assign scan_out[19*TILES +: 25] = '0;
+  assign unused_scan_in = ^scan_in[19*TILES +: 25];
 
 endmodule

@@ -1,15 +1,14 @@
 // Dispatcher: deals queued candidates to tiles in runs of one segment.
 //
-// Candidates wait in a 32-entry queue, and a second queue keeps one entry
-// for each group of consecutive candidates of one segment with its size and
-// whether it is closed. A run of eight is dealt while the head group holds at
-// least 16, and the rest of a closed group goes as one run. For each tile and
-// mask set we keep the segment held and the candidates dealt but not yet
-// judged, pick a tile that holds the masks or else the next enabled tile with
-// an empty set, send the four mask words when needed and then one assignment
-// a candidate. A mask word goes from the mask memory output straight to its
-// feeder, which the mask read keeps free of bank words. An assignment waits
-// in the message register until its feeder has a cycle without a bank word.
+// Candidates wait in a 32-entry queue beside a small queue of groups of
+// consecutive candidates of one segment, and a run of eight is dealt while
+// the head group holds at least 16, or the rest of a closed group as one run.
+// For each tile and mask set we keep the segment held and the candidates
+// dealt but not yet judged, and a run goes to a tile that holds its masks or
+// else to the next enabled tile with an empty set. Mask words go from the
+// mask memory straight to the feeder, whose bank reads they hold off, and
+// each assignment waits in the message register for a cycle without a bank
+// word.
 module edv_dispatcher #(
   parameter int TILES = 16
 ) (
@@ -38,21 +37,17 @@ module edv_dispatcher #(
   output logic             release_valid,
   output logic [5:0]       release_index,
 
-  output logic [3:0]       quadrant_reserved,
+  output logic [3:0]       mask_tile,
   output logic             mask_valid,
-  output logic [1:0]       mask_quadrant,
-  output logic [1:0]       mask_local,
   output logic             mask_set,
   output logic [1:0]       mask_index,
 
   input  logic             message_taken,
   output logic             message_valid,
-  output logic [1:0]       message_quadrant,
-  output logic [1:0]       message_local,
+  output logic [3:0]       message_tile,
   output logic [8:0]       message_assignment
 );
 
-  localparam int QUAD = (TILES + 3) / 4;
   localparam int LIMIT = 24;
   localparam int GROUPS = 4;
 
@@ -89,8 +84,7 @@ module edv_dispatcher #(
     assign candidate_row[e] = row;
   end
 
-  // Group queue. Only the head group is dealt and only the newest grows, so
-  // two adders serve every entry.
+  // Group queue
   logic [5:0]        group_segment [GROUPS];
   logic [5:0]        group_size [GROUPS];
   logic [GROUPS-1:0] group_closed;
@@ -286,8 +280,7 @@ module edv_dispatcher #(
   end
 
   // Mask reads and assignments. Mask reads start only once an earlier
-  // assignment has left, so words to one tile stay in order, and each read
-  // keeps its quadrant free of bank words for the cycle its word comes out.
+  // assignment has left, so words to one tile stay in order.
   logic [1:0] mask_word;
   logic       message_free;
   logic       send_assign;
@@ -301,8 +294,6 @@ module edv_dispatcher #(
     send_assign = state == STATE_ASSIGN && message_free;
     candidate_pop = send_assign;
     run_done = send_assign && (run_dealt == run_length - 4'd1);
-    quadrant_reserved = '0;
-    quadrant_reserved[2'(run_tile / QUAD)] = mask_read_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -386,9 +377,7 @@ module edv_dispatcher #(
     end
   end
 
-  // Held segments and outstanding counts, updated in the cycle after the
-  // pick from the run registers. At most one set is chosen and one finishes
-  // a cycle, so two shared adders serve all of them.
+  // Held segments and outstanding counts, a cycle after the pick
   logic [2*TILES-1:0] chosen;
   logic [2*TILES-1:0] finished;
   logic [4:0]         chosen_count;
@@ -427,22 +416,19 @@ module edv_dispatcher #(
     end
   end
 
-  // The run's tile for mask words
-  assign mask_quadrant = 2'(run_tile / QUAD);
-  assign mask_local = 2'(run_tile % QUAD);
+  // Mask word target
+  assign mask_tile = run_tile;
   assign mask_set = run_set;
 
   // Message register for assignments, held until its feeder takes it
   always_ff @(posedge clk) begin
     if (reset) begin
       message_valid <= 1'b0;
-      message_quadrant <= '0;
-      message_local <= '0;
+      message_tile <= '0;
       message_assignment <= '0;
     end else if (send_assign) begin
       message_valid <= 1'b1;
-      message_quadrant <= 2'(run_tile / QUAD);
-      message_local <= 2'(run_tile % QUAD);
+      message_tile <= run_tile;
       message_assignment <= {run_set, candidate_row[candidate_head]};
     end else if (message_taken) begin
       message_valid <= 1'b0;

@@ -1,13 +1,11 @@
 // Quadrant feeder: carries one word a cycle from the centre to the tiles of
 // one quadrant.
 //
-// The centre register takes a mask word from the mask memory, whose read kept
-// the quadrant free of bank words, or the bank word read for this quadrant in
-// the previous cycle, or else the dispatcher's assignment, which waits for a
-// cycle without either. The register and its
-// copies in the channel, one for every two tile columns, also carry a
-// checkpoint row release and the configuration, and each tile decodes its
-// own valid bits from the stage in front of its column.
+// The centre register takes a mask word, the bank word read for this
+// quadrant, or else the waiting assignment, and the channel stages copy it
+// outwards, one stage for every two tile columns. Each stage also carries a
+// checkpoint row release and the configuration, and each tile decodes its own
+// valid bits from the stage in front of its column.
 module edv_feeder #(
   parameter int QUADRANT   = 0,
   parameter int TILE_COUNT = 4,
@@ -50,9 +48,8 @@ module edv_feeder #(
   output logic [TILE_COUNT*6-1:0] tile_checkpoint
 );
 
-  // Centre word, from the one bank read for this quadrant or from the
-  // message. Each source is an AND-OR term with the reset folded in, so the
-  // register needs no hold or reset mux.
+  // Centre word. Each source is an AND-OR term with the reset folded in, so
+  // the register needs no hold or reset mux.
   logic [3:0]   hit;
   logic         bank_valid;
   logic         take_mask;

@@ -1,11 +1,12 @@
 // Job parser with its two-entry skid buffer and the cluster configuration.
 //
-// Beats wait in the skid buffer, so job_tready comes from a register, and the
-// parser works on the oldest beat. A mode register, moved only at the end of
-// a packet, tells a header beat from the rest, and after reset the parser
-// discards up to the first job_tlast without counting. Packets that break a
-// rule are dropped up to their job_tlast and counted once. A configuration
-// packet waits until no accepted candidate is still waiting for its result.
+// Beats wait in the skid buffer, so job_tready comes from a register, and a
+// mode register moved only at packet ends tells a header beat from the rest
+// (after reset it discards up to the first job_tlast without counting).
+// Packets that break a rule are dropped up to their job_tlast and counted
+// once, and a configuration packet waits until every accepted candidate has
+// been judged. Candidate beats go straight into the reference banks, which
+// are reserved a cycle ahead from the beat that will then be at the head.
 module edv_job_parser #(
   parameter int TILES = 16
 ) (
@@ -77,8 +78,7 @@ module edv_job_parser #(
   assign accept = job_tvalid && job_tready;
   assign count_next = entry_count + 2'(accept) - 2'(pop);
 
-  // The two entries are on gated clocks. The first takes the second or the
-  // new beat, and the reset clears the select terms.
+  // Entries on gated clocks, the reset folded into the select terms
   logic       shift;
   logic [1:0] load;
   logic [1:0] entry_clk;

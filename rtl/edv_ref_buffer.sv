@@ -1,17 +1,13 @@
 // Reference buffer: four 256x128 banks holding one row per candidate.
 //
-// The parser writes beat 0 into banks 0 and 1 and beat 1 into banks 2 and 3.
-// It reserves the pair a cycle ahead, so a write never meets a read.
-// Word requests wait in a queue for each chain and bank, and a one-bit order
-// queue for each bank keeps the two chains' requests in arrival order. Each
-// chain has an open flag for each bank, so one busy bank does not hold back
-// requests to the others. At most one bank a cycle reads for each feeder,
-// none while the dispatcher reads a mask word for it, and the word goes from
-// the bank output straight into the feeder register. Rows
-// come from a 256-bit free list and return to it when word 3 has been read
-// or when the parser drops a candidate.
+// The parser writes beat 0 into banks 0 and 1 and beat 1 into banks 2 and 3,
+// reserving the pair a cycle ahead, so a write never meets a read. Word
+// requests wait in a queue for each chain and bank, with a one-bit order
+// queue for each bank and an open flag for each chain and bank, and a bank
+// reads only when its word can go straight from the bank output into the
+// feeder register in the next cycle. Rows come from a 256-bit free list and
+// return when word 3 has been read or when the parser drops a candidate.
 module edv_ref_buffer #(
-  parameter int TILES  = 16,
   parameter int PLACES = 4
 ) (
   input  logic         clk,
@@ -35,7 +31,7 @@ module edv_ref_buffer #(
   input  logic [3:0]   quadrant_reserved,
 
   input  logic [1:0]   request_valid,
-  input  logic [7:0]   request_tile,
+  input  logic [5:0]   request_place,
   input  logic [25:0]  request_item,
   output logic [7:0]   request_open,
 
@@ -46,12 +42,11 @@ module edv_ref_buffer #(
   output logic [511:0] word_data
 );
 
-  localparam int QUAD = (TILES + 3) / 4;
   localparam int DEPTH = 6;
   localparam int OPEN_ROOM = PLACES + 1;
 
   // Queue entry fields. The chain gives the side, so an entry keeps only
-  // whether its tile is in the south quadrant of that side.
+  // whether its tile is in the south quadrant of that side and its column.
   localparam int E_ROW = 0;
   localparam int E_SLOT = 8;
   localparam int E_LOCAL = 11;
@@ -65,19 +60,19 @@ module edv_ref_buffer #(
   logic       held_valid;
   logic [7:0] held_row;
 
-  // Requests by chain, 0 west and 1 east
+  // Requests by chain, 0 west and 1 east, with the tile's south bit and column
   logic [E_WIDTH-1:0] entry_in [2];
   logic [1:0]         word_in [2];
   logic [3:0]         push [2];
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      logic [3:0]  tile;
+      logic [2:0]  place;
       logic [12:0] item;
-      tile = request_tile[x*4 +: 4];
+      place = request_place[x*3 +: 3];
       item = request_item[x*13 +: 13];
       word_in[x] = item[4:3];
-      entry_in[x] = {E_WIDTH{!reset}} & {1'((tile / QUAD) % 2), 2'(tile % QUAD), item[2:0], item[12:5]};
+      entry_in[x] = {E_WIDTH{!reset}} & {place, item[2:0], item[12:5]};
       for (int b = 0; b < 4; b++) begin
         push[x][b] = request_valid[x] && (word_in[x] == 2'(b));
       end

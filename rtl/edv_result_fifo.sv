@@ -1,15 +1,13 @@
 // Result FIFO between clk and fabric_clk.
 //
-// Eight entries of data and last in flip-flops are written on clk and read on
-// fabric_clk. An entry is written in 64-bit quarters, so the packer can place
-// each record of a result beat as it comes, also a few entries ahead of the
-// pointer, and the pointer advances when the beat at it is whole. The write side publishes a Gray count of whole packets at each
-// last beat, and the read side reads while its own packet count differs, so
-// only whole packets cross. The read pointer returns in Gray code for the
-// free count. A fabric reset raises a realign request, and the write side,
-// between packets, clears its pointers and published count and acknowledges.
-// The storage and the published state survive a compute reset, and the write
-// pointer then falls back to the last published entry.
+// Eight entries of data and last are written on clk in 64-bit quarters, so
+// the packer can place each record as it comes, and are read on fabric_clk
+// while the read side's packet count differs from the Gray count that the
+// write side publishes at each last beat. A fabric reset raises a realign
+// request, which the write side answers between packets by clearing its
+// pointers and published count. The storage and the published state survive
+// a compute reset, after which the write pointer falls back to the last
+// published entry.
 module edv_result_fifo (
   input  logic         clk,
   input  logic         reset,
@@ -87,8 +85,7 @@ module edv_result_fifo (
   assign write_entry = write_pointer[2:0] + write_offset;
   assign used = pointer_next - from_gray(read_gray_sync);
 
-  // Each quarter of an entry has a gated clock of its own, so the storage
-  // needs no enable mux in front of its flops.
+  // Entry quarters on gated clocks
   for (genvar e = 0; e < 8; e++) begin : gen_entry
     logic [255:0] data;
     logic         last;

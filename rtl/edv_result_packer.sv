@@ -1,16 +1,13 @@
 // Result packer: judges tile results and writes result packets.
 //
-// Each record from the checkpoint store is judged against the threshold,
-// reported back to the parser and dispatcher, and written straight into the
-// next of the four quarters of the result beat in its FIFO entry. A record is
-// taken only while the FIFO has room for every beat it adds (the result beat
-// for the first record, a checkpoint beat for a drained one), and a packet
-// closes with four records, or after 16 cycles without a new one, when the
-// unused quarters are written with zero. Then comes one checkpoint beat for each
-// drained row in record order, and each row goes back to its tile once read,
-// or at once when its candidate is not within threshold. The next packet
-// collects records while the last one drains, in the entry after the drained
-// beats still to come, and closes once they are written.
+// Each record is judged against the threshold, reported back to the parser
+// and dispatcher, and written into the next quarter of the result beat in its
+// FIFO entry, once the FIFO has room for every beat the record adds. A packet
+// closes with four records, or after 16 cycles without one, and is followed
+// by a checkpoint beat for each drained row, whose row then goes back to its
+// tile (at once for a result outside the threshold). The next packet collects
+// records while the last one drains, in the entry after the beats still to
+// come.
 module edv_result_packer (
   input  logic         clk,
   input  logic         reset,

@@ -26,9 +26,9 @@ module edv_tile (
   input  logic         gather_ack,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [17:0]  scan_in,
+  input  logic [18:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [17:0]  scan_out
+  output logic [18:0]  scan_out
 );
 
   localparam logic [1:0] FEED_WORD = 2'd0;

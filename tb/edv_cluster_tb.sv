@@ -3,8 +3,8 @@
 
 module edv_cluster_tb;
 
-  localparam int SCAN_CHAINS = 313;
-  localparam int TILES = (SCAN_CHAINS - 25) / 18;
+  localparam int SCAN_CHAINS = 272;
+  localparam int TILES = (SCAN_CHAINS - 25) / 19;
   localparam int SCRIPT_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 4096;
   localparam int MAX_ERRORS = 20;

@@ -12,7 +12,3 @@ set swapped [swap_scan_flops $enable_net]
 if { $swapped == 0 } {
   error "scan_flops.tcl: no flop was swapped"
 }
-
-# The flow leaves scan_en free, so that repair buffers its net and the shift
-# paths get hold repair. Sign-off times each mode from its own SDC.
-unset_case_analysis [get_ports scan_en]
