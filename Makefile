@@ -19,7 +19,15 @@ help:
 
 include flow/tile.mk
 include flow/cluster.mk
--include tb/sim.mk
+
+EDV_TILE_PLACED_ODB = $(EDV_TILE_RESULTS)/3_place.odb
+
+# bench runs outside signoff
+sim:
+	$(MAKE) -f tb/sim.mk JOBS=$(THREADS)
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module edv_cluster rtl/*.sv models/fakeram*.v tb/kit_cells.v
 
 # reference model and vectors
 cases:
@@ -31,15 +39,25 @@ ci-function:
 	signoff run signoff/edv_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_edv_tile
 	signoff run signoff/edv_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_edv_cluster
 
+# tile flow through placement, then the cluster's synthesis on the tile's views
+ci-flow:
+	$(MAKE) edv_tile-synth
+	$(MAKE) edv_tile-floorplan
+	$(MAKE) edv_tile-place
+	$(MAKE) edv_tile-abstract
+	$(MAKE) edv_cluster-synth
+
 # constraints before routing, both levels
-ci-early: edv_tile-place edv_cluster-synth
+ci-early:
 	signoff run signoff/edv_tile.toml --early $(EDV_TILE_PLACED_ODB) --out $(BUILD)/signoff/early_edv_tile
 	signoff run signoff/edv_cluster.toml --early $(EDV_CLUSTER_SYNTH_V) --out $(BUILD)/signoff/early_edv_cluster
 
-check-floorplan: edv_tile-place
-	python3 scripts/check_floorplan.py --level edv_tile --odb $(EDV_TILE_PLACED_ODB)
+# The second run corrupts the database and must fail.
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_PLACED_ODB)
+	! openroad -python -exit scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_PLACED_ODB) --bad-input
 
-ci: ci-function ci-early check-floorplan
+ci: ci-function ci-flow ci-early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/edv_tile $(BUILD)/edv_cluster $(BUILD)/signoff

@@ -157,6 +157,7 @@ module edv_cluster #(
   logic [7:0]       push_row;
   logic [5:0]       push_segment;
   logic             push_last;
+  logic             barrier_wait;
   logic             judged;
   logic [3:0]       judged_tile;
   logic             judged_set;
@@ -202,7 +203,8 @@ module edv_cluster #(
     .dispatch_push       (push_valid),
     .dispatch_row        (push_row),
     .dispatch_segment    (push_segment),
-    .dispatch_last       (push_last)
+    .dispatch_last       (push_last),
+    .barrier_wait        (barrier_wait)
   );
 
   // Mask queue
@@ -275,6 +277,7 @@ module edv_cluster #(
     .push_row           (push_row),
     .push_segment       (push_segment),
     .push_last          (push_last),
+    .close_groups       (barrier_wait),
     .push_ready         (push_ready),
     .push_ready_next    (push_ready_next),
     .stale_valid        (stale_valid),

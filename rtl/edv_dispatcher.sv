@@ -21,6 +21,7 @@ module edv_dispatcher #(
   input  logic [7:0]       push_row,
   input  logic [5:0]       push_segment,
   input  logic             push_last,
+  input  logic             close_groups,
   output logic             push_ready,
   output logic             push_ready_next,
 
@@ -143,6 +144,12 @@ module edv_dispatcher #(
         candidate_head <= candidate_head + 5'd1;
       end
       candidate_count <= candidate_count + 6'(push_valid) - 6'(candidate_pop);
+
+      // A configuration waiting at the barrier closes every group, so each
+      // one is dealt whole. The segment itself stays open.
+      if (close_groups) begin
+        group_closed <= '1;
+      end
 
       // A new group closes the one before it
       if (create) begin

@@ -53,7 +53,8 @@ module edv_job_parser #(
   output logic             dispatch_push,
   output logic [7:0]       dispatch_row,
   output logic [5:0]       dispatch_segment,
-  output logic             dispatch_last
+  output logic             dispatch_last,
+  output logic             barrier_wait
 );
 
   logic [5:0] cfg_default_length;
@@ -96,9 +97,13 @@ module edv_job_parser #(
     );
   end
 
+  // With both entries full no beat is accepted, so the full count alone picks
+  // the source and the pop decision only drives the gate.
   always_ff @(posedge entry_clk[0]) begin
-    first_data <= ({256{shift && !reset}} & second_data) | ({256{!shift && !reset}} & job_tdata);
-    first_last <= (shift && !reset && second_last) || (!shift && !reset && job_tlast);
+    first_data <= ({256{entry_count == 2'd2 && !reset}} & second_data) |
+                  ({256{entry_count != 2'd2 && !reset}} & job_tdata);
+    first_last <= (entry_count == 2'd2 && !reset && second_last) ||
+                  (entry_count != 2'd2 && !reset && job_tlast);
   end
 
   always_ff @(posedge entry_clk[1]) begin
@@ -148,6 +153,13 @@ module edv_job_parser #(
   logic        candidate_last;
 
   logic        drop;
+  logic        dropped;
+
+  // A good configuration at the head waits for the in-flight count to reach
+  // zero. The dispatcher closes its groups meanwhile, so the wait can't depend
+  // on candidates that have not been sent.
+  assign barrier_wait = head_valid && (mode == MODE_START) && (head_type == 2'd1) && head_last &&
+                        config_ok && (inflight != '0);
   logic        apply_config;
   logic [1:0]  mode_next;
 
@@ -181,10 +193,12 @@ module edv_job_parser #(
                 pop = 1'b1;
                 drop = 1'b1;
                 mode_next = MODE_DISCARD;
+              end else if (!config_ok) begin
+                pop = 1'b1;
+                drop = 1'b1;
               end else if (inflight == '0) begin
                 pop = 1'b1;
-                apply_config = config_ok;
-                drop = !config_ok;
+                apply_config = 1'b1;
               end
             end
             2'd2: begin
@@ -288,6 +302,7 @@ module edv_job_parser #(
   always_ff @(posedge clk) begin
     if (reset) begin
       mode <= MODE_DISCARD;
+      dropped <= 1'b0;
       reserve_low <= 1'b0;
       reserve_high <= 1'b0;
       inflight <= '0;
@@ -304,7 +319,9 @@ module edv_job_parser #(
       reserve_low <= next_valid && mode_next == MODE_START && next_type == 2'd3 && alloc_next;
       reserve_high <= next_valid && mode_next == MODE_CANDIDATE && dispatch_ready_next;
       inflight <= inflight + 10'(dispatch_push) - 10'(result_judged);
-      if (drop) begin
+      // counted a cycle after the drop, off the decision path
+      dropped <= drop;
+      if (dropped) begin
         drop_count <= drop_count + 15'd1;
       end
       if (alloc_take) begin

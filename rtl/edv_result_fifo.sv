@@ -118,6 +118,26 @@ module edv_result_fifo (
     assign entry_last[e] = last;
   end
 
+  // Both crossing counts must step by exactly one Gray bit, so that a skewed
+  // sample on the other side is either the old or the new count.
+  function automatic logic one_bit_step(input logic [3:0] current, input logic [3:0] following);
+    logic [3:0] flipped;
+    flipped = current ^ following;
+    return (flipped != '0) && ((flipped & (flipped - 4'd1)) == '0);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!realign && write_advance && write_last) begin
+      assert (one_bit_step(published_gray, to_gray(published_count + 4'd1)));
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_reset && load) begin
+      assert (one_bit_step(read_gray, to_gray(read_pointer + 4'd1)));
+    end
+  end
+
   // The published state is left alone by the compute reset, so packets
   // already counted still leave. Only the realign handshake clears it.
   always_ff @(posedge clk) begin

@@ -2,7 +2,7 @@ include = "signoff/edv_cluster.limits.toml"
 design = "designs/edv_cluster.json"
 
 [files]
-synth = "build/edv_cluster/results/asap7/edv_cluster/base/1_synth.v"
+synth = "build/edv_cluster/results/asap7/edv_cluster/base/1_2_yosys.v"
 odb = "build/edv_cluster/results/asap7/edv_cluster/base/6_final.odb"
 gds = "build/edv_cluster/results/asap7/edv_cluster/base/6_final.gds"
 

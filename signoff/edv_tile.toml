@@ -2,7 +2,7 @@ include = "signoff/edv_tile.limits.toml"
 design = "designs/edv_tile.json"
 
 [files]
-synth = "build/edv_tile/results/asap7/edv_tile/base/1_synth.v"
+synth = "build/edv_tile/results/asap7/edv_tile/base/1_2_yosys.v"
 odb = "build/edv_tile/results/asap7/edv_tile/base/6_final.odb"
 gds = "build/edv_tile/results/asap7/edv_tile/base/6_final.gds"
 
@@ -36,3 +36,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# The cluster's SRAMs, which the tile's bench (the cluster bench) simulates
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]

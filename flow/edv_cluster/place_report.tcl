@@ -30,6 +30,9 @@ proc pin_xy { pin } {
 # from start to end, and the length of the wires the path runs along.
 proc path_line { path_end } {
   set pins [lreverse [[$path_end path] pins]]
+  while { [llength $pins] > 1 && [sta::is_clock [lindex $pins 0]] } {
+    set pins [lrange $pins 1 end]
+  }
   set cells -1
   set wire 0.0
   set previous {}
@@ -98,7 +101,9 @@ close $stream
 
 # congestion
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file -verbose
+# The clock and scan_en have no tree yet, so nets above 1000 pins are left out.
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 \
+  -congestion_report_file $congestion_file -verbose
 gui::dump_heatmap Routing $::env(REPORTS_DIR)/3_place_congestion.csv
 
 # pictures
