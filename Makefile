@@ -57,7 +57,11 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_PLACED_ODB)
 	! openroad -python -exit scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_PLACED_ODB) --bad-input
 
-ci: ci-function ci-flow ci-early check-floorplan
+# The function checks and the flow run side by side: 8 threads and 6.
+ci:
+	$(MAKE) --output-sync=target -j 2 ci-function ci-flow
+	$(MAKE) ci-early
+	$(MAKE) check-floorplan
 
 clean:
 	rm -rf $(BUILD)/edv_tile $(BUILD)/edv_cluster $(BUILD)/signoff

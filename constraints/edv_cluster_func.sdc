@@ -56,10 +56,14 @@ for { set chain 0 } { $chain < $last_chain } { incr chain } {
   lappend compute_scan_inputs "scan_in\[$chain\]"
   lappend compute_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay 0 {*}$compute_clock [get_ports $compute_scan_inputs]
-set_output_delay 0 {*}$compute_clock [get_ports $compute_scan_outputs]
-set_input_delay 0 {*}$fabric_clock [get_ports "scan_in\[$last_chain\]"]
-set_output_delay 0 {*}$fabric_clock [get_ports "scan_out\[$last_chain\]"]
+set_input_delay -max 375 {*}$compute_clock [get_ports $compute_scan_inputs]
+set_input_delay -min 0 {*}$compute_clock [get_ports $compute_scan_inputs]
+set_output_delay -max 375 {*}$compute_clock [get_ports $compute_scan_outputs]
+set_output_delay -min 0 {*}$compute_clock [get_ports $compute_scan_outputs]
+set_input_delay -max 375 {*}$fabric_clock [get_ports "scan_in\[$last_chain\]"]
+set_input_delay -min 0 {*}$fabric_clock [get_ports "scan_in\[$last_chain\]"]
+set_output_delay -max 375 {*}$fabric_clock [get_ports "scan_out\[$last_chain\]"]
+set_output_delay -min 0 {*}$fabric_clock [get_ports "scan_out\[$last_chain\]"]
 # In this mode scan_en holds every scan mux on its data input, so what the
 # scan ports carry is never used, and the farthest tile is 950 um from them.
 # Only their hold is timed here. Shift mode times both.

@@ -241,10 +241,8 @@ class Cluster:
         return self.candidate(first, data, position)
 
     def configure(self, data):
-        # The barrier waits for candidates that the dispatcher deals only once their segment is closed, so a stream
-        # with a configuration inside an open segment never finishes. We refuse to generate one.
-        if self.open_rows:
-            raise ValueError(f"configuration packet while segments {sorted(self.open_rows)} are open")
+        # A good configuration waits until every earlier candidate is judged, even inside an open segment, whose
+        # later candidates then take the new values and the segment's masks. A refused one counts at once.
         threshold = (data >> 2) & 0xFF
         length = (data >> 10) & 0x3F
         checkpoint = (data >> 16) & 0xFF
@@ -277,6 +275,11 @@ class Cluster:
         self.accepted.append(candidate)
         self.pending.append(candidate)
         return candidate
+
+    def judged_after_drop(self, count):
+        """The last count candidates can't be judged before the newest drop is counted, so their records include it."""
+        for candidate in self.accepted[-count:]:
+            candidate.low = self.dropped
 
     def finish(self):
         """Close the count ranges and score every accepted candidate."""

@@ -6,6 +6,39 @@ synth = "build/edv_cluster/results/asap7/edv_cluster/base/1_2_yosys.v"
 odb = "build/edv_cluster/results/asap7/edv_cluster/base/6_final.odb"
 gds = "build/edv_cluster/results/asap7/edv_cluster/base/6_final.gds"
 
+# Ports and modes that the specification's limits leave open. In func the
+# scan ports take the job port's budget, though only their hold is timed,
+# since scan_en holds every scan mux on its data input. In shift the stream ports keep their func
+# budgets. Clocks and resets take the stream ports' driver.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "job_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/edv_cluster_func.sdc"]
@@ -26,7 +59,7 @@ model = ["models/fakeram7_64x256.v"]
 name = "edv_tile"
 lef = "build/edv_tile/abstract/edv_tile.lef"
 gds = "build/edv_tile/results/asap7/edv_tile/base/6_final.gds"
-lib = { slow = "build/edv_tile/abstract/edv_tile_slow.lib", fast = "build/edv_tile/abstract/edv_tile_fast.lib" }
+lib = { slow = "build/edv_tile/abstract/edv_tile_slow.lib", typical = "build/edv_tile/abstract/edv_tile_typical.lib", fast = "build/edv_tile/abstract/edv_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

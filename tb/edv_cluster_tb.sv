@@ -290,6 +290,7 @@ module edv_cluster_tb;
       repeat (16) clk_step();
     end
     source_waiting = 1'b0;
+    $display("script line %0d: results in after %0d cycles, %0d allowed", position, cycle - start, timeout);
     start = cycle;
     while (exposed_waiting() && (cycle - last_result_cycle < QUIET_CYCLES || cycle - start < QUIET_CYCLES)) repeat (16) clk_step();
     last_progress = cycle;

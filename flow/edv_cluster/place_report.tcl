@@ -90,10 +90,34 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 >> $timing_file
 
-# worst paths at the slow corner, one for each endpoint
+# Failing endpoints at the slow corner by unit, then the worst path of each
+# unit and the 100 worst endpoints
+set units {}
+set worst_paths {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20000 \
+                   -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+  set endpoint [get_full_name [$path_end pin]]
+  regsub {\.[^.]*$} $endpoint {} unit
+  if { ![dict exists $units $unit] } {
+    dict set units $unit [list [sta::time_sta_ui [$path_end slack]] 0 0.0]
+    lappend worst_paths [path_line $path_end]
+  }
+  lassign [dict get $units $unit] worst count total
+  dict set units $unit [list $worst [incr count] [expr { $total + [sta::time_sta_ui [$path_end slack]] }]]
+}
 set stream [open $paths_file w]
+puts $stream "Failing endpoints at the slow corner by unit (ps)\n"
+puts $stream "   worst  endpoints       total  unit"
+dict for {unit figures} $units {
+  lassign $figures worst count total
+  puts $stream [format "%8.1f %10d %11.1f  %s" $worst $count $total $unit]
+}
+puts $stream "\nWorst path of each unit: slack, cells, start to end distance, wire length\n"
 puts $stream "   slack cells  dist um  wire um  startpoint -> endpoint"
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+puts $stream [join $worst_paths "\n"]
+puts $stream "\nWorst endpoints\n"
+puts $stream "   slack cells  dist um  wire um  startpoint -> endpoint"
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
                    -endpoint_path_count 1 -sort_by_slack] {
   puts $stream [path_line $path_end]
 }
