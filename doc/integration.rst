@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The cluster is one hardened partition, ``edv_cluster``, with 16 hardened
+The cluster is one hardened partition, ``edv_cluster``, with 13 hardened
 ``edv_tile`` instances and eight SRAMs inside. The accelerator places eight
 of them in its cluster column, each between the chaining cluster on its north
 edge and the traceback cluster on its south edge.

@@ -365,16 +365,19 @@ chains would hold 412 each, over the limit of 400.
 Cluster
 ~~~~~~~
 
-The first synthesis of the top gave 37,842 cells of its own logic, with
-9,213 flops (run ``cluster-place-1``). We set ``TILES`` so that ``TILES``
-times the tile's cells plus the top's cells comes nearest 432,000:
+The synthesis of the top in this release gave 33,609 cells of its own logic,
+with 8,372 flops, and the tile gave 29,781 (run ``synth-13`` in ``runs/``).
+The plan's 16,000 top cells left out the inverters that ASAP7's flops need
+(they have only an inverted output) and the width of the data multiplexers.
+We set ``TILES`` so that ``TILES`` times the tile's cells plus the top's cells
+comes nearest 432,000:
 
 =======  ===========  ===============
 TILES    cells        from 432,000
 =======  ===========  ===============
-12       395,202      -36,798
-13       424,982      -7,018
-14       454,762      +22,762
+12       390,981      -41,019
+13       420,762      -11,238
+14       450,543      +18,543
 =======  ===========  ===============
 
 So ``TILES`` is 13. The top's flops fill 24 chains on ``clk`` and one on

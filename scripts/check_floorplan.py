@@ -11,7 +11,6 @@ UTILIZATION_TOLERANCE = 3.0
 TILE_M6_SHARE = 15.0
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX_FLOPS = 400
-TILE_CHAINS = 18
 ROUTING_TOP = {"edv_tile": "M5", "edv_cluster": "M7"}
 SUPPLY_TOP = {"edv_tile": "M6", "edv_cluster": "M9"}
 
@@ -130,9 +129,12 @@ def check_tile(block, config):
     share = 100.0 * len(blocked) / tracks
     check(share <= TILE_M6_SHARE, "tile M6 reservation", f"straps take {len(blocked)} of {tracks} M6 tracks ({share:.1f}%), limit {TILE_M6_SHARE}%")
 
+    # One chain for each scan_in bit of the tile
+    chains = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")])
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
-    per_chain = -(-len(scan) // TILE_CHAINS)
-    check(per_chain <= CHAIN_MAX_FLOPS, "tile chain length", f"{len(scan)} scan flops in {TILE_CHAINS} chains, {per_chain} a chain, limit {CHAIN_MAX_FLOPS}")
+    per_chain = -(-len(scan) // chains) if chains else len(scan)
+    check(chains > 0 and per_chain <= CHAIN_MAX_FLOPS, "tile chain length",
+          f"{len(scan)} scan flops in {chains} chains, {per_chain} a chain, limit {CHAIN_MAX_FLOPS}")
 
 
 def check_cluster(block, config):

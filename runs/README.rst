@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are
+at SS for setup and FF for hold, in ps, with ideal clocks until a clock tree
+is built. Overflow is global-route overflow, and DRC counts the router's
+markers.
+
+=================  ===========  ==========  ==========  ======  ========  =====  =============  ========================
+run                stage        WNS         TNS         hold    overflow  DRC    area (um2)     record
+=================  ===========  ==========  ==========  ======  ========  =====  =============  ========================
+tile-place-1       placement    +73.3       0           +9.5    not run   -      4,835 cells    tile-place-1.rst
+tile-place-2       placement    +155.4      0           +9.6    not run   -      4,795 placed   tile-place-2.rst
+cluster-place-1    placement    -260.7      -220,569    -8.6    see rec.  -      92,835 synth   cluster-place-1.rst
+synth-13           placement    +137.1      0           +9.5    not run   -      4,295 synth    synth-13.rst
+bench-workload     RTL bench    -           -           -       -         -      -              bench-workload.rst
+=================  ===========  ==========  ==========  ======  ========  =====  =============  ========================
+
+``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
+so its figures are those of the earlier strip.

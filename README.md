@@ -27,16 +27,16 @@ signoff run yet, so the design is **not signed off**. Open items stand in
 | target | figure | measured | run |
 |---|---|---|---|
 | throughput, `cells_per_tile_cycle` | at least 486 | 511.6 | bench `test=workload` |
-| tile setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | +155.4 ps | [tile-place-2](runs/tile-place-2.rst) |
-| cluster setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | see run | [cluster-place-1](runs/cluster-place-1.rst) |
+| tile setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | +137.1 ps | [synth-13](runs/synth-13.rst) |
+| cluster setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | -260.7 ps with 16 tiles, not yet placed with 13 (open) | [cluster-place-1](runs/cluster-place-1.rst) |
 | tile utilization | 58% | 58% at the floorplan, 57.0% placed | [tile-place-2](runs/tile-place-2.rst) |
-| channels between tiles | at most 12 um | 11.88 um | [cluster-place-1](runs/cluster-place-1.rst) |
+| channels between tiles | at most 12 um | 11.88 um (16-tile strip) | [cluster-place-1](runs/cluster-place-1.rst) |
 | tile M6 under straps | at most 15% of tracks | 7.7% | [tile-place-2](runs/tile-place-2.rst) |
-| SLVT share, tile | at most 25% of cells | 11.4% (placed) | [tile-place-2](runs/tile-place-2.rst) |
+| SLVT share, tile | at most 25% of cells | 11.4% (placed) | [synth-13](runs/synth-13.rst) |
 | stage balance | within 120 ps | 170 ps (placed, ideal clocks) | [tile-place-2](runs/tile-place-2.rst) |
 | scan chains | at most 400 flops | 390 a tile chain (19 chains), not stitched | [tile-place-2](runs/tile-place-2.rst) |
 | pass latency | 8 cycles in every instance | RTL assertions pass in all bench runs | bench |
-| cells | 432,000 planned | 424,982 (13 x 29,780 + 37,842) | first synthesis |
+| cells | 432,000 planned | 420,762 (13 x 29,781 + 33,609) | [synth-13](runs/synth-13.rst) |
 
 ## Tools
 
