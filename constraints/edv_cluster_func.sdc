@@ -47,8 +47,8 @@ set result_outputs [get_ports {res_tdata[*] res_tvalid res_tlast}]
 set_output_delay -max 560 {*}$fabric_clock $result_outputs
 set_output_delay -min 0 {*}$fabric_clock $result_outputs
 
-# Scan ports, on the clock of their chain. The last chain is the one on
-# fabric_clk.
+# Scan ports, on the clock of their chain, with the job port's budget. The
+# last chain is the one on fabric_clk.
 set last_chain [expr { [llength [get_ports {scan_in[*]}]] - 1 }]
 set compute_scan_inputs {}
 set compute_scan_outputs {}

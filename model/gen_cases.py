@@ -348,18 +348,55 @@ def configuration():
             script.run(8, lambda s: s.random.choice((40, 80, 120, 160)), length_field=0)
             script.run(4, lambda s: s.random.choice((4, 20, 100, 160)))
 
-    # Refused, so the old values stay
+    # Refused at once while the candidates before it are in flight, so their records count it
     script.config(threshold=30, default_length=25, checkpoint=60, mask=0x00F0)
     refused = [dict(default_length=0), dict(default_length=41), dict(default_length=63), dict(checkpoint=0),
-               dict(checkpoint=2), dict(checkpoint=98), dict(checkpoint=164), dict(checkpoint=255), dict(mask=0)]
+               dict(checkpoint=2), dict(checkpoint=98), dict(checkpoint=164), dict(checkpoint=255), dict(mask=0),
+               dict(mask=0xE000), dict(mask=0x2000)]
     for change in refused:
-        values = dict(threshold=0, default_length=1, checkpoint=4, mask=0xFFFF) | change
-        script.config(**values)
         script.run(6, lambda s: s.random.choice((60, 100, 160)), length_field=0)
+        script.config(**(dict(threshold=0, default_length=1, checkpoint=4, mask=0xFFFF) | change))
+        script.cluster.judged_after_drop(6)
     script.config(threshold=30, default_length=25, checkpoint=60, mask=0x00F0)
-    for change in refused[:4]:
+    for change in refused[:4] + refused[-2:]:
         script.config(**(dict(threshold=0, default_length=1, checkpoint=4, mask=0xFFFF) | change))
     script.run(8, 100, length_field=0)
+
+    # Inside open segments. The barrier deals the open groups, and the later candidates form new runs that take
+    # the new values and the segment's masks, from another tile once the mask moves.
+    script.config(threshold=255, checkpoint=96, mask=0x1FFF)
+    query = script.new_query()
+    near = lambda: script.near(query, script.random.randint(0, 12), 160)
+    script.segment(20, query)
+    script.config(threshold=12, default_length=30, checkpoint=40)
+    for _ in range(6):
+        script.candidate(20, False, near(), 0)
+    script.config(threshold=40, default_length=40, checkpoint=120)
+    for _ in range(20):
+        script.candidate(20, False, near(), script.random.choice((0, 0, 25, 33)))
+    script.config(threshold=8, default_length=39, checkpoint=156, mask=0x0002)
+    script.config(threshold=20, default_length=39, checkpoint=156, mask=0x0004)
+    for _ in range(3):
+        script.candidate(20, False, near(), 0)
+    script.config(threshold=0, default_length=1, checkpoint=4, mask=0xE000)
+    script.cluster.judged_after_drop(3)
+    for _ in range(2):
+        script.candidate(20, False, near(), 0)
+    script.config(threshold=24, default_length=40, checkpoint=80, mask=0x1FFF)
+    script.candidate(20, True, near(), 0)
+
+    # Two segments open and interleaved across a configuration
+    queries = {21: script.new_query(), 22: script.new_query()}
+    for index, query in queries.items():
+        script.segment(index, query)
+    order = [21] * 11 + [22] * 7
+    script.random.shuffle(order)
+    for number, index in enumerate(order):
+        if number in (5, 12):
+            script.config(threshold=10 + number, default_length=20 + number, checkpoint=4 * number)
+        last = index not in order[number + 1:]
+        script.candidate(index, last, script.near(queries[index], script.random.randint(0, 16), 160),
+                         script.random.choice((0, 40)))
     script.write()
 
 
@@ -368,10 +405,20 @@ def tiles():
     script.flush()
     for _ in range(8):
         script.run(8, 160)
-    for mask in (0x0001, 0x8000, 0x0000, 0x8001, 0x0010):
+
+    # Each tile alone, with a second segment for its other mask set. Mask bits at or above TILES are ignored.
+    for tile in range(TILES):
+        script.config(threshold=30, mask=1 << tile | (0xE000 if tile % 4 == 0 else 0))
+        script.run(8, 160)
+        script.run(3, 160)
+
+    # Masks with no tile below TILES are refused, so the mask before them stays
+    for mask in (0x8000, 0x0000, 0x00F0, 0xE000, 0x2000, 0x8001):
         script.config(threshold=30, mask=mask)
         for _ in range(3):
             script.run(8, 160)
+    script.config(threshold=30, mask=0x1000)
+    script.run(8, 160)
     script.wait_results()
 
     # Compute reset while the other tiles are gated
@@ -421,6 +468,26 @@ def drain():
         script.run(script.random.choice((1, 1, 2)), lambda s: s.random.choice((100, 160)), reference=near,
                    gap=lambda: script.random.randint(0, 24))
     script.wait_results(timeout=12000)
+
+    # One tile behind a stalled port, with its checkpoint buffer full. Its slots still take candidates and hold
+    # at the checkpoint column, so when the port is freed none has a whole window (320 cycles) left to compute.
+    within = lambda s, query, bases: s.near(query, s.random.randint(0, 4), bases)
+    script.ready(FREE)
+    script.config(threshold=255, checkpoint=160, mask=0x0040)
+    script.ready(STALLED)
+    script.run(20, 160, reference=within)
+    script.idle(1500)
+    script.ready(FREE)
+    script.wait_results(timeout=240)
+
+    # Large segments behind a quarter-rate port, so that every reference row is in use and rows are reused at once
+    script.config(threshold=255)
+    script.ready(QUARTER)
+    for _ in range(8):
+        script.run(48, 160, reference=within)
+    script.ready(FREE)
+    script.wait_results(timeout=12000)
+    script.config()
     script.write()
 
 
@@ -475,8 +542,7 @@ def malformed():
         script.beat(model.candidate_beats(1, 9, True, 0, script.random_bases(160))[0], False)
         script.beat(decoy(), True)
 
-    # Segment packets go to rows that are free, and configurations come only between closed segments,
-    # because a barrier waits for candidates that the dispatcher holds until their segment is closed.
+    # Segment packets go to rows that are free
     def bad(kind, open_index, closed_index):
         reference = script.random_bases(160)
         if kind == 0:
@@ -513,21 +579,21 @@ def malformed():
         elif kind == 11:
             script.candidate(50 + rand.randrange(14), False, reference, 40)
 
-    # Each kind between good candidates of an open segment
+    # Each kind between good candidates of an open segment, and a good configuration inside it
     closed = script.run(1, 160, index=2)
     for round_ in range(2):
         query = script.new_query()
         script.segment(1, query)
-        for kind in (0, 1, 5, 6, 7, 8, 9, 10, 11):
+        for kind in (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11):
             before = script.cluster.drops
             bad(kind, 1, closed)
             assert script.cluster.drops == before + 1 + (kind == 7), (kind, script.cluster.last_drop)
             script.candidate(1, False, script.mixed(query, 160), rand.choice((0, 40, 20)))
+        script.config(threshold=16 + round_, gap=rand.choice((0, 2)))
         script.candidate(1, True, script.mixed(query, 160), 40)
         for kind in (2, 3, 4):
             bad(kind, 1, closed)
             script.run(2, 160)
-        script.config(threshold=16 + round_, gap=rand.choice((0, 2)))
 
     # Dropped candidates past the size of the reference buffer, so a leaked row would stop the cluster
     query = script.new_query()
@@ -543,7 +609,7 @@ def malformed():
     for _ in range(4):
         script.run(8, 160)
         for _ in range(3):
-            bad(rand.choice((0, 1, 6, 11)), 4, closed)
+            bad(rand.choice((0, 1, 2, 3, 4, 6, 11)), 4, closed)
     script.config()
     script.run(8, 160)
     script.write()
@@ -558,7 +624,7 @@ def main():
         old.unlink()
     for run in RUNS:
         run()
-    (CASES / "README").write_text("Every file here is generated by model/gen_cases.py; run it again after a change.\n")
+    (CASES / "README").write_text(FIRST_LINE + "Job scripts and expected results of the bench runs. Run make cases after a change to the model.\n")
 
 
 if __name__ == "__main__":

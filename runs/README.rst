@@ -13,8 +13,10 @@ tile-place-1       placement    +73.3       0           +9.5    not run   -     
 tile-place-2       placement    +155.4      0           +9.6    not run   -      4,795 placed   tile-place-2.rst
 cluster-place-1    placement    -260.7      -220,569    -8.6    see rec.  -      92,835 synth   cluster-place-1.rst
 synth-13           placement    +137.1      0           +9.5    not run   -      4,295 synth    synth-13.rst
+cluster-place-2    global pl.   not run     -           -       stalled   -      5,814 cells    cluster-place-2.rst
 bench-workload     RTL bench    -           -           -       -         -      -              bench-workload.rst
 =================  ===========  ==========  ==========  ======  ========  =====  =============  ========================
 
 ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
-so its figures are those of the earlier strip.
+so its figures are those of the earlier strip. ``cluster-place-2``, the first
+with 13 tiles, was stopped in global placement because it did not converge.

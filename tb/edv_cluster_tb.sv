@@ -10,6 +10,9 @@ module edv_cluster_tb;
   localparam int MAX_ERRORS = 20;
   localparam int STALL_LIMIT = 5000;
   localparam int QUIET_CYCLES = 1000;
+  // The core reset leaves its two-flop synchronizer on the second edge after rst_n rises, then passes the core
+  // reset register, two channel stages, two tile stages and the done register, so job_tready can't rise sooner.
+  localparam int READY_EDGES = 8;
   localparam real FABRIC_PERIOD = 1.25;
   localparam real SETTLE = 0.05;
   localparam logic [31:0] MAGIC = 32'hED5CA5E5;
@@ -486,6 +489,8 @@ module edv_cluster_tb;
   // Sampled at the falling edge, where the bench's own inputs and the registered outputs are both settled.
   logic source_held = 1'b0;
   logic [256:0] source_beat = '0;
+  logic reset_seen = 1'b1;
+  longint release_cycle = -1;
 
   initial begin
     repeat (2) @(negedge clk);
@@ -495,7 +500,15 @@ module edv_cluster_tb;
         if (!rst_n && job_tready !== 1'b0) error("job_tready high during the compute reset");
         if (rst_n && $isunknown(job_tready)) error("job_tready is unknown");
         if (source_held && (job_tvalid !== 1'b1 || {job_tlast, job_tdata} !== source_beat)) error("bench job source broke AXI4-Stream");
+        if (rst_n && reset_seen) release_cycle = cycle;
+        if (rst_n && job_tready === 1'b1 && release_cycle >= 0) begin
+          if (cycle - release_cycle < READY_EDGES)
+            error($sformatf("job_tready rose %0d cycles after rst_n, before the reset can have left the tiles",
+                            cycle - release_cycle));
+          release_cycle = -1;
+        end
       end
+      reset_seen = !rst_n;
       if (rst_n && job_tvalid && job_tready) link_beats++;
       if (rst_n && job_tvalid && !job_tready) link_refused++;
       source_held = job_tvalid && !job_tready && rst_n;

@@ -122,11 +122,18 @@ place_edge south $result_slots [expr { $centre_west + 4 }] [expr { $centre_east 
 
 # West end, north to south: the scan chains of the north tile row, the
 # cluster's own chains with the clocks and resets at the middle channel, then
-# the chains of the south row. Tile t holds chains 18t to 18t + 17, and
-# quadrants 0 and 2 form the north row.
+# the chains of the south row. Tile t holds as many chains as the tile has
+# scan inputs, starting at chain t times that, and quadrants 0 and 2 form the
+# north row.
 set quadrant_tiles [expr { ($tiles + 3) / 4 }]
-set chain_count [expr { [dict size [dict get $buses scan_in]] }]
-set own_first [expr { 18 * $tiles }]
+set tile_chains 0
+foreach mterm [$tile_master getMTerms] {
+  if { [string match {scan_in*} [$mterm getName]] } {
+    incr tile_chains
+  }
+}
+set chain_count [dict size [dict get $buses scan_in]]
+set own_first [expr { $tile_chains * $tiles }]
 
 proc chain_pins { first last } {
   set names {}
@@ -139,7 +146,8 @@ proc chain_pins { first last } {
 set north_chains {}
 set south_chains {}
 for { set tile 0 } { $tile < $tiles } { incr tile } {
-  set pins [chain_pins [expr { 18 * $tile }] [expr { 18 * $tile + 17 }]]
+  set first [expr { $tile_chains * $tile }]
+  set pins [chain_pins $first [expr { $first + $tile_chains - 1 }]]
   if { ($tile / $quadrant_tiles) % 2 == 0 } {
     lappend north_chains {*}$pins
   } else {
@@ -153,7 +161,7 @@ set west_slots [concat [lreverse $south_chains] \
   {{}} [take_bits rst_n] [take_bits fabric_rst_n] {{}} [take_bits clk] {{}} \
   [take_bits fabric_clk] {{}} [take_bits scan_en] {{}} \
   [lrange $own_chains $middle end] $north_chains]
-place_edge west $west_slots 2 [expr { $die_height - 2 }] {M4 M6}
+place_edge west $west_slots 2 [expr { $die_height - 2 }] {M6 M6}
 
 if { [dict size $buses] > 0 } {
   error "pins.tcl: ports without a place: [dict keys $buses]"

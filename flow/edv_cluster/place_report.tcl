@@ -125,10 +125,11 @@ close $stream
 
 # congestion
 source $::env(FASTROUTE_TCL)
-# The clock and scan_en have no tree yet, so nets above 1000 pins are left out.
-global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 \
+# The clock and scan_en have no tree yet, so nets above 1000 pins are left
+# out. Two rounds of rerouting show where the overflow stays, and each further
+# round costs minutes.
+global_route -allow_congestion -congestion_iterations 2 -skip_large_fanout_nets 1000 \
   -congestion_report_file $congestion_file -verbose
-gui::dump_heatmap Routing $::env(REPORTS_DIR)/3_place_congestion.csv
 
 # pictures
 if { [ord::openroad_gui_compiled] } {

@@ -19,18 +19,20 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Status
 
-The RTL, bench, constraints and flow through detailed placement are in place
-for both levels. Neither level has a clock tree, routing, GDS or a whole
-signoff run yet, so the design is **not signed off**. Open items stand in
+The RTL, bench, constraints and flow are in place for both levels. The tile
+is placed at full size with timing met; the cluster's floorplan with 13 tiles
+is built and checked, but its global placement has not yet converged. Neither
+level has a clock tree, routing, GDS or a whole signoff run yet, so the design
+is **not signed off**. Open items stand in
 [signoff/pending](signoff/pending).
 
 | target | figure | measured | run |
 |---|---|---|---|
 | throughput, `cells_per_tile_cycle` | at least 486 | 511.6 | bench `test=workload` |
 | tile setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | +137.1 ps | [synth-13](runs/synth-13.rst) |
-| cluster setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | -260.7 ps with 16 tiles, not yet placed with 13 (open) | [cluster-place-1](runs/cluster-place-1.rst) |
+| cluster setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | -260.7 ps with 16 tiles; with 13 tiles global placement did not converge (open) | [cluster-place-1](runs/cluster-place-1.rst), [cluster-place-2](runs/cluster-place-2.rst) |
 | tile utilization | 58% | 58% at the floorplan, 57.0% placed | [tile-place-2](runs/tile-place-2.rst) |
-| channels between tiles | at most 12 um | 11.88 um (16-tile strip) | [cluster-place-1](runs/cluster-place-1.rst) |
+| channels between tiles | at most 12 um | 11.88 um | [cluster-place-2](runs/cluster-place-2.rst) |
 | tile M6 under straps | at most 15% of tracks | 7.7% | [tile-place-2](runs/tile-place-2.rst) |
 | SLVT share, tile | at most 25% of cells | 11.4% (placed) | [synth-13](runs/synth-13.rst) |
 | stage balance | within 120 ps | 170 ps (placed, ideal clocks) | [tile-place-2](runs/tile-place-2.rst) |
