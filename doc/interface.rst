@@ -301,7 +301,8 @@ reset            effect
 ``rst_n``        Clears the whole compute domain, tiles included, with every clock
                  gate open. ``job_tready`` falls as soon as ``rst_n`` is asserted
                  and rises only after the reset has been released in the farthest
-                 tile. Work in the compute domain is lost. Result packets already
+                 tile, at the earliest 8 ``clk`` cycles after
+                 ``rst_n`` rises. Work in the compute domain is lost. Result packets already
                  published to the result FIFO still leave whole on the result
                  port, and a packet being written is discarded.
 ``fabric_rst_n`` Clears the read side of the result FIFO and the output register,
