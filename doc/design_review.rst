@@ -71,7 +71,7 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - The centre could not hold the eight SRAMs with pin channels
      - high
      - 256x128 macros upright across the middle channel in back-to-back pairs
-     - Cluster placement with legal macros (``runs/cluster-place-1.rst``) and
+     - Cluster placement with legal macros (``runs/cluster-place-3.rst``) and
        ``scripts/check_floorplan.py``. Global route overflow is not yet judged
    * - R9
      - The tile area left out the scan flops

@@ -407,7 +407,8 @@ Floorplan
 
 The cluster is a strip of about 5:1 between its two neighbours. With 13
 tiles of 93.3 um, seven in the north row and six in the south row, it is
-about 1,000 x 200 um. Tiles sit in two rows with
+899.4 x 200.9 um (4.5:1), with one tile slot empty at the west end of the
+south row. Tiles sit in two rows with
 plain channels of at most 12 um between them. The north row is placed R0 with
 every tile pin on its south edge, and the south row is mirrored (MX), so the
 same pins face north across the middle channel. The pins are ordered along the

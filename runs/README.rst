@@ -14,9 +14,11 @@ tile-place-2       placement    +155.4      0           +9.6    not run   -     
 cluster-place-1    placement    -260.7      -220,569    -8.6    see rec.  -      92,835 synth   cluster-place-1.rst
 synth-13           placement    +137.1      0           +9.5    not run   -      4,295 synth    synth-13.rst
 cluster-place-2    global pl.   not run     -           -       stalled   -      5,814 cells    cluster-place-2.rst
+cluster-place-3    placement    +20.6       0           -7.7    27,451    -      5,881 cells    cluster-place-3.rst
 bench-workload     RTL bench    -           -           -       -         -      -              bench-workload.rst
 =================  ===========  ==========  ==========  ======  ========  =====  =============  ========================
 
 ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
-with 13 tiles, was stopped in global placement because it did not converge.
+with 13 tiles, was stopped in global placement because it did not converge;
+``cluster-place-3`` placed without the routability mode.

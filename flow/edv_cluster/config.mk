@@ -75,5 +75,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# The routability mode spread the cells for 45 minutes and raised the wire
+# length from 1.2 m to 19.5 m, but the overflow stayed, because it sits in the
+# fixed channels that spreading can't widen.
 export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(EDV_CLUSTER_FLOW)/place_checks.tcl

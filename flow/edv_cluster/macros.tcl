@@ -1,6 +1,5 @@
 # Tile and SRAM placement
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 proc instances_of { master_name } {
@@ -45,17 +44,26 @@ set die [$block getDieArea]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
 # tiles
-# Tile t sits in quadrant t / columns (west-north, west-south, east-north,
-# east-south) at column t % columns, counted from the centre outwards, as the
-# feeders and chains number them. The north row keeps its pins on the south
-# edge and the south row is mirrored, so every tile faces the middle channel.
+# Quadrants are west-north, west-south, east-north and east-south. They take
+# TILES / 4 tiles each, and the first TILES % 4 of them one more, numbered in
+# that order, as edv_cluster.sv deals them to the feeders and chains. Within
+# a quadrant the columns count from the centre outwards. The north row keeps
+# its pins on the south edge and the south row is mirrored, so every tile
+# faces the middle channel.
 set tiles [instances_of edv_tile]
-set columns [expr { ([llength $tiles] + 3) / 4 }]
+set count [llength $tiles]
+set west_columns [expr { $count / 4 + ($count % 4 > 0 ? 1 : 0) }]
+set quadrant_first {}
+set first 0
+for { set quadrant 0 } { $quadrant < 4 } { incr quadrant } {
+  lappend quadrant_first $first
+  incr first [expr { $count / 4 + ($quadrant < $count % 4 ? 1 : 0) }]
+}
 lassign [master_size edv_tile] tile_width tile_height
 set gap $::env(EDV_TILE_GAP)
 set edge_x $::env(EDV_EDGE_X)
 set edge_y $::env(EDV_EDGE_Y)
-set centre_west [expr { $edge_x + $columns * $tile_width + ($columns - 1) * $gap }]
+set centre_west [expr { $edge_x + $west_columns * $tile_width + ($west_columns - 1) * $gap }]
 set centre_east [expr { $centre_west + $::env(EDV_CENTRE_WIDTH) }]
 set centre_middle [expr { ($centre_west + $centre_east) / 2 }]
 set south_y $edge_y
@@ -70,8 +78,11 @@ foreach inst $tiles {
     error "macros.tcl: tile number $index twice"
   }
   lappend seen $index
-  set quadrant [expr { $index / $columns }]
-  set column [expr { $index % $columns }]
+  set quadrant 3
+  while { $index < [lindex $quadrant_first $quadrant] } {
+    incr quadrant -1
+  }
+  set column [expr { $index - [lindex $quadrant_first $quadrant] }]
   if { $quadrant / 2 == 0 } {
     set x [expr { $centre_west - $tile_width - $column * ($tile_width + $gap) }]
   } else {

@@ -16,8 +16,11 @@ if { $tiles == 0 } {
   error "outline.tcl: no instance of edv_tile"
 }
 
-# Four quadrants of tiles, so each side holds this many columns
-set columns [expr { ($tiles + 3) / 4 }]
+# Quadrants west-north, west-south, east-north and east-south take TILES / 4
+# tiles each, and the first TILES % 4 of them one more, so the west side is
+# as wide as the first quadrant and the east side as the third.
+set west_columns [expr { $tiles / 4 + ($tiles % 4 > 0 ? 1 : 0) }]
+set east_columns [expr { $tiles / 4 + ($tiles % 4 > 2 ? 1 : 0) }]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 
@@ -27,8 +30,9 @@ set centre $::env(EDV_CENTRE_WIDTH)
 set edge_x $::env(EDV_EDGE_X)
 set edge_y $::env(EDV_EDGE_Y)
 
-set side_width [expr { $columns * $tile_width + ($columns - 1) * $gap }]
-set die_width [expr { 2 * $edge_x + 2 * $side_width + $centre }]
+set west_width [expr { $west_columns * $tile_width + ($west_columns - 1) * $gap }]
+set east_width [expr { $east_columns * $tile_width + ($east_columns - 1) * $gap }]
+set die_width [expr { 2 * $edge_x + $west_width + $centre + $east_width }]
 set die_height [expr { 2 * $edge_y + 2 * $tile_height + $channel }]
 
 # Rows start a few sites in from the die so that the west pins have buffers
@@ -41,5 +45,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $core_y \
   [expr { $die_width - $core_x }] [expr { $die_height - $core_y }]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "Cluster outline: %d tiles of %.3f x %.3f um in %d columns a side, die %.3f x %.3f um (%.1f:1)" \
-  $tiles $tile_width $tile_height $columns $die_width $die_height [expr { $die_width / $die_height }]]
+puts [format "Cluster outline: %d tiles of %.3f x %.3f um, %d columns west and %d east, die %.3f x %.3f um (%.1f:1)" \
+  $tiles $tile_width $tile_height $west_columns $east_columns $die_width $die_height \
+  [expr { $die_width / $die_height }]]

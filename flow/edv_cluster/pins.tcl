@@ -54,10 +54,10 @@ foreach inst [$block getInsts] {
     incr tiles
   }
 }
-set columns [expr { ($tiles + 3) / 4 }]
-set side_width [expr { $columns * [ord::dbu_to_microns [$tile_master getWidth]] \
-  + ($columns - 1) * $::env(EDV_TILE_GAP) }]
-set centre_west [expr { $::env(EDV_EDGE_X) + $side_width }]
+set west_columns [expr { $tiles / 4 + ($tiles % 4 > 0 ? 1 : 0) }]
+set west_width [expr { $west_columns * [ord::dbu_to_microns [$tile_master getWidth]] \
+  + ($west_columns - 1) * $::env(EDV_TILE_GAP) }]
+set centre_west [expr { $::env(EDV_EDGE_X) + $west_width }]
 set centre_east [expr { $centre_west + $::env(EDV_CENTRE_WIDTH) }]
 
 foreach layer_name {M4 M5 M6 M7} {
@@ -123,9 +123,19 @@ place_edge south $result_slots [expr { $centre_west + 4 }] [expr { $centre_east 
 # West end, north to south: the scan chains of the north tile row, the
 # cluster's own chains with the clocks and resets at the middle channel, then
 # the chains of the south row. Tile t holds as many chains as the tile has
-# scan inputs, starting at chain t times that, and quadrants 0 and 2 form the
-# north row.
-set quadrant_tiles [expr { ($tiles + 3) / 4 }]
+# scan inputs, starting at chain t times that. Quadrants 0 and 2 form the
+# north row, and they are numbered as in macros.tcl.
+set south_tiles {}
+set first 0
+for { set quadrant 0 } { $quadrant < 4 } { incr quadrant } {
+  set size [expr { $tiles / 4 + ($quadrant < $tiles % 4 ? 1 : 0) }]
+  for { set tile $first } { $tile < $first + $size } { incr tile } {
+    if { $quadrant % 2 == 1 } {
+      lappend south_tiles $tile
+    }
+  }
+  incr first $size
+}
 set tile_chains 0
 foreach mterm [$tile_master getMTerms] {
   if { [string match {scan_in*} [$mterm getName]] } {
@@ -148,7 +158,7 @@ set south_chains {}
 for { set tile 0 } { $tile < $tiles } { incr tile } {
   set first [expr { $tile_chains * $tile }]
   set pins [chain_pins $first [expr { $first + $tile_chains - 1 }]]
-  if { ($tile / $quadrant_tiles) % 2 == 0 } {
+  if { [lsearch -exact $south_tiles $tile] < 0 } {
     lappend north_chains {*}$pins
   } else {
     lappend south_chains {*}$pins

@@ -2,6 +2,7 @@
 # channel congestion from a global route, and the layout pictures
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(EDV_ROOT)/flow/edv_cluster/checks.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
@@ -9,7 +10,6 @@ read_sdc $::env(EDV_CLUSTER_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-set block [ord::get_db_block]
 set timing_file $::env(REPORTS_DIR)/3_place_timing.rpt
 set paths_file $::env(REPORTS_DIR)/3_place_paths.rpt
 set congestion_file $::env(REPORTS_DIR)/3_place_congestion.rpt
@@ -130,6 +130,67 @@ source $::env(FASTROUTE_TCL)
 # round costs minutes.
 global_route -allow_congestion -congestion_iterations 2 -skip_large_fanout_nets 1000 \
   -congestion_report_file $congestion_file -verbose
+
+# Overflow by region: over the tiles, in the middle channel between the
+# rows, in the centre between the tile blocks, and in the other gaps
+set tiles {}
+set north_bottom 1e9
+set south_top 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] != "edv_tile" } {
+    continue
+  }
+  set box [box_microns [$inst getBBox]]
+  lappend tiles $box
+  if { [$inst getOrient] == "R0" } {
+    set north_bottom [expr { min($north_bottom, [lindex $box 1]) }]
+  } else {
+    set south_top [expr { max($south_top, [lindex $box 3]) }]
+  }
+}
+# The centre is the widest gap between tile columns.
+set edges [lsort -real -unique [concat {*}[lmap box $tiles { list [lindex $box 0] [lindex $box 2] }]]]
+set centre_west 0
+set centre_east 0
+for { set i 1 } { $i < [llength $edges] - 1 } { incr i 2 } {
+  set west [lindex $edges $i]
+  set east [lindex $edges [expr { $i + 1 }]]
+  if { $east - $west > $centre_east - $centre_west } {
+    set centre_west $west
+    set centre_east $east
+  }
+}
+set stream [open $congestion_file]
+set text [read $stream]
+close $stream
+set overflow [dict create]
+foreach { match amount x0 y0 x1 y1 } [regexp -all -inline \
+    {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+  set x [expr { ($x0 + $x1) / 2 }]
+  set y [expr { ($y0 + $y1) / 2 }]
+  set region "other gaps"
+  if { $x > $centre_west && $x < $centre_east } {
+    set region centre
+  } elseif { $y > $south_top && $y < $north_bottom } {
+    set region "middle channel [expr { $x < $centre_west ? "west" : "east" }]"
+  } else {
+    foreach tile $tiles {
+      lassign $tile tx0 ty0 tx1 ty1
+      if { $x > $tx0 && $x < $tx1 && $y > $ty0 && $y < $ty1 } {
+        set region "over tiles [expr { $x < $centre_west ? "west" : "east" }]"
+        break
+      }
+    }
+  }
+  dict incr overflow $region $amount
+}
+set stream [open $::env(REPORTS_DIR)/3_place_congestion_regions.rpt w]
+puts $stream "Global route overflow by region, in routing-grid edges"
+dict for {region amount} $overflow {
+  puts $stream [format "%8d  %s" $amount $region]
+  puts [format "congestion: %8d  %s" $amount $region]
+}
+close $stream
 
 # pictures
 if { [ord::openroad_gui_compiled] } {

@@ -10,7 +10,7 @@ engine that advances one candidate by four columns every cycle, and
 buffer, dispatcher, checkpoint store and result packer, eight SRAMs and an
 asynchronous result FIFO to the fabric clock.
 
-![edv_tile placed](runs/pictures/edv_tile_place.png)
+![edv_cluster placed](runs/pictures/edv_cluster_place.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and packets in [doc/interface.rst](doc/interface.rst), integration notes
@@ -19,9 +19,9 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Status
 
-The RTL, bench, constraints and flow are in place for both levels. The tile
-is placed at full size with timing met; the cluster's floorplan with 13 tiles
-is built and checked, but its global placement has not yet converged. Neither
+The RTL, bench, constraints and flow are in place for both levels, and both
+are placed at full size with setup met at SS before the clock tree. The
+cluster's global route still overflows over the west tiles. Neither
 level has a clock tree, routing, GDS or a whole signoff run yet, so the design
 is **not signed off**. Open items stand in
 [signoff/pending](signoff/pending).
@@ -30,9 +30,9 @@ is **not signed off**. Open items stand in
 |---|---|---|---|
 | throughput, `cells_per_tile_cycle` | at least 486 | 511.6 | bench `test=workload` |
 | tile setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | +137.1 ps | [synth-13](runs/synth-13.rst) |
-| cluster setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | -260.7 ps with 16 tiles; with 13 tiles global placement did not converge (open) | [cluster-place-1](runs/cluster-place-1.rst), [cluster-place-2](runs/cluster-place-2.rst) |
+| cluster setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | +20.6 ps; global route overflow 27,451 edges (open) | [cluster-place-3](runs/cluster-place-3.rst) |
 | tile utilization | 58% | 58% at the floorplan, 57.0% placed | [tile-place-2](runs/tile-place-2.rst) |
-| channels between tiles | at most 12 um | 11.88 um | [cluster-place-2](runs/cluster-place-2.rst) |
+| channels between tiles | at most 12 um | 11.88 um | [cluster-place-3](runs/cluster-place-3.rst) |
 | tile M6 under straps | at most 15% of tracks | 7.7% | [tile-place-2](runs/tile-place-2.rst) |
 | SLVT share, tile | at most 25% of cells | 11.4% (placed) | [synth-13](runs/synth-13.rst) |
 | stage balance | within 120 ps | 170 ps (placed, ideal clocks) | [tile-place-2](runs/tile-place-2.rst) |
