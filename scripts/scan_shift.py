@@ -1,0 +1,524 @@
+#!/usr/bin/env python3
+"""Scan chain trace and shift simulation of a stitched netlist in Icarus."""
+
+import argparse
+import fnmatch
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+import gate_netlist
+
+RESULTS = {
+    "edv_tile": "build/edv_tile/results/asap7/edv_tile/base",
+    "edv_cluster": "build/edv_cluster/results/asap7/edv_cluster/base",
+}
+SRAM_MODELS = ["models/fakeram7_64x256.v", "models/fakeram_256x128.v"]
+
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_")
+BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_")
+
+
+class TraceError(Exception):
+    pass
+
+
+def bit_name(bit):
+    name, index = bit
+    return name if index is None else f"{name}[{index}]"
+
+
+class Level:
+    """One module of the netlist with its connectivity, for chain tracing."""
+
+    def __init__(self, module, blocks):
+        self.module = module
+        self.blocks = blocks
+        self.alias = {}
+        for target, source in module.assigns:
+            for left, right in zip(target, source):
+                self.join(left, right)
+        self.loads = {}
+        for inst in module.instances:
+            for pin, bits in inst.pins.items():
+                for position, bit in enumerate(bits):
+                    self.loads.setdefault(self.find(bit), []).append((inst, pin, position))
+        self.out_ports = {}
+        for name, direction in module.ports.items():
+            if direction == "output":
+                for bit in module.bits(name):
+                    self.out_ports.setdefault(self.find(bit), []).append(bit)
+
+    def find(self, bit):
+        root = bit
+        while root in self.alias:
+            root = self.alias[root]
+        while bit != root:
+            self.alias[bit], bit = root, self.alias[bit]
+        return root
+
+    def join(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first != second:
+            self.alias[first] = second
+
+    def pin_bit(self, inst, pin, position=0):
+        bits = inst.pins.get(pin)
+        if not bits:
+            raise TraceError(f"{inst.name} ({inst.master}) has no connection on {pin}")
+        return self.find(bits[position])
+
+    def block_port_bit(self, inst, port, index):
+        block = self.blocks[inst.master].module
+        bits = inst.pins.get(port, [])
+        width = len(block.bits(port))
+        if len(bits) != width:
+            raise TraceError(f"{inst.name}.{port} has {len(bits)} bits connected, {inst.master} has {width}")
+        return self.find(bits[block.port_bit(port, index)])
+
+    def next_stages(self, net, parity):
+        """Scan inputs reached from net through buffers and inverters."""
+        found = []
+        pending = [(net, parity)]
+        seen = set()
+        while pending:
+            net, parity = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for port in self.out_ports.get(net, []):
+                if port[0] == "scan_out":
+                    found.append(("port", port[1], parity, net))
+            for inst, pin, position in self.loads.get(net, []):
+                if SCAN_FLOP.match(inst.master) and pin == "SI":
+                    found.append(("flop", inst, parity, net))
+                elif BUFFER.match(inst.master) and pin == "A":
+                    pending.append((self.pin_bit(inst, "Y"), parity))
+                elif INVERTER.match(inst.master) and pin == "A":
+                    pending.append((self.pin_bit(inst, "Y"), parity ^ 1))
+                elif inst.master in self.blocks and pin == "scan_in":
+                    block = self.blocks[inst.master].module
+                    index = block.bits("scan_in")[position][1]
+                    found.append(("block", (inst, index), parity, net))
+        return found
+
+    def trace(self, chain, max_length):
+        """Returns (flops, parity, path) of chain from scan_in to scan_out."""
+        net = self.find(("scan_in", chain))
+        parity = 0
+        length = 0
+        path = []
+        visited = set()
+        while True:
+            stages = self.next_stages(net, parity)
+            if not stages:
+                raise TraceError(f"chain {chain} stops at net {bit_name(net)} after {length} flops")
+            if len(stages) > 1:
+                names = ", ".join(describe(stage) for stage in stages[:4])
+                raise TraceError(f"chain {chain} forks at net {bit_name(net)} into {names}")
+            kind, stage, parity, _ = stages[0]
+            if kind == "port":
+                if stage != chain:
+                    raise TraceError(f"chain {chain} ends on scan_out[{stage}]")
+                return length, parity, path
+            if kind == "flop":
+                if stage.name in visited:
+                    raise TraceError(f"chain {chain} loops back to {stage.name}")
+                visited.add(stage.name)
+                path.append(stage.name)
+                length += 1
+                parity ^= 1
+                net = self.pin_bit(stage, "QN")
+            else:
+                inst, index = stage
+                key = f"{inst.name}/{index}"
+                if key in visited:
+                    raise TraceError(f"chain {chain} loops back to {key}")
+                visited.add(key)
+                block_length, block_parity, _ = self.blocks[inst.master].chains[index]
+                path.append(key)
+                length += block_length
+                parity ^= block_parity
+                net = self.block_port_bit(inst, "scan_out", index)
+            if length > max_length:
+                raise TraceError(f"chain {chain} has more than {max_length} flops")
+
+
+def describe(stage):
+    kind, item, parity, _ = stage
+    if kind == "port":
+        return f"scan_out[{item}]"
+    if kind == "flop":
+        return f"{item.name}/SI"
+    return f"{item[0].name}/scan_in[{item[1]}]"
+
+
+def trace_module(module, blocks, max_length, exclude):
+    """Traces every chain of module and checks that every flop is on one."""
+    level = Level(module, blocks)
+    if "scan_in" not in module.ports or "scan_out" not in module.ports:
+        raise TraceError(f"{module.name} has no scan_in or scan_out port")
+    count = len(module.bits("scan_in"))
+    if len(module.bits("scan_out")) != count:
+        raise TraceError(f"{module.name}: scan_in and scan_out differ in width")
+
+    chains = []
+    errors = []
+    on_chain = set()
+    for chain in range(count):
+        try:
+            length, parity, path = level.trace(chain, max_length)
+        except TraceError as error:
+            errors.append(str(error))
+            chains.append(None)
+            continue
+        if length == 0:
+            errors.append(f"chain {chain} holds no flop")
+        for name in path:
+            if name in on_chain:
+                errors.append(f"{name} is on more than one chain")
+            on_chain.add(name)
+        chains.append((length, parity, path))
+
+    # every flop and every block chain on a chain
+    missing = []
+    for inst in module.instances:
+        if FLOP.match(inst.master) and inst.name not in on_chain:
+            if not any(fnmatch.fnmatchcase(inst.name, pattern) for pattern in exclude):
+                missing.append(inst.name)
+        if inst.master in blocks:
+            for index in range(len(blocks[inst.master].chains)):
+                if f"{inst.name}/{index}" not in on_chain:
+                    missing.append(f"{inst.name}/{index}")
+    if missing:
+        errors.append(f"{len(missing)} flops or block chains on no chain, first {', '.join(missing[:5])}")
+
+    return chains, errors
+
+
+class Traced:
+    def __init__(self, module, chains):
+        self.module = module
+        self.chains = chains
+
+
+# netlist sources
+
+def placed_netlist(odb, out_file):
+    """Writes the Verilog netlist of an odb database with openroad."""
+    script = out_file.with_suffix(".tcl")
+    script.write_text(f"read_db {odb}\nwrite_verilog {out_file}\n")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
+                            capture_output=True, text=True, timeout=1800)
+    if result.returncode != 0 or not out_file.is_file():
+        sys.stdout.write(result.stdout + result.stderr)
+        raise RuntimeError(f"openroad could not write {out_file} from {odb}")
+    return out_file
+
+
+def netlist_of(design, stage, out_dir):
+    results = pathlib.Path(RESULTS[design])
+    if stage == "final":
+        return results / "6_final.v"
+    odb = results / f"{stage}.odb"
+    if not odb.is_file():
+        raise FileNotFoundError(f"{odb} is missing")
+    return placed_netlist(odb.resolve(), out_dir / f"{design}_{stage}.v")
+
+
+# bad input
+
+def sabotage(path, module, chains, kind, out_dir):
+    """Writes a copy of the netlist with one fault on the longest chain of module."""
+    own = {chain: [name for name in found[2] if "/" not in name] for chain, found in enumerate(chains)}
+    chain = max(own, key=lambda chain: len(own[chain]))
+    flops = own[chain]
+    if not flops:
+        raise RuntimeError(f"{module.name} has no flop of its own on a chain")
+    victim = flops[len(flops) // 2]
+    inst = next(inst for inst in module.instances if inst.name == victim)
+    pin = "SI" if kind == "link" else "CLK"
+    lines = pathlib.Path(path).read_text().split("\n")
+    for number in range(inst.line - 1, len(lines)):
+        lines[number], count = re.subn(rf"\.{pin}\s*\(\s*[^()]*?\s*\)", f".{pin}(1'b0)", lines[number], count=1)
+        if count:
+            break
+        if ";" in lines[number]:
+            raise RuntimeError(f"no {pin} connection found on {victim}")
+    copy = out_dir / f"{pathlib.Path(path).stem}_bad_{kind}.v"
+    copy.write_text("\n".join(lines))
+    print(f"Bad input: {pin} of {victim} (chain {chain}) tied to 0 in {copy}")
+    return copy
+
+
+# bench
+
+BENCH = """`timescale 1ns/10ps
+module scan_shift_tb;
+
+  localparam integer CHAINS = {chains};
+  localparam integer MAX_ERRORS = 20;
+
+  reg clk = 1'b0;
+  reg fabric_clk = 1'b0;
+  reg [CHAINS-1:0] scan_in = {{CHAINS{{1'b0}}}};
+  wire [CHAINS-1:0] scan_out;
+  integer length [0:CHAINS-1];
+  reg parity [0:CHAINS-1];
+  reg fabric [0:CHAINS-1];
+  integer errors = 0;
+  integer checked = 0;
+  integer done = 0;
+
+  {top} dut (
+{connections}
+  );
+
+  initial begin
+{tables}
+  end
+
+  function automatic pattern_bit(input integer chain, input integer step);
+    reg [31:0] x;
+    begin
+      x = chain * 32'h9E3779B9 ^ step * 32'h85EBCA6B ^ 32'h{seed:08x};
+      x = x ^ (x >> 15);
+      x = x * 32'h2C1B3C6D;
+      x = x ^ (x >> 12);
+      x = x * 32'h297A2D39;
+      x = x ^ (x >> 15);
+      pattern_bit = x[0];
+    end
+  endfunction
+
+  task automatic check_chain(input integer chain, input integer step);
+    reg expected;
+    begin
+      if (step >= length[chain]) begin
+        expected = pattern_bit(chain, step - length[chain]) ^ parity[chain];
+        checked = checked + 1;
+        if (scan_out[chain] !== expected) begin
+          errors = errors + 1;
+          if (errors <= MAX_ERRORS)
+            $display("chain %0d step %0d: scan_out %b, expected %b (bit %0d of the pattern)",
+                     chain, step, scan_out[chain], expected, step - length[chain]);
+        end
+      end
+    end
+  endtask
+
+  // Each domain drives its chains in its low phase and checks them just before its rising edge.
+  task automatic run_domain(input reg domain, input integer steps, input real half);
+    integer step;
+    integer chain;
+    begin
+      for (step = 0; step < steps; step = step + 1) begin
+        for (chain = 0; chain < CHAINS; chain = chain + 1)
+          if (fabric[chain] == domain) scan_in[chain] = pattern_bit(chain, step);
+        #(half - 0.5);
+        for (chain = 0; chain < CHAINS; chain = chain + 1)
+          if (fabric[chain] == domain) check_chain(chain, step);
+        #0.5;
+        if (domain) fabric_clk = 1'b1; else clk = 1'b1;
+        #half;
+        if (domain) fabric_clk = 1'b0; else clk = 1'b0;
+      end
+      done = done + 1;
+    end
+  endtask
+
+  initial run_domain(1'b0, {clk_steps}, {clk_half});
+  initial run_domain(1'b1, {fabric_steps}, {fabric_half});
+
+  initial begin
+    wait (done == 2);
+    if (errors == 0 && checked == {expected_checks})
+      $display("SCAN PASS: %0d chains, %0d bits checked", CHAINS, checked);
+    else
+      $display("SCAN FAIL: %0d wrong, missing or unknown bits of %0d checked", errors, checked);
+    $finish;
+  end
+
+endmodule
+"""
+
+
+def write_bench(module, chains, fabric_chains, pattern_bits, out_file, seed):
+    connections = []
+    for port in module.port_order:
+        direction = module.ports[port]
+        width = len(module.bits(port))
+        if port in ("clk", "fabric_clk", "scan_in", "scan_out"):
+            value = port
+        elif port == "scan_en":
+            value = "1'b1"
+        elif direction == "input":
+            value = f"{width}'d0"
+        else:
+            value = ""
+        connections.append(f"    .{port}({value})")
+
+    tables = []
+    lengths = {False: [0], True: [0]}
+    for chain, (length, parity, _) in enumerate(chains):
+        fabric = chain in fabric_chains
+        lengths[fabric].append(length)
+        tables.append(f"    length[{chain}] = {length}; parity[{chain}] = {parity}; fabric[{chain}] = {int(fabric)};")
+
+    clk_steps = max(lengths[False]) + pattern_bits
+    fabric_steps = max(lengths[True]) + pattern_bits if fabric_chains else 0
+    expected = sum((fabric_steps if chain in fabric_chains else clk_steps) - chains[chain][0]
+                   for chain in range(len(chains)))
+    # The two shift clocks differ in period, so a flop on the wrong clock can't keep step.
+    out_file.write_text(BENCH.format(
+        chains=len(chains), top=module.name, connections=",\n".join(connections), tables="\n".join(tables),
+        seed=seed, clk_steps=clk_steps, clk_half=5.0, fabric_steps=fabric_steps, fabric_half=7.0,
+        expected_checks=expected))
+    return clk_steps, fabric_steps
+
+
+def run(command, log, timeout):
+    with open(log, "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+    return result.returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=["edv_tile", "edv_cluster"], help="take the netlists from the flow results")
+    parser.add_argument("--stage", default="final",
+                        help="final for 6_final.v, or an odb stem such as 3_place to write its netlist")
+    parser.add_argument("--netlist", help="top netlist, instead of --level")
+    parser.add_argument("--top", help="top module, by default the level or the netlist's only module")
+    parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block in the top")
+    parser.add_argument("--fabric-chains", default=None,
+                        help="comma-separated chains shifted on fabric_clk (the cluster's last chain by default)")
+    parser.add_argument("--exclude", action="append", default=["*reset_sync*"],
+                        help="instance pattern of flops that stay off the chains")
+    parser.add_argument("--max-length", type=int, default=400)
+    parser.add_argument("--pattern-bits", type=int, default=128, help="pattern bits through every chain")
+    parser.add_argument("--seed", type=lambda text: int(text, 0), default=0x5CA11ED)
+    parser.add_argument("--bad-input", choices=["link", "clock"],
+                        help="tie the scan input or the clock of one flop to 0 in a copy of the top netlist")
+    parser.add_argument("--trace-only", action="store_true")
+    parser.add_argument("--out", default="build/scan/run")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for compile and for simulation")
+    args = parser.parse_args()
+
+    out_dir = pathlib.Path(args.out)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+
+    # netlists
+    block_files = [pathlib.Path(path) for path in args.block]
+    if args.level:
+        top_file = netlist_of(args.level, args.stage, out_dir)
+        top_name = args.top or args.level
+        if args.level == "edv_cluster" and not block_files:
+            block_files = [netlist_of("edv_tile", args.stage, out_dir)]
+        fabric_default = "271" if args.level == "edv_cluster" else ""
+    elif args.netlist:
+        top_file = pathlib.Path(args.netlist)
+        top_name = args.top
+        fabric_default = ""
+    else:
+        parser.error("give --level or --netlist")
+    fabric_text = args.fabric_chains if args.fabric_chains is not None else fabric_default
+    fabric_chains = {int(item) for item in fabric_text.split(",") if item}
+
+    for path in [top_file] + block_files:
+        if not path.is_file():
+            raise FileNotFoundError(f"netlist {path} is missing")
+
+    # chain trace, blocks first
+    blocks = {}
+    failed = False
+    for path in block_files:
+        for name, module in gate_netlist.read_netlist(path).items():
+            chains, errors = trace_module(module, {}, args.max_length, args.exclude)
+            report_chains(name, chains, errors, out_dir)
+            failed |= bool(errors)
+            blocks[name] = Traced(module, chains)
+    modules = gate_netlist.read_netlist(top_file)
+    if top_name is None:
+        if len(modules) != 1:
+            raise SystemExit(f"{top_file} holds {len(modules)} modules, give --top")
+        top_name = next(iter(modules))
+    module = modules[top_name]
+    if failed:
+        print("SCAN FAIL: block chains are broken")
+        return 1
+    chains, errors = trace_module(module, blocks, args.max_length, args.exclude)
+    report_chains(top_name, chains, errors, out_dir)
+    if errors:
+        print("SCAN FAIL: chain trace")
+        return 1
+    for chain in fabric_chains:
+        if chain >= len(chains):
+            raise SystemExit(f"fabric chain {chain} does not exist")
+
+    if args.bad_input:
+        top_file = sabotage(top_file, module, chains, args.bad_input, out_dir)
+        if args.bad_input == "link":
+            # the trace must catch a broken link before any simulation
+            chains, errors = trace_module(gate_netlist.read_netlist(top_file)[top_name], blocks,
+                                          args.max_length, args.exclude)
+            report_chains(top_name, chains, errors, out_dir)
+            if errors:
+                print("SCAN FAIL: chain trace")
+                return 1
+    print(f"Trace: {time.time() - started:.0f} s")
+    if args.trace_only:
+        print("SCAN PASS: chain trace only, no simulation")
+        return 0
+
+    # bench and simulation
+    bench = out_dir / "scan_shift_tb.v"
+    clk_steps, fabric_steps = write_bench(module, chains, fabric_chains, args.pattern_bits, bench, args.seed)
+    print(f"Shift: {clk_steps} clk cycles, {fabric_steps} fabric_clk cycles")
+    cells = gate_netlist.write_kit_models(out_dir / "cells")
+    sources = [str(bench), str(top_file)] + [str(path) for path in block_files] + SRAM_MODELS + [str(path) for path in cells]
+    program = out_dir / "scan_shift_tb.vvp"
+    mark = time.time()
+    if run(["iverilog", "-g2012", "-o", str(program), "-s", "scan_shift_tb"] + sources,
+           out_dir / "compile.log", args.timeout) != 0:
+        print(f"SCAN FAIL: iverilog did not compile the bench, see {out_dir / 'compile.log'}")
+        return 1
+    print(f"Compile: {time.time() - mark:.0f} s")
+    mark = time.time()
+    status = run(["vvp", "-n", str(program)], out_dir / "sim.log", args.timeout)
+    print(f"Simulation: {time.time() - mark:.0f} s")
+    log = (out_dir / "sim.log").read_text()
+    verdicts = [line for line in log.splitlines() if line.startswith("SCAN ")]
+    for line in log.splitlines():
+        if line.startswith("chain "):
+            print(line)
+    if status != 0 or len(verdicts) != 1 or not verdicts[0].startswith("SCAN PASS"):
+        print(verdicts[0] if verdicts else f"SCAN FAIL: no verdict in {out_dir / 'sim.log'}")
+        return 1
+    print(verdicts[0])
+    return 0
+
+
+def report_chains(name, chains, errors, out_dir):
+    lengths = [chain[0] for chain in chains if chain]
+    with open(out_dir / f"{name}_chains.txt", "w") as out:
+        for index, chain in enumerate(chains):
+            if chain:
+                out.write(f"{index} {chain[0]} {chain[1]} {' '.join(chain[2])}\n")
+            else:
+                out.write(f"{index} broken\n")
+    if lengths:
+        print(f"{name}: {len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain")
+    for error in errors[:20]:
+        print(f"{name}: {error}")
+    if len(errors) > 20:
+        print(f"{name}: {len(errors) - 20} more errors")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
