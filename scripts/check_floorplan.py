@@ -1,6 +1,7 @@
-# Holds a placed database and the flow settings to the floorplan and scan targets.
-# Run with: openroad -python -exit scripts/check_floorplan.py -- --level edv_tile --odb FILE
+# Holds a placed or routed database and the flow settings to the floorplan, scan and SLVT targets.
+# Run with: openroad -python -exit scripts/check_floorplan.py -- --level edv_tile [--odb FILE]
 import argparse
+import os
 import re
 import sys
 
@@ -11,6 +12,7 @@ UTILIZATION_TOLERANCE = 3.0
 TILE_M6_SHARE = 15.0
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX_FLOPS = 400
+SLVT_MAX_SHARE = 25.0
 ROUTING_TOP = {"edv_tile": "M5", "edv_cluster": "M7"}
 SUPPLY_TOP = {"edv_tile": "M6", "edv_cluster": "M9"}
 
@@ -39,9 +41,18 @@ def flow_setting(config, name):
     return None
 
 
+# Tap, fill and decap cells carry no logic.
 def is_filler(master):
-    return master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP") or master.getName().startswith(
-        ("FILLER", "DECAP", "TAPCELL"))
+    return master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getType().startswith("ENDCAP") \
+        or master.getName().startswith(("FILLER", "DECAP", "TAPCELL"))
+
+
+def check_slvt(block):
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_filler(inst.getMaster())]
+    slvt = len([inst for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL")])
+    share = 100.0 * slvt / len(cells) if cells else 100.0
+    check(cells and share <= SLVT_MAX_SHARE, "SLVT share",
+          f"{slvt} of {len(cells)} standard cells ({share:.1f}%) without tap, fill and decap, limit {SLVT_MAX_SHARE}%")
 
 
 def pin_edges(block):
@@ -89,6 +100,8 @@ def check_common(block, level, config):
              if not inst.getMaster().getName().startswith(("SDF", "DFFASRHQN", "ICG"))
              and "DLL" not in inst.getMaster().getName() and "DHL" not in inst.getMaster().getName()]
     check(not plain, "scan flops", f"{len(plain)} flops are not scan flops" + (f" (first {plain[0]})" if plain else ""))
+
+    check_slvt(block)
     return flops
 
 
@@ -197,8 +210,9 @@ def check_cluster(block, config):
     check(len(blockages) + len(halos) > 0, "keep-outs", f"{len(blockages)} placement blockages, {len(halos)} SRAM halos")
 
 
-def self_test(block, level, config):
-    # A bad input: every signal pin moved to the wrong edge and a wrong routing setting.
+def self_test(db, block, level, config):
+    # A bad input: every signal pin moved to the wrong edge, a tile turned and
+    # every cell with an SLVT twin swapped to it.
     die = block.getDieArea()
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
@@ -210,8 +224,16 @@ def self_test(block, level, config):
                 odb.dbBox_create(bpin, box_layer, die.xMax() - width, die.yMax() - height, die.xMax(), die.yMax())
     for inst in block.getInsts():
         if inst.getMaster().getName() == "edv_tile":
+            # ODB refuses to turn a FIRM instance, so the tile is loosened first.
+            inst.setPlacementStatus("PLACED")
             inst.setOrient("MY")
             break
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name.endswith("_ASAP7_75t_L") and not is_filler(inst.getMaster()):
+            twin = db.findMaster(name[:-1] + "SL")
+            if twin is not None:
+                inst.swapMaster(twin)
     if level == "edv_tile":
         check_tile(block, config)
     else:
@@ -221,18 +243,24 @@ def self_test(block, level, config):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["edv_tile", "edv_cluster"], required=True)
-    parser.add_argument("--odb", required=True)
+    parser.add_argument("--odb", help="default: the level's routed database, 6_final.odb")
     parser.add_argument("--config", help="the level's flow/*/config.mk")
     parser.add_argument("--bad-input", action="store_true", help="corrupt the database first; the check must fail")
     options = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
     config = options.config or f"flow/{options.level}/config.mk"
+    odb_file = options.odb or f"build/{options.level}/results/asap7/{options.level}/base/6_final.odb"
 
+    if not os.path.isfile(odb_file):
+        sys.exit(f"cannot read {odb_file}")
     db = odb.dbDatabase.create()
-    odb.read_db(db, options.odb)
+    db = odb.read_db(db, odb_file)
+    if db is None or db.getChip() is None:
+        sys.exit(f"cannot read {odb_file}")
     block = db.getChip().getBlock()
+    print(f"{options.level}: {odb_file}")
 
     if options.bad_input:
-        self_test(block, options.level, config)
+        self_test(db, block, options.level, config)
     elif options.level == "edv_tile":
         check_tile(block, config)
     else:
