@@ -10,7 +10,7 @@ EDV_CLUSTER_RESULTS = $(EDV_CLUSTER_WORK)/results/asap7/edv_cluster/base
 EDV_CLUSTER_SYNTH_V = $(EDV_CLUSTER_RESULTS)/1_2_yosys.v
 EDV_CLUSTER_PLACED_ODB = $(EDV_CLUSTER_RESULTS)/3_place.odb
 
-.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place
+.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final
 
 # Each stage starts again from the database that the previous one saved.
 edv_cluster-synth:
@@ -35,3 +35,19 @@ edv_cluster-place:
 	$(EDV_CLUSTER_ORFS) do-place
 	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/edv_cluster/place_report.tcl \
 		RUN_LOG_NAME_STEM=3_6_place_report
+
+edv_cluster-cts:
+	test -f $(EDV_CLUSTER_RESULTS)/3_place.odb
+	$(EDV_CLUSTER_ORFS) clean_cts
+	$(EDV_CLUSTER_ORFS) do-cts
+
+edv_cluster-route:
+	test -f $(EDV_CLUSTER_RESULTS)/4_cts.odb
+	$(EDV_CLUSTER_ORFS) clean_route
+	$(EDV_CLUSTER_ORFS) do-route
+
+edv_cluster-final:
+	test -f $(EDV_CLUSTER_RESULTS)/5_route.odb
+	$(EDV_CLUSTER_ORFS) clean_finish
+	$(EDV_CLUSTER_ORFS) do-finish
+	$(EDV_CLUSTER_ORFS) do-gds

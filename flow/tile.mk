@@ -2,14 +2,14 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 EDV_TILE_THREADS ?= 6
-EDV_TILE_WORK = build/edv_tile
+EDV_TILE_WORK ?= build/edv_tile
 EDV_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/edv_tile/config.mk \
 	WORK_HOME=$(CURDIR)/$(EDV_TILE_WORK) \
 	NUM_CORES=$(EDV_TILE_THREADS)
 EDV_TILE_RESULTS = $(EDV_TILE_WORK)/results/asap7/edv_tile/base
 
-.PHONY: edv_tile-synth edv_tile-floorplan edv_tile-place edv_tile-abstract
+.PHONY: edv_tile-synth edv_tile-floorplan edv_tile-place edv_tile-cts edv_tile-route edv_tile-final edv_tile-abstract
 
 # Each stage starts again from the database that the previous one saved.
 edv_tile-synth:
@@ -25,6 +25,22 @@ edv_tile-place:
 	test -f $(EDV_TILE_RESULTS)/2_floorplan.odb
 	$(EDV_TILE_ORFS) clean_place
 	$(EDV_TILE_ORFS) do-place
+
+edv_tile-cts:
+	test -f $(EDV_TILE_RESULTS)/3_place.odb
+	$(EDV_TILE_ORFS) clean_cts
+	$(EDV_TILE_ORFS) do-cts
+
+edv_tile-route:
+	test -f $(EDV_TILE_RESULTS)/4_cts.odb
+	$(EDV_TILE_ORFS) clean_route
+	$(EDV_TILE_ORFS) do-route
+
+edv_tile-final:
+	test -f $(EDV_TILE_RESULTS)/5_route.odb
+	$(EDV_TILE_ORFS) clean_finish
+	$(EDV_TILE_ORFS) do-finish
+	$(EDV_TILE_ORFS) do-gds
 
 # One openroad session a corner, since with several corners loaded every
 # timing view gets the slow corner's clock to output.

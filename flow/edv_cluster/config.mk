@@ -81,3 +81,20 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(EDV_CLUSTER_FLOW)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(EDV_CLUSTER_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(EDV_ROOT)/flow/common/scan_enable.tcl
+
+# clock tree
+# The tree builder balances the tiles' clock pins against the insertion delay
+# in their Liberty views. Timing is repaired in cts_repair.tcl after the SRAMs
+# have joined the register tree and the SDC has read the tree's latency.
+export PRE_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# routing and final
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis, so they get the extraction rules' values there.
+export PRE_FINAL_REPORT_TCL = $(EDV_CLUSTER_FLOW)/final_layers.tcl
+export SKIP_REPORT_METRICS = 1

@@ -52,4 +52,20 @@ export MAX_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(EDV_TILE_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(EDV_ROOT)/flow/common/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(EDV_TILE_FLOW)/place_checks.tcl
+
+# clock tree
+# The tree is estimated on M5 wires, which the clock uses, rather than the
+# platform's average layer. Timing is repaired in cts_repair.tcl after the SDC
+# has read the tree's latency.
+export PRE_CTS_TCL = $(EDV_TILE_FLOW)/cts_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(EDV_TILE_FLOW)/cts_repair.tcl
+# Hold inside the tile reads worse in the cluster's flat timing than in the
+# tile alone, so hold is repaired with a margin (ps) that covers the difference.
+export HOLD_SLACK_MARGIN = 10
+
+# routing and final
+export SKIP_REPORT_METRICS = 1

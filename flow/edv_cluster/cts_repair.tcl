@@ -1,0 +1,92 @@
+# After the clock tree: SRAM clocks, latency, timing repair
+
+# Each SRAM's clock pin joins the leaf net of the nearest register that hangs
+# on the same clock without a clock gate, so the SRAM is clocked with the
+# flops around it.
+set block [ord::get_db_block]
+set stream [open $::env(RESULTS_DIR)/sram_clocks.txt]
+set entries [split [string trim [read $stream]] "\n"]
+close $stream
+
+proc ungated_leaves { root_name } {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == {} || [string match ICG* [[$driver getMaster] getName]] } {
+      continue
+    }
+    # climb the buffers of the tree to the root net
+    set climb $net
+    while { $driver != {} && [regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]] } {
+      set climb [[$driver findITerm A] getNet]
+      set driver {}
+      foreach iterm [$climb getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if { $driver == {} && [$climb getName] == $root_name } {
+      lappend leaves [list $inst $net]
+    }
+  }
+  return $leaves
+}
+
+set leaves_by_root [dict create]
+foreach entry $entries {
+  lassign $entry inst_name root_name
+  if { ![dict exists $leaves_by_root $root_name] } {
+    dict set leaves_by_root $root_name [ungated_leaves $root_name]
+  }
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set best {}
+  set best_distance 1e30
+  foreach leaf [dict get $leaves_by_root $root_name] {
+    lassign $leaf flop net
+    lassign [[$flop getBBox] ll] x y
+    set distance [expr { abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) }]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if { $best == {} } {
+    error "cts_repair: no register leaf on $root_name for $inst_name"
+  }
+  $pin connect $best
+  puts [format "SRAM %s on leaf net %s, %.1f um away" $inst_name [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# The port budgets count from the clocks' mean arrival at the registers,
+# which the SDC reads from the tree once ::clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $::env(EDV_CLUSTER_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(EDV_ROOT)/flow/common/clock_report.tcl
+write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
+  tiles edv_tile
+  srams fakeram*
+  registers *
+}
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

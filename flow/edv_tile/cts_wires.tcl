@@ -1,0 +1,2 @@
+# Clock wires estimated on M5
+set_wire_rc -clock -layer M5
