@@ -610,6 +610,20 @@ def malformed():
         script.run(8, 160)
         for _ in range(3):
             bad(rand.choice((0, 1, 2, 3, 4, 6, 11)), 4, closed)
+
+    # Flushes between packets, inside an open segment and behind a configuration, which are not counted as drops
+    before = script.cluster.drops
+    query = script.new_query()
+    script.flush()
+    script.segment(5, query)
+    for number in range(4):
+        script.flush()
+        script.candidate(5, number == 3, script.mixed(query, 160), 40)
+    script.beat(decoy() & ~3, True)
+    script.flush()
+    script.config(threshold=20)
+    script.flush()
+    assert script.cluster.drops == before
     script.config()
     script.run(8, 160)
     script.write()
