@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 import time
+import traceback
 
 import gate_netlist
 
@@ -105,7 +106,7 @@ def main():
     for path in sources:
         if not path.is_file():
             print(f"FOUR-STATE FAIL: {path} is missing")
-            return 1
+            return 2
     for path in sources[:2]:
         print(f"Netlist: {path} ({time.strftime('%Y-%m-%d %H:%M', time.localtime(path.stat().st_mtime))})")
 
@@ -120,7 +121,7 @@ def main():
                  + [str(path) for path in sources + cells], out_dir / "compile.log", args.timeout)
     if status != 0:
         print(f"FOUR-STATE FAIL: iverilog did not compile the bench, see {out_dir / 'compile.log'}")
-        return 1
+        return 2
     print(f"Compile: {time.time() - started:.0f} s")
 
     started = time.time()
@@ -132,12 +133,21 @@ def main():
     for line in log:
         if not line.startswith("FOUR-STATE ") and not line.endswith("$finish called at") and "$finish" not in line:
             print(line)
-    if status != 0 or len(verdicts) != 1 or not verdicts[0].startswith("FOUR-STATE PASS"):
-        print(verdicts[0] if verdicts else f"FOUR-STATE FAIL: no verdict in {out_dir / 'sim.log'}")
+    if len(verdicts) != 1:
+        print(f"FOUR-STATE FAIL: no verdict in {out_dir / 'sim.log'}")
+        return 2
+    if status != 0 or not verdicts[0].startswith("FOUR-STATE PASS"):
+        print(verdicts[0])
         return 1
     print(verdicts[0])
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Exit status 1 is kept for a check that ran and failed, so a bad input can't pass on a crash.
+    try:
+        sys.exit(main())
+    except Exception as error:
+        traceback.print_exc()
+        print(f"FOUR-STATE FAIL: {error}")
+        sys.exit(2)

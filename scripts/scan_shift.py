@@ -8,6 +8,7 @@ import re
 import subprocess
 import sys
 import time
+import traceback
 
 import gate_netlist
 
@@ -21,6 +22,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_")
+KNOWN_MASTER = re.compile(r"^(\w+_ASAP7_75t_[A-Z]+|fakeram\w+)$")
 
 
 class TraceError(Exception):
@@ -186,6 +188,9 @@ def trace_module(module, blocks, max_length, exclude):
 
     # every flop and every block chain on a chain
     missing = []
+    unknown = sorted({inst.master for inst in module.instances if not KNOWN_MASTER.match(inst.master)} - set(blocks))
+    if unknown:
+        errors.append(f"no netlist for {', '.join(unknown)}")
     for inst in module.instances:
         if FLOP.match(inst.master) and inst.name not in on_chain:
             if not any(fnmatch.fnmatchcase(inst.name, pattern) for pattern in exclude):
@@ -218,6 +223,14 @@ def placed_netlist(odb, out_file):
         sys.stdout.write(result.stdout + result.stderr)
         raise RuntimeError(f"openroad could not write {out_file} from {odb}")
     return out_file
+
+
+def verilog_of(path, out_dir):
+    if path.suffix != ".odb":
+        return path
+    if not path.is_file():
+        raise FileNotFoundError(f"{path} is missing")
+    return placed_netlist(path.resolve(), out_dir / f"{path.stem}.v")
 
 
 def netlist_of(design, stage, out_dir):
@@ -392,7 +405,7 @@ def main():
     parser.add_argument("--level", choices=["edv_tile", "edv_cluster"], help="take the netlists from the flow results")
     parser.add_argument("--stage", default="final",
                         help="final for 6_final.v, or an odb stem such as 3_place to write its netlist")
-    parser.add_argument("--netlist", help="top netlist, instead of --level")
+    parser.add_argument("--netlist", help="top netlist (.v, or .odb to write one), instead of --level")
     parser.add_argument("--top", help="top module, by default the level or the netlist's only module")
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block in the top")
     parser.add_argument("--fabric-chains", default=None,
@@ -414,7 +427,7 @@ def main():
     started = time.time()
 
     # netlists
-    block_files = [pathlib.Path(path) for path in args.block]
+    block_files = [verilog_of(pathlib.Path(path), out_dir) for path in args.block]
     if args.level:
         top_file = netlist_of(args.level, args.stage, out_dir)
         top_name = args.top or args.level
@@ -422,7 +435,7 @@ def main():
             block_files = [netlist_of("edv_tile", args.stage, out_dir)]
         fabric_default = "271" if args.level == "edv_cluster" else ""
     elif args.netlist:
-        top_file = pathlib.Path(args.netlist)
+        top_file = verilog_of(pathlib.Path(args.netlist), out_dir)
         top_name = args.top
         fabric_default = ""
     else:
@@ -487,7 +500,7 @@ def main():
     if run(["iverilog", "-g2012", "-o", str(program), "-s", "scan_shift_tb"] + sources,
            out_dir / "compile.log", args.timeout) != 0:
         print(f"SCAN FAIL: iverilog did not compile the bench, see {out_dir / 'compile.log'}")
-        return 1
+        return 2
     print(f"Compile: {time.time() - mark:.0f} s")
     mark = time.time()
     status = run(["vvp", "-n", str(program)], out_dir / "sim.log", args.timeout)
@@ -497,8 +510,11 @@ def main():
     for line in log.splitlines():
         if line.startswith("chain "):
             print(line)
-    if status != 0 or len(verdicts) != 1 or not verdicts[0].startswith("SCAN PASS"):
-        print(verdicts[0] if verdicts else f"SCAN FAIL: no verdict in {out_dir / 'sim.log'}")
+    if len(verdicts) != 1:
+        print(f"SCAN FAIL: no verdict in {out_dir / 'sim.log'}")
+        return 2
+    if status != 0 or not verdicts[0].startswith("SCAN PASS"):
+        print(verdicts[0])
         return 1
     print(verdicts[0])
     return 0
@@ -514,11 +530,18 @@ def report_chains(name, chains, errors, out_dir):
                 out.write(f"{index} broken\n")
     if lengths:
         print(f"{name}: {len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain")
-    for error in errors[:20]:
+    chain_errors = [error for error in errors if error.startswith("chain ")]
+    for error in chain_errors[:10] + [error for error in errors if not error.startswith("chain ")]:
         print(f"{name}: {error}")
-    if len(errors) > 20:
-        print(f"{name}: {len(errors) - 20} more errors")
+    if len(chain_errors) > 10:
+        print(f"{name}: {len(chain_errors) - 10} more chain errors")
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Exit status 1 is kept for a check that ran and failed, so a bad input can't pass on a crash.
+    try:
+        sys.exit(main())
+    except Exception as error:
+        traceback.print_exc()
+        print(f"SCAN FAIL: {error}")
+        sys.exit(2)
