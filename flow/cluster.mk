@@ -1,7 +1,7 @@
 # edv_cluster flow targets, run from the repository root
 
 EDV_CLUSTER_THREADS ?= 4
-EDV_CLUSTER_WORK = build/edv_cluster
+EDV_CLUSTER_WORK ?= build/edv_cluster
 EDV_CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/edv_cluster/config.mk \
 	WORK_HOME=$(CURDIR)/$(EDV_CLUSTER_WORK) \

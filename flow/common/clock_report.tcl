@@ -5,16 +5,23 @@
 # propagated rise arrivals at the sinks' clock pins, in ps.
 proc clock_sink_arrivals { clock_name groups } {
   set stats [dict create]
-  set sinks [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock_pin == true"]
-  foreach pin $sinks {
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach cell [get_cells -hierarchical *] {
+    if { [regexp {^(edv_tile|fakeram)} [get_property $cell ref_name]] } {
+      foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+  foreach pin [dict values $sinks] {
     set clocks [get_property $pin clocks]
     if { [lsearch -exact [lmap clock $clocks { get_name $clock }] $clock_name] < 0 } {
       continue
     }
     set cell [get_cells -of_objects $pin]
-    if { [get_property [get_lib_cells -of_objects $cell] is_clock_gate] == 1 } {
-      continue
-    }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if { $late == "" || $early == "" } {

@@ -50,28 +50,63 @@ proc clock_root { inst } {
   return {}
 }
 
-# Splits flops into count chains of nearly equal length. The flops are cut
-# into count vertical stripes of equal population, west to east. Each chain
-# runs north along the west half of its stripe and back south along the east
-# half, so it starts and ends near the south edge.
+# Splits flops into count chains of nearly equal length by recursive
+# bisection across the longer side, so that every chain covers a compact
+# region. Chains are returned west to east by their regions' centres, each
+# ordered by location in rows that alternate direction.
 proc chains_by_location { flops count } {
   set located {}
   foreach inst $flops {
     lappend located [list $inst {*}[inst_centre $inst]]
   }
-  set located [lsort -integer -index 1 $located]
-  set total [llength $located]
+  set regions [bisect_flops $located $count]
+  set keyed {}
+  foreach region $regions {
+    set xs [lmap entry $region { lindex $entry 1 }]
+    lappend keyed [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] $region]
+  }
   set chains {}
-  for { set chain 0 } { $chain < $count } { incr chain } {
-    set first [expr { $chain * $total / $count }]
-    set last [expr { ($chain + 1) * $total / $count - 1 }]
-    set stripe [lrange $located $first $last]
-    set half [expr { [llength $stripe] / 2 }]
-    set north [lsort -integer -index 2 [lrange $stripe 0 [expr { $half - 1 }]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-    lappend chains [lmap entry [concat $north $south] { lindex $entry 0 }]
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend chains [serpentine [lindex $entry 1]]
   }
   return $chains
+}
+
+proc bisect_flops { located count } {
+  if { $count == 1 } {
+    return [list $located]
+  }
+  set xs [lmap entry $located { lindex $entry 1 }]
+  set ys [lmap entry $located { lindex $entry 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $located]
+  set first_count [expr { $count / 2 }]
+  set split [expr { [llength $sorted] * $first_count / $count }]
+  return [concat \
+    [bisect_flops [lrange $sorted 0 [expr { $split - 1 }]] $first_count] \
+    [bisect_flops [lrange $sorted $split end] [expr { $count - $first_count }]]]
+}
+
+# Rows about 5 um tall, west to east and east to west in turn.
+proc serpentine { region } {
+  set row_height [expr { int(5.0 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set rows [dict create]
+  foreach entry $region {
+    dict lappend rows [expr { [lindex $entry 2] / $row_height }] $entry
+  }
+  set order {}
+  set east 1
+  foreach row [lsort -integer [dict keys $rows]] {
+    set members [lsort -integer -index 1 [dict get $rows $row]]
+    if { !$east } {
+      set members [lreverse $members]
+    }
+    lappend order {*}[lmap entry $members { lindex $entry 0 }]
+    set east [expr { !$east }]
+  }
+  return $order
 }
 
 # A chain must not end on a synchronizer's first stage, so such a flop is
@@ -237,4 +272,157 @@ proc write_chain_list { file_name first_port chains } {
     incr index
   }
   close $out
+}
+
+# The scan pin that a net feeds, through buffers. Buffers on the way are
+# collected in the list that buffers_name names.
+proc next_scan_pin { net buffers_name } {
+  upvar $buffers_name buffers
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set next {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin == "SI" && ![regexp {_clone[0-9]+$} [$inst getName]] } {
+        return $iterm
+      }
+      if { [string match *_scan_out [$inst getName]] } {
+        return $iterm
+      }
+      if { $pin == "A" && [string match BUF* [[$inst getMaster] getName]] } {
+        set next $inst
+      }
+    }
+    if { $next == {} } {
+      return {}
+    }
+    lappend buffers $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return {}
+}
+
+# Reorders every chain after the clock tree is built, so that a chain link
+# seldom runs from an early clock to a late one, which is a hold miss. The
+# flops of a chain are grouped by their leaf clock net, the groups follow each
+# other from the latest mean clock arrival to the earliest, and inside a group
+# the flops keep their order by location. Buffers that repair placed on chain links are removed,
+# since the links change. Returns the chain wire length before and after, as
+# the sum of the links' Manhattan distances in um.
+proc reorder_chains_by_clock { first_port } {
+  set block [ord::get_db_block]
+  set index $first_port
+  set length_before 0.0
+  set length_after 0.0
+  while { [set in_bterm [$block findBTerm "scan_in\[$index\]"]] != "NULL" } {
+    set head [$in_bterm getNet]
+    set buffers {}
+    set flops {}
+    set net $head
+    set tail {}
+    while { 1 } {
+      set pin [next_scan_pin $net buffers]
+      if { $pin == {} } {
+        error "scan_reorder: chain $index ends at net [$net getName]"
+      }
+      set inst [$pin getInst]
+      if { [string match *_scan_out [$inst getName]] } {
+        set tail $pin
+        break
+      }
+      lappend flops $inst
+      if { [llength $flops] > 1000 } {
+        error "scan_reorder: chain $index does not end"
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+
+    set arrivals [dict create]
+    foreach inst $flops {
+      dict lappend arrivals [[[$inst findITerm CLK] getNet] getName] \
+        [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    set keyed {}
+    set position 0
+    foreach inst $flops {
+      set group_name [[[$inst findITerm CLK] getNet] getName]
+      set group [dict get $arrivals $group_name]
+      set mean [expr { [tcl::mathop::+ {*}$group] / [llength $group] }]
+      lappend keyed [list $mean $group_name $position $inst]
+      incr position
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -index 1 $keyed]
+    set order [lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 3 }]
+    set length_before [expr { $length_before + [chain_length $flops] }]
+    set length_after [expr { $length_after + [chain_length $order] }]
+
+    set spare_nets {}
+    foreach buffer $buffers {
+      lappend spare_nets [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+    }
+    set previous $head
+    foreach inst $order {
+      set scan_in [$inst findITerm SI]
+      $scan_in disconnect
+      $scan_in connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    foreach net $spare_nets {
+      if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+        odb::dbNet_destroy $net
+      }
+    }
+    puts [format "Scan chain %3d: %4d flops on %3d leaf nets, %d link buffers removed" \
+      $index [llength $order] [dict size $arrivals] [llength $buffers]]
+    incr index
+  }
+  tie_clone_scan_inputs
+  return [list $length_before $length_after]
+}
+
+# Clones from clone_flops.tcl stay off the chains. Their SI is tied low, since
+# sharing the original's SI net would add a load to the previous flop of the
+# chain for every clone. A clone loads D whenever scan_en is low, so it equals
+# its original in functional mode and after the first capture cycle.
+proc tie_clone_scan_inputs {} {
+  set block [ord::get_db_block]
+  set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+  set tied 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(.*)_clone[0-9]+$} [$inst getName] -> original_name] } {
+      continue
+    }
+    if { [$block findInst $original_name] == "NULL" } {
+      error "scan_reorder: no original for clone [$inst getName]"
+    }
+    set tie [odb::dbInst_create $block $tie_master [$inst getName]_scan_tie]
+    set net [odb::dbNet_create $block [$inst getName]_scan_low]
+    [$tie findITerm L] connect $net
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $net
+    set box [$inst getBBox]
+    $tie setLocation [$box xMin] [$box yMin]
+    $tie setPlacementStatus PLACED
+    incr tied
+  }
+  puts "Scan inputs of $tied clones tied low"
+}
+
+proc chain_length { insts } {
+  set length 0
+  set previous {}
+  foreach inst $insts {
+    lassign [inst_centre $inst] x y
+    if { $previous != {} } {
+      lassign $previous px py
+      incr length [expr { abs($x - $px) + abs($y - $py) }]
+    }
+    set previous [list $x $y]
+  }
+  return [ord::dbu_to_microns $length]
 }

@@ -84,6 +84,7 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
   registers *
 }
 
+report_clock_latency
 repair_timing_helper
 detailed_placement
 check_placement -verbose

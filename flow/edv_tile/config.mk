@@ -57,15 +57,18 @@ export PRE_RESIZE_TCL = $(EDV_ROOT)/flow/common/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(EDV_TILE_FLOW)/place_checks.tcl
 
 # clock tree
-# The tree is estimated on M5 wires, which the clock uses, rather than the
-# platform's average layer. Timing is repaired in cts_repair.tcl after the SDC
-# has read the tree's latency.
-export PRE_CTS_TCL = $(EDV_TILE_FLOW)/cts_wires.tcl
+# Flops with more than 24 loads are cloned by location before the tree, which
+# is estimated on M5 wires (clone_flops.tcl sources cts_wires.tcl). After the
+# tree the chains are reordered by clock arrival and timing is repaired in
+# cts_repair.tcl, once the SDC has read the tree's latency. Gate cloning in
+# the repair would add loads to the cloned flops' nets.
+export PRE_CTS_TCL = $(EDV_TILE_FLOW)/clone_flops.tcl
+export SKIP_GATE_CLONING = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EDV_TILE_FLOW)/cts_repair.tcl
 # Hold inside the tile reads worse in the cluster's flat timing than in the
 # tile alone, so hold is repaired with a margin (ps) that covers the difference.
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # routing and final
 export SKIP_REPORT_METRICS = 1
