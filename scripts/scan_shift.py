@@ -22,6 +22,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_")
+CLONE = re.compile(r"^(.*)_clone\d+$")
 KNOWN_MASTER = re.compile(r"^(\w+_ASAP7_75t_[A-Z]+|fakeram\w+)$")
 
 
@@ -159,7 +160,7 @@ def describe(stage):
     return f"{item[0].name}/scan_in[{item[1]}]"
 
 
-def trace_module(module, blocks, max_length, exclude):
+def trace_module(module, blocks, max_length, exclude, allow_clones=False):
     """Traces every chain of module and checks that every flop is on one."""
     level = Level(module, blocks)
     if "scan_in" not in module.ports or "scan_out" not in module.ports:
@@ -188,12 +189,16 @@ def trace_module(module, blocks, max_length, exclude):
 
     # every flop and every block chain on a chain
     missing = []
+    clones = 0
     unknown = sorted({inst.master for inst in module.instances if not KNOWN_MASTER.match(inst.master)} - set(blocks))
     if unknown:
         errors.append(f"no netlist for {', '.join(unknown)}")
     for inst in module.instances:
         if FLOP.match(inst.master) and inst.name not in on_chain:
-            if not any(fnmatch.fnmatchcase(inst.name, pattern) for pattern in exclude):
+            original = CLONE.match(inst.name)
+            if allow_clones and original and original.group(1) in on_chain:
+                clones += 1
+            elif not any(fnmatch.fnmatchcase(inst.name, pattern) for pattern in exclude):
                 missing.append(inst.name)
         if inst.master in blocks:
             for index in range(len(blocks[inst.master].chains)):
@@ -201,6 +206,8 @@ def trace_module(module, blocks, max_length, exclude):
                     missing.append(f"{inst.name}/{index}")
     if missing:
         errors.append(f"{len(missing)} flops or block chains on no chain, first {', '.join(missing[:5])}")
+    if clones:
+        print(f"{module.name}: {clones} clones off the chains, each with its original on one")
 
     return chains, errors
 
@@ -412,6 +419,8 @@ def main():
                         help="comma-separated chains shifted on fabric_clk (the cluster's last chain by default)")
     parser.add_argument("--exclude", action="append", default=["*reset_sync*"],
                         help="instance pattern of flops that stay off the chains")
+    parser.add_argument("--allow-clones", action="store_true",
+                        help="accept a flop named <original>_clone<N> off the chains when its original is on one")
     parser.add_argument("--max-length", type=int, default=400)
     parser.add_argument("--pattern-bits", type=int, default=128, help="pattern bits through every chain")
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=0x5CA11ED)
@@ -452,7 +461,7 @@ def main():
     failed = False
     for path in block_files:
         for name, module in gate_netlist.read_netlist(path).items():
-            chains, errors = trace_module(module, {}, args.max_length, args.exclude)
+            chains, errors = trace_module(module, {}, args.max_length, args.exclude, args.allow_clones)
             report_chains(name, chains, errors, out_dir)
             failed |= bool(errors)
             blocks[name] = Traced(module, chains)
@@ -465,7 +474,7 @@ def main():
     if failed:
         print("SCAN FAIL: block chains are broken")
         return 1
-    chains, errors = trace_module(module, blocks, args.max_length, args.exclude)
+    chains, errors = trace_module(module, blocks, args.max_length, args.exclude, args.allow_clones)
     report_chains(top_name, chains, errors, out_dir)
     if errors:
         print("SCAN FAIL: chain trace")
@@ -479,7 +488,7 @@ def main():
         if args.bad_input == "link":
             # the trace must catch a broken link before any simulation
             chains, errors = trace_module(gate_netlist.read_netlist(top_file)[top_name], blocks,
-                                          args.max_length, args.exclude)
+                                          args.max_length, args.exclude, args.allow_clones)
             report_chains(top_name, chains, errors, out_dir)
             if errors:
                 print("SCAN FAIL: chain trace")
