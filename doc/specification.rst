@@ -210,11 +210,21 @@ stage  work
 3      column 1 high
 4      column 2 low, column 1 score
 5      column 2 high
-6      column 3 low, column 2 score
+6      column 3 low, column 2 score, and for the slot whose turn is next
+       the base fetch, the reads of its state and the checks on its pass
+       index (final pass, word swap, checkpoint due)
 7      column 3 high, checkpoint capture, word request, and for the slot's
-       next pass the base fetch, word swap, entry or hold choice and column
-       0's ``Eq``
+       next pass the word choice, entry or hold choice and column 0's ``Eq``
 =====  =====================================================================
+
+A slot's pass index is known while its pass is in stage 6, so stage 6 registers
+the checks that depend only on the index, the slot's state bits (bound
+candidate, next word present, header complete, both sets) and the next four
+bases of both words. Apart from an arriving word, a slot's state changes only
+in its own turn, and a word that arrives during the fetch is added to the
+registered state and bases, so they always equal what stage 7 would read. Stage
+7 then decides from flip-flops, which keeps the slot-number multiplexers and
+the length compare out of the entry choice and out of column 0's ``Eq`` select.
 
 Each score step updates the best score when the new score is lower, so the
 lowest column wins a tie. A new candidate starts its best score at 255, so its

@@ -186,6 +186,8 @@ module edv_tile (
   logic [7:0][1:0] request_word;
   logic [7:0]      request_grant;
 
+  logic            coming_valid;
+  logic [5:0]      coming_index;
   logic            finish_valid;
   logic            finish_hold;
   logic [5:0]      finish_pass;
@@ -240,6 +242,8 @@ module edv_tile (
     .next_length               (next_length),
     .current_advance           (current_advance),
     .current_from_next         (current_from_next),
+    .coming_valid              (coming_valid),
+    .coming_index              (coming_index),
     .finish_valid              (finish_valid),
     .finish_hold               (finish_hold),
     .finish_pass               (finish_pass),
@@ -283,6 +287,8 @@ module edv_tile (
     .enter_pass        (enter_pass),
     .enter_set         (enter_set),
     .enter_bases       (enter_bases),
+    .coming_valid      (coming_valid),
+    .coming_index      (coming_index),
     .finish_valid      (finish_valid),
     .finish_hold       (finish_hold),
     .finish_pass       (finish_pass),

@@ -21,6 +21,10 @@ module edv_tile_datapath (
   input  logic                   enter_set,
   input  logic [11:0]            enter_bases,
 
+  // pass in stage 6, with the index of the slot's next pass
+  output logic                   coming_valid,
+  output logic [5:0]             coming_index,
+
   // pass leaving stage 7
   output logic                   finish_valid,
   output logic                   finish_hold,
@@ -814,6 +818,9 @@ module edv_tile_datapath (
       s6_stamp <= s5_stamp;
     end
   end
+
+  assign coming_valid = s5_valid;
+  assign coming_index = s5_hold[0] ? s5_pass : s5_pass + 6'd1;
 
   // stage 7: column 3 high, then the slot's next pass enters
   logic [63:0] stage7_pv;

@@ -66,9 +66,15 @@ module edv_tile_word_buffers (
     assign current_words[slot] = current_word;
   end
 
-  // bases of the slot in stage 7
-  assign next_bases = next_words[fetch_slot][11:0];
-  assign current_bases = current_words[fetch_slot][11:0];
+  // Bases of the slot whose turn is next, which the control registers in
+  // stage 6. A word arriving for that slot now is passed on directly.
+  logic [2:0] coming_slot;
+
+  assign coming_slot = fetch_slot + 3'd1;
+  assign next_bases = next_write[coming_slot] ? word_data[17:6] : next_words[coming_slot][11:0];
+  assign current_bases = current_words[coming_slot][11:0];
+
+  // length of the slot in stage 7
   assign next_length = next_lengths[fetch_slot];
 
 endmodule
