@@ -61,6 +61,7 @@ class Module:
         self.port_order = []
         self.ports = {}
         self.ranges = {}
+        self.nets = set()
         self.instances = []
         self.assigns = []
 
@@ -187,6 +188,7 @@ class Parser:
             name = self.identifier()
             if bounds:
                 module.ranges[name] = bounds
+            module.nets.add(name)
             if kind != "wire":
                 module.ports[name] = kind
             if self.take() == ";":

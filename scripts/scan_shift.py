@@ -426,6 +426,8 @@ def main():
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=0x5CA11ED)
     parser.add_argument("--bad-input", choices=["link", "clock"],
                         help="tie the scan input or the clock of one flop to 0 in a copy of the top netlist")
+    parser.add_argument("--rename-clashes", action="store_true",
+                        help="rename instances that share their name with a net in a simulation copy")
     parser.add_argument("--trace-only", action="store_true")
     parser.add_argument("--out", default="build/scan/run")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for compile and for simulation")
@@ -458,14 +460,18 @@ def main():
 
     # chain trace, blocks first
     blocks = {}
+    parsed = {}
     failed = False
     for path in block_files:
-        for name, module in gate_netlist.read_netlist(path).items():
+        parsed[path] = gate_netlist.read_netlist(path)
+        for name, module in parsed[path].items():
             chains, errors = trace_module(module, {}, args.max_length, args.exclude, args.allow_clones)
             report_chains(name, chains, errors, out_dir)
             failed |= bool(errors)
             blocks[name] = Traced(module, chains)
     modules = gate_netlist.read_netlist(top_file)
+    parsed[top_file] = modules
+    original_top = top_file
     if top_name is None:
         if len(modules) != 1:
             raise SystemExit(f"{top_file} holds {len(modules)} modules, give --top")
@@ -498,6 +504,19 @@ def main():
         print("SCAN PASS: chain trace only, no simulation")
         return 0
 
+    # An instance named like a net is legal in odb but not in Verilog, and Icarus refuses it.
+    clashes = {path: clashing_names(found) for path, found in parsed.items()}
+    if any(clashes.values()):
+        first = next(name for names in clashes.values() for name in names)
+        count = sum(len(names) for names in clashes.values())
+        if not args.rename_clashes:
+            print(f"SCAN FAIL: {count} instances share their name with a net (first {first}), "
+                  "which Verilog forbids; --rename-clashes renames them in a simulation copy")
+            return 2
+        print(f"Renamed {count} instances that share their name with a net, first {first}")
+        block_files = [rename_instances(path, parsed[path], clashes[path], out_dir) for path in block_files]
+        top_file = rename_instances(top_file, parsed[original_top], clashes[original_top], out_dir)
+
     # bench and simulation
     bench = out_dir / "scan_shift_tb.v"
     clk_steps, fabric_steps = write_bench(module, chains, fabric_chains, args.pattern_bits, bench, args.seed)
@@ -527,6 +546,33 @@ def main():
         return 1
     print(verdicts[0])
     return 0
+
+
+def clashing_names(modules):
+    return sorted(inst.name for module in modules.values() for inst in module.instances if inst.name in module.nets)
+
+
+def rename_instances(path, modules, names, out_dir):
+    """Copy of a netlist with the named instances renamed <name>_cell."""
+    if not names:
+        return path
+    wanted = set(names)
+    lines = pathlib.Path(path).read_text().split("\n")
+    for module in modules.values():
+        for inst in module.instances:
+            if inst.name in wanted:
+                line = lines[inst.line - 1]
+                escaped = f"\\{inst.name} "
+                plain = f" {inst.name} "
+                if escaped in line:
+                    lines[inst.line - 1] = line.replace(escaped, f"\\{inst.name}_cell ", 1)
+                elif plain in line:
+                    lines[inst.line - 1] = line.replace(plain, f" {inst.name}_cell ", 1)
+                else:
+                    raise RuntimeError(f"{path}:{inst.line}: instance {inst.name} not found")
+    copy = out_dir / f"{pathlib.Path(path).stem}_renamed.v"
+    copy.write_text("\n".join(lines))
+    return copy
 
 
 def report_chains(name, chains, errors, out_dir):
