@@ -447,10 +447,11 @@ proc rebalance_family { base limit inverter_master } {
       if { [lsearch -exact -index 0 $inverted bterm] >= 0 } {
         error "clone_flops: port on the output of [$base getName] needs the inverted value"
       }
+      # Instances and nets share one name space in Verilog.
       set name [$member getName]_${output_name}_inv
-      set inverter [odb::dbInst_create $block $inverter_master $name]
+      set inverter [odb::dbInst_create $block $inverter_master ${name}_cell]
       if { $inverter == "NULL" } {
-        error "clone_flops: instance $name exists already"
+        error "clone_flops: instance ${name}_cell exists already"
       }
       set inverted_net [new_net $block $name]
       [$inverter findITerm A] connect $net

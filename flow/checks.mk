@@ -1,0 +1,101 @@
+# The project's own checks on the final databases, the signoff runs, and the
+# whole rebuild behind `make signoff`, run from the repository root
+
+EDV_TILE_FINAL = $(EDV_TILE_RESULTS)/6_final
+EDV_CLUSTER_FINAL = $(EDV_CLUSTER_RESULTS)/6_final
+EDV_REPORTS = $(BUILD)/reports
+OPENROAD_REPORT = openroad -no_init -no_splash -exit -threads 2
+
+.PHONY: signoff signoff-runs signoff-tile signoff-cluster project-checks \
+	stage-balance fanout floorplan-final scan-shift four-state flat-timing \
+	flat-timing-slow flat-timing-fast edv_tile-all edv_cluster-all
+
+# whole levels, each stage from the database that the one before saved
+edv_tile-all:
+	$(MAKE) edv_tile-synth
+	$(MAKE) edv_tile-floorplan
+	$(MAKE) edv_tile-place
+	$(MAKE) edv_tile-cts
+	$(MAKE) edv_tile-route
+	$(MAKE) edv_tile-final
+	$(MAKE) edv_tile-abstract
+
+edv_cluster-all:
+	$(MAKE) edv_cluster-synth
+	$(MAKE) edv_cluster-floorplan
+	$(MAKE) edv_cluster-place
+	$(MAKE) edv_cluster-cts
+	$(MAKE) edv_cluster-route
+	$(MAKE) edv_cluster-final
+
+# signoff, tile first, since the cluster reads the tile's views and GDS
+signoff-tile:
+	signoff run signoff/edv_tile.toml -j $(THREADS) --out $(BUILD)/signoff/edv_tile
+
+signoff-cluster:
+	signoff run signoff/edv_cluster.toml -j $(THREADS) --out $(BUILD)/signoff/edv_cluster
+
+signoff-runs:
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-cluster || status=1; \
+	exit $$status
+
+# Stage balance and fanout on the routed tile. Each second run corrupts its
+# input in memory and must fail with a verdict.
+stage-balance:
+	mkdir -p $(EDV_REPORTS)
+	EDV_ODB=$(EDV_TILE_FINAL).odb EDV_SPEF=$(EDV_TILE_FINAL).spef EDV_REPORT=$(EDV_REPORTS)/stage_balance.txt \
+		$(OPENROAD_REPORT) scripts/stage_balance.tcl
+	! EDV_BAD_INPUT=1 EDV_ODB=$(EDV_TILE_FINAL).odb EDV_SPEF=$(EDV_TILE_FINAL).spef \
+		$(OPENROAD_REPORT) scripts/stage_balance.tcl > $(EDV_REPORTS)/stage_balance_bad.log 2>&1
+	grep -q ': FAIL' $(EDV_REPORTS)/stage_balance_bad.log
+
+fanout:
+	mkdir -p $(EDV_REPORTS)
+	EDV_ODB=$(EDV_TILE_FINAL).odb EDV_REPORT=$(EDV_REPORTS)/fanout.txt $(OPENROAD_REPORT) scripts/fanout.tcl
+	! EDV_BAD_INPUT=1 EDV_ODB=$(EDV_TILE_FINAL).odb $(OPENROAD_REPORT) scripts/fanout.tcl > $(EDV_REPORTS)/fanout_bad.log 2>&1
+	grep -q ': FAIL' $(EDV_REPORTS)/fanout_bad.log
+
+# utilization, channels, pins, M6, chains and SLVT share on both final databases
+floorplan-final:
+	mkdir -p $(EDV_REPORTS)
+	openroad -python -exit -threads 2 scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_FINAL).odb
+	! openroad -python -exit -threads 2 scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_FINAL).odb \
+		--bad-input > $(EDV_REPORTS)/floorplan_tile_bad.log 2>&1
+	grep -q ': FAIL' $(EDV_REPORTS)/floorplan_tile_bad.log
+	openroad -python -exit -threads 2 scripts/check_floorplan.py -- --level edv_cluster --odb $(EDV_CLUSTER_FINAL).odb
+	! openroad -python -exit -threads 2 scripts/check_floorplan.py -- --level edv_cluster --odb $(EDV_CLUSTER_FINAL).odb \
+		--bad-input > $(EDV_REPORTS)/floorplan_cluster_bad.log 2>&1
+	grep -q ': FAIL' $(EDV_REPORTS)/floorplan_cluster_bad.log
+
+# flat timing: each level alone, then flat, one sta session a corner
+FLAT_TIMING = sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	FLAT_RUN=tile FLAT_CORNER=$* $(FLAT_TIMING)
+	FLAT_RUN=cluster FLAT_CORNER=$* $(FLAT_TIMING)
+	FLAT_RUN=flat FLAT_CORNER=$* $(FLAT_TIMING)
+
+# The bad input leaves one tile instance without its SPEF and must fail.
+flat-timing:
+	! FLAT_RUN=flat FLAT_CORNER=slow FLAT_BAD_INPUT=1 $(FLAT_TIMING)
+	grep -qF "without full parasitics, in {gen_tile[12].u_tile}" build/flat/final/slow/bad_input/flat.rpt
+	$(MAKE) -j 2 flat-timing-slow flat-timing-fast
+
+project-checks:
+	status=0; \
+	for check in scan-shift four-state stage-balance fanout floorplan-final flat-timing; do \
+		$(MAKE) $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# Every level from a clean checkout to GDS, then signoff and the project's
+# checks. It takes hours and runs outside CI.
+signoff:
+	$(MAKE) edv_tile-all
+	$(MAKE) edv_cluster-all
+	status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
