@@ -105,8 +105,11 @@ is written to its reference row at once, so a candidate that is dropped on beat
 A configuration packet waits until the in-flight count is zero. The count goes
 up when a candidate's second beat is accepted and down when the packer judges a
 result. Then the new threshold, default length, checkpoint column and tile mask
-are applied together. The checkpoint column goes to every tile as
-``cfg_checkpoint`` in units of 4 bases. The threshold stays in the packer.
+are applied together, one cycle after the parser has seen the good packet at
+the head with a count of zero. That cycle sets a register which alone applies
+the values, so the field checks are kept off the enables of the configuration
+registers. The checkpoint column goes to every tile as ``cfg_checkpoint`` in
+units of 4 bases. The threshold stays in the packer.
 
 The parser resolves a candidate's window length field of 0 to the configured
 default before it writes header byte 0, so the tiles always see a length of 1
@@ -184,6 +187,19 @@ column of tiles, that moves every cycle. A tile puts its item into an empty
 place, and the item from upstream goes first. The centre opens a chain only
 while its queues have room for every item that can still be in it, so a chain
 never stalls.
+
+A checkpoint goes as two parts in consecutive cycles, so it may start only when
+the place upstream will be empty in the next cycle, when the second part
+enters. Neighbouring places start checkpoints on opposite cycles, so in that
+cycle the upstream place can take only a single item or a second part, and the
+check never waits for that place's own checkpoint choice. No insertion
+decision depends on more than two places.
+
+The gather chains register the checkpoint store's open flag again at every
+place, because the flag would otherwise cross the whole side in one cycle. A
+place can then still insert a record in the cycle after the flag falls, so the
+store's open rule allows for one record more than a direct flag would (see the
+checkpoint store below).
 
 Tile
 ~~~~
@@ -269,6 +285,15 @@ into row ``16 * tile + local row`` of the two paired ``edv_sram_256x128``
 (``Pv`` in the first, ``Mv`` in the second). A result record goes to the
 packer's queue with its tile number. Writes win the store, and the packer's
 drain reads wait.
+
+Each gather chain has a record queue of 7 entries. The store opens the chain
+only while the queue has room for 6 records, the 4 places of a full chain and
+the 2 records that can reach the queue in the two cycles between the count that
+sets the flag and the insertion that the flag allows at a place. The queue is
+therefore open at 0 or 1 records. An assertion in the store checks that the
+queue plus the records the chain can still deliver never exceeds 7, counting a
+full chain while the places hold a set flag and one place fewer for every cycle
+after that.
 
 The packer judges each record against the threshold, decrements the
 in-flight count and the dispatcher's set count, and fills the next record of

@@ -17,7 +17,8 @@ module edv_chain #(
   parameter int NORTH_FIRST = 0,
   parameter int SOUTH_FIRST = 4,
   parameter bit DOUBLE      = 1'b0,
-  parameter bit PHASE       = 1'b0
+  parameter bit PHASE       = 1'b0,
+  parameter bit HELD_OPEN   = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    reset,
@@ -52,27 +53,71 @@ module edv_chain #(
   logic [PLACES-1:0] upstream_valid;
   logic [PLACES-1:0] north_double_item;
   logic [PLACES-1:0] south_double_item;
+  logic [PLACES-1:0] north_single;
+  logic [PLACES-1:0] south_single;
+  logic [PLACES-1:0] single_insert;
   logic [PLACES-1:0] north_allowed;
   logic [PLACES-1:0] south_allowed;
   logic [PLACES-1:0] north_take;
   logic [PLACES-1:0] south_take;
-  logic [PLACES:0]   insert;
+  logic [PLACES-1:0] insert;
 
-  // Insertion choice, worked from the far end so that a double item only
-  // starts when the column upstream is not inserting.
+  // Open flags
+  logic [PLACES-1:0] place_north_open;
+  logic [PLACES-1:0] place_south_open;
+
+  if (HELD_OPEN) begin : gen_held_open
+    // The flags are registered again at every place, a cycle late, and the
+    // centre's open rule allows for that. Each flop is kept so that synthesis
+    // does not merge them back into one flag with a long net.
+    for (genvar c = 0; c < PLACES; c++) begin : gen_place
+      (* keep *)
+      always_ff @(posedge clk) begin
+        place_north_open[c] <= north_open[c] && !reset;
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        place_south_open[c] <= south_open[c] && !reset;
+      end
+    end
+  end else begin : gen_open
+    assign place_north_open = north_open;
+    assign place_south_open = south_open;
+  end
+
+  // Insertion choice. A double item starts only when the place upstream is
+  // not inserting. Neighbouring places are always in opposite phases, so in a
+  // cycle where a place may start a double item its upstream neighbour can
+  // insert only a single item or a second part, and single_insert gives that
+  // without the neighbour's own double choice. No path runs through more than
+  // two places.
   always_comb begin
-    insert[PLACES] = 1'b0;
-    for (int c = PLACES - 1; c >= 0; c--) begin
-      logic free_behind;
+    for (int c = 0; c < PLACES; c++) begin
       upstream_valid[c] = (c < PLACES - 1) ? place_valid[(c + 1) % PLACES] : 1'b0;
-      free_behind = ((c < PLACES - 2) ? !place_valid[(c + 2) % PLACES] : 1'b1) && !insert[c+1];
-
       north_double_item[c] = DOUBLE && north_double[c];
       south_double_item[c] = DOUBLE && south_double[c];
-      north_allowed[c] = (c < NORTH_TILES) && north_valid[c] && !north_ack[c] &&
-                         (north_double_item[c] ? (place_phase[c] == PHASE && free_behind) : north_open[c]);
-      south_allowed[c] = (c < SOUTH_TILES) && south_valid[c] && !south_ack[c] &&
-                         (south_double_item[c] ? (place_phase[c] == PHASE && free_behind) : south_open[c]);
+      north_single[c] = (c < NORTH_TILES) && north_valid[c] && !north_ack[c] && !north_double_item[c] &&
+                        place_north_open[c];
+      south_single[c] = (c < SOUTH_TILES) && south_valid[c] && !south_ack[c] && !south_double_item[c] &&
+                        place_south_open[c];
+      single_insert[c] = second_pending[c] ||
+                         (!upstream_valid[c] && (north_single[c] || south_single[c]));
+    end
+
+    for (int c = 0; c < PLACES; c++) begin
+      logic free_behind;
+      logic start_double;
+      free_behind = (c < PLACES - 2) ? !place_valid[(c + 2) % PLACES] : 1'b1;
+      if (c < PLACES - 1) begin
+        free_behind = free_behind && !single_insert[(c + 1) % PLACES];
+      end
+      start_double = place_phase[c] == PHASE && free_behind;
+
+      north_allowed[c] = north_single[c] ||
+                         ((c < NORTH_TILES) && north_valid[c] && !north_ack[c] && north_double_item[c] && start_double);
+      south_allowed[c] = south_single[c] ||
+                         ((c < SOUTH_TILES) && south_valid[c] && !south_ack[c] && south_double_item[c] && start_double);
 
       north_take[c] = !upstream_valid[c] && !second_pending[c] && north_allowed[c] &&
                       (!south_allowed[c] || !south_first_turn[c]);

@@ -87,9 +87,12 @@ module edv_ckpt_store #(
     .ce_in   (mv_write || drain_accept)
   );
 
-  // Record queues, one for each chain, taken in turn
-  localparam int DEPTH = 6;
-  localparam int OPEN_ROOM = PLACES + 1;
+  // Record queues, one for each chain, taken in turn. The chain registers
+  // the open flag again at each place, so a record can still enter a cycle
+  // after the flag falls. The flag therefore needs room for a full chain and
+  // two arrivals, and a queue holds one record more to keep the same opening.
+  localparam int DEPTH = 7;
+  localparam int OPEN_ROOM = PLACES + 2;
 
   logic [47:0] record_in [2];
   logic [1:0]  record_push;
@@ -158,6 +161,29 @@ module edv_ckpt_store #(
 
   always_ff @(posedge output_clk) begin
     record <= ({48{take_west && !reset}} & queue_front[0]) | ({48{take_east && !reset}} & queue_front[1]);
+  end
+
+  // Room check for the open rule. A record can enter the chain only while
+  // the places hold a set flag, a copy of gather_open one cycle old. Then the
+  // whole chain may fill with records, and otherwise its far end empties by
+  // a place each cycle. The queue plus that bound must never pass DEPTH.
+  logic [1:0] places_open;
+  logic [2:0] chain_records [2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      places_open <= '0;
+      chain_records[0] <= '0;
+      chain_records[1] <= '0;
+    end else begin
+      places_open <= gather_open;
+      for (int x = 0; x < 2; x++) begin
+        logic [2:0] records_next;
+        records_next = places_open[x] ? 3'(PLACES) : chain_records[x] - 3'(chain_records[x] != '0);
+        chain_records[x] <= records_next;
+        assert (queue_count[x] + 4'(record_push[x]) - 4'(record_pop_queue[x]) + 4'(records_next) <= 4'(DEPTH));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -435,7 +435,8 @@ module edv_cluster #(
       .NORTH_FIRST (NORTH_FIRST),
       .SOUTH_FIRST (SOUTH_FIRST),
       .DOUBLE      (1'b1),
-      .PHASE       (s[0])
+      .PHASE       (s[0]),
+      .HELD_OPEN   (1'b1)
     ) u_gather_chain (
       .clk          (clk),
       .reset        (core_reset),

@@ -163,6 +163,16 @@ module edv_job_parser #(
   logic        apply_config;
   logic [1:0]  mode_next;
 
+  // A good configuration is applied the cycle after its checks pass, from a
+  // register. That keeps the field checks off the enables of the
+  // configuration registers. The beat can't leave the head in between,
+  // because nothing pops it and the in-flight count can't rise.
+  logic        config_check;
+  logic        config_ready;
+
+  assign config_check = head_valid && (mode == MODE_START) && (head_type == 2'd1) && head_last &&
+                        config_ok && (inflight == '0);
+
   always_comb begin
     pop = 1'b0;
     drop = 1'b0;
@@ -189,16 +199,16 @@ module edv_job_parser #(
               end
             end
             2'd1: begin
-              if (!head_last) begin
+              if (config_ready) begin
+                pop = 1'b1;
+                apply_config = 1'b1;
+              end else if (!head_last) begin
                 pop = 1'b1;
                 drop = 1'b1;
                 mode_next = MODE_DISCARD;
               end else if (!config_ok) begin
                 pop = 1'b1;
                 drop = 1'b1;
-              end else if (inflight == '0) begin
-                pop = 1'b1;
-                apply_config = 1'b1;
               end
             end
             2'd2: begin
@@ -302,6 +312,7 @@ module edv_job_parser #(
   always_ff @(posedge clk) begin
     if (reset) begin
       mode <= MODE_DISCARD;
+      config_ready <= 1'b0;
       dropped <= 1'b0;
       reserve_low <= 1'b0;
       reserve_high <= 1'b0;
@@ -316,6 +327,8 @@ module edv_job_parser #(
       cfg_enable <= '1;
     end else begin
       mode <= mode_next;
+      config_ready <= config_check && !config_ready;
+      assert (!config_ready || config_check);
       reserve_low <= next_valid && mode_next == MODE_START && next_type == 2'd3 && alloc_next;
       reserve_high <= next_valid && mode_next == MODE_CANDIDATE && dispatch_ready_next;
       inflight <= inflight + 10'(dispatch_push) - 10'(result_judged);
