@@ -7,18 +7,22 @@ THREADS ?= 8
 
 .PHONY: all help cases sim lint ci ci-function ci-flow ci-early check-floorplan clean
 
-all: edv_tile-place edv_cluster-place
+all: edv_tile-all edv_cluster-all
 
 help:
 	@echo "cases           regenerate tests/cases from the reference model"
 	@echo "sim             build and run every bench run in Verilator"
 	@echo "lint            Verilator lint of both levels"
-	@echo "edv_tile-*      tile flow stages: synth floorplan place abstract"
-	@echo "edv_cluster-*   cluster flow stages: synth floorplan place"
+	@echo "edv_tile-*      tile flow stages: synth floorplan place cts route final abstract, or all"
+	@echo "edv_cluster-*   cluster flow stages: synth floorplan place cts route final, or all"
+	@echo "signoff-runs    signoff at both levels, tile first, on the final databases"
+	@echo "project-checks  scan shift, four-state, stage balance, fanout, floorplan, flat timing"
+	@echo "signoff         both levels rebuilt to GDS, then signoff-runs and project-checks"
 	@echo "ci              the checks that run on every landing"
 
 include flow/tile.mk
 include flow/cluster.mk
+include flow/checks.mk
 
 EDV_TILE_PLACED_ODB = $(EDV_TILE_RESULTS)/3_place.odb
 
@@ -36,8 +40,8 @@ cases:
 # function checks by signoff, both levels
 ci-function:
 	signoff lock
-	signoff run signoff/edv_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_edv_tile
-	signoff run signoff/edv_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_edv_cluster
+	signoff run signoff/edv_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_edv_tile
+	signoff run signoff/edv_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_edv_cluster
 
 # tile flow through placement, then the cluster's synthesis on the tile's views
 ci-flow:

@@ -314,7 +314,11 @@ reset            effect
 both             The state after power-up. The FIFO starts empty.
 ===============  ==================================================================
 
-After either reset ends, the first beat can be offered in the first cycle. The
+Each reset must be held for at least 16 cycles of its clock, with the clock
+running, because most registers are cleared synchronously behind the reset
+synchronizers and some take their first known value from a register that is.
+The four-state simulation holds both resets for exactly that long. After
+either reset ends, the first beat can be offered in the first cycle. The
 job port takes it as soon as ``job_tready`` is high, and the result port shows
 ``res_tvalid`` as soon as a whole packet is published. A compute reset also
 restores the configuration to its reset values.

@@ -83,6 +83,28 @@ flat-timing:
 	grep -qF "without full parasitics, in {gen_tile[12].u_tile}" build/flat/final/slow/bad_input/flat.rpt
 	$(MAKE) -j 2 flat-timing-slow flat-timing-fast
 
+# Scan shift through every chain of both levels on the final netlists, and the
+# four-state reset simulation of both synthesized netlists. Flop clones are
+# off the chains by design (--allow-clones). A bad input must fail with exit
+# status 1, not 2, which is a run that could not finish.
+SCAN_STAGE ?= final
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist tests/cases/scan_top.v --block tests/cases/scan_block.v \
+		--fabric-chains 5 --out $(BUILD)/scan/cases
+	python3 scripts/scan_shift.py --netlist tests/cases/scan_top.v --block tests/cases/scan_block.v \
+		--fabric-chains 5 --bad-input clock --out $(BUILD)/scan/cases_bad; test $$? -eq 1
+	python3 scripts/scan_shift.py --level edv_tile --stage $(SCAN_STAGE) --allow-clones --out $(BUILD)/scan/edv_tile
+	python3 scripts/scan_shift.py --level edv_tile --stage $(SCAN_STAGE) --allow-clones --bad-input link \
+		--out $(BUILD)/scan/edv_tile_bad; test $$? -eq 1
+	python3 scripts/scan_shift.py --level edv_cluster --stage $(SCAN_STAGE) --allow-clones --out $(BUILD)/scan/edv_cluster
+
+four-state:
+	python3 scripts/four_state.py --level edv_tile
+	python3 scripts/four_state.py --level edv_tile --bad-input --out $(BUILD)/fourstate/edv_tile_bad; test $$? -eq 1
+	python3 scripts/four_state.py --level edv_cluster
+	python3 scripts/four_state.py --level edv_cluster --bad-input --out $(BUILD)/fourstate/edv_cluster_bad; test $$? -eq 1
+
 project-checks:
 	status=0; \
 	for check in scan-shift four-state stage-balance fanout floorplan-final flat-timing; do \

@@ -1,4 +1,6 @@
 include = "signoff/edv_cluster.limits.toml"
+# Every tool's time-out is multiplied by this, since the level is large.
+patience = 4
 design = "designs/edv_cluster.json"
 
 [files]

@@ -1,4 +1,6 @@
 include = "signoff/edv_tile.limits.toml"
+# Every tool's time-out is multiplied by this, since the level is large.
+patience = 2
 design = "designs/edv_tile.json"
 
 [files]

@@ -82,6 +82,7 @@ proc check_channels { { limit 12.0 } } {
   }
   set failures 0
   set widths {}
+  set middle_widths {}
   foreach a $tiles {
     lassign $a ax0 ay0 ax1 ay1
     set east {}
@@ -95,20 +96,30 @@ proc check_channels { { limit 12.0 } } {
         set south $by1
       }
     }
-    foreach { side width } [list east [expr { $east == {} ? {} : $east - $ax1 }] \
-                              south [expr { $south == {} ? {} : $ay0 - $south }]] {
-      if { $width == {} || $width > $ax1 - $ax0 } {
-        continue
-      }
+    # The channels between tile columns are plain and are held to the limit.
+    # The middle channel between the rows holds the feeder, chain and reset
+    # registers, so it is a logic channel of the width that config.mk sets.
+    set width [expr { $east == {} ? {} : $east - $ax1 }]
+    if { $width != {} && $width <= $ax1 - $ax0 } {
       lappend widths [format %.3f $width]
       if { $width > $limit } {
-        puts [format "check: %s channel of the tile at %.3f %.3f is %.3f um wide, above %.1f" \
-          $side $ax0 $ay0 $width $limit]
+        puts [format "check: channel east of the tile at %.3f %.3f is %.3f um wide, above %.1f" \
+          $ax0 $ay0 $width $limit]
+        incr failures
+      }
+    }
+    set width [expr { $south == {} ? {} : $ay0 - $south }]
+    if { $width != {} } {
+      lappend middle_widths [format %.3f $width]
+      if { abs($width - $::env(EDV_MIDDLE_CHANNEL)) > 0.01 } {
+        puts [format "check: middle channel under the tile at %.3f %.3f is %.3f um, not %.3f" \
+          $ax0 $ay0 $width $::env(EDV_MIDDLE_CHANNEL)]
         incr failures
       }
     }
   }
-  puts "check: tile channel widths [join [lsort -unique -real $widths] {, }] um"
+  puts "check: plain channel widths [join [lsort -unique -real $widths] {, }] um,\
+    middle channel [join [lsort -unique -real $middle_widths] {, }] um"
   return $failures
 }
 

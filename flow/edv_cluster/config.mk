@@ -55,10 +55,14 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # Tile channels and the centre's width are set here, and outline.tcl builds
-# the strip around the tile's own outline.
+# the strip around the tile's own outline. The channels between tile columns
+# are plain. The middle channel holds the feeder, chain and reset registers
+# and carries the east-west buses next to M6 over the tiles: at 11.88 um the
+# placed design overflowed global routing on 27,000 to 53,000 edges, at 23.76
+# um on 4,100 (runs/cluster-place-4.rst).
 export EDV_TILE_GAP = 8.64
-export EDV_MIDDLE_CHANNEL = 11.88
-export EDV_CENTRE_WIDTH = 190.08
+export EDV_MIDDLE_CHANNEL = 23.76
+export EDV_CENTRE_WIDTH = 207.36
 export EDV_EDGE_X = 6.48
 export EDV_EDGE_Y = 1.08
 export PRE_FLOORPLAN_TCL = $(EDV_CLUSTER_FLOW)/outline.tcl
