@@ -441,15 +441,20 @@ Floorplan
                           south edge: res_* pins under the centre
 
 The cluster is a strip of about 5:1 between its two neighbours. With 13
-tiles of 93.3 um, seven in the north row and six in the south row, it is
-899.4 x 200.9 um (4.5:1), with one tile slot empty at the west end of the
-south row. Tiles sit in two rows with
-plain channels of at most 12 um between them. The north row is placed R0 with
+tiles of 92.88 um, seven in the north row and six in the south row, it is
+913.68 x 211.68 um (4.3:1), with one tile slot empty at the west end of the
+south row. The tiles sit in two rows. The channels between tile columns are
+plain, 8.64 um wide, and the specification holds them to 12 um. The middle
+channel between the rows is a logic channel of 23.76 um: it holds the feeder,
+chain and reset registers and carries every east-west bus that does not fit
+on M6 over the tiles. At 11.88 um the placed cluster overflowed global
+routing on 27,000 to 53,000 edges, at 23.76 um on 128 (runs
+``cluster-place-4`` and ``cluster-place-5``). The north row is placed R0 with
 every tile pin on its south edge, and the south row is mirrored (MX), so the
 same pins face north across the middle channel. The pins are ordered along the
 edge as the feeder and gather buses run.
 
-The centre, about 190 um wide, holds all eight SRAMs and most of the top
+The centre, 207.36 um wide, holds all eight SRAMs and most of the top
 logic. The six 256x128 macros have all their pins on one vertical edge, so
 they stand upright across the middle channel in back-to-back pairs with the
 pin edges facing outwards and about 4 um of pin channel each. The two 64x256
@@ -478,12 +483,39 @@ Scan
 
 Scan is full, with chains of at most 400 flops, each in one clock domain. The
 flops are swapped for SDFH by a script after the floorplan and stitched by
-location after global placement. Each tile has 19 chains and the top 24
-on ``clk`` and one on ``fabric_clk``, each with its own ``scan_in`` and
-``scan_out`` bit on the west end. The reset synchronizers stay out of the
-chains, and no chain ends on a synchronizer's first stage. Scan chains are
-not stitched in this release of the flow, so the ports exist and the chains
-are tied off in the RTL.
+location after global placement (``flow/common/scan_stitch.tcl``). Each tile
+has 19 chains and the top 24 on ``clk`` and one on ``fabric_clk``, each with
+its own ``scan_in`` and ``scan_out`` bit on the west end. A chain covers a
+compact region, cut by recursive bisection of the flops' locations, and
+leaves through a buffer of its own, so the port's load stays off the last
+flop's functional net. The reset synchronizers stay out of the chains, and
+no chain ends on a synchronizer's first stage.
+
+After the clock tree each chain is reordered so that its flops follow their
+leaf clock nets from the latest mean arrival to the earliest, keeping the
+order by location inside a leaf. A chain link then seldom runs from an early
+clock to a later one, which in shift mode is a hold miss: on the tile this
+cut the scan links short of hold from 1,380 to 39 before repair (run
+``tile-cts-1``).
+
+The tile's flop clones (see fanout below) are not on a chain. A clone has the
+original's D, clock and scan enable, and its SI is tied low, because sharing
+the original's SI net would add a load to the flop before it for every clone.
+A clone therefore equals its original in functional mode and after the first
+capture cycle, but its own state cannot be shifted in or out. There are 404
+clones against 7,442 scan flops in the tile.
+
+Fanout
+------
+
+The specification allows no tile flop more than 24 loads, counted through
+buffers and inverters. Before the clock tree, every flop with more loads is
+cloned by location (``flow/common/clone_flops.tcl``): its buffer tree is taken
+apart, its sinks are split into groups of at most 24 by bisection, and each
+group gets a copy of the flop placed at its centre, with one inverter for the
+sinks that need the other polarity. The reset distribution leads, with up to
+1,538 loads on one flop before cloning. The step fails if any flop is left
+over 24, and the flow checks again after the tree's repair.
 
 Power
 -----

@@ -306,10 +306,11 @@ proc next_scan_pin { net buffers_name } {
 # seldom runs from an early clock to a late one, which is a hold miss. The
 # flops of a chain are grouped by their leaf clock net, the groups follow each
 # other from the latest mean clock arrival to the earliest, and inside a group
-# the flops keep their order by location. Buffers that repair placed on chain links are removed,
+# the flops keep their order by location. No chain ends on a flop that
+# matches a pattern in avoid. Buffers that repair placed on chain links are removed,
 # since the links change. Returns the chain wire length before and after, as
 # the sum of the links' Manhattan distances in um.
-proc reorder_chains_by_clock { first_port } {
+proc reorder_chains_by_clock { first_port { avoid {} } } {
   set block [ord::get_db_block]
   set index $first_port
   set length_before 0.0
@@ -353,7 +354,7 @@ proc reorder_chains_by_clock { first_port } {
     }
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -index 1 $keyed]
-    set order [lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 3 }]
+    set order [move_from_end [lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 3 }] $avoid]
     set length_before [expr { $length_before + [chain_length $flops] }]
     set length_after [expr { $length_after + [chain_length $order] }]
 

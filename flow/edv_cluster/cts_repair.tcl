@@ -77,6 +77,21 @@ read_sdc $::env(EDV_CLUSTER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The cluster's own chains follow the tiles' chains on the scan ports.
+source $::env(EDV_ROOT)/flow/common/scan_stitch.tcl
+set tile_chains 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "edv_tile" } {
+    foreach iterm [$inst getITerms] {
+      if { [string match "scan_in*" [[$iterm getMTerm] getName]] } {
+        incr tile_chains
+      }
+    }
+  }
+}
+puts "Scan chain wire length before and after reordering: [reorder_chains_by_clock $tile_chains {*sync*.meta*}] um"
+estimate_parasitics -placement
+
 source $::env(EDV_ROOT)/flow/common/clock_report.tcl
 write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
   tiles edv_tile

@@ -72,3 +72,4 @@ export HOLD_SLACK_MARGIN = 5
 
 # routing and final
 export SKIP_REPORT_METRICS = 1
+export FASTROUTE_TCL = $(EDV_TILE_FLOW)/fastroute.tcl
