@@ -102,7 +102,10 @@ export HOLD_SLACK_MARGIN = 5
 # drop analysis, so they get the extraction rules' values there.
 export PRE_FINAL_REPORT_TCL = $(EDV_CLUSTER_FLOW)/final_layers.tcl
 export SKIP_REPORT_METRICS = 1
+# The floorplan stores these settings in the database, so the global route
+# step reads them again, which lets a change start from that step.
 export FASTROUTE_TCL = $(EDV_CLUSTER_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(EDV_CLUSTER_FLOW)/fastroute.tcl
 # Global routing finishes with whatever overflow is left after its rip-up
 # rounds, so that detailed routing can show where the layout is still dirty.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -44,7 +44,8 @@ proc ungated_leaves { root_name } {
 
 set leaves_by_root [dict create]
 foreach entry $entries {
-  lassign $entry inst_name root_name
+  # split, not list parsing, keeps the backslashes of escaped names
+  lassign [split $entry " "] inst_name root_name
   if { ![dict exists $leaves_by_root $root_name] } {
     dict set leaves_by_root $root_name [ungated_leaves $root_name]
   }
@@ -55,7 +56,9 @@ foreach entry $entries {
   set best_distance 1e30
   foreach leaf [dict get $leaves_by_root $root_name] {
     lassign $leaf flop net
-    lassign [[$flop getBBox] ll] x y
+    set flop_box [$flop getBBox]
+    set x [$flop_box xMin]
+    set y [$flop_box yMin]
     set distance [expr { abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) }]
     if { $distance < $best_distance } {
       set best_distance $distance

@@ -72,4 +72,7 @@ export HOLD_SLACK_MARGIN = 5
 
 # routing and final
 export SKIP_REPORT_METRICS = 1
+# The floorplan stores these settings in the database, so the global route
+# step reads them again, which lets a change start from that step.
 export FASTROUTE_TCL = $(EDV_TILE_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(EDV_TILE_FLOW)/fastroute.tcl

@@ -1,0 +1,36 @@
+tile-route-1: first detailed route of the tile, stopped
+======================================================
+
+``make edv_tile-route`` with 8 threads on the tile after the stage 7 change,
+cloning and the reordered chains. Global routing was clean with the
+platform's adjustment of 0.25 on M2 to M5:
+
+.. code-block:: text
+
+   M2              187472         94280           50.29%             0 /  0 /  0
+   M3              295888        151599           51.24%             0 /  0 /  0
+   M4              226832         62428           27.52%             0 /  0 /  0
+   M5              218605         34375           15.72%             0 /  0 /  0
+   Total           928797        342682           36.90%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 260915 um
+
+Detailed routing then took 29 minutes of wall time (3 h 42 min of CPU) for
+its first pass and left 14,210 violations, nearly all on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0    523      0    217      0     77      0      1
+   Metal Spacing      269    296      0    891      0    139      0     49
+   Recheck             26   2857      0   2018      0    476      0     49
+   Short                0   1301     68    464     11    145     13     31
+   eolKeepOut           0   2973      0    731      0    313      0      6
+
+The second pass was at 30% after 12 minutes with 10,356 violations, which
+put the whole route several hours out, so the run was stopped. Global
+routing had filled M2 and M3 to half while M5 carried 16%, and the cells' pins
+sit on M1 and M2, so the lower layers were left with little room for pin
+access. The next run keeps larger reserves on the lower layers (0.5 on M2,
+0.4 on M3, 0.2 on M4 and 0.1 on M5, ``flow/edv_tile/fastroute.tcl``), so that
+more of the wiring goes to M4 and M5. No DRC count, GDS or extracted timing
+came from this run.
