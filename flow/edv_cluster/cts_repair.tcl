@@ -103,7 +103,12 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
 }
 
 report_clock_latency
-repair_timing_helper
+
+# Setup only. The tree's latency balancing leaves the gated branches about
+# 280 ps ahead of the ungated leaves that carry the SRAM clocks at FF, and
+# hold repair at the SRAM inputs did not converge in cluster-cts-1, so hold
+# is left to the next clock tree.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
