@@ -475,8 +475,21 @@ Clock tree
 and from there a balanced tree reaches the tile clock pins and the centre's
 registers. The top tree is balanced against the tiles' own insertion delay,
 which their timing views carry. SRAM clock pins hang on the register tree,
-not on a separate macro tree. ``fabric_clk`` runs to the FIFO's read side and
-the output registers only.
+not on a separate macro tree: they are taken off the clock before the tree
+is built and joined afterwards to the nearest ungated register leaf
+(``flow/edv_cluster/cts_prepare.tcl`` and ``cts_repair.tcl``).
+``fabric_clk`` runs to the FIFO's read side and the output registers only.
+Once the tree is built the SDC is read again, so that the port budgets count
+from the tree's mean arrival, and timing is repaired. Clock wires are
+estimated on M5 in the tile and on M7 in the cluster.
+
+In the tile the tree runs under the tile clock gate and the eight stage
+gates, and hold is repaired with a 5 ps margin. ``4_clock_tree.rpt`` of each
+level lists the arrival at every sink group, written by
+``flow/common/clock_report.tcl``. In the first cluster tree
+(``cluster-cts-1``) the balancing delayed the ungated register leaves but not
+the gated branches, which left the SRAMs about 280 ps late against the
+registers that write them at FF; that tree is not yet right.
 
 Scan
 ----

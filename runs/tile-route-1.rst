@@ -34,3 +34,30 @@ access. The next run keeps larger reserves on the lower layers (0.5 on M2,
 0.4 on M3, 0.2 on M4 and 0.1 on M5, ``flow/edv_tile/fastroute.tcl``), so that
 more of the wiring goes to M4 and M5. No DRC count, GDS or extracted timing
 came from this run.
+
+A second route on the same clock-tree database with those reserves moved the
+global wiring up as intended, with no overflow:
+
+.. code-block:: text
+
+   M2              124471         72304           58.09%             0 /  0 /  0
+   M3              226454        130875           57.79%             0 /  0 /  0
+   M4              229118         83596           36.49%             0 /  0 /  0
+   M5              246456         56569           22.95%             0 /  0 /  0
+
+but its first detailed pass went no faster (60% after 15 minutes, 4,071
+violations, against 5,009 at that point before), so it was stopped too. The
+placement picture shows why: at the placer's target density of 0.714 against
+a lower bound of 0.630, the cells crowd the south half of the core and leave
+the northern corners empty, so the local density under the router is well
+above the tile's 58%. The next run places at 0.66 (``PLACE_DENSITY_LB_ADDON``
+0.03), so that the cells cover the whole core.
+
+=====================================  ===============  ================
+figure                                 reserves 0.25    reserves by layer
+=====================================  ===============  ================
+global overflow                        0                0
+M2 / M3 global usage                   50% / 51%        58% / 58%
+first pass, 60% done                   14 min, 5,009    15 min, 4,071
+first pass, whole                      29 min, 14,210   stopped
+=====================================  ===============  ================

@@ -3,9 +3,13 @@ include = "signoff/edv_tile.limits.toml"
 patience = 2
 design = "designs/edv_tile.json"
 
+# -D stage=4_cts judges an earlier database while the layout is unfinished.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/edv_tile/results/asap7/edv_tile/base/1_2_yosys.v"
-odb = "build/edv_tile/results/asap7/edv_tile/base/6_final.odb"
+odb = "build/edv_tile/results/asap7/edv_tile/base/$stage.odb"
 gds = "build/edv_tile/results/asap7/edv_tile/base/6_final.gds"
 
 # Port budgets of the tile, derived from the cluster's channel registers

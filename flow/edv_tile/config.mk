@@ -51,7 +51,10 @@ export POST_PDN_TCL = $(EDV_TILE_FLOW)/floorplan_checks.tcl
 export MAX_ROUTING_LAYER = M5
 
 # placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The cells fill the core evenly rather than crowding the pin edge: at a
+# density of 0.71 detailed routing on M2 to M5 met 14,210 violations in its
+# first pass (runs/tile-route-1.rst).
+export PLACE_DENSITY_LB_ADDON = 0.03
 export POST_GLOBAL_PLACE_TCL = $(EDV_TILE_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(EDV_ROOT)/flow/common/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(EDV_TILE_FLOW)/place_checks.tcl
