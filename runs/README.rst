@@ -6,19 +6,32 @@ at SS for setup and FF for hold, in ps, with ideal clocks until a clock tree
 is built. Overflow is global-route overflow, and DRC counts the router's
 markers.
 
-=================  ===========  ==========  ==========  ======  ========  =====  =============  ========================
-run                stage        WNS         TNS         hold    overflow  DRC    area (um2)     record
-=================  ===========  ==========  ==========  ======  ========  =====  =============  ========================
-tile-place-1       placement    +73.3       0           +9.5    not run   -      4,835 cells    tile-place-1.rst
-tile-place-2       placement    +155.4      0           +9.6    not run   -      4,795 placed   tile-place-2.rst
-cluster-place-1    placement    -260.7      -220,569    -8.6    see rec.  -      92,835 synth   cluster-place-1.rst
-synth-13           placement    +137.1      0           +9.5    not run   -      4,295 synth    synth-13.rst
-cluster-place-2    global pl.   not run     -           -       stalled   -      5,814 cells    cluster-place-2.rst
-cluster-place-3    placement    +20.6       0           -7.7    27,451    -      5,881 cells    cluster-place-3.rst
-bench-workload     RTL bench    -           -           -       -         -      -              bench-workload.rst
-=================  ===========  ==========  ==========  ======  ========  =====  =============  ========================
+=================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
+run                stage        WNS         TNS         hold    overflow  DRC     area (um2)     record
+=================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
+tile-place-1       placement    +73.3       0           +9.5    not run   -       4,835 cells    tile-place-1.rst
+tile-place-2       placement    +155.4      0           +9.6    not run   -       4,795 placed   tile-place-2.rst
+cluster-place-1    placement    -260.7      -220,569    -8.6    see rec.  -       92,835 synth   cluster-place-1.rst
+synth-13           placement    +137.1      0           +9.5    not run   -       4,295 synth    synth-13.rst
+cluster-place-2    global pl.   not run     -           -       stalled   -       5,814 cells    cluster-place-2.rst
+cluster-place-3    placement    +20.6       0           -7.7    27,451    -       5,881 cells    cluster-place-3.rst
+bench-workload     RTL bench    -           -           -       -         -       -              bench-workload.rst
+tile-cts-1         clock tree   +64.0       0           +5.0    not run   -       4,907 cells    tile-cts-1.rst
+tile-stage-bal.    placement    +274.7      0           -       not run   -       4,245 synth    tile-stage-balance.rst
+cluster-gather     placement    +8.5        0           -       not run   -       -              cluster-gather.rst
+cluster-place-4    placement    -90.7       -11,557     -0.2    4,132     -       5,889 cells    cluster-place-4.rst
+cluster-place-5    placement    +35.7       0           -51.2   118       -       -              cluster-place-5.rst
+tile-route-1       det. route   stopped     -           -       0         14,210  -              tile-route-1.rst
+tile-cts-2         clock tree   +46.7       0           +5.1    0         -       -              tile-cts-2.rst
+cluster-cts-1      clock tree   +0.2        0           -264.8  -         -       -              cluster-cts-1.rst
+=================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
-``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
+``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
+folders to judge RTL changes. ``tile-route-1`` was stopped in detailed
+routing; its DRC figure is the router's count after the first pass.
+``cluster-cts-1`` repaired setup only, and its overflow is not yet read after
+the tree. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
 with 13 tiles, was stopped in global placement because it did not converge;
 ``cluster-place-3`` placed without the routability mode.
+

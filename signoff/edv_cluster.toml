@@ -3,9 +3,13 @@ include = "signoff/edv_cluster.limits.toml"
 patience = 4
 design = "designs/edv_cluster.json"
 
+# -D stage=5_1_grt judges an earlier database while the layout is unfinished.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/edv_cluster/results/asap7/edv_cluster/base/1_2_yosys.v"
-odb = "build/edv_cluster/results/asap7/edv_cluster/base/6_final.odb"
+odb = "build/edv_cluster/results/asap7/edv_cluster/base/$stage.odb"
 gds = "build/edv_cluster/results/asap7/edv_cluster/base/6_final.gds"
 
 # Ports and modes that the specification's limits leave open. In func the

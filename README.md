@@ -19,45 +19,54 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Status
 
-The RTL, bench, constraints and flow are in place for both levels, and both
-are placed at full size with setup met at SS before the clock tree. The
-cluster's global route still overflows over the west tiles. Neither
-level has a clock tree, routing, GDS or a whole signoff run yet, so the design
-is **not signed off**. Open items stand in
-[signoff/pending](signoff/pending).
+Both levels are implemented at full size with scan chains, clock trees and
+the project's checks. The tile is routed on M2 to M5; the cluster has its
+clock tree and global route, but no detailed route, GDS or whole signoff run
+yet, and its hold at FF is not repaired. The design is **not signed off**.
+Open items stand in [signoff/pending](signoff/pending), and the runs behind
+every figure in [runs/](runs/README.rst).
 
 | target | figure | measured | run |
 |---|---|---|---|
-| throughput, `cells_per_tile_cycle` | at least 486 | 511.6 | bench `test=workload` |
-| tile setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | +137.1 ps | [synth-13](runs/synth-13.rst) |
-| cluster setup at SS (placed, ideal clocks) | WNS no worse than -47 ps | +20.6 ps; global route overflow 27,451 edges (open) | [cluster-place-3](runs/cluster-place-3.rst) |
-| tile utilization | 58% | 58% at the floorplan, 57.0% placed | [tile-place-2](runs/tile-place-2.rst) |
-| channels between tiles | at most 12 um | 11.88 um | [cluster-place-3](runs/cluster-place-3.rst) |
-| tile M6 under straps | at most 15% of tracks | 7.7% | [tile-place-2](runs/tile-place-2.rst) |
-| SLVT share, tile | at most 25% of cells | 11.4% (placed) | [synth-13](runs/synth-13.rst) |
-| stage balance | within 120 ps | 170 ps (placed, ideal clocks) | [tile-place-2](runs/tile-place-2.rst) |
-| scan chains | at most 400 flops | 390 a tile chain (19 chains), not stitched | [tile-place-2](runs/tile-place-2.rst) |
+| throughput, `cells_per_tile_cycle` | at least 486 | 513.6 | bench `test=workload`, [cluster-gather](runs/cluster-gather.rst) |
+| tile setup at SS | WNS no worse than -47 ps | +46.7 ps after the clock tree (estimated wires) | [tile-cts-2](runs/tile-cts-2.rst) |
+| tile hold at FF | no miss | +5.1 ps after the clock tree (margin 5 ps) | [tile-cts-2](runs/tile-cts-2.rst) |
+| cluster setup at SS | WNS no worse than -47 ps | +0.2 ps after the clock tree (estimated wires) | [cluster-cts-1](runs/cluster-cts-1.rst) |
+| cluster hold at FF | no miss | -264.8 ps at the mask SRAM inputs (open) | [cluster-cts-1](runs/cluster-cts-1.rst) |
+| global route overflow | none | tile 0; cluster 118 edges at placement | [cluster-place-5](runs/cluster-place-5.rst) |
+| stage balance | within 120 ps | 115.2 ps after the clock tree (44.6 ps placed) | [tile-cts-2](runs/tile-cts-2.rst) |
+| fanout of a tile flop | at most 24 loads | 24 after cloning (1,538 before) | [tile-cts-2](runs/tile-cts-2.rst) |
+| tile utilization | 58% | 57.9% at the floorplan | [tile-cts-2](runs/tile-cts-2.rst) |
+| plain channels between tiles | at most 12 um | 8.64 um (the middle channel is a 23.76 um logic channel) | [cluster-place-4](runs/cluster-place-4.rst) |
+| tile M6 under straps | at most 15% of tracks | 7.7% | [tile-cts-2](runs/tile-cts-2.rst) |
+| SLVT share | at most 25% of cells | tile 11.4%, cluster 8.6% (placed) | [tile-cts-2](runs/tile-cts-2.rst) |
+| scan chains | at most 400 flops | tile 19 of 392, cluster 24 of 341 and 1 of 293 | [tile-cts-2](runs/tile-cts-2.rst) |
 | pass latency | 8 cycles in every instance | RTL assertions pass in all bench runs | bench |
-| cells | 432,000 planned | 420,762 (13 x 29,781 + 33,609) | [synth-13](runs/synth-13.rst) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
+| cells | 432,000 planned | 13 x 29,186 + 33,982 = 413,400 (synthesis) | [tile-stage-balance](runs/tile-stage-balance.rst) |
 
 ## Tools
 
 The project needs, on the machine: the `signoff` command (the project's
 sign-off, read `signoff help`), OpenROAD-flow-scripts in `$FLOW_HOME` with its
-ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5 and Python 3.
-Nothing else is installed by the project.
+ASAP7 platform, OpenROAD and OpenSTA (`sta`), Yosys with `read_slang`,
+Verilator 5, Icarus Verilog 13 and Python 3. Nothing else is installed by the
+project.
 
 ## Use
 
 ```
 make cases                 # regenerate tests/cases from the reference model
 make sim                   # every bench run in Verilator
-make edv_tile-place        # tile: synthesis, floorplan, placement (and -synth, -floorplan, -abstract)
-make edv_cluster-place     # cluster, on the tile's abstract
-make check-floorplan       # floorplan and scan targets of the placed tile
+make edv_tile-all          # tile: synth, floorplan, place, cts, route, final, abstract (each also alone)
+make edv_cluster-all       # cluster on the tile's views: synth to final
+make signoff-runs          # signoff at both levels, tile first
+make project-checks        # scan shift, four-state, stage balance, fanout, floorplan, flat timing
+make signoff               # all of the above from a clean checkout (hours, outside CI)
 ```
 
-Build results go to `build/`.
+Build results go to `build/`. Each flow stage starts from the database that
+the stage before saved.
 
 ## Test command
 
@@ -65,8 +74,8 @@ Build results go to `build/`.
 make ci
 ```
 
-It runs `signoff lock`; `signoff run --only lock,design,bench,mutants` at both
-levels; the tile flow through placement; `signoff run --early` on the tile's
+It runs `signoff lock`; `signoff run --only lock,design,bench,mutants,coverage`
+at both levels; the tile flow through placement; `signoff run --early` on the tile's
 placed database and the cluster's synthesized netlist; and
 `scripts/check_floorplan.py` on the placed tile, once on the real database and
 once on a corrupted copy that must fail.
