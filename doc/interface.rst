@@ -295,24 +295,24 @@ tag is the only link between a candidate and its result.
 Resets
 ------
 
-===============  ==================================================================
-reset            effect
-===============  ==================================================================
-``rst_n``        Clears the whole compute domain, tiles included, with every clock
-                 gate open. ``job_tready`` falls as soon as ``rst_n`` is asserted
-                 and rises only after the reset has been released in the farthest
-                 tile, at the earliest 8 ``clk`` cycles after
-                 ``rst_n`` rises. Work in the compute domain is lost. Result packets already
-                 published to the result FIFO still leave whole on the result
-                 port, and a packet being written is discarded.
-``fabric_rst_n`` Clears the read side of the result FIFO and the output register,
-                 and holds ``res_tvalid`` low. Packets in the FIFO are discarded,
-                 and so is a packet that the packer is writing when the write
-                 side sees the realign request. The packer holds its beats until
-                 the two sides of the FIFO have realigned, so no result that has
-                 not yet been written into the FIFO is lost.
-both             The state after power-up. The FIFO starts empty.
-===============  ==================================================================
+================  ==================================================================
+reset             effect
+================  ==================================================================
+``rst_n``         Clears the whole compute domain, tiles included, with every clock
+                  gate open. ``job_tready`` falls as soon as ``rst_n`` is asserted
+                  and rises only after the reset has been released in the farthest
+                  tile, at the earliest 8 ``clk`` cycles after
+                  ``rst_n`` rises. Work in the compute domain is lost. Result packets already
+                  published to the result FIFO still leave whole on the result
+                  port, and a packet being written is discarded.
+``fabric_rst_n``  Clears the read side of the result FIFO and the output register,
+                  and holds ``res_tvalid`` low. Packets in the FIFO are discarded,
+                  and so is a packet that the packer is writing when the write
+                  side sees the realign request. The packer holds its beats until
+                  the two sides of the FIFO have realigned, so no result that has
+                  not yet been written into the FIFO is lost.
+both              The state after power-up. The FIFO starts empty.
+================  ==================================================================
 
 Each reset must be held for at least 16 cycles of its clock, with the clock
 running, because most registers are cleared synchronously behind the reset

@@ -345,13 +345,13 @@ handshake clears the write side.
 Clocks and modes
 ----------------
 
-=============  ==========  ==========  ===========================================
-clock          ``func``    ``shift``   reaches
-=============  ==========  ==========  ===========================================
-``clk``        0.938 ns    10 ns       tiles, every centre register, SRAM clocks,
-                                       the FIFO write side
-``fabric_clk`` 1.25 ns     10 ns       FIFO read side and the output register
-=============  ==========  ==========  ===========================================
+==============  ==========  ==========  ===========================================
+clock           ``func``    ``shift``   reaches
+==============  ==========  ==========  ===========================================
+``clk``         0.938 ns    10 ns       tiles, every centre register, SRAM clocks,
+                                        the FIFO write side
+``fabric_clk``  1.25 ns     10 ns       FIFO read side and the output register
+==============  ==========  ==========  ===========================================
 
 The two clocks are asynchronous. The only crossings are the FIFO's two Gray
 pointers, the realign request and acknowledge, the FIFO entries read under the
@@ -393,9 +393,11 @@ total                                    7,404
 =======================================  ===========
 
 That is 29,780 cells (27,606 without buffers) and 4,295 um2, or 4,835 um2
-once the flops are swapped for SDFHx1. At 58% utilization the die is 93.3 x
-93.4 um. The 7,404 flops need 19 scan chains of at most 390 flops, since 18
-chains would hold 412 each, over the limit of 400.
+once the flops are swapped for SDFHx1. Moving stage 7's decisions into stage
+6 (run ``tile-stage-balance``) brought the tile to 29,186 cells, 7,442 flops
+and 4,244.5 um2, or 4,787.0 um2 with the scan swap, which at 58% utilization
+gives a die of 92.88 x 92.88 um. The 7,442 flops need 19 scan chains of at
+most 392 flops, since 18 chains would hold 414 each, over the limit of 400.
 
 Cluster
 ~~~~~~~
@@ -415,8 +417,10 @@ TILES    cells        from 432,000
 14       450,543      +18,543
 =======  ===========  ===============
 
-So ``TILES`` is 13. The top's flops fill 24 chains on ``clk`` and one on
-``fabric_clk``, so the cluster has 19 x 13 + 25 = 272 scan chains.
+So ``TILES`` is 13. With the RTL of the freeze the top has 33,982 cells of
+its own and the tile 29,186, which makes 413,400. The top's 8,477 scan flops
+fill 24 chains of 341 on ``clk`` and one of 293 on ``fabric_clk``, so the
+cluster has 19 x 13 + 25 = 272 scan chains.
 
 ==========================  ======================  =====
 macro                       size (um)               count
@@ -424,6 +428,20 @@ macro                       size (um)               count
 fakeram_256x128             16.72 x 84.0            6
 fakeram7_64x256             33.25 x 46.8            2
 ==========================  ======================  =====
+
+RTL freeze
+----------
+
+The RTL is frozen from this release on. A later change needs a reason from a
+report, a review or a failing test, and is judged by the same runs. The
+outlines that follow from the frozen RTL are:
+
+===============  =====================  ==============  ====================================
+level            die (um)               area (um2)      from
+===============  =====================  ==============  ====================================
+``edv_tile``     92.880 x 92.880        8,626.7         58% utilization of 4,787.0 um2
+``edv_cluster``  913.680 x 211.680      193,407.8       13 tiles, channels and the centre
+===============  =====================  ==============  ====================================
 
 Floorplan
 ---------

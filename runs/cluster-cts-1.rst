@@ -1,5 +1,5 @@
 cluster-cts-1: first clock tree of the cluster, hold repair stopped
-==================================================================
+===================================================================
 
 ``make edv_cluster-cts`` with 6 threads, on ``cluster-place-5`` and the
 tile's views written from its clock-tree database (``4_cts.odb``), since the

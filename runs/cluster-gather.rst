@@ -1,5 +1,5 @@
 cluster-gather: open flag registered at every gather chain place
-===============================================================
+================================================================
 
 The placed cluster (first placement with stitched chains, 11.88 um channel)
 missed setup at SS on 142 endpoints:

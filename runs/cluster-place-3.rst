@@ -37,13 +37,13 @@ place of the chain. Registering it at each place would take it off the
 channel. The fast-corner hold miss is at the mask SRAMs' write data, before
 any clock tree or hold repair.
 
-=============  ==============  ==============  ==============
-figure         cluster-place-1 cluster-place-2 cluster-place-3
-=============  ==============  ==============  ==============
-tiles          16              13              13
-clk setup WNS  -260.7 ps       not reached     +20.6 ps
-overflow       not counted     0.32 (GPL)      27,451 edges
-=============  ==============  ==============  ==============
+=============  ===============  ===============  ===============
+figure         cluster-place-1  cluster-place-2  cluster-place-3
+=============  ===============  ===============  ===============
+tiles          16               13               13
+clk setup WNS  -260.7 ps        not reached      +20.6 ps
+overflow       not counted      0.32 (GPL)       27,451 edges
+=============  ===============  ===============  ===============
 
 The overflow is the open risk for routing: 130 of the 300 worst nets over
 the west tiles are feeder data stages, 83 scan ports and 54 tile outputs.

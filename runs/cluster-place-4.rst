@@ -1,5 +1,5 @@
 cluster-place-4: the middle channel widened to 23.76 um
-======================================================
+=======================================================
 
 The first placement with stitched chains and a ``scan_en`` buffer tree
 (``make edv_cluster-synth edv_cluster-floorplan edv_cluster-place``, 6

@@ -1,5 +1,5 @@
 cluster-place-5: 13 tiles of 92.88 um, logic channel and wider centre
-====================================================================
+=====================================================================
 
 ``make edv_cluster-floorplan edv_cluster-place`` with 6 threads on the RTL
 with the registered open flag and on the tile's views from its clock-tree

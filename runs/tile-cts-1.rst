@@ -1,5 +1,5 @@
 tile-cts-1: first clock tree on the stitched tile
-================================================
+=================================================
 
 ``make edv_tile-place edv_tile-cts`` with 8 threads, on the RTL before the
 stage 7 change, with the 19 chains stitched by location in vertical stripes

@@ -1,5 +1,5 @@
 tile-cts-2: tile placed at density 0.66, cloned and clock tree built
-===================================================================
+====================================================================
 
 ``make edv_tile-place edv_tile-cts`` with 8 threads on the RTL after the
 stage 7 move, with the placement density lowered from 0.714 to 0.66 so that

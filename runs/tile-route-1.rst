@@ -1,5 +1,5 @@
 tile-route-1: first detailed route of the tile, stopped
-======================================================
+=======================================================
 
 ``make edv_tile-route`` with 8 threads on the tile after the stage 7 change,
 cloning and the reordered chains. Global routing was clean with the

@@ -1,5 +1,5 @@
 tile-stage-balance: stage 7's decisions moved into stage 6
-=========================================================
+==========================================================
 
 Stage 7 missed the stage-balance target at placement: with ideal clocks at
 SS its worst path was 170 to 180 ps slower than the best stage, against the
