@@ -26,6 +26,10 @@ yet, and its hold at FF is not repaired. The design is **not signed off**.
 Open items stand in [signoff/pending](signoff/pending), and the runs behind
 every figure in [runs/](runs/README.rst).
 
+The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
+58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2); a
+later RTL change needs a reason from a report, a review or a failing test.
+
 | target | figure | measured | run |
 |---|---|---|---|
 | throughput, `cells_per_tile_cycle` | at least 486 | 513.6 | bench `test=workload`, [cluster-gather](runs/cluster-gather.rst) |
