@@ -24,6 +24,7 @@ cluster-place-5    placement    +35.7       0           -51.2   118       -     
 tile-route-1       det. route   stopped     -           -       0         14,210  -              tile-route-1.rst
 tile-cts-2         clock tree   +46.7       0           +5.1    0         -       -              tile-cts-2.rst
 cluster-cts-1      clock tree   +0.2        0           -264.8  -         -       -              cluster-cts-1.rst
+cluster-grt-1      global rt.   -           -           -       36        -       -              cluster-grt-1.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
