@@ -78,3 +78,27 @@ scheme = "reset"
 from = ["rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through edv_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in shift mode too, both resets are asserted asynchronously and released through edv_reset_sync, which is not on a scan chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_result_fifo.acknowledge", "u_result_fifo.published_count[3]", "u_result_fifo.published_gray", "u_result_fifo.read_gray", "u_result_fifo.read_state[0]"]
+reason = "the FIFO's Gray packet counts, its realign request and acknowledge, each through an edv_sync of two stages; published_count[3] is the count's top bit, which synthesis shares with the Gray count's top bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.gen_entry[*].gen_quarter[*].quarter", "u_result_fifo.gen_entry[*].last"]
+to = ["u_result_fifo.res_tdata", "u_result_fifo.read_count", "u_result_fifo.read_count_gray", "u_result_fifo.res_tlast"]
+reason = "FIFO words, read only below the published packet count that arrives through the synchronised Gray count"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["gen_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan inputs are held in functional mode, and every scan flop takes SI only with scan_en high"

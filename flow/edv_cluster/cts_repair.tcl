@@ -114,3 +114,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Tree and repair buffers join the supply nets.
+global_connect

@@ -28,3 +28,6 @@ report_worst_slack -min
 # repair adds buffers only, so no flop may have gained loads
 source $::env(EDV_ROOT)/flow/common/clone_flops.tcl
 check_flop_fanout 24
+
+# Tree and repair buffers join the supply nets.
+global_connect

@@ -19,10 +19,13 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Status
 
-Both levels are implemented at full size with scan chains, clock trees and
-the project's checks. The tile is routed on M2 to M5; the cluster has its
-clock tree and global route, but no detailed route, GDS or whole signoff run
-yet, and its hold at FF is not repaired. The design is **not signed off**.
+Both levels are implemented at full size with scan chains, flop cloning,
+clock trees and the project's checks. Neither level is routed yet: the
+tile's detailed route on M2 to M5 runs for hours (runs/tile-route-1.rst),
+and the cluster has its clock tree and global route, with hold at FF not
+repaired. There is no GDS, and the whole `signoff run` at both levels was
+made on the clock-tree databases, so every layout check that needs routing
+fails there. The design is **not signed off**.
 Open items stand in [signoff/pending](signoff/pending), and the runs behind
 every figure in [runs/](runs/README.rst).
 
