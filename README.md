@@ -46,8 +46,12 @@ later RTL change needs a reason from a report, a review or a failing test.
 | tile utilization | 58% | 57.9% at the floorplan | [tile-cts-2](runs/tile-cts-2.rst) |
 | plain channels between tiles | at most 12 um | 8.64 um (the middle channel is a 23.76 um logic channel) | [cluster-place-4](runs/cluster-place-4.rst) |
 | tile M6 under straps | at most 15% of tracks | 7.7% | [tile-cts-2](runs/tile-cts-2.rst) |
-| SLVT share | at most 25% of cells | tile 11.4%, cluster 8.6% (placed) | [tile-cts-2](runs/tile-cts-2.rst) |
+| SLVT share | at most 25% of cells | tile 11.4%, cluster 8.8% (placed) | [tile-cts-2](runs/tile-cts-2.rst), [cluster-place-5](runs/cluster-place-5.rst) |
 | scan chains | at most 400 flops | tile 19 of 392, cluster 24 of 341 and 1 of 293 | [tile-cts-2](runs/tile-cts-2.rst) |
+| scan shift through every chain | no wrong or missing bit | pass: tile 19 chains, cluster 272 chains (clock-tree netlists) | [signoff-cts](runs/signoff-cts.rst) |
+| four-state reset simulation | no unknown control output | pass at both levels (synthesized netlists) | [signoff-cts](runs/signoff-cts.rst) |
+| flat timing across the levels | as each level | setup -28.7 ps into a tile at SS (estimate, open) | [flat-cts](runs/flat-cts.rst) |
+| equivalence with flop clones | holds | signoff `equiv` passes at both levels | [signoff-cts](runs/signoff-cts.rst) |
 | pass latency | 8 cycles in every instance | RTL assertions pass in all bench runs | bench |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | cells | 432,000 planned | 13 x 29,186 + 33,982 = 413,400 (synthesis) | [tile-stage-balance](runs/tile-stage-balance.rst) |
