@@ -19,10 +19,8 @@ with an error, as they must.
    FAIL  crossings    3 of 5 items passed, 452 s
            fail unlisted/func: 2369 crossings with no [[crossing]] entry
 
-   tile: PASS lock, design, bench, coverage, rtl, structure, equiv, crossings,
-         size, placement; FAIL gatesim, grid, routing; ERROR parasitics,
-         slack, clocks, electrical, sdc, constrained, corners, exceptions,
-         power, ir, drc, lvs (no routed net, no GDS)
+   SIGNOFF FAIL edv_tile (not signed off): 11 passed; failed: gatesim, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  mutants      2 of 2 items passed, 1618 s
    FAIL  gatesim      0 of 22 items passed, 1305 s
            fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: edv_cluster.sv:475: Assertion failed in edv_cluster_tb.dut.unnamedblk3.unnamedblk4: 'assert' failed.
 
