@@ -26,12 +26,14 @@ tile-cts-2         clock tree   +46.7       0           +5.1    0         -     
 cluster-cts-1      clock tree   +0.2        0           -264.8  -         -       -              cluster-cts-1.rst
 cluster-grt-1      global rt.   -           -           -       36        -       -              cluster-grt-1.rst
 flat-cts           clock tree   -28.7       -108.5      -124.7  -         -       -              flat-cts.rst
+signoff-cts        clock tree   -           -           -       -         -       -              signoff-cts.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
 folders to judge RTL changes. ``tile-route-1`` was stopped in detailed
 routing; its DRC figure is the router's count after the first pass.
-``flat-cts`` is flat timing across both levels, with estimated wires.
+``flat-cts`` is flat timing across both levels, with estimated wires, and
+``signoff-cts`` the whole signoff runs on the clock-tree databases.
 ``cluster-cts-1`` repaired setup only, and its overflow is not yet read after
 the tree. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
