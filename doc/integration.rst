@@ -55,6 +55,21 @@ Drivers are taken as BUFx4_ASAP7_75t_R and loads as 5 fF. The SDC for each
 mode is in ``constraints/``: ``edv_cluster_func.sdc`` for functional mode and
 ``edv_cluster_shift.sdc`` for scan shift.
 
+Scan
+----
+
+The cluster has 272 chains, each with its own ``scan_in`` and ``scan_out`` bit
+on the west end. Bits ``19 * t`` to ``19 * t + 18`` run through tile ``t``,
+whose 19 chains hold 391 or 392 flops each; bits 247 to 270 are the top's
+chains on ``clk`` (341 flops) and bit 271 its chain on ``fabric_clk`` (293
+flops). Every scan flop is an SDFH with only an inverted output, so each
+stage inverts: after L shift clocks a chain of L flops returns the bit that
+went in, inverted L times. ``scan_en`` is high for the whole shift, which
+also opens every clock gate. The order of the flops in each chain is written
+by the flow to ``scan_chains.txt`` at placement and changed after the clock
+tree, so the netlist is the reference for pattern generation. The tile's flop
+clones are not on a chain and load D in every capture cycle.
+
 Views
 -----
 
