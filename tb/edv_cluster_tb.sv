@@ -147,6 +147,14 @@ module edv_cluster_tb;
 
   initial forever #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
 
+  // The design's assertions wait until both resets have been applied and
+  // released once, since before that a gate-level run holds unknown state.
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b1 && fabric_rst_n === 1'b1);
+    $asserton;
+  end
+
   always @(posedge clk) cycle <= cycle + 1;
 
   task automatic clk_step();
