@@ -28,9 +28,13 @@ What they showed:
 
 - Equivalence holds at both levels on the clock-tree netlists, the tile's
   403 flop clones included.
-- Gate-level simulation stops at time 0 at both levels, on an immediate
+- Gate-level simulation stopped at time 0 at both levels, on an immediate
   assertion in the other level's RTL, evaluated while the netlist's state is
-  still unknown. The assertions need holding off until reset; not yet done.
+  still unknown. The bench now holds the design's assertions off until both
+  resets have been applied and released once. ``--only gatesim`` on the
+  cluster's database then gave ``22 of 23 items passed``, the one left being
+  the pending row that no longer has a failure under it. An assertion still
+  fires after reset when the checkpoint store's old open room is put back.
 - The cluster's crossings were unlisted: the FIFO's synchronizers, its words
   read under the published count, the scan inputs into the tiles in
   functional mode and both resets in shift mode. Entries for them were added
