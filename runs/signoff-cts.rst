@@ -33,7 +33,8 @@ What they showed:
   still unknown. The bench now holds the design's assertions off until both
   resets have been applied and released once. ``--only gatesim`` on the
   cluster's database then gave ``22 of 23 items passed``, the one left being
-  the pending row that no longer has a failure under it. An assertion still
+  the pending row that no longer has a failure under it, and the tile's the
+  same. An assertion still
   fires after reset when the checkpoint store's old open room is put back.
 - The cluster's crossings were unlisted: the FIFO's synchronizers, its words
   read under the published count, the scan inputs into the tiles in

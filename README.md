@@ -52,6 +52,7 @@ later RTL change needs a reason from a report, a review or a failing test.
 | four-state reset simulation | no unknown control output | pass at both levels (synthesized netlists) | [signoff-cts](runs/signoff-cts.rst) |
 | flat timing across the levels | as each level | setup -28.7 ps into a tile at SS (estimate, open) | [flat-cts](runs/flat-cts.rst) |
 | equivalence with flop clones | holds | signoff `equiv` passes at both levels | [signoff-cts](runs/signoff-cts.rst) |
+| gate-level simulation | every bench run | signoff `gatesim` passes at both levels (clock-tree netlists) | [signoff-cts](runs/signoff-cts.rst) |
 | pass latency | 8 cycles in every instance | RTL assertions pass in all bench runs | bench |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | cells | 432,000 planned | 13 x 29,186 + 33,982 = 413,400 (synthesis) | [tile-stage-balance](runs/tile-stage-balance.rst) |
