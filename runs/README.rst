@@ -23,6 +23,7 @@ cluster-place-4    placement    -90.7       -11,557     -0.2    4,132     -     
 cluster-place-5    placement    +35.7       0           -51.2   118       -       -              cluster-place-5.rst
 tile-route-1       det. route   stopped     -           -       0         14,210  -              tile-route-1.rst
 tile-cts-2         clock tree   +46.7       0           +5.1    0         -       -              tile-cts-2.rst
+tile-route-2       det. route   running     -           -       0         1,672   -              tile-route-2.rst
 cluster-cts-1      clock tree   +0.2        0           -264.8  -         -       -              cluster-cts-1.rst
 cluster-grt-1      global rt.   -           -           -       36        -       -              cluster-grt-1.rst
 flat-cts           clock tree   -28.7       -108.5      -124.7  -         -       -              flat-cts.rst
@@ -31,7 +32,8 @@ signoff-cts        clock tree   -           -           -       -         -     
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
 folders to judge RTL changes. ``tile-route-1`` was stopped in detailed
-routing; its DRC figure is the router's count after the first pass.
+routing; its DRC figure is the router's count after the first pass, and
+``tile-route-2``'s after the second.
 ``flat-cts`` is flat timing across both levels, with estimated wires, and
 ``signoff-cts`` the whole signoff runs on the clock-tree databases.
 ``cluster-cts-1`` repaired setup only, and its overflow is not yet read after
