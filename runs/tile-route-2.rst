@@ -27,7 +27,7 @@ Detailed routing converges this time, but slowly:
        Completing 30% with 1456 violations.
 
 The first pass left 12,142 violations (14,210 at density 0.714) and the
-second 1,672 after 42 minutes, against about 10,000 half-way through the
+second 1,672 after 42 minutes, against 10,356 at 30% of the
 second pass of ``tile-route-1``. The third pass was running at 1,456 when
 this release was made, and the run ended with the session, so there is no
 routed tile, DRC count of a finished route, GDS or extracted timing yet. At
