@@ -1,5 +1,5 @@
 cluster-grt-1: global route after the cluster's clock tree
-=========================================================
+==========================================================
 
 The global-route step of the flow alone (``do-5_1_grt``), 4 threads, on the
 clock-tree database of ``cluster-cts-1``, with five rip-up rounds in place of

@@ -1,5 +1,5 @@
 flat-cts: flat timing across both levels on the clock-tree databases
-===================================================================
+====================================================================
 
 ``scripts/flat_timing.tcl`` on netlists written from both levels'
 ``4_cts.odb`` (the tile of ``tile-cts-2`` and the cluster of

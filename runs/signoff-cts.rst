@@ -1,5 +1,5 @@
 signoff-cts: whole signoff runs on the clock-tree databases
-==========================================================
+===========================================================
 
 ``signoff run signoff/edv_tile.toml -D stage=4_cts`` (3 threads) and
 ``signoff run signoff/edv_cluster.toml -D stage=4_cts`` (4 threads), on the

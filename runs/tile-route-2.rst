@@ -1,5 +1,5 @@
 tile-route-2: tile detailed route at placement density 0.66
-==========================================================
+===========================================================
 
 ``make edv_tile-route`` with 8 threads on the clock-tree database of
 ``tile-cts-2``, with the layer reserves of ``flow/edv_tile/fastroute.tcl``
