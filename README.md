@@ -21,7 +21,7 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 Both levels are implemented at full size with scan chains, flop cloning,
 clock trees and the project's checks. Neither level is routed yet: the
-tile's detailed route on M2 to M5 runs for hours (runs/tile-route-1.rst),
+tile's detailed route on M2 to M5 runs for hours (runs/tile-route-2.rst),
 and the cluster has its clock tree and global route, with hold at FF not
 repaired. There is no GDS, and the whole `signoff run` at both levels was
 made on the clock-tree databases, so every layout check that needs routing
