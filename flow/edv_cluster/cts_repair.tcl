@@ -1,77 +1,19 @@
 # After the clock tree: SRAM clocks, latency, timing repair
 
-# Each SRAM's clock pin joins the leaf net of the nearest register that hangs
-# on the same clock without a clock gate, so the SRAM is clocked with the
-# flops around it.
 set block [ord::get_db_block]
 set stream [open $::env(RESULTS_DIR)/sram_clocks.txt]
 set entries [split [string trim [read $stream]] "\n"]
 close $stream
 
-proc ungated_leaves { root_name } {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == {} || [string match ICG* [[$driver getMaster] getName]] } {
-      continue
-    }
-    # climb the buffers of the tree to the root net
-    set climb $net
-    while { $driver != {} && [regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]] } {
-      set climb [[$driver findITerm A] getNet]
-      set driver {}
-      foreach iterm [$climb getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [$iterm getInst]
-        }
-      }
-    }
-    if { $driver == {} && [$climb getName] == $root_name } {
-      lappend leaves [list $inst $net]
-    }
-  }
-  return $leaves
-}
-
-set leaves_by_root [dict create]
-foreach entry $entries {
-  # split, not list parsing, keeps the backslashes of escaped names
-  lassign [split $entry " "] inst_name root_name
-  if { ![dict exists $leaves_by_root $root_name] } {
-    dict set leaves_by_root $root_name [ungated_leaves $root_name]
-  }
-  set inst [$block findInst $inst_name]
-  set pin [$inst findITerm clk]
-  set pin_box [$pin getBBox]
-  set best {}
-  set best_distance 1e30
-  foreach leaf [dict get $leaves_by_root $root_name] {
-    lassign $leaf flop net
-    set flop_box [$flop getBBox]
-    set x [$flop_box xMin]
-    set y [$flop_box yMin]
-    set distance [expr { abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) }]
-    if { $distance < $best_distance } {
-      set best_distance $distance
-      set best $net
-    }
-  }
-  if { $best == {} } {
-    error "cts_repair: no register leaf on $root_name for $inst_name"
-  }
-  $pin connect $best
-  puts [format "SRAM %s on leaf net %s, %.1f um away" $inst_name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
-}
+# SRAM clocks onto their writers' gate input, or else onto the register-tree
+# nets 70 ps ahead of their earliest writers' clock arrival at FF: 20 ps for
+# the SRAM's own buffer and 50 ps for its hold time against the SDC's 5%
+# derates on separate branches.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(EDV_ROOT)/flow/edv_cluster/sram_clocks.tcl
+attach_sram_clocks $entries BUFx12f_ASAP7_75t_L 70 60
+detailed_placement
 
 # The port budgets count from the clocks' mean arrival at the registers,
 # which the SDC reads from the tree once ::clock_tree_built is set.
@@ -104,11 +46,11 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
 
 report_clock_latency
 
-# Setup only. The tree's latency balancing leaves the gated branches about
-# 280 ps ahead of the ungated leaves that carry the SRAM clocks at FF, and
-# hold repair at the SRAM inputs did not converge in cluster-cts-1, so hold
-# is left to the next clock tree.
+# Hold repair gains about a buffer an iteration on the 2,700 endpoints that
+# the 5% derates leave short across separate branches of the tree, so it is
+# stopped after 600 iterations and the rest is listed (runs/cluster-cts-2.rst).
 repair_timing_helper -setup
+repair_timing_helper -hold -max_iterations 600
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
