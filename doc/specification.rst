@@ -493,9 +493,14 @@ Clock tree
 and from there a balanced tree reaches the tile clock pins and the centre's
 registers. The top tree is balanced against the tiles' own insertion delay,
 which their timing views carry. SRAM clock pins hang on the register tree,
-not on a separate macro tree: they are taken off the clock before the tree
-is built and joined afterwards to the nearest ungated register leaf
-(``flow/edv_cluster/cts_prepare.tcl`` and ``cts_repair.tcl``).
+not on a separate macro tree. They are taken off the clock before the tree
+is built and joined afterwards next to the registers that write them
+(``flow/edv_cluster/sram_clocks.tcl``). Where most writers sit behind one
+clock gate, as in the mask queue and the reference buffer, the SRAM takes
+the gate's clock input.
+Otherwise it takes the register-tree net whose arrival is about 70 ps ahead
+of its earliest writer at FF, which leaves room for the SRAM's 50 ps hold
+time and its own clock buffer under the SDC's 5% derates.
 ``fabric_clk`` runs to the FIFO's read side and the output registers only.
 Once the tree is built the SDC is read again, so that the port budgets count
 from the tree's mean arrival, and timing is repaired. Clock wires are
@@ -505,9 +510,9 @@ In the tile the tree runs under the tile clock gate and the eight stage
 gates, and hold is repaired with a 5 ps margin. ``4_clock_tree.rpt`` of each
 level lists the arrival at every sink group, written by
 ``flow/common/clock_report.tcl``. In the first cluster tree
-(``cluster-cts-1``) the balancing delayed the ungated register leaves but not
-the gated branches, which left the SRAMs about 280 ps late against the
-registers that write them at FF; that tree is not yet right.
+(``cluster-cts-1``) the SRAMs hung on the nearest ungated leaf and were about
+280 ps late against their writers at FF. Taking them at their writers
+(``cluster-cts-2``) cleared hold at every SRAM input.
 
 Scan
 ----

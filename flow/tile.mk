@@ -9,7 +9,7 @@ EDV_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(EDV_TILE_THREADS)
 EDV_TILE_RESULTS = $(EDV_TILE_WORK)/results/asap7/edv_tile/base
 
-.PHONY: edv_tile-synth edv_tile-floorplan edv_tile-place edv_tile-cts edv_tile-route edv_tile-final edv_tile-abstract
+.PHONY: edv_tile-synth edv_tile-floorplan edv_tile-place edv_tile-cts edv_tile-route edv_tile-final edv_tile-eco edv_tile-abstract
 
 # Each stage starts again from the database that the previous one saved.
 edv_tile-synth:
@@ -41,6 +41,14 @@ edv_tile-final:
 	$(EDV_TILE_ORFS) clean_finish
 	$(EDV_TILE_ORFS) do-finish
 	$(EDV_TILE_ORFS) do-gds
+
+# Slew and hold repair on the routed database in both modes, then the final
+# report and GDS again from the ECO's database.
+edv_tile-eco:
+	test -f $(EDV_TILE_RESULTS)/6_final.odb
+	$(EDV_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_tile_shift.sdc
+	$(EDV_TILE_ORFS) do-6_final.sdc do-6_report do-gds
 
 # One openroad session a corner, since with several corners loaded every
 # timing view gets the slow corner's clock to output.

@@ -37,13 +37,16 @@ any register-tree net 70 ps ahead, 60 um reach         -121.0    2,488       -12
 
 Moving the gates did not help, because at SS the gated registers were
 already within 72 ps of the ungated mean; the gap is a fast-corner effect of
-the separate branches under the SDC's 5% derates. The gate input suits the
-mask queue, whose writers sit behind one gate, but not the reference buffer,
-whose chip enable comes from ungated dispatcher registers through 680 ps of
-logic (-122.5 ps setup). The script now takes the gate input of the
-majority of writers when it is at most 120 ps ahead of the first writer,
-and otherwise the register-tree net 70 ps ahead of it within 60 um. Each SRAM
-gets a ``BUFx12f`` of its own beside its clock pin.
+the separate branches under the SDC's 5% derates. The gate input clears hold
+at the SRAMs but costs setup at the reference buffer, whose chip enable comes
+from ungated dispatcher registers through 680 ps of logic (-122.5 ps before
+repair). The register-tree nets keep setup but are never early enough for
+the mask queue within reach. The script now takes the gate input of the
+majority of writers when it is at most 120 ps ahead of the first writer, and
+otherwise the register-tree net 70 ps ahead of it within 60 um, and leaves
+the chip enable to setup repair. Each SRAM gets a ``BUFx12f`` of its own
+beside its clock pin. The mask queue and reference buffer SRAMs took their
+gates' inputs, and the checkpoint SRAMs register-tree nets.
 
 A first run with the last rule alone stalled in hold repair at
 ``u_mask_queue.u_sram_gt.u_ram/wd_in[142]`` (-103.9 ps for 510 iterations,

@@ -44,16 +44,56 @@ if { $spef_file != "" } {
   read_spef $spef_file
 
   # A SPEF from another netlist leaves most drivers bare, so more than 1% of
-  # the nets without parasitics stops the run.
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if { ![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> bare partial] } {
+  # the nets without parasitics stops the run. Drivers without a load (the
+  # tree's dummy loads, unused clone outputs) have no wire to extract.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> listed partial] } {
     error "cannot read the parasitic annotation report:\n$annotation"
   }
-  set nets [llength [[ord::get_db_block] getNets]]
+  set block [ord::get_db_block]
+  set bare 0
+  set unloaded 0
+  set section unannotated
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if { [string match "Found *" $name] } {
+      if { [string match "*partially*" $name] } {
+        set section partial
+      }
+      continue
+    }
+    if { $name == "" || $section != "unannotated" } {
+      continue
+    }
+    set split_at [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $split_at - 1 }]]]
+    if { $inst == "NULL" } {
+      error "cannot find the driver $name of the annotation report"
+    }
+    set net [[$inst findITerm [string range $name [expr { $split_at + 1 }] end]] getNet]
+    set loads 0
+    if { $net != "NULL" } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        }
+      }
+      incr loads [llength [$net getBTerms]]
+    }
+    if { $loads == 0 } {
+      incr unloaded
+    } else {
+      incr bare
+    }
+  }
+  if { $bare + $unloaded != $listed } {
+    error "read $bare + $unloaded unannotated drivers of the $listed listed"
+  }
+  set nets [llength [$block getNets]]
   if { $bare + $partial > 0.01 * $nets } {
     error "$spef_file leaves $bare drivers unannotated and $partial partially annotated of $nets nets"
   }
-  set parasitics "SPEF $spef_file, $bare drivers unannotated, $partial partially"
+  set parasitics "SPEF $spef_file, $bare drivers unannotated ($unloaded more without a load), $partial partially"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate, not extracted"

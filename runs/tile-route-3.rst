@@ -1,0 +1,45 @@
+tile-route-3: the tile routed clean, then GDS and views
+========================================================
+
+``make edv_tile-cts``, ``edv_tile-route``, ``edv_tile-final`` and
+``edv_tile-abstract`` with 10 threads, from the placement of ``tile-cts-2``.
+The tree and its repair came out as in ``tile-cts-2`` (setup +46.7 ps, hold
++5.1 ps, 403 clones, 867 hold buffers), now with the late cells tied to the
+supplies. Global routing again had no overflow. Detailed routing converged in
+seven passes and 88 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12141.
+   [INFO DRT-0199]   Number of violations = 1672.
+   [INFO DRT-0199]   Number of violations = 1315.
+   [INFO DRT-0199]   Number of violations = 86.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 5517 seconds: detailed_route ... -droute_end_iter 64
+
+========================  =================  ===================
+                          tile-route-2       tile-route-3
+========================  =================  ===================
+threads                   8                  10
+second pass               42 min, 1,672      24 min, 1,672
+third pass                stopped at 1,456   20 min, 1,315
+final violations          not reached        0 after 7 passes
+wire length               -                  206,898 um
+clock tree to views       -                  109 min
+========================  =================  ===================
+
+The route is the same as in ``tile-route-2`` pass for pass; the passes are
+faster with more threads, and the fourth pass, which the earlier run never
+reached, removed most of what was left. The views were written from
+``6_final.odb``, one corner a session, and the LEF is the same as the one
+from the clock-tree database, so the cluster placed on it stands.
+
+.. image:: pictures/edv_tile_route.png
+   :width: 500
+   :alt: edv_tile routed
+
+The whole signoff run on this database is in ``signoff-final.rst``. It left
+slew at the clones' scan enables and hold on ``scan_en`` in shift mode, which
+``flow/common/eco.tcl`` repairs on the routed database (``tile-eco-1``).
