@@ -43,7 +43,8 @@ edv_tile-final:
 	$(EDV_TILE_ORFS) do-gds
 
 # Slew and hold repair on the routed database in both modes, then the final
-# report and GDS again from the ECO's database.
+# report and GDS again from the ECO's database. Its detailed route stopped
+# with DRT-1231 in tile-eco-1, so edv_tile-all leaves it out for now.
 edv_tile-eco:
 	test -f $(EDV_TILE_RESULTS)/6_final.odb
 	$(EDV_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \

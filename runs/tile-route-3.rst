@@ -41,5 +41,6 @@ from the clock-tree database, so the cluster placed on it stands.
    :alt: edv_tile routed
 
 The whole signoff run on this database is in ``signoff-final.rst``. It left
-slew at the clones' scan enables and hold on ``scan_en`` in shift mode, which
-``flow/common/eco.tcl`` repairs on the routed database (``tile-eco-1``).
+slew at the clones' scan enables and hold on ``scan_en`` in shift mode. The
+ECO that repairs them on the routed database stopped in detailed routing
+(``tile-eco-1.rst``).

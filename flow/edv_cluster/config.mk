@@ -108,7 +108,7 @@ export FASTROUTE_TCL = $(EDV_CLUSTER_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(EDV_CLUSTER_FLOW)/fastroute.tcl
 # Global routing finishes with whatever overflow is left after its rip-up
 # rounds, so that detailed routing can show where the layout is still dirty.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
 # Timing is not repaired again at global routing until the tree holds.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -8,16 +8,19 @@ set_global_routing_layer_adjustment M6-M7 0.0
 set_routing_layers -clock M2-M7
 set_routing_layers -signal M2-M7
 
-# The flow's incremental routes after global routing (power recovery, repair)
-# end without -allow_congestion, so an overflow that the rip-up rounds left
-# stops the step (GRT-0116, runs/cluster-grt-1.rst) before a database is
-# written. They get the same leave as the first route here, and what is left
-# shows up in the congestion report and in detailed routing.
+# With no repair and no power recovery at this step, the flow's incremental
+# route after global routing changes nothing, but it ends without
+# -allow_congestion (GRT-0116, runs/cluster-grt-1.rst), and with it the
+# routes were gone afterwards (EST-0005, runs/cluster-route-1.rst). The pair
+# is skipped then.
 if { [info commands ::edv_stock_global_route] == {} } {
   rename ::global_route ::edv_stock_global_route
   proc ::global_route { args } {
-    if { [lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0 } {
-      lappend args -allow_congestion
+    set incremental [expr { [lsearch -exact $args -start_incremental] >= 0 \
+      || [lsearch -exact $args -end_incremental] >= 0 }]
+    if { $incremental && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER) } {
+      puts "global_route $args: skipped, nothing changed since the global route"
+      return
     }
     uplevel 1 [list ::edv_stock_global_route {*}$args]
   }
