@@ -28,6 +28,11 @@ cluster-cts-1      clock tree   +0.2        0           -264.8  -         -     
 cluster-grt-1      global rt.   -           -           -       36        -       -              cluster-grt-1.rst
 flat-cts           clock tree   -28.7       -108.5      -124.7  -         -       -              flat-cts.rst
 signoff-cts        clock tree   -           -           -       -         -       -              signoff-cts.rst
+cluster-cts-2      clock tree   +1.2        0           -77.9   -         -       -              cluster-cts-2.rst
+tile-route-3       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-3.rst
+tile-eco-1         ECO          stopped     -           -       -         -       -              tile-eco-1.rst
+cluster-route-1    global rt.   -           -           -       3         -       -              cluster-route-1.rst
+signoff-final      final        +46.8       0           -58.0   -         -       -              signoff-final.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -37,7 +42,9 @@ routing; its DRC figure is the router's count after the first pass, and
 ``flat-cts`` is flat timing across both levels, with estimated wires, and
 ``signoff-cts`` the whole signoff runs on the clock-tree databases.
 ``cluster-cts-1`` repaired setup only, and its overflow is not yet read after
-the tree. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
+the tree. ``tile-route-3``'s timing figures are signoff's on the extracted
+database (hold -58.0 ps is the shift mode's scan enable, -1.5 ps the
+functional mode's worst), and its DRC figure is the router's. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
 with 13 tiles, was stopped in global placement because it did not converge;
 ``cluster-place-3`` placed without the routability mode.
