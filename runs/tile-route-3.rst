@@ -44,3 +44,20 @@ The whole signoff run on this database is in ``signoff-final.rst``. It left
 slew at the clones' scan enables and hold on ``scan_en`` in shift mode. The
 ECO that repairs them on the routed database stopped in detailed routing
 (``tile-eco-1.rst``).
+
+The project's own checks on the routed tile:
+
+.. code-block:: text
+
+   stage  endpoints  slack (ps)  from worst  cells  endpoint
+   4            406       288.9       130.7     13  datapath.s4_best_column[3]$_SDFF_PP0_/D
+   7            414       158.1         0.0      8  datapath.s7_hold_replica.q[6]$_DFF_P__clone1/D
+   spread 130.7 ps, limit 120 ps: FAIL
+   largest 24 loads, 0 flops over 24: PASS
+   SCAN PASS: 19 chains, 2438 bits checked
+
+Stage balance read 115.2 ps on the clock-tree database and 130.7 ps with the
+extracted wires, mostly because stage 7 lost 40 ps to routing. The check
+first stopped on 549 drivers without parasitics, all of them the tree's
+dummy loads and four unused clone outputs, which have no wire; it now counts
+only drivers with a load against its 1% bar.

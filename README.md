@@ -19,15 +19,15 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Status
 
-Both levels are implemented at full size with scan chains, flop cloning,
-clock trees and the project's checks. Neither level is routed yet: the
-tile's detailed route on M2 to M5 runs for hours (runs/tile-route-2.rst),
-and the cluster has its clock tree and global route, with hold at FF not
-repaired. There is no GDS, and the whole `signoff run` at both levels was
-made on the clock-tree databases, so every layout check that needs routing
-fails there. The design is **not signed off**.
-Open items stand in [signoff/pending](signoff/pending), and the runs behind
-every figure in [runs/](runs/README.rst).
+The tile is routed clean on M2 to M5, streamed to GDS, and its views are
+written from the routed database. Its whole `signoff run` passes every
+layout, timing-setup and function check, and misses hold on the scan enable
+in shift mode, one functional hold path by 1.5 ps, and the slew limit at the
+flop clones' scan enables (runs/signoff-final.rst). An ECO for those stopped
+in detailed routing (runs/tile-eco-1.rst). The cluster has its clock tree,
+with hold still short on 1,044 endpoints, and is being routed. The design is
+**not signed off**. Open items stand in [signoff/pending](signoff/pending),
+and the runs behind every figure in [runs/](runs/README.rst).
 
 The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2); a
@@ -36,23 +36,24 @@ later RTL change needs a reason from a report, a review or a failing test.
 | target | figure | measured | run |
 |---|---|---|---|
 | throughput, `cells_per_tile_cycle` | at least 486 | 513.6 | bench `test=workload`, [cluster-gather](runs/cluster-gather.rst) |
-| tile setup at SS | WNS no worse than -47 ps | +46.7 ps after the clock tree (estimated wires) | [tile-cts-2](runs/tile-cts-2.rst) |
-| tile hold at FF | no miss | +5.1 ps after the clock tree (margin 5 ps) | [tile-cts-2](runs/tile-cts-2.rst) |
-| cluster setup at SS | WNS no worse than -47 ps | +0.2 ps after the clock tree (estimated wires) | [cluster-cts-1](runs/cluster-cts-1.rst) |
-| cluster hold at FF | no miss | -264.8 ps at the mask SRAM inputs (open) | [cluster-cts-1](runs/cluster-cts-1.rst) |
-| global route overflow | none | tile 0; cluster 118 edges at placement | [cluster-place-5](runs/cluster-place-5.rst) |
-| stage balance | within 120 ps | 115.2 ps after the clock tree (44.6 ps placed) | [tile-cts-2](runs/tile-cts-2.rst) |
-| fanout of a tile flop | at most 24 loads | 24 after cloning (1,538 before) | [tile-cts-2](runs/tile-cts-2.rst) |
+| tile setup at SS | WNS no worse than -47 ps | +46.8 ps (signoff, extracted) | [signoff-final](runs/signoff-final.rst) |
+| tile hold at FF | no miss | -1.5 ps on one path in func; -58.0 ps on `scan_en` in shift (open) | [signoff-final](runs/signoff-final.rst) |
+| cluster setup at SS | WNS no worse than -47 ps | +1.2 ps after the clock tree (estimated wires) | [cluster-cts-2](runs/cluster-cts-2.rst) |
+| cluster hold at FF | no miss | -77.9 ps on 1,044 endpoints after the clock tree (open) | [cluster-cts-2](runs/cluster-cts-2.rst) |
+| global route overflow | none | tile 0; cluster 3 edges on M7 | [cluster-route-1](runs/cluster-route-1.rst) |
+| tile detailed route | no violation | 0 after 7 passes | [tile-route-3](runs/tile-route-3.rst) |
+| stage balance | within 120 ps | 130.7 ps on the routed tile (open; 115.2 ps after the tree) | `make stage-balance` on [tile-route-3](runs/tile-route-3.rst) |
+| fanout of a tile flop | at most 24 loads | 24 on the routed tile (1,538 before cloning) | `make fanout` on [tile-route-3](runs/tile-route-3.rst) |
 | tile utilization | 58% | 57.9% at the floorplan | [tile-cts-2](runs/tile-cts-2.rst) |
 | plain channels between tiles | at most 12 um | 8.64 um (the middle channel is a 23.76 um logic channel) | [cluster-place-4](runs/cluster-place-4.rst) |
 | tile M6 under straps | at most 15% of tracks | 7.7% | [tile-cts-2](runs/tile-cts-2.rst) |
 | SLVT share | at most 25% of cells | tile 11.4%, cluster 8.8% (placed) | [tile-cts-2](runs/tile-cts-2.rst), [cluster-place-5](runs/cluster-place-5.rst) |
 | scan chains | at most 400 flops | tile 19 of 392, cluster 24 of 341 and 1 of 293 | [tile-cts-2](runs/tile-cts-2.rst) |
-| scan shift through every chain | no wrong or missing bit | pass: tile 19 chains, cluster 272 chains (clock-tree netlists) | [signoff-cts](runs/signoff-cts.rst) |
+| scan shift through every chain | no wrong or missing bit | pass: tile 19 chains (final netlist), cluster 272 chains (clock-tree netlists) | [tile-route-3](runs/tile-route-3.rst), [signoff-cts](runs/signoff-cts.rst) |
 | four-state reset simulation | no unknown control output | pass at both levels (synthesized netlists) | [signoff-cts](runs/signoff-cts.rst) |
 | flat timing across the levels | as each level | setup -28.7 ps into a tile at SS (estimate, open) | [flat-cts](runs/flat-cts.rst) |
 | equivalence with flop clones | holds | signoff `equiv` passes at both levels | [signoff-cts](runs/signoff-cts.rst) |
-| gate-level simulation | every bench run | signoff `gatesim` passes at both levels (clock-tree netlists) | [signoff-cts](runs/signoff-cts.rst) |
+| gate-level simulation | every bench run | signoff `gatesim` passes: tile final netlist, cluster clock-tree netlist | [signoff-final](runs/signoff-final.rst), [signoff-cts](runs/signoff-cts.rst) |
 | pass latency | 8 cycles in every instance | RTL assertions pass in all bench runs | bench |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | cells | 432,000 planned | 13 x 29,186 + 33,982 = 413,400 (synthesis) | [tile-stage-balance](runs/tile-stage-balance.rst) |
