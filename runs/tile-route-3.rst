@@ -57,7 +57,8 @@ The project's own checks on the routed tile:
    SCAN PASS: 19 chains, 2438 bits checked
 
 Stage balance read 115.2 ps on the clock-tree database and 130.7 ps with the
-extracted wires, mostly because stage 7 lost 40 ps to routing. The check
+extracted wires, since stage 4 gained 13.5 ps (275.4 to 288.9 ps) while
+stage 7 lost 2.1 ps (160.2 to 158.1 ps). The check
 first stopped on 549 drivers without parasitics, all of them the tree's
 dummy loads and four unused clone outputs, which have no wire; it now counts
 only drivers with a load against its 1% bar.
