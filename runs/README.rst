@@ -32,6 +32,7 @@ cluster-cts-2      clock tree   +1.2        0           -77.9   -         -     
 tile-route-3       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-3.rst
 tile-eco-1         ECO          stopped     -           -       -         -       -              tile-eco-1.rst
 cluster-route-1    global rt.   -           -           -       3         -       -              cluster-route-1.rst
+cluster-route-2    global rt.   -           -           -       22        -       -              cluster-route-1.rst
 signoff-final      final        +46.8       0           -58.0   -         -       -              signoff-final.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 

@@ -1,5 +1,5 @@
-cluster-route-1: global route lost its routes in the flow's incremental step
-=============================================================================
+cluster-route-1: global route lost its routes after the antenna repair
+======================================================================
 
 ``make edv_cluster-route`` with 5 threads on the tree of ``cluster-cts-2``,
 with 30 rip-up rounds and ``-allow_congestion`` added to the flow's
@@ -18,17 +18,24 @@ the tiles' first M6 strap pair, where the router gives the vertical layers
 no capacity at all (``capacity:0 usage:1``). Each carries one net from the
 middle channel over a tile.
 
-With no repair and no power recovery at this step, the flow's incremental
-route after the first one has nothing to route. Ended with
-``-allow_congestion`` it left the step without routes:
+The step then stopped without routes:
 
 .. code-block:: text
 
    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Repair antennas...
+   [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+   [INFO ANT-0002] Found 0 net violations.
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-So after 59 minutes there was no ``5_1_grt.odb``. The hook now skips that
-incremental pair when ``SKIP_INCREMENTAL_REPAIR`` is set and
-``RECOVER_POWER`` is 0, and the number of rip-up rounds went down to 10 to
-save 30 minutes; detailed routing takes what overflow is left.
+We first took the incremental route for the cause, since it has nothing to
+route here (no repair, no power recovery), and had the hook skip that pair
+in a second run with 10 rip-up rounds (16.7 minutes, 22 overflowing edges,
+21 of them on M7). That run stopped the same way, right after the antenna
+repair, so it is the repair on a route with overflow that leaves no routes
+behind. The kit has no antenna rules and no diode, so the cluster now skips
+antenna repair at both routing steps (``SKIP_ANTENNA_REPAIR``). The skip of
+the incremental pair stays, because without ``-allow_congestion`` it stops on
+any overflow (GRT-0116, ``cluster-grt-1``). The two runs cost 80 minutes and
+left no ``5_1_grt.odb``.

@@ -112,3 +112,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 10
 # Timing is not repaired again at global routing until the tree holds.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules, and after a global route that ends with
+# overflow the repair left no routes behind (EST-0005, runs/cluster-route-1.rst).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

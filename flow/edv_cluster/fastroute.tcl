@@ -10,9 +10,8 @@ set_routing_layers -signal M2-M7
 
 # With no repair and no power recovery at this step, the flow's incremental
 # route after global routing changes nothing, but it ends without
-# -allow_congestion (GRT-0116, runs/cluster-grt-1.rst), and with it the
-# routes were gone afterwards (EST-0005, runs/cluster-route-1.rst). The pair
-# is skipped then.
+# -allow_congestion and stops on any overflow left (GRT-0116,
+# runs/cluster-grt-1.rst). The pair is skipped then.
 if { [info commands ::edv_stock_global_route] == {} } {
   rename ::global_route ::edv_stock_global_route
   proc ::global_route { args } {

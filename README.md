@@ -40,7 +40,7 @@ later RTL change needs a reason from a report, a review or a failing test.
 | tile hold at FF | no miss | -1.5 ps on one path in func; -58.0 ps on `scan_en` in shift (open) | [signoff-final](runs/signoff-final.rst) |
 | cluster setup at SS | WNS no worse than -47 ps | +1.2 ps after the clock tree (estimated wires) | [cluster-cts-2](runs/cluster-cts-2.rst) |
 | cluster hold at FF | no miss | -77.9 ps on 1,044 endpoints after the clock tree (open) | [cluster-cts-2](runs/cluster-cts-2.rst) |
-| global route overflow | none | tile 0; cluster 3 edges on M7 | [cluster-route-1](runs/cluster-route-1.rst) |
+| global route overflow | none | tile 0; cluster 22 edges (10 rounds), 3 (30 rounds) | [cluster-route-1](runs/cluster-route-1.rst) |
 | tile detailed route | no violation | 0 after 7 passes | [tile-route-3](runs/tile-route-3.rst) |
 | stage balance | within 120 ps | 130.7 ps on the routed tile (open; 115.2 ps after the tree) | `make stage-balance` on [tile-route-3](runs/tile-route-3.rst) |
 | fanout of a tile flop | at most 24 loads | 24 on the routed tile (1,538 before cloning) | `make fanout` on [tile-route-3](runs/tile-route-3.rst) |
