@@ -42,8 +42,9 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - high
      - Every stage registers the next stage's ``Eq``, stage 7 prepares the
        next pass
-     - Tile placement at SS, WNS +155 ps (``runs/tile-place-2.rst``). The
-       stage-balance target is missed (see ``signoff/pending``)
+     - Routed tile at SS, setup +46.8 ps in signoff
+       (``runs/signoff-final.rst``). The stages' worst slacks spread over
+       130.7 ps against the 120 ps target (see ``signoff/pending``)
    * - R5
      - Checkpoint rows went stale or leaked, and a threshold change judged
        earlier candidates
