@@ -45,7 +45,7 @@ set corner [setting FLAT_CORNER slow]
 if { $corner ni {slow fast} } {
   error "FLAT_CORNER must be slow or fast, not $corner"
 }
-set placed_dir $root/build/flat/placed
+set placed_dir [setting FLAT_PLACED_DIR $root/build/flat/placed]
 
 # placed netlists and placement parasitics
 # Runs in openroad, one level a session. The databases are copies, because the
@@ -53,7 +53,8 @@ set placed_dir $root/build/flat/placed
 if { $run in {export-tile export-cluster} } {
   set level [dict get {export-tile edv_tile export-cluster edv_cluster} $run]
   file mkdir $placed_dir/abstract
-  file copy -force [need_file $root/build/$level/results/asap7/$level/base/3_place.odb] $placed_dir/$level.odb
+  set export_stage [setting FLAT_EXPORT_STAGE 3_place]
+  file copy -force [need_file $root/build/$level/results/asap7/$level/base/$export_stage.odb] $placed_dir/$level.odb
   if { $level == "edv_tile" } {
     foreach view {slow fast} {
       file copy -force [need_file $root/build/edv_tile/abstract/edv_tile_$view.lib] $placed_dir/abstract
@@ -88,6 +89,12 @@ if { $run in {export-tile export-cluster} } {
     }
   }
   puts "left out of the netlist: $physical"
+  # After the tree the clock nets get parasitics too, on the layer that the
+  # level's flow estimates them on.
+  if { $export_stage != "3_place" } {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer [dict get {edv_tile M5 edv_cluster M7} $level]
+  }
   write_verilog -remove_cells $physical $placed_dir/$level.v
   estimate_parasitics -placement -spef_file $placed_dir/$level.spef
   puts "wrote $placed_dir/$level.v and $placed_dir/$level.spef"

@@ -72,6 +72,7 @@ project.
 make cases                 # regenerate tests/cases from the reference model
 make sim                   # every bench run in Verilator
 make edv_tile-all          # tile: synth, floorplan, place, cts, route, final, abstract (each also alone)
+make edv_tile-eco          # slew and hold ECO on the routed tile (stops in routing, runs/tile-eco-1.rst)
 make edv_cluster-all       # cluster on the tile's views: synth to final
 make signoff-runs          # signoff at both levels, tile first
 make project-checks        # scan shift, four-state, stage balance, fanout, floorplan, flat timing
