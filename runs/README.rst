@@ -34,6 +34,7 @@ tile-eco-1         ECO          stopped     -           -       -         -     
 cluster-route-1    global rt.   -           -           -       3         -       -              cluster-route-1.rst
 cluster-route-2    global rt.   -           -           -       22        -       -              cluster-route-1.rst
 cluster-route-3    det. route   running     -           -       22        26,476  -              cluster-route-3.rst
+flat-tile-routed   mixed        -24.9       -872.3      -86.9   -         -       -              flat-tile-routed.rst
 signoff-final      final        +46.8       0           -58.0   -         -       -              signoff-final.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
@@ -41,12 +42,15 @@ signoff-final      final        +46.8       0           -58.0   -         -     
 folders to judge RTL changes. ``tile-route-1`` was stopped in detailed
 routing; its DRC figure is the router's count after the first pass, and
 ``tile-route-2``'s after the second.
-``flat-cts`` is flat timing across both levels, with estimated wires, and
+``flat-cts`` is flat timing across both levels, with estimated wires,
+``flat-tile-routed`` the same with the routed tile and the cluster's estimates, and
 ``signoff-cts`` the whole signoff runs on the clock-tree databases.
 ``cluster-cts-1`` repaired setup only, and its overflow is not yet read after
 the tree. ``tile-route-3``'s timing figures are signoff's on the extracted
 database (hold -58.0 ps is the shift mode's scan enable, -1.5 ps the
-functional mode's worst), and its DRC figure is the router's. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
+functional mode's worst), and its DRC figure is the router's.
+``cluster-route-3``'s DRC figure is the router's count after its first
+pass. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
 with 13 tiles, was stopped in global placement because it did not converge;
 ``cluster-place-3`` placed without the routability mode.

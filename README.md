@@ -21,13 +21,16 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 The tile is routed clean on M2 to M5, streamed to GDS, and its views are
 written from the routed database. Its whole `signoff run` passes every
-layout, timing-setup and function check, and misses hold on the scan enable
-in shift mode, one functional hold path by 1.5 ps, and the slew limit at the
-flop clones' scan enables (runs/signoff-final.rst). An ECO for those stopped
-in detailed routing (runs/tile-eco-1.rst). The cluster has its clock tree,
-with hold still short on 1,044 endpoints, and is being routed. The design is
-**not signed off**. Open items stand in [signoff/pending](signoff/pending),
-and the runs behind every figure in [runs/](runs/README.rst).
+layout check and setup, and misses hold on the scan enable in shift mode,
+one functional hold path by 1.5 ps, and the slew limit at the flop clones'
+scan enables (runs/signoff-final.rst). An ECO for those stopped in detailed
+routing (runs/tile-eco-1.rst). The cluster has its clock tree, with hold
+still short on 1,044 endpoints, and a global route with 22 overflowing
+edges; its detailed route needs about three hours and has not finished
+(runs/cluster-route-3.rst), so the cluster has no GDS and no whole signoff
+run on a routed database. The design is **not signed off**. Open items
+stand in [signoff/pending](signoff/pending), and the runs behind every
+figure in [runs/](runs/README.rst).
 
 The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2); a
@@ -39,7 +42,7 @@ later RTL change needs a reason from a report, a review or a failing test.
 | tile setup at SS | WNS no worse than -47 ps | +46.8 ps (signoff, extracted) | [signoff-final](runs/signoff-final.rst) |
 | tile hold at FF | no miss | -1.5 ps on one path in func; -58.0 ps on `scan_en` in shift (open) | [signoff-final](runs/signoff-final.rst) |
 | cluster setup at SS | WNS no worse than -47 ps | +1.2 ps after the clock tree (estimated wires) | [cluster-cts-2](runs/cluster-cts-2.rst) |
-| cluster hold at FF | no miss | -77.9 ps on 1,044 endpoints after the clock tree (open) | [cluster-cts-2](runs/cluster-cts-2.rst) |
+| cluster hold at FF | no miss | -77.9 ps on 1,044 endpoints after the clock tree (open); SRAM inputs met | [cluster-cts-2](runs/cluster-cts-2.rst) |
 | global route overflow | none | tile 0; cluster 22 edges (10 rounds), 3 (30 rounds) | [cluster-route-1](runs/cluster-route-1.rst) |
 | tile detailed route | no violation | 0 after 7 passes | [tile-route-3](runs/tile-route-3.rst) |
 | stage balance | within 120 ps | 130.7 ps on the routed tile (open; 115.2 ps after the tree) | `make stage-balance` on [tile-route-3](runs/tile-route-3.rst) |
@@ -51,7 +54,7 @@ later RTL change needs a reason from a report, a review or a failing test.
 | scan chains | at most 400 flops | tile 19 of 392, cluster 24 of 341 and 1 of 293 | [tile-cts-2](runs/tile-cts-2.rst) |
 | scan shift through every chain | no wrong or missing bit | pass: tile 19 chains (final netlist), cluster 272 chains (clock-tree netlists) | [tile-route-3](runs/tile-route-3.rst), [signoff-cts](runs/signoff-cts.rst) |
 | four-state reset simulation | no unknown control output | pass at both levels (synthesized netlists) | [signoff-cts](runs/signoff-cts.rst) |
-| flat timing across the levels | as each level | setup -28.7 ps into a tile at SS (estimate, open) | [flat-cts](runs/flat-cts.rst) |
+| flat timing across the levels | as each level | routed tile, cluster estimated: setup -24.9 ps out of the tiles at SS, hold -86.9 ps into them at FF, inside-tile hold 12.0 ps worse than alone (open) | [flat-tile-routed](runs/flat-tile-routed.rst) |
 | equivalence with flop clones | holds | signoff `equiv` passes at both levels | [signoff-cts](runs/signoff-cts.rst) |
 | gate-level simulation | every bench run | signoff `gatesim` passes: tile final netlist, cluster clock-tree netlist | [signoff-final](runs/signoff-final.rst), [signoff-cts](runs/signoff-cts.rst) |
 | pass latency | 8 cycles in every instance | RTL assertions pass in all bench runs | bench |
