@@ -507,7 +507,10 @@ from the tree's mean arrival, and timing is repaired. Clock wires are
 estimated on M5 in the tile and on M7 in the cluster.
 
 In the tile the tree runs under the tile clock gate and the eight stage
-gates, and hold is repaired with a 5 ps margin. ``4_clock_tree.rpt`` of each
+gates, and hold is repaired with a 5 ps margin. Flat timing with the routed
+tile reads hold inside the tiles 12 ps worse than the tile alone at FF
+(``flat-tile-routed``), so the margin is to rise to about 19 ps once that
+is confirmed on the routed cluster. ``4_clock_tree.rpt`` of each
 level lists the arrival at every sink group, written by
 ``flow/common/clock_report.tcl``. In the first cluster tree
 (``cluster-cts-1``) the SRAMs hung on the nearest ungated leaf and were about

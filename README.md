@@ -12,6 +12,8 @@ asynchronous result FIFO to the fabric clock.
 
 ![edv_cluster placed](runs/pictures/edv_cluster_place.png)
 
+![edv_tile routed](runs/pictures/edv_tile_route.png)
+
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and packets in [doc/interface.rst](doc/interface.rst), integration notes
 in [doc/integration.rst](doc/integration.rst) and the review table in
