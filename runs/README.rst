@@ -33,7 +33,7 @@ tile-route-3       final        +46.8       0           -58.0   0         0     
 tile-eco-1         ECO          stopped     -           -       -         -       -              tile-eco-1.rst
 cluster-route-1    global rt.   -           -           -       3         -       -              cluster-route-1.rst
 cluster-route-2    global rt.   -           -           -       22        -       -              cluster-route-1.rst
-cluster-route-3    det. route   running     -           -       22        26,476  -              cluster-route-3.rst
+cluster-route-3    det. route   stopped     -           -       22        26,476  -              cluster-route-3.rst
 flat-tile-routed   mixed        -24.9       -872.3      -86.9   -         -       -              flat-tile-routed.rst
 signoff-final      final        +46.8       0           -58.0   -         -       -              signoff-final.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================

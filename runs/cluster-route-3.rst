@@ -30,9 +30,11 @@ at 10 threads. Its first pass went as follows:
    [INFO DRT-0267] cpu time = 10:48:26, elapsed time = 01:08:30, memory = 26084.95 (MB), peak = 28619.62 (MB)
 
 The first pass took 68.5 minutes and left 26,476 violations, twice the
-tile's first pass, most of them on M2 and M3. The second pass was still
-running when this record was written, and the run ends with the session, so
-there is no ``5_route.odb``; ``5_1_grt.odb`` stays for the next run. The first pass ran slowest between 60% and 70% and 80%
+tile's first pass, most of them on M2 and M3. The second pass was at 10% of
+the die with 25,415 violations after 6 minutes when we stopped the run, to
+free the machine for the release checks, since it could not finish within
+the session. There is no ``5_route.odb``; ``5_1_grt.odb`` stays for the
+next run. The first pass ran slowest between 60% and 70% and 80%
 and 90% of the die's windows (13 and 20 minutes), which we have not yet
 matched to a region of the floorplan; the router's marker file, written
 every fifth pass, would show it. At this pace a whole detailed route of the
