@@ -10,7 +10,7 @@ EDV_CLUSTER_RESULTS = $(EDV_CLUSTER_WORK)/results/asap7/edv_cluster/base
 EDV_CLUSTER_SYNTH_V = $(EDV_CLUSTER_RESULTS)/1_2_yosys.v
 EDV_CLUSTER_PLACED_ODB = $(EDV_CLUSTER_RESULTS)/3_place.odb
 
-.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final
+.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final edv_cluster-eco
 
 # Each stage starts again from the database that the previous one saved.
 edv_cluster-synth:
@@ -51,3 +51,11 @@ edv_cluster-final:
 	$(EDV_CLUSTER_ORFS) clean_finish
 	$(EDV_CLUSTER_ORFS) do-finish
 	$(EDV_CLUSTER_ORFS) do-gds
+
+# Slew and hold repair on the routed database in both modes (flow/common/eco.tcl,
+# as at the tile), then the final report and GDS again from its database.
+edv_cluster-eco:
+	test -f $(EDV_CLUSTER_RESULTS)/6_final.odb
+	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc
+	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds

@@ -21,7 +21,7 @@ register leaf 70 um away, with 101 ps of wire behind a leaf of 29 sinks:
    765.3 ^ u_mask_queue.u_sram_gt.u_ram/clk (fakeram7_64x256)
   -264.8   slack (VIOLATED)
 
-We tried five ways of joining the SRAM clocks on that tree in scratch
+Five ways of joining the SRAM clocks on that tree were tried in scratch
 sessions (placement parasitics, no repair) before this run:
 
 =====================================================  ========  ==========  =========

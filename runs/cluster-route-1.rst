@@ -29,8 +29,8 @@ The step then stopped without routes:
    [INFO ANT-0002] Found 0 net violations.
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-We first took the incremental route for the cause, since it has nothing to
-route here (no repair, no power recovery), and had the hook skip that pair
+The incremental route was first taken for the cause, since it has nothing to
+route here (no repair, no power recovery), and the hook skipped that pair
 in a second run with 10 rip-up rounds (16.7 minutes, 22 overflowing edges,
 21 of them on M7). That run stopped the same way, right after the antenna
 repair, so it is the repair on a route with overflow that leaves no routes

@@ -31,11 +31,11 @@ at 10 threads. Its first pass went as follows:
 
 The first pass took 68.5 minutes and left 26,476 violations, twice the
 tile's first pass, most of them on M2 and M3. The second pass was at 10% of
-the die with 25,415 violations after 6 minutes when we stopped the run, to
+the die with 25,415 violations after 6 minutes when the run was stopped, to
 free the machine for the release checks, since it could not finish within
 the session. There is no ``5_route.odb``; ``5_1_grt.odb`` stays for the
 next run. The first pass ran slowest between 60% and 70% and 80%
-and 90% of the die's windows (13 and 20 minutes), which we have not yet
+and 90% of the die's windows (13 and 20 minutes), not yet
 matched to a region of the floorplan; the router's marker file, written
 every fifth pass, would show it. At this pace a whole detailed route of the
 cluster needs about three hours, so the next run should start it first.

@@ -49,7 +49,7 @@ set placed_dir [setting FLAT_PLACED_DIR $root/build/flat/placed]
 
 # placed netlists and placement parasitics
 # Runs in openroad, one level a session. The databases are copies, because the
-# flow rewrites its results while we work.
+# flow rewrites its results while this script reads them.
 if { $run in {export-tile export-cluster} } {
   set level [dict get {export-tile edv_tile export-cluster edv_cluster} $run]
   file mkdir $placed_dir/abstract

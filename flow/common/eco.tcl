@@ -39,7 +39,42 @@ read_sdc $::env(EDV_ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing_helper -hold
 
+# Only new and resized cells move: every cell with its old master and place
+# is locked while the new ones are legalized, so that the wires of cells
+# that did not change stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [$inst getPlacementStatus] != "PLACED" } {
+    continue
+  }
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if { [dict get $before $name] == $now } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] unchanged cells locked for legalization"
+# A new cell that abuts a routed cell can take its pin's last access point
+# (DRT-1231 on a flop's SE pin beside a new buffer, runs/tile-eco-2.rst), so
+# new and resized cells keep one site free on either side.
+set padded 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![[$inst getMaster] isFiller] } {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+}
+puts "ECO: $padded new or resized cells padded by one site"
 detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net on a new, moved or resized cell are routed again.
@@ -70,7 +105,48 @@ foreach net [dict values $changed] {
 puts "ECO: $new_cells new cells, [dict size $changed] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+
+# Detailed routing can stop with DRT-1231 (a pin without an access point) on
+# a pin whose net kept its wires (runs/tile-eco-1.rst). The wires of every
+# net on that pin's cell are then destroyed too, and routing runs again.
+proc eco_route_nets_of_inst { block name } {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if { $inst == "NULL" } {
+    error "ECO: no cell $name for a pin without access point"
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+}
+set attempt 0
+while { 1 } {
+  incr attempt
+  set drt_log ""
+  if { ![catch { tee -variable drt_log eco_detailed_route } err] } {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log]
+  if { $attempt >= 4 || [llength $pins] == 0 } {
+    error "ECO: detailed routing failed on attempt $attempt: $err"
+  }
+  foreach {- pin} $pins {
+    set name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+    set n [eco_route_nets_of_inst $block $name]
+    puts "ECO: attempt $attempt stopped at $pin; $n nets of $name routed again"
+  }
+}
 if { ![design_is_routed] } {
   error "ECO: unrouted nets after detailed routing"
 }
