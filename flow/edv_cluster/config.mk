@@ -112,7 +112,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The router's first pass over the cluster takes about an hour and left
 # 26,476 violations (runs/cluster-route-3.rst), and the passes after it have
 # not been seen to converge, so the level's first whole signoff run is made on
-# the database after one pass, its violations listed in signoff/pending.
+# the database after two passes (end iteration 1, the first being iteration
+# 0), its violations listed in signoff/pending.
 export DETAILED_ROUTE_END_ITERATION = 1
 # Timing is not repaired again at global routing until the tree holds.
 export SKIP_INCREMENTAL_REPAIR = 1
