@@ -109,12 +109,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(EDV_CLUSTER_FLOW)/fastroute.tcl
 # Global routing finishes with whatever overflow is left after its rip-up
 # rounds, so that detailed routing can show where the layout is still dirty.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The router's first pass over the cluster takes about an hour and left
-# 26,476 violations (runs/cluster-route-3.rst), and the passes after it have
-# not been seen to converge, so the level's first whole signoff run is made on
-# the database after two passes (end iteration 1, the first being iteration
-# 0), its violations listed in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router's first pass over the cluster takes 70 to 80 minutes and left
+# 25,010 to 26,476 violations, and its second pass runs about twice as slowly
+# (runs/cluster-route-3.rst, runs/cluster-route-4.rst), so the level's first
+# whole signoff run is made on the database after one pass (end iteration 0,
+# the first), its violations listed in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION = 0
 # Timing is not repaired again at global routing until the tree holds.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and after a global route that ends with
