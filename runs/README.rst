@@ -32,8 +32,9 @@ cluster-cts-2      clock tree   +1.2        0           -77.9   -         -     
 tile-route-3       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-3.rst
 tile-eco-1         ECO          stopped     -           -       -         -       -              tile-eco-1.rst
 tile-eco-2         ECO          stopped     -           -       -         -       -              tile-eco-2.rst
-tile-route-4       final        +46.7       0           +5.1    0         0       -              tile-route-4.rst
+tile-route-4       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-4.rst
 cluster-cts-3      clock tree   +0.95       0           -90.0   -         -       -              cluster-cts-3.rst
+cluster-route-4    det. route   -           -           -       88        25,010  -              cluster-route-4.rst
 cluster-route-1    global rt.   -           -           -       3         -       -              cluster-route-1.rst
 cluster-route-2    global rt.   -           -           -       22        -       -              cluster-route-1.rst
 cluster-route-3    det. route   stopped     -           -       22        26,476  -              cluster-route-3.rst
@@ -53,7 +54,7 @@ the tree. ``tile-route-3``'s timing figures are signoff's on the extracted
 database (hold -58.0 ps is the shift mode's scan enable, -1.5 ps the
 functional mode's worst), and its DRC figure is the router's.
 ``cluster-route-3``'s DRC figure is the router's count after its first
-pass. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
+pass, and so is ``cluster-route-4``'s, whose route stopped there by setting. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
 with 13 tiles, was stopped in global placement because it did not converge;
 ``cluster-place-3`` placed without the routability mode.

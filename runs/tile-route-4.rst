@@ -25,3 +25,17 @@ it routed differently. Synthesis to the end of placement took 11 minutes and
 the tree 4.4 minutes. The views were written first from ``3_place.odb`` and
 ``4_cts.odb``, for the cluster's synthesis and placement, and then again
 from ``6_final.odb``, one corner a session.
+
+The whole signoff run on this database, ``signoff run signoff/edv_tile.toml
+-j 3 --record``, took 58 minutes and gave the figures of ``signoff-final``
+again, item for item:
+
+.. code-block:: text
+
+   SIGNOFF OPEN edv_tile (not signed off): 24 passed; open: slack, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   fail hold/func/FF: -0.001465 ns (at least 0), datapath.s1_mv_high[56]$_SDFF_PP0_/QN to datapath.s0_mv_high[54]$_SDFF_PP0_/SI
+   fail hold/shift/SS: -0.058036 ns (at least 0), scan_en to candidate_queue.entries[73]$_SDFFE_PP0P_/SE; 55 of 23202 endpoints miss
+   fail slew/func/SS: 1595 pins over; worst reset_copy[4]$_DFF_P__clone12/SE 0.9115 ns (at most 0.32)
+
+``runs/signoff.csv`` came out unchanged. ``make stage-balance`` read 130.7 ps
+(FAIL, as before) and ``make fanout`` 24 loads (PASS) on this database.
