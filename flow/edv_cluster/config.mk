@@ -27,6 +27,10 @@ EDV_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fake
 EDV_SRAM_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 
 export ADDITIONAL_LEFS = $(EDV_TILE_LEF) $(EDV_SRAM_LEFS)
+# The tile's layout is merged into the cluster's GDS. The kit's SRAMs have no
+# layout, which the platform allows (GDS_ALLOW_EMPTY).
+export EDV_TILE_GDS ?= $(EDV_ROOT)/build/edv_tile/results/asap7/edv_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(EDV_TILE_GDS)
 
 # libraries and corners
 # Flops and clock buffers come from the first flavour named.
