@@ -67,3 +67,15 @@ reaches 0.60 to 0.67 in 10 um bins between x = 460 and 540 um (a scratch
 count on ``3_place.odb``), at ``PLACE_DENSITY`` 0.60. Spreading the centre's
 cells (a lower target density there, or a site of padding beside each cell)
 is the next change to judge at global route before the next detailed route.
+
+The final report's routing picture of ``6_final.odb`` (reduced with
+``convert``) shows the markers (white) in the centre, most thickly in the
+passages between the SRAMs (blue) and north of them, and along the middle
+channel's buses:
+
+.. image:: pictures/edv_cluster_route.png
+   :width: 900
+   :alt: edv_cluster routed in one pass, with the router's markers
+
+The spreading should therefore be judged first between the SRAMs, where the
+logic that feeds them sits in the narrowest space.

@@ -358,11 +358,6 @@ proc reorder_chains_by_clock { first_port { avoid {} } } {
     set length_before [expr { $length_before + [chain_length $flops] }]
     set length_after [expr { $length_after + [chain_length $order] }]
 
-    set spare_nets {}
-    foreach buffer $buffers {
-      lappend spare_nets [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-    }
     set previous $head
     foreach inst $order {
       set scan_in [$inst findITerm SI]
@@ -372,13 +367,24 @@ proc reorder_chains_by_clock { first_port { avoid {} } } {
     }
     $tail disconnect
     $tail connect $previous
-    foreach net $spare_nets {
-      if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
-        odb::dbNet_destroy $net
+    # A buffer on a link is removed only once nothing else hangs on its
+    # output, downstream first: repair can share one buffer between a link
+    # and functional loads, and removing that one left its functional loads
+    # undriven (wire19353/A, runs/cluster-route-4.rst).
+    set removed 0
+    foreach buffer [lreverse $buffers] {
+      set out_net [[$buffer findITerm Y] getNet]
+      if { $out_net != "NULL" && ([llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 0) } {
+        continue
       }
+      odb::dbInst_destroy $buffer
+      if { $out_net != "NULL" } {
+        odb::dbNet_destroy $out_net
+      }
+      incr removed
     }
-    puts [format "Scan chain %3d: %4d flops on %3d leaf nets, %d link buffers removed" \
-      $index [llength $order] [dict size $arrivals] [llength $buffers]]
+    puts [format "Scan chain %3d: %4d flops on %3d leaf nets, %d of %d link buffers removed" \
+      $index [llength $order] [dict size $arrivals] $removed [llength $buffers]]
     incr index
   }
   tie_clone_scan_inputs

@@ -37,6 +37,15 @@ foreach inst [$block getInsts] {
 puts "Scan chain wire length before and after reordering: [reorder_chains_by_clock $tile_chains {*sync*.meta*}] um"
 estimate_parasitics -placement
 
+# The reordering doubles the links' length and takes the repair buffers off
+# them, which left scan inputs with 4 ns slews (runs/signoff-cluster-1.rst),
+# so slew and load are repaired again, with the scan enable free for this
+# repair only, as in placement.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 source $::env(EDV_ROOT)/flow/common/clock_report.tcl
 write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
   tiles edv_tile

@@ -14,6 +14,8 @@ asynchronous result FIFO to the fabric clock.
 
 ![edv_tile routed](runs/pictures/edv_tile_route.png)
 
+![edv_cluster routed in one pass, router markers in white](runs/pictures/edv_cluster_route.png)
+
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and packets in [doc/interface.rst](doc/interface.rst), integration notes
 in [doc/integration.rst](doc/integration.rst) and the review table in
@@ -21,16 +23,19 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Status
 
-The tile is routed clean on M2 to M5, streamed to GDS, and its views are
-written from the routed database. Its whole `signoff run` passes every
-layout check and setup, and misses hold on the scan enable in shift mode,
-one functional hold path by 1.5 ps, and the slew limit at the flop clones'
-scan enables (runs/signoff-final.rst). An ECO for those stopped in detailed
-routing (runs/tile-eco-1.rst). The cluster has its clock tree, with hold
-still short on 1,044 endpoints, and a global route with 22 overflowing
-edges; its detailed route needs about three hours and has not finished
-(runs/cluster-route-3.rst), so the cluster has no GDS and no whole signoff
-run on a routed database. The design is **not signed off**. Open items
+Both levels are routed and streamed to GDS, and each has had a whole
+`signoff run` on its final database. The tile is routed clean on M2 to M5; its
+run is OPEN on hold (scan enable in shift mode, -58.0 ps, and one functional
+path, -1.5 ps) and on slew at the flop clones' scan enables
+(runs/tile-route-4.rst). An ECO for those is scripted but has not yet routed
+(runs/tile-eco-2.rst). The cluster is routed in one pass of the detailed
+router, so it is dirty: 25,010 markers, almost two thirds of them among the
+centre's cells between the SRAMs (runs/cluster-route-4.rst). Its whole run
+fails, first of all because the scan chain reordering after the clock tree
+removed a buffer that also drove functional logic, which leaves one pin
+undriven and breaks equivalence and the gate-level benches; the reordering is
+mended for the next build, with the figures of the run in
+runs/signoff-cluster-1.rst. The design is **not signed off**. Open items
 stand in [signoff/pending](signoff/pending), and the runs behind every
 figure in [runs/](runs/README.rst).
 
@@ -77,7 +82,7 @@ project.
 make cases                 # regenerate tests/cases from the reference model
 make sim                   # every bench run in Verilator
 make edv_tile-all          # tile: synth, floorplan, place, cts, route, final, abstract (each also alone)
-make edv_tile-eco          # slew and hold ECO on the routed tile (stops in routing, runs/tile-eco-1.rst)
+make edv_tile-eco          # slew and hold ECO on the routed tile (not yet routed, runs/tile-eco-2.rst)
 make edv_cluster-all       # cluster on the tile's views: synth to final
 make signoff-runs          # signoff at both levels, tile first
 make project-checks        # scan shift, four-state, stage balance, fanout, floorplan, flat timing
