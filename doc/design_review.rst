@@ -73,7 +73,9 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - high
      - 256x128 macros upright across the middle channel in back-to-back pairs
      - Cluster placement with legal macros (``runs/cluster-place-3.rst``) and
-       ``scripts/check_floorplan.py``. Global route overflow is not yet judged
+       ``scripts/check_floorplan.py``. After one detailed routing pass, most
+       of the router's markers lie among the cells between the SRAMs
+       (``runs/cluster-route-4.rst``), so the centre is not yet shown to route
    * - R9
      - The tile area left out the scan flops
      - medium
@@ -86,7 +88,9 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - Tile M6 straps at most 15% of the tracks, abstract blocks M6 only on
        them
      - ``scripts/check_floorplan.py`` (7.7% of the M6 tracks). Global route
-       overflow is not yet judged
+       left 88 overflowing edges, all on M7 in the rows of the tiles' first
+       strap pairs, and no router marker lies over a tile
+       (``runs/cluster-route-4.rst``)
    * - S1
      - The FIFO's Gray write pointer jumped several entries at ``tlast``, so
        the read side could see a false count and send unwritten entries

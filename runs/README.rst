@@ -35,6 +35,7 @@ tile-eco-2         ECO          stopped     -           -       -         -     
 tile-route-4       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-4.rst
 cluster-cts-3      clock tree   +0.95       0           -90.0   -         -       -              cluster-cts-3.rst
 cluster-route-4    det. route   -           -           -       88        25,010  -              cluster-route-4.rst
+signoff-cluster-1  final        -225.1      see rec.    -226.1  -         -       44,241 cells   signoff-cluster-1.rst
 cluster-route-1    global rt.   -           -           -       3         -       -              cluster-route-1.rst
 cluster-route-2    global rt.   -           -           -       22        -       -              cluster-route-1.rst
 cluster-route-3    det. route   stopped     -           -       22        26,476  -              cluster-route-3.rst
@@ -54,7 +55,9 @@ the tree. ``tile-route-3``'s timing figures are signoff's on the extracted
 database (hold -58.0 ps is the shift mode's scan enable, -1.5 ps the
 functional mode's worst), and its DRC figure is the router's.
 ``cluster-route-3``'s DRC figure is the router's count after its first
-pass, and so is ``cluster-route-4``'s, whose route stopped there by setting. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
+pass, and so is ``cluster-route-4``'s, whose route stopped there by setting.
+``signoff-cluster-1``'s figures are signoff's on the one-pass route; that run
+was stopped in its rule check. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
 with 13 tiles, was stopped in global placement because it did not converge;
 ``cluster-place-3`` placed without the routability mode.

@@ -89,3 +89,32 @@ repaired 44 nets on placement parasitics:
 
 Whether that clears the routed slews and the shift mode's scan enable paths
 is for the next build of the cluster to show.
+
+The project's own checks on the final databases
+-----------------------------------------------
+
+``make scan-shift`` on both levels' final netlists (the cluster's with the
+13 tile netlists) passed, and both bad inputs failed as they must:
+
+.. code-block:: text
+
+   SCAN PASS: 19 chains, 2438 bits checked
+   SCAN PASS: 272 chains, 36118 bits checked
+
+The undriven pin is off the chains, so the shift does not see it.
+``make floorplan-final`` passed on the cluster (SLVT 8.0% of 44,241 cells,
+channels 8.64 um, 13 tiles, 8 SRAMs, pin sides) and failed on the tile's
+final database on two items that it judges against floorplan figures:
+
+.. code-block:: text
+
+   PASS  SLVT share: 3407 of 31940 standard cells (10.7%) without tap, fill and decap, limit 25.0%
+   FAIL  tile utilization: 66.3% of 8269 um2, target 58.0% within 3.0
+   FAIL  tile chain length: 7845 scan flops in 19 chains, 413 a chain, limit 400
+
+Both are faults of the check on a final database, not of the tile: the 58%
+target is the floorplan's, before the tree, the 403 flop clones and the 867
+hold buffers (57.6% on the placed tile in CI), and the chain figure divides
+every scan flop by the chains, the 403 clones included, which are off the
+chains (their chains hold 392 flops, ``tile-cts-2``). The check needs the
+utilization of the floorplan's cells and the length of each traced chain.

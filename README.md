@@ -46,24 +46,25 @@ later RTL change needs a reason from a report, a review or a failing test.
 | target | figure | measured | run |
 |---|---|---|---|
 | throughput, `cells_per_tile_cycle` | at least 486 | 513.6 | bench `test=workload`, [cluster-gather](runs/cluster-gather.rst) |
-| tile setup at SS | WNS no worse than -47 ps | +46.8 ps (signoff, extracted) | [signoff-final](runs/signoff-final.rst) |
-| tile hold at FF | no miss | -1.5 ps on one path in func; -58.0 ps on `scan_en` in shift (open) | [signoff-final](runs/signoff-final.rst) |
-| cluster setup at SS | WNS no worse than -47 ps | +1.2 ps after the clock tree (estimated wires) | [cluster-cts-2](runs/cluster-cts-2.rst) |
-| cluster hold at FF | no miss | -77.9 ps on 1,044 endpoints after the clock tree (open); SRAM inputs met | [cluster-cts-2](runs/cluster-cts-2.rst) |
-| global route overflow | none | tile 0; cluster 22 edges (10 rounds), 3 (30 rounds) | [cluster-route-1](runs/cluster-route-1.rst) |
-| tile detailed route | no violation | 0 after 7 passes | [tile-route-3](runs/tile-route-3.rst) |
-| stage balance | within 120 ps | 130.7 ps on the routed tile (open; 115.2 ps after the tree) | `make stage-balance` on [tile-route-3](runs/tile-route-3.rst) |
-| fanout of a tile flop | at most 24 loads | 24 on the routed tile (1,538 before cloning) | `make fanout` on [tile-route-3](runs/tile-route-3.rst) |
+| tile setup at SS | WNS no worse than -47 ps | +46.8 ps (signoff, extracted) | [tile-route-4](runs/tile-route-4.rst) |
+| tile hold at FF | no miss | -1.5 ps on one path in func; -58.0 ps on `scan_en` in shift (open) | [tile-route-4](runs/tile-route-4.rst) |
+| cluster setup at SS | WNS no worse than -47 ps | -225.1 ps in func on the one-pass route, -5.73 ns on `scan_en` in shift (open) | [signoff-cluster-1](runs/signoff-cluster-1.rst) |
+| cluster hold at FF | no miss | -226.1 ps on 1,850 endpoints, scan links (open); -90.0 ps after the tree | [signoff-cluster-1](runs/signoff-cluster-1.rst), [cluster-cts-3](runs/cluster-cts-3.rst) |
+| global route overflow | none | tile 0; cluster 88 edges on M7 in the tiles' strap rows (open) | [cluster-route-4](runs/cluster-route-4.rst) |
+| tile detailed route | no violation | 0 after 7 passes | [tile-route-4](runs/tile-route-4.rst) |
+| cluster detailed route | no violation | 25,010 markers after one pass, 63% in the centre (open) | [cluster-route-4](runs/cluster-route-4.rst) |
+| stage balance | within 120 ps | 130.7 ps on the routed tile (open; 115.2 ps after the tree) | `make stage-balance` on [tile-route-4](runs/tile-route-4.rst) |
+| fanout of a tile flop | at most 24 loads | 24 on the routed tile (1,538 before cloning) | `make fanout` on [tile-route-4](runs/tile-route-4.rst) |
 | tile utilization | 58% | 57.9% at the floorplan | [tile-cts-2](runs/tile-cts-2.rst) |
 | plain channels between tiles | at most 12 um | 8.64 um (the middle channel is a 23.76 um logic channel) | [cluster-place-4](runs/cluster-place-4.rst) |
 | tile M6 under straps | at most 15% of tracks | 7.7% | [tile-cts-2](runs/tile-cts-2.rst) |
-| SLVT share | at most 25% of cells | tile 11.4%, cluster 8.8% (placed) | [tile-cts-2](runs/tile-cts-2.rst), [cluster-place-5](runs/cluster-place-5.rst) |
+| SLVT share | at most 25% of cells | tile 10.7%, cluster 8.0% (final databases) | [signoff-cluster-1](runs/signoff-cluster-1.rst) |
 | scan chains | at most 400 flops | tile 19 of 392, cluster 24 of 341 and 1 of 293 | [tile-cts-2](runs/tile-cts-2.rst) |
-| scan shift through every chain | no wrong or missing bit | pass: tile 19 chains (final netlist), cluster 272 chains (clock-tree netlists) | [tile-route-3](runs/tile-route-3.rst), [signoff-cts](runs/signoff-cts.rst) |
+| scan shift through every chain | no wrong or missing bit | pass: tile 19 chains, cluster 272 chains, both on final netlists | [signoff-cluster-1](runs/signoff-cluster-1.rst) |
 | four-state reset simulation | no unknown control output | pass at both levels (synthesized netlists) | [signoff-cts](runs/signoff-cts.rst) |
 | flat timing across the levels | as each level | routed tile, cluster estimated: setup -24.9 ps out of the tiles at SS, hold -86.9 ps into them at FF, inside-tile hold 12.0 ps worse than alone (open) | [flat-tile-routed](runs/flat-tile-routed.rst) |
-| equivalence with flop clones | holds | signoff `equiv` passes at both levels | [signoff-cts](runs/signoff-cts.rst) |
-| gate-level simulation | every bench run | signoff `gatesim` passes: tile final netlist, cluster clock-tree netlist | [signoff-final](runs/signoff-final.rst), [signoff-cts](runs/signoff-cts.rst) |
+| equivalence with flop clones | holds | tile passes; cluster fails on the routed netlist, 266 registers behind one undriven pin (open) | [signoff-cluster-1](runs/signoff-cluster-1.rst) |
+| gate-level simulation | every bench run | tile final netlist passes; cluster final netlist fails, same cause (open) | [tile-route-4](runs/tile-route-4.rst), [signoff-cluster-1](runs/signoff-cluster-1.rst) |
 | pass latency | 8 cycles in every instance | RTL assertions pass in all bench runs | bench |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | cells | 432,000 planned | 13 x 29,186 + 33,982 = 413,400 (synthesis) | [tile-stage-balance](runs/tile-stage-balance.rst) |
