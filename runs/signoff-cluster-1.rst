@@ -118,3 +118,19 @@ hold buffers (57.6% on the placed tile in CI), and the chain figure divides
 every scan flop by the chains, the 403 clones included, which are off the
 chains (their chains hold 392 flops, ``tile-cts-2``). The check needs the
 utilization of the floorplan's cells and the length of each traced chain.
+
+The routing check read the routed database's own rule checks, and found
+fewer violations than the router's 25,010 markers, of the same kinds:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 42 items passed, 2888 s
+      8013 Lef58EolKeepOut
+      3777 Short
+      2029 Metal Spacing
+      1538 Lef58SpacingEndOfLine
+       623 Lef58CutSpacingTable
+       100 Cut Short
+        20 Corner Spacing
+
+(the counts by kind are from its ``violations.txt``, 16,100 lines).
