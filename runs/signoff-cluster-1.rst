@@ -134,3 +134,38 @@ fewer violations than the router's 25,010 markers, of the same kinds:
         20 Corner Spacing
 
 (the counts by kind are from its ``violations.txt``, 16,100 lines).
+
+The RTL comparison failed on the same fault, and the mutants passed:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 3192 s
+           fail registers: 979 of 8501 registers' next states differ from the RTL: u_parser.reserve_low, u_ref_buffer.alloc_row[0], ...
+           fail macros: 124 of 3626 macro inputs differ from the RTL: gen_tile[9].u_tile/cfg_checkpoint[5], ...
+   PASS  mutants      2 of 2 items passed, 3343 s
+
+Where the run stopped
+---------------------
+
+The rule check of the cluster's GDS runs in 405 windows. After 28 minutes of
+it, 66 windows were done, at about two a minute, so the whole check needed
+more than three hours beyond the session's end, and the run was stopped
+after 58 minutes. ``drc``, ``levels`` and ``record`` never reported, and no
+figures went to ``runs/signoff.csv``. The next whole run of the cluster has to
+start at least four hours before it is needed.
+
+``make flat-timing`` on both levels' final netlists and SPEFs, with every
+tile instance, failed at both corners; both per-level runs passed on their
+inputs. The flat figures follow the cluster's own:
+
+.. code-block:: text
+
+   FAIL: clk setup misses by -225.1 ps (2934 endpoints)      (SS; cluster alone -225.1 ps, 2,910)
+   FAIL: clk hold misses by -205.5 ps (454 endpoints)        (SS; cluster alone -205.5 ps, 419)
+   FAIL: clk hold misses by -226.1 ps (2360 endpoints)       (FF; cluster alone -226.1 ps, 1,850 in signoff)
+   FAIL: inside hold: 200000 paths or more, so some tiles may be missed
+
+With this many failing hold paths the search of hold inside the tiles hit its
+cap of 200,000 paths, and the script fails rather than report a partial
+figure, so the difference between inside-tile hold flat and alone is not
+known on the routed cluster.
