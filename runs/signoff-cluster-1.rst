@@ -148,9 +148,9 @@ Where the run stopped
 ---------------------
 
 The rule check of the cluster's GDS runs in 405 windows. After 28 minutes of
-it, 66 windows were done, at about two a minute, so the whole check needed
-more than three hours beyond the session's end, and the run was stopped
-after 58 minutes. ``drc``, ``levels`` and ``record`` never reported, and no
+it, 66 windows were done, at about two a minute, so the rest needed nearly
+three more hours, past the end of the session, and the run was stopped
+after 57 minutes. ``drc``, ``levels`` and ``record`` never reported, and no
 figures went to ``runs/signoff.csv``. The next whole run of the cluster has to
 start at least four hours before it is needed.
 
