@@ -23,14 +23,16 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Status
 
-Both levels are routed and streamed to GDS, and each has had a whole
-`signoff run` on its final database. The tile is routed clean on M2 to M5; its
+Both levels are routed and streamed to GDS. The tile has had a whole
+`signoff run` on its final database; the cluster's ran every check but the
+GDS rule check, which needs about three and a half hours there and was
+stopped after 66 of its 405 windows. The tile is routed clean on M2 to M5; its
 run is OPEN on hold (scan enable in shift mode, -58.0 ps, and one functional
 path, -1.5 ps) and on slew at the flop clones' scan enables
 (runs/tile-route-4.rst). An ECO for those is scripted but has not yet routed
 (runs/tile-eco-2.rst). The cluster is routed in one pass of the detailed
 router, so it is dirty: 25,010 markers, almost two thirds of them among the
-centre's cells between the SRAMs (runs/cluster-route-4.rst). Its whole run
+centre's cells between the SRAMs (runs/cluster-route-4.rst). Its run
 fails, first of all because the scan chain reordering after the clock tree
 removed a buffer that also drove functional logic, which leaves one pin
 undriven and breaks equivalence and the gate-level benches; the reordering is
