@@ -24,8 +24,8 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 ## Status
 
 Both levels are routed and streamed to GDS. The tile has had a whole
-`signoff run` on its final database; the cluster's ran every check but the
-GDS rule check, which needs about three and a half hours there and was
+`signoff run` on its final database; the cluster's ran every check but levels,
+record and the GDS rule check, which needs about three and a half hours there and was
 stopped after 66 of its 405 windows. The tile is routed clean on M2 to M5; its
 run is OPEN on hold (scan enable in shift mode, -58.0 ps, and one functional
 path, -1.5 ps) and on slew at the flop clones' scan enables
