@@ -31,16 +31,16 @@ signoff-cts        clock tree   -           -           -       -         -     
 cluster-cts-2      clock tree   +1.2        0           -77.9   -         -       -              cluster-cts-2.rst
 tile-route-3       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-3.rst
 tile-eco-1         ECO          stopped     -           -       -         -       -              tile-eco-1.rst
-tile-eco-2         ECO          stopped     -           -       -         -       -              tile-eco-2.rst
-tile-route-4       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-4.rst
-cluster-cts-3      clock tree   +0.95       0           -90.0   -         -       -              cluster-cts-3.rst
-cluster-route-4    det. route   -           -           -       88        25,010  -              cluster-route-4.rst
-signoff-cluster-1  final        -225.1      see rec.    -226.1  -         -       44,241 cells   signoff-cluster-1.rst
 cluster-route-1    global rt.   -           -           -       3         -       -              cluster-route-1.rst
 cluster-route-2    global rt.   -           -           -       22        -       -              cluster-route-1.rst
 cluster-route-3    det. route   stopped     -           -       22        26,476  -              cluster-route-3.rst
 flat-tile-routed   mixed        -24.9       -872.3      -86.9   -         -       -              flat-tile-routed.rst
 signoff-final      final        +46.8       0           -58.0   -         -       -              signoff-final.rst
+tile-eco-2         ECO          stopped     -           -       -         -       -              tile-eco-2.rst
+tile-route-4       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-4.rst
+cluster-cts-3      clock tree   +0.95       0           -90.0   -         -       -              cluster-cts-3.rst
+cluster-route-4    det. route   -           -           -       88        25,010  -              cluster-route-4.rst
+signoff-cluster-1  final        -225.1      see rec.    -226.1  -         -       -              signoff-cluster-1.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
