@@ -507,10 +507,14 @@ from the tree's mean arrival, and timing is repaired. Clock wires are
 estimated on M5 in the tile and on M7 in the cluster.
 
 In the tile the tree runs under the tile clock gate and the eight stage
-gates, and hold is repaired with a 5 ps margin. Flat timing with the routed
+gates, and hold is repaired with a 12 ps margin after the tree and again
+after global routing (``HOLD_SLACK_MARGIN``). Flat timing with the routed
 tile reads hold inside the tiles 12 ps worse than the tile alone at FF
-(``flat-tile-routed``), so the margin is to rise to about 19 ps once that
-is confirmed on the routed cluster. ``4_clock_tree.rpt`` of each
+(``flat-tile-routed``), which sets the margin; the routed parasitics move a
+tile path's hold by up to about 7 ps more after the repair at global route
+(``tile-route-4``), which the margin does not cover. After the functional
+repair, ``flow/edv_tile/shift_hold.tcl`` repairs hold in the shift mode on
+the paths from the scan ports, with a 15 ps margin, in a session of its own. ``4_clock_tree.rpt`` of each
 level lists the arrival at every sink group, written by
 ``flow/common/clock_report.tcl``. In the first cluster tree
 (``cluster-cts-1``) the SRAMs hung on the nearest ungated leaf and were about

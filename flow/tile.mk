@@ -26,10 +26,14 @@ edv_tile-place:
 	$(EDV_TILE_ORFS) clean_place
 	$(EDV_TILE_ORFS) do-place
 
+# The tree step times the functional mode; shift_hold.tcl then splits the
+# scan enable's large nets and repairs hold in the shift mode on the paths
+# from the scan ports, in a session of its own.
 edv_tile-cts:
 	test -f $(EDV_TILE_RESULTS)/3_place.odb
 	$(EDV_TILE_ORFS) clean_cts
 	$(EDV_TILE_ORFS) do-cts
+	$(EDV_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/edv_tile/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 edv_tile-route:
 	test -f $(EDV_TILE_RESULTS)/4_cts.odb

@@ -12,6 +12,8 @@ export VERILOG_FILES ?= $(sort $(wildcard $(EDV_ROOT)/rtl/edv_tile*.sv)) $(EDV_R
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(EDV_ROOT)/constraints/edv_tile_func.sdc
 export EDV_TILE_SDC = $(SDC_FILE)
+# read over it for the shift mode's hold repair after the tree (cts_repair.tcl)
+export EDV_TILE_SHIFT_SDC = $(EDV_ROOT)/constraints/edv_tile_shift.sdc
 
 # libraries and corners
 # Flops and clock buffers come from the first flavour named.
@@ -70,8 +72,11 @@ export SKIP_GATE_CLONING = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EDV_TILE_FLOW)/cts_repair.tcl
 # Hold inside the tile reads worse in the cluster's flat timing than in the
-# tile alone, so hold is repaired with a margin (ps) that covers the difference.
-export HOLD_SLACK_MARGIN = 5
+# tile alone, so hold is repaired with a margin (ps) that covers the
+# difference: 12.0 ps at FF on the clock-tree cluster (runs/flat-tile-routed.rst).
+# At the earlier margin of 5 ps the routed tile missed hold by 1.5 ps at FF
+# on one scan link, and 975 endpoints read under 12 ps (runs/tile-route-5.rst).
+export HOLD_SLACK_MARGIN = 12
 
 # routing and final
 export SKIP_REPORT_METRICS = 1

@@ -11,6 +11,15 @@ source $::env(EDV_ROOT)/flow/common/scan_stitch.tcl
 puts "Scan chain wire length before and after reordering: [reorder_chains_by_clock 0] um"
 estimate_parasitics -placement
 
+# The clones hang on the scan enable's leaf nets after placement built its
+# buffer tree, which left 1,595 SE pins over the slew limit on the routed tile
+# (runs/tile-route-4.rst). Slew and load are repaired again here, with the scan
+# enable free for this repair only, as in placement.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 source $::env(EDV_ROOT)/flow/common/clock_report.tcl
 write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt clk {
   stage_gated {*datapath.s[0-7]_*}
