@@ -75,7 +75,8 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - Cluster placement with legal macros (``runs/cluster-place-3.rst``) and
        ``scripts/check_floorplan.py``. After one detailed routing pass, most
        of the router's markers lie among the cells between the SRAMs
-       (``runs/cluster-route-4.rst``), so the centre is not yet shown to route
+       (``runs/cluster-route-4.rst``; 26,141 markers after the one pass of
+       ``runs/cluster-route-5.rst``), so the centre is not yet shown to route
    * - R9
      - The tile area left out the scan flops
      - medium
@@ -90,7 +91,7 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - ``scripts/check_floorplan.py`` (7.7% of the M6 tracks). Global route
        left 88 overflowing edges, all on M7 in the rows of the tiles' first
        strap pairs, and no router marker lies over a tile
-       (``runs/cluster-route-4.rst``)
+       (``runs/cluster-route-4.rst``); 87 edges in ``runs/cluster-route-5.rst``
    * - S1
      - The FIFO's Gray write pointer jumped several entries at ``tlast``, so
        the read side could see a false count and send unwritten entries
