@@ -124,3 +124,30 @@ placement and route on that LEF stand.
 .. image:: pictures/edv_tile_route.png
    :width: 500
    :alt: edv_tile routed (tile-route-5)
+
+Its whole signoff run passes (``signoff-tile-2``). The project's checks on
+the final database:
+
+.. code-block:: text
+
+   make stage-balance
+   6            463       151.5        31.1     13  control.s6_keep_word_replica.q[1]$_DFF_P__clone20/D
+   7            414       120.4         0.0     13  datapath.s7_pv_high[20]$_SDFF_PP0_/D
+   spread 166.3 ps, limit 120 ps: FAIL
+   make fanout
+   largest 24 loads, 0 flops over 24: PASS
+   make floorplan-final (tile)
+   PASS  SLVT share: 3412 of 33606 standard cells (10.2%) without tap, fill and decap, limit 25.0%
+   FAIL  tile utilization: 67.8% of 8269 um2, target 58.0% within 3.0
+   FAIL  tile chain length: 7845 scan flops in 19 chains, 413 a chain, limit 400
+   make scan-shift
+   SCAN PASS: 19 chains, 2438 bits checked
+
+The stages' worst slacks now spread over 166.3 ps, against 130.7 ps in
+``tile-route-4``: stage 7's worst path fell from +158.1 to +120.4 ps and
+stage 4 stayed at the top (+286.7 ps). The larger hold margin put more
+delay buffers on short paths; which of them lengthen stage 7's setup path
+has not been read. The utilization and chain-length failures are the
+check's own weakness listed under ``floorplan_final`` in ``signoff/pending``:
+it judges the final database against floorplan figures and counts the
+clones, which stay off the chains, as chain flops.
