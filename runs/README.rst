@@ -41,6 +41,11 @@ tile-route-4       final        +46.8       0           -58.0   0         0     
 cluster-cts-3      clock tree   +0.95       0           -90.0   -         -       -              cluster-cts-3.rst
 cluster-route-4    det. route   -           -           -       88        25,010  -              cluster-route-4.rst
 signoff-cluster-1  final        -225.1      see rec.    -226.1  -         -       -              signoff-cluster-1.rst
+tile-route-5       final        +48.8       0           +4.9    0         0       5,604          tile-route-5.rst
+cluster-cts-4      clock tree   +0.56       0           -96.4   -         -       -              cluster-cts-4.rst
+cluster-route-5    det. route   -           -           -       87        26,141  -              cluster-route-5.rst
+signoff-tile-2     final        +48.8       0           +4.9    -         0       5,604          signoff-tile-2.rst
+signoff-cluster-2  final        -192.2      see rec.    -183.1  -         -       -              signoff-cluster-2.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -57,7 +62,10 @@ functional mode's worst), and its DRC figure is the router's.
 ``cluster-route-3``'s DRC figure is the router's count after its first
 pass, and so is ``cluster-route-4``'s, whose route stopped there by setting.
 ``signoff-cluster-1``'s figures are signoff's on the one-pass route; that run
-was stopped in its rule check. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
+was stopped in its rule check. ``tile-route-5``'s timing figures are those of
+its whole signoff run, ``signoff-tile-2``, which passes; ``cluster-route-5``'s
+DRC figure is the router's count after its one pass, and
+``signoff-cluster-2``'s figures are signoff's on that route. ``cluster-place-1`` was made with 16 tiles, before ``TILES`` was set to 13,
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
 with 13 tiles, was stopped in global placement because it did not converge;
 ``cluster-place-3`` placed without the routability mode.
