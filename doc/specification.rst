@@ -434,7 +434,8 @@ RTL freeze
 
 The RTL is frozen from this release on. A later change needs a reason from a
 report, a review or a failing test, and is judged by the same runs. The
-outlines that follow from the frozen RTL are:
+outlines that follow from the frozen RTL are in the table. Each level's limits
+hold its area as a goal: ``die_area_um2`` at most 8,627 and 193,408 um2.
 
 ===============  =====================  ==============  ====================================
 level            die (um)               area (um2)      from
@@ -566,5 +567,6 @@ Power
 Tiles carry power on M1 and M2 rails and M5 and M6 straps, with supply pins on
 M6. The cluster joins them from M7 straps and carries power on an M8 and M9
 mesh, fed at its M9 block pins. The 3% static drop budget for each rail is
-split into 1.2% inside the tile and 1.8% from the cluster's pins to the tile's
-pins, because the two drops add. Each SRAM is counted at 3 mW.
+split into 1.0% inside the tile and 2.0% from the cluster's pins to the tile's
+pins, because the two drops add. The routed tile's drop of 0.79% (run
+``signoff-tile-2``) set the tile's share. Each SRAM is counted at 3 mW.

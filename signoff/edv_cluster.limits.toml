@@ -60,9 +60,9 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# 3% per rail in all, shared as 1.2% in the tile and 1.8% in the cluster
+# 3% per rail in all, shared as 1.0% in the tile and 2.0% in the cluster
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -77,3 +77,8 @@ macro_mw.fakeram7_64x256 = 3.0
 [[goal]]
 figure = "bench_cells_per_tile_cycle"
 min = 486
+
+# outline at RTL freeze: 913.680 x 211.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 193408

@@ -17,10 +17,15 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
-# 3% per rail in all, shared as 1.2% in the tile and 1.8% in the cluster
+# 3% per rail in all, shared as 1.0% in the tile and 2.0% in the cluster
 [limits]
-ir_drop_pct = 1.2
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 92.880 x 92.880 um, from 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8627
