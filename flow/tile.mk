@@ -33,7 +33,8 @@ edv_tile-cts:
 	test -f $(EDV_TILE_RESULTS)/3_place.odb
 	$(EDV_TILE_ORFS) clean_cts
 	$(EDV_TILE_ORFS) do-cts
-	$(EDV_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/edv_tile/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(EDV_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+		EDV_SHIFT_SDC=$(CURDIR)/constraints/edv_tile_shift.sdc
 
 edv_tile-route:
 	test -f $(EDV_TILE_RESULTS)/4_cts.odb

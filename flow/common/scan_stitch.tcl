@@ -307,14 +307,18 @@ proc next_scan_pin { net buffers_name } {
 # flops of a chain are grouped by their leaf clock net, the groups follow each
 # other from the latest mean clock arrival to the earliest, and inside a group
 # the flops keep their order by location. No chain ends on a flop that
-# matches a pattern in avoid. Buffers that repair placed on chain links are removed,
-# since the links change. Returns the chain wire length before and after, as
+# matches a pattern in avoid. Buffers that repair placed on chain links are
+# removed, since the links change. Flop clones then shadow their originals in
+# shift (shadow_clones). Returns the chain wire length before and after, as
 # the sum of the links' Manhattan distances in um.
-proc reorder_chains_by_clock { first_port { avoid {} } } {
+proc reorder_chains_by_clock { first_port { avoid {} } { max_length 400 } } {
   set block [ord::get_db_block]
   set index $first_port
   set length_before 0.0
   set length_after 0.0
+
+  # trace
+  set chains {}
   while { [set in_bterm [$block findBTerm "scan_in\[$index\]"]] != "NULL" } {
     set head [$in_bterm getNet]
     set buffers {}
@@ -337,34 +341,31 @@ proc reorder_chains_by_clock { first_port { avoid {} } } {
       }
       set net [[$inst findITerm QN] getNet]
     }
-
-    set arrivals [dict create]
-    foreach inst $flops {
-      dict lappend arrivals [[[$inst findITerm CLK] getNet] getName] \
-        [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    }
-    set keyed {}
-    set position 0
-    foreach inst $flops {
-      set group_name [[[$inst findITerm CLK] getNet] getName]
-      set group [dict get $arrivals $group_name]
-      set mean [expr { [tcl::mathop::+ {*}$group] / [llength $group] }]
-      lappend keyed [list $mean $group_name $position $inst]
-      incr position
-    }
-    set keyed [lsort -integer -index 2 $keyed]
-    set keyed [lsort -index 1 $keyed]
-    set order [move_from_end [lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 3 }] $avoid]
     set length_before [expr { $length_before + [chain_length $flops] }]
+    lappend chains [dict create index $index head $head tail $tail buffers $buffers \
+      order [order_by_clock $flops]]
+    incr index
+  }
+
+  set families [clone_families]
+  set chains [place_family_heads $chains $families $max_length]
+
+  foreach chain $chains {
+    set order [dict get $chain order]
+    if { [dict size $families] > 0 } {
+      set order [place_family_originals $order $families]
+    }
+    set order [move_from_end $order $avoid]
     set length_after [expr { $length_after + [chain_length $order] }]
 
-    set previous $head
+    set previous [dict get $chain head]
     foreach inst $order {
       set scan_in [$inst findITerm SI]
       $scan_in disconnect
       $scan_in connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    set tail [dict get $chain tail]
     $tail disconnect
     $tail connect $previous
     # A buffer on a link is removed only once nothing else hangs on its
@@ -372,6 +373,7 @@ proc reorder_chains_by_clock { first_port { avoid {} } } {
     # and functional loads, and removing that one left its functional loads
     # undriven (wire19353/A, runs/cluster-route-4.rst).
     set removed 0
+    set buffers [dict get $chain buffers]
     foreach buffer [lreverse $buffers] {
       set out_net [[$buffer findITerm Y] getNet]
       if { $out_net != "NULL" && ([llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 0) } {
@@ -383,41 +385,253 @@ proc reorder_chains_by_clock { first_port { avoid {} } } {
       }
       incr removed
     }
-    puts [format "Scan chain %3d: %4d flops on %3d leaf nets, %d of %d link buffers removed" \
-      $index [llength $order] [dict size $arrivals] $removed [llength $buffers]]
-    incr index
+    puts [format "Scan chain %3d: %4d flops, %d of %d link buffers removed" \
+      [dict get $chain index] [llength $order] $removed [llength $buffers]]
   }
-  tie_clone_scan_inputs
+  shadow_clones $families
   return [list $length_before $length_after]
 }
 
-# Clones from clone_flops.tcl stay off the chains. Their SI is tied low, since
-# sharing the original's SI net would add a load to the previous flop of the
-# chain for every clone. A clone loads D whenever scan_en is low, so it equals
-# its original in functional mode and after the first capture cycle.
-proc tie_clone_scan_inputs {} {
+proc order_by_clock { flops } {
+  set arrivals [dict create]
+  foreach inst $flops {
+    dict lappend arrivals [[[$inst findITerm CLK] getNet] getName] \
+      [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  set keyed {}
+  set position 0
+  foreach inst $flops {
+    set group_name [[[$inst findITerm CLK] getNet] getName]
+    set group [dict get $arrivals $group_name]
+    set mean [expr { [tcl::mathop::+ {*}$group] / [llength $group] }]
+    lappend keyed [list $mean $group_name $position $inst]
+    incr position
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -index 1 $keyed]
+  return [lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 3 }]
+}
+
+# Clones from clone_flops.tcl by original: {original_name {clone ...}}.
+proc clone_families {} {
   set block [ord::get_db_block]
-  set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
-  set tied 0
+  set families [dict create]
   foreach inst [$block getInsts] {
-    if { ![regexp {^(.*)_clone[0-9]+$} [$inst getName] -> original_name] } {
+    if { [regexp {^(.*)_clone[0-9]+$} [$inst getName] -> original_name] } {
+      if { [$block findInst $original_name] == "NULL" } {
+        error "scan_reorder: no original for clone [$inst getName]"
+      }
+      dict lappend families $original_name $inst
+    }
+  }
+  return $families
+}
+
+# Loads of a flop's output through buffers and inverters, scan pins left out.
+proc scan_free_loads { net { depth 0 } } {
+  if { $depth > 64 } {
+    error "scan_reorder: buffer chain deeper than 64 at [$net getName]"
+  }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
       continue
     }
-    if { [$block findInst $original_name] == "NULL" } {
-      error "scan_reorder: no original for clone [$inst getName]"
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] == "SI" || [string match *_scan_out [$inst getName]] } {
+      continue
     }
-    set tie [odb::dbInst_create $block $tie_master [$inst getName]_scan_tie]
-    set net [odb::dbNet_create $block [$inst getName]_scan_low]
-    [$tie findITerm L] connect $net
-    set scan_in [$inst findITerm SI]
-    $scan_in disconnect
-    $scan_in connect $net
-    set box [$inst getBBox]
-    $tie setLocation [$box xMin] [$box yMin]
-    $tie setPlacementStatus PLACED
-    incr tied
+    if { [repeater_kind [$inst getMaster]] == 0 } {
+      incr count
+      continue
+    }
+    set output [[repeater_output $inst] getNet]
+    if { $output != "NULL" } {
+      incr count [scan_free_loads $output [expr { $depth + 1 }]]
+    }
   }
-  puts "Scan inputs of $tied clones tied low"
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc flop_scan_free_loads { inst } {
+  set net [[$inst findITerm QN] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  return [scan_free_loads $net]
+}
+
+# A clone's SI joins its original's SI, so the predecessor in the chain drives
+# every copy's SI as well and counts them against the flop fanout limit.
+# Families too large for any predecessor start a chain, where the scan input
+# port drives them. The largest go first, each to its own chain, or to the
+# nearest chain that has no family at its head yet.
+proc place_family_heads { chains families max_length { limit 24 } { head_size 16 } } {
+  set large {}
+  dict for { original_name clones } $families {
+    if { [llength $clones] >= $head_size } {
+      lappend large [list $original_name [llength $clones]]
+    }
+  }
+  if { [llength $large] > [llength $chains] } {
+    error "scan_reorder: [llength $large] clone families need a chain head, only [llength $chains] chains"
+  }
+  set block [ord::get_db_block]
+  set centres {}
+  foreach chain $chains {
+    set xs {}
+    set ys {}
+    foreach inst [dict get $chain order] {
+      lassign [inst_centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lappend centres [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+      [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+  }
+  foreach entry [lsort -integer -decreasing -index 1 $large] {
+    set original [$block findInst [lindex $entry 0]]
+    set home -1
+    for { set i 0 } { $i < [llength $chains] } { incr i } {
+      if { [lsearch -exact [dict get [lindex $chains $i] order] $original] >= 0 } {
+        set home $i
+      }
+    }
+    if { $home < 0 } {
+      error "scan_reorder: clone original [$original getName] is on no chain"
+    }
+    set target $home
+    if { [dict exists [lindex $chains $home] family_head] } {
+      lassign [inst_centre $original] x y
+      set best {}
+      for { set i 0 } { $i < [llength $chains] } { incr i } {
+        set chain [lindex $chains $i]
+        if { [dict exists $chain family_head] || [llength [dict get $chain order]] >= $max_length } {
+          continue
+        }
+        lassign [lindex $centres $i] cx cy
+        set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+        if { $best == {} || $distance < [lindex $best 1] } {
+          set best [list $i $distance]
+        }
+      }
+      if { $best == {} } {
+        error "scan_reorder: no chain left to start with [$original getName]"
+      }
+      set target [lindex $best 0]
+    }
+    set home_chain [lindex $chains $home]
+    set order [dict get $home_chain order]
+    set order [lreplace $order [lsearch -exact $order $original] [lsearch -exact $order $original]]
+    dict set home_chain order $order
+    lset chains $home $home_chain
+    set target_chain [lindex $chains $target]
+    dict set target_chain order [linsert [dict get $target_chain order] 0 $original]
+    dict set target_chain family_head [$original getName]
+    lset chains $target $target_chain
+    puts "Scan chain [dict get $target_chain index] starts with [$original getName], [lindex $entry 1] clones"
+  }
+  return $chains
+}
+
+# Every other family's original must follow a flop that can take the clones'
+# SI loads within the limit, or the scan input port. Where its predecessor can't, the original moves
+# behind the nearest flop of the chain that can, preferring the same leaf
+# clock net.
+proc place_family_originals { order families { limit 24 } } {
+  set block [ord::get_db_block]
+  set loads [dict create]
+  foreach inst $order {
+    dict set loads $inst [flop_scan_free_loads $inst]
+  }
+  for { set pass 0 } { $pass < 8 } { incr pass } {
+    set changed 0
+    for { set position 0 } { $position < [llength $order] } { incr position } {
+      set original [lindex $order $position]
+      if { $position == 0 || ![dict exists $families [$original getName]] } {
+        continue
+      }
+      set size [llength [dict get $families [$original getName]]]
+      set previous [lindex $order [expr { $position - 1 }]]
+      if { [dict get $loads $previous] + 1 + $size <= $limit } {
+        continue
+      }
+      set order [lreplace $order $position $position]
+      set clock_net [[$original findITerm CLK] getNet]
+      lassign [inst_centre $original] x y
+      set best {}
+      for { set i 0 } { $i < [llength $order] } { incr i } {
+        set host [lindex $order $i]
+        if { [dict get $loads $host] + 1 + $size > $limit } {
+          continue
+        }
+        set next [lindex $order [expr { $i + 1 }]]
+        if { $next != {} && [dict exists $families [$next getName]] } {
+          continue
+        }
+        lassign [inst_centre $host] hx hy
+        set cost [expr { abs($hx - $x) + abs($hy - $y) }]
+        if { [[$host findITerm CLK] getNet] != $clock_net } {
+          set cost [expr { $cost + 1000000000 }]
+        }
+        if { $best == {} || $cost < [lindex $best 1] } {
+          set best [list $i $cost]
+        }
+      }
+      if { $best == {} } {
+        error "scan_reorder: no flop can drive the $size clones of [$original getName] within $limit loads"
+      }
+      set order [linsert $order [expr { [lindex $best 0] + 1 }] $original]
+      set changed 1
+    }
+    if { !$changed } {
+      return $order
+    }
+  }
+  error "scan_reorder: clone originals still move after 8 passes"
+}
+
+# A clone's SI takes its original's SI through a buffer of the family's own,
+# so that after every scan load each clone holds its original's value.
+proc shadow_clones { families } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set shadowed 0
+  dict for { original_name clones } $families {
+    set source [[[$block findInst $original_name] findITerm SI] getNet]
+    if { $source == "NULL" } {
+      error "scan_reorder: $original_name has no scan input"
+    }
+    set buffer [odb::dbInst_create $block $master ${original_name}_shadow]
+    set net [odb::dbNet_create $block ${original_name}_shadow_si]
+    if { $buffer == "NULL" || $net == "NULL" } {
+      error "scan_reorder: shadow buffer of $original_name exists already"
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach clone $clones {
+      set scan_in [$clone findITerm SI]
+      $scan_in disconnect
+      $scan_in connect $net
+      lassign [inst_centre $clone] x y
+      lappend xs $x
+      lappend ys $y
+      incr shadowed
+    }
+    $buffer setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+      [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    $buffer setPlacementStatus PLACED
+  }
+  if { $shadowed > 0 } {
+    puts "Scan inputs of $shadowed clones follow their originals through [dict size $families] buffers"
+  }
 }
 
 proc chain_length { insts } {

@@ -7,6 +7,7 @@ read_sdc $::env(EDV_TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(EDV_ROOT)/flow/common/clone_flops.tcl
 source $::env(EDV_ROOT)/flow/common/scan_stitch.tcl
 puts "Scan chain wire length before and after reordering: [reorder_chains_by_clock 0] um"
 estimate_parasitics -placement
@@ -27,7 +28,30 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt clk {
 }
 
 report_clock_latency
+
+# Stage balance margin
+# The ring's stages must end within 120 ps of the worst stage, while stages 0
+# to 5 keep about 230 to 290 ps of setup slack after routing. Repair therefore
+# brings every stage register's D to 200 ps here, by a setup uncertainty that
+# replaces the clock's 28 ps at those registers for this repair only. On
+# tile-route-5 stages 6 and 7 ended at 151.5 and 120.4 ps.
+set stage_margin 200
+set stage_clock_pins {}
+foreach cell [all_registers -edge_triggered -cells] {
+  if { [regexp {(?:^|[./])s[0-7]_} [get_full_name $cell]] } {
+    foreach pin [get_pins -of_objects $cell] {
+      if { [get_property $pin lib_pin_name] == "CLK" } {
+        lappend stage_clock_pins $pin
+      }
+    }
+  }
+}
+if { [llength $stage_clock_pins] < 3000 } {
+  error "cts_repair: only [llength $stage_clock_pins] stage registers found"
+}
+set_clock_uncertainty -setup [expr { 28 + $stage_margin }] $stage_clock_pins
 repair_timing_helper
+unset_clock_uncertainty -setup $stage_clock_pins
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,9 +3,10 @@
 # The flow times the functional mode, where scan_en is held at 0, so the paths
 # from scan_en to the flops' SE pins get no hold repair there. The routed tile
 # missed hold by 58.0 ps at SS on 55 of them in shift (runs/tile-route-4.rst).
-# This session reads 4_cts.odb with the shift SDC alone, repairs hold on the
-# paths that start at the scan ports, and writes 4_cts.odb again. 4_cts.sdc,
-# the functional constraints, is left as the clock tree step wrote it.
+# This session reads 4_cts.odb with the shift SDC alone (EDV_SHIFT_SDC),
+# repairs hold on the paths that start at the scan ports, and writes 4_cts.odb
+# again. 4_cts.sdc, the functional constraints, is left as the clock tree step
+# wrote it.
 #
 # Register to register paths are excluded from this repair by a false path
 # that lives only in this session: the functional repair has already given
@@ -17,14 +18,14 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(EDV_TILE_SHIFT_SDC)
+read_sdc $::env(EDV_SHIFT_SDC)
 if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 # clock wires on M5, as in the tree step
-source $::env(EDV_ROOT)/flow/edv_tile/cts_wires.tcl
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
@@ -37,10 +38,13 @@ report_worst_slack -min
 # placement had already buffered, so some of them reached 187 SE pins over
 # 70 x 72 um behind one BUFx24. Placement's wire estimate kept those nets
 # under the slew limit, while the routed tile read up to 0.96 ns on them
-# (runs/tile-route-5.rst). Nets are split to at most 32 loads here; the limit
-# holds in this session only and is not written to the flow's SDC.
-set_max_fanout 32 [current_design]
-repair_design_helper
+# (runs/tile-route-5.rst). Scan nets are split to at most 32 loads here; the
+# limit holds in this session only and is not written to the flow's SDC.
+# Functional nets are held, because the split is timed at the shift clock.
+# On tile-route-5 it had put BUFx2 buffers with 32 loads into stage 6 and 7
+# paths, 124 and 104 ps each on the routed tile.
+source $::env(EDV_ROOT)/flow/common/scan_nets.tcl
+repair_scan_nets 32
 detailed_placement
 estimate_parasitics -placement
 
@@ -62,15 +66,16 @@ report_checks -path_delay min -group_path_count 3 -format end
 
 # The margin covers the move from placement to routed parasitics: 49.1 ps
 # here against 58.0 ps on the routed tile, for the same paths.
-repair_timing -hold -hold_margin 15 -skip_gate_cloning -verbose
+set shift_hold_margin [expr { [info exists ::env(EDV_SHIFT_HOLD_MARGIN)] ? $::env(EDV_SHIFT_HOLD_MARGIN) : 15 }]
+repair_timing -hold -hold_margin $shift_hold_margin -skip_gate_cloning -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 puts "Shift mode, paths from the scan ports, after the repair:"
 report_worst_slack -min
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if { $worst < 15.0 } {
-  puts "Warning: shift hold from the scan ports is $worst ps after the repair, under its 15 ps margin"
+if { $worst < $shift_hold_margin } {
+  puts "Warning: shift hold from the scan ports is $worst ps after the repair, under its $shift_hold_margin ps margin"
 }
 global_connect
 write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -1,0 +1,72 @@
+# Nets that carry scan signals alone
+
+# A net is a scan net when every load is an SI or SE pin (flops and clock
+# gates), or a buffer or inverter that drives scan nets only.
+proc scan_only_net { net } {
+  global scan_only
+  if { [info exists scan_only($net)] } {
+    return $scan_only($net)
+  }
+  set scan_only($net) 0
+  set name [$net getName]
+  if { [llength [$net getBTerms]] > 0 && $name != "scan_en" && ![string match scan_in* $name] } {
+    return 0
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr sinks
+    set pin [[$iterm getMTerm] getName]
+    if { $pin == "SI" || $pin == "SE" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      set output_net "NULL"
+      foreach other [$inst getITerms] {
+        if { [$other isOutputSignal] } {
+          set output_net [$other getNet]
+        }
+      }
+      if { $output_net != "NULL" && [scan_only_net $output_net] } {
+        continue
+      }
+    }
+    return 0
+  }
+  set scan_only($net) [expr { $sinks > 0 }]
+  return $scan_only($net)
+}
+
+# Splits the scan nets to at most max_fanout loads. Every other net is held
+# with dont_touch meanwhile, since the split is made without regard to
+# functional timing.
+proc repair_scan_nets { max_fanout } {
+  global scan_only
+  array unset scan_only
+  set held_nets {}
+  set open_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isDoNotTouch] } {
+      continue
+    }
+    if { [scan_only_net $net] } {
+      incr open_nets
+    } else {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "Scan net repair: $open_nets scan nets open, [llength $held_nets] nets held"
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -placement
+  set_max_fanout $max_fanout [current_design]
+  repair_design_helper
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  # no fanout limit for the rest of the session
+  set_max_fanout 100000 [current_design]
+}
