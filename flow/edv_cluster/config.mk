@@ -53,8 +53,13 @@ export ADDITIONAL_LIBS = $(EDV_DRIVER_LIB_SS) $(EDV_TILE_LIB_SLOW) $(EDV_SRAM_LI
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 # synthesis
+# Register names must survive synthesis for the RTL comparison. Arrays are
+# mapped to flops before the coarse passes, because the memory passes had
+# widened them (held_segment[1][0] became held_segment[0][6]), and state
+# machines keep their encoding (last_tile had become one-hot).
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(EDV_CLUSTER_FLOW)/synth_names.tcl
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
@@ -73,8 +78,12 @@ export PRE_FLOORPLAN_TCL = $(EDV_CLUSTER_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(EDV_CLUSTER_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(EDV_CLUSTER_FLOW)/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(EDV_CLUSTER_FLOW)/macros.tcl
+# The SRAM grids' 1.0 um halo keeps the core grid's vias off the rows inside
+# it, and a row 0.92 um above the west pair took its supply only from the
+# ends, 35 um apart (53 mV of drop, runs/signoff-cluster-2.rst). Rows start
+# outside the halo.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(EDV_CLUSTER_FLOW)/power_grid.tcl
 export POST_PDN_TCL = $(EDV_CLUSTER_FLOW)/floorplan_checks.tcl
 
@@ -86,20 +95,33 @@ export MAX_ROUTING_LAYER = M7
 # The routability mode spread the cells for 45 minutes and raised the wire
 # length from 1.2 m to 19.5 m, but the overflow stayed, because it sits in the
 # fixed channels that spreading can't widen.
-export PLACE_DENSITY = 0.60
+# The top's cells take 15% of the centre's free area and 8% of the channels'.
+# At a density of 0.60 they gathered in a few clumps at the SRAM pin edges,
+# where the first router pass left most of its 26,141 markers on M2 and M3
+# (runs/cluster-route-5.rst). At 0.35 the clumps are spread to about half the
+# tile's routed utilization.
+export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(EDV_CLUSTER_FLOW)/place_checks.tcl
 export POST_GLOBAL_PLACE_TCL = $(EDV_CLUSTER_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(EDV_ROOT)/flow/common/scan_enable.tcl
+export PRE_RESIZE_TCL = $(EDV_CLUSTER_FLOW)/scan_enable.tcl
 
 # clock tree
 # The tree builder balances the tiles' clock pins against the insertion delay
 # in their Liberty views. Timing is repaired in cts_repair.tcl after the SRAMs
 # have joined the register tree and the SDC has read the tree's latency.
+# Leaf clusters are kept small, since leaves of 26 sinks over 50 um read
+# 140 ps of delay and up to 170 ps of slew on the routed cluster against the
+# 60 ps clock slew limit (runs/signoff-cluster-2.rst).
 export PRE_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 5
+# Hold across the tiles' edges read 24.7 ps worse in flat timing than from
+# the tiles' views (runs/signoff-cluster-2.rst), so the top repairs hold with
+# that much margin.
+export HOLD_SLACK_MARGIN = 25
 
 # routing and final
 # The platform gives M8 and M9 no resistance, which stops the final report's
@@ -113,14 +135,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(EDV_CLUSTER_FLOW)/fastroute.tcl
 # Global routing finishes with whatever overflow is left after its rip-up
 # rounds, so that detailed routing can show where the layout is still dirty.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The router's first pass over the cluster takes 70 to 80 minutes and left
-# 25,010 to 26,476 violations, and its second pass runs about twice as slowly
-# (runs/cluster-route-3.rst, runs/cluster-route-4.rst), so the level's first
-# whole signoff run is made on the database after one pass (end iteration 0,
-# the first), its violations listed in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 0
-# Timing is not repaired again at global routing until the tree holds.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on the global route's parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 # The kit has no antenna rules, and after a global route that ends with
 # overflow the repair left no routes behind (EST-0005, runs/cluster-route-1.rst).
 export SKIP_ANTENNA_REPAIR = 1

@@ -1,7 +1,9 @@
 # Before the clock tree
 
-# Clock wires are estimated on M7, which carries the trunk along the strip.
-set_wire_rc -clock -layer M7
+# Clock wires are estimated on M5, the most resistive of the layers M4 to M7
+# that global routing gives them. Estimated on M7 and routed on any layer, a
+# leaf read 140 ps on the routed cluster (runs/signoff-cluster-2.rst).
+set_wire_rc -clock -layer M5
 
 # The tree builder would put the SRAMs on the tiles' macro tree. Their clock
 # pins are taken off the clock here and joined to the register tree after it

@@ -55,11 +55,8 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
 
 report_clock_latency
 
-# Hold repair gains about a buffer an iteration on the 2,700 endpoints that
-# the 5% derates leave short across separate branches of the tree, so it is
-# stopped after 600 iterations and the rest is listed (runs/cluster-cts-2.rst).
 repair_timing_helper -setup
-repair_timing_helper -hold -max_iterations 600
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,7 +5,8 @@
 # capacity. The lower layers keep the platform's reserve for pin access.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
-set_routing_layers -clock M2-M7
+# Clock wires stay on M4 to M7, as the tree step estimates them (cts_prepare.tcl).
+set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
 
 # With no repair and no power recovery at this step, the flow's incremental
