@@ -19,10 +19,12 @@ help:
 	@echo "project-checks  scan shift, four-state, stage balance, fanout, floorplan, flat timing"
 	@echo "signoff         both levels rebuilt to GDS, then signoff-runs and project-checks"
 	@echo "ci              the checks that run on every landing"
+	@echo "handoff         both levels' views for chip integration, to build/handoff (pin-order: doc/tile_pin_order.csv)"
 
 include flow/tile.mk
 include flow/cluster.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 EDV_TILE_PLACED_ODB = $(EDV_TILE_RESULTS)/3_place.odb
 

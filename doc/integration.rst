@@ -1,87 +1,310 @@
 Integration notes
 =================
 
-The cluster is one hardened partition, ``edv_cluster``, with 13 hardened
-``edv_tile`` instances and eight SRAMs inside. The accelerator places eight
-of them in its cluster column, each between the chaining cluster on its north
-edge and the traceback cluster on its south edge.
+The cluster is one hardened partition, ``edv_cluster``, of 913.680 x
+211.680 um, with 13 hardened ``edv_tile`` instances and eight SRAMs inside.
+The accelerator places eight of them in its cluster column, each between the
+chaining cluster on its north edge and the traceback cluster on its south
+edge. The tile is signed off (``signoff-tile-2``) and the cluster is not
+(``signoff-cluster-2``), so the cluster's views below are good for
+floorplanning and early chip timing, and its open items are listed at the
+end. Every figure names the record in ``runs/`` of the run that made it.
 
-Connections
------------
+Pins
+----
 
-=====================  ============  ===================================================
-interface              edge          notes
-=====================  ============  ===================================================
-``job_*``              north         over the centre of the strip, on ``clk``
-``res_*``              south         under the centre of the strip, on ``fabric_clk``
-clocks and resets      west          ``clk``, ``fabric_clk``, ``rst_n``, ``fabric_rst_n``
-scan                   west          ``scan_en``, ``scan_in``, ``scan_out``
-supplies               top           ``VDD`` and ``VSS`` as M9 block pins
-=====================  ============  ===================================================
+The counts are read from the routed cluster database of ``cluster-route-5``.
+There are no pins on the east edge.
 
-Both streams are AXI4-Stream without ``tkeep`` or ``tstrb``. The chaining
-cluster must respect ``job_tready`` from the first cycle of a compute reset, and
-the traceback cluster sees ``res_tvalid`` low during a fabric reset.
+=====  =====  ====  ==========================================================  ===========================
+side   layer  pins  ports                                                       position (um)
+=====  =====  ====  ==========================================================  ===========================
+north  M5     130   ``job_*``, alternating with M7, 0.773 um apart              x = 407.916 to 607.260
+north  M7     129   ``job_*``
+south  M5     130   ``res_*``, in the same order as the north edge              x = 407.916 to 607.260
+south  M7     129   ``res_*``
+west   M6     549   ``scan_in``, ``scan_out``, ``scan_en``, clocks and resets   y = 2.000 to 209.680
+top    M9     170   ``VDD`` and ``VSS``, 85 vertical straps each                y = 1.071 to 210.609
+=====  =====  ====  ==========================================================  ===========================
 
-Reset sequence
---------------
+The stream pins lie over and under the centre of the strip. From west to
+east they carry data bits 0 to 127, then ``tvalid``, ``tlast`` and
+``tready`` (x = 506.844 to 508.380 um), then bits 128 to 255. Both streams
+are AXI4-Stream without ``tkeep`` or ``tstrb``. The chaining cluster must
+respect ``job_tready`` from the first cycle of a compute reset, and the
+traceback cluster sees ``res_tvalid`` low during a fabric reset.
 
-The two resets are independent and may be asserted in any order. After a
-compute reset, the source sends one flush packet (a single beat of type 0 with
-``job_tlast`` high) before anything else, because the parser discards beats
-up to the first ``job_tlast`` after a reset. It then sends a configuration
-packet if it wants other values than the reset ones. A compute reset also
-clears the configuration.
+Clocks and resets
+-----------------
 
-A fabric reset discards the packets in the result FIFO. Results that were
-still inside the compute domain are sent once the FIFO has realigned. A
-compute reset loses all work inside the compute domain, but whole packets
-already in the FIFO still leave.
+The clocks, resets and scan enable enter at the west end, at the height of
+the middle channel between the tile rows, on M6 at x = 0.
 
-Timing
-------
+==================  =========  ==========  ==========  =============  ================================
+port                y (um)     ``func``    ``shift``   uncertainty    reaches
+==================  =========  ==========  ==========  =============  ================================
+``rst_n``           97.360     async       async       -              compute domain and tiles
+``fabric_rst_n``    97.744     async       async       -              FIFO read side, output register
+``clk``             98.512     0.938 ns    10 ns       28 / 8 ps      tiles, centre, SRAMs, FIFO write
+``fabric_clk``      99.280     1.25 ns     10 ns       38 / 8 ps      FIFO read side, output register
+``scan_en``         100.048    0           1           -              every scan flop and clock gate
+==================  =========  ==========  ==========  =============  ================================
 
-================  ========  =====================  =================================
-port group        clock     budget outside         notes
-================  ========  =====================  =================================
-``job_*`` in      ``clk``   375 ps input delay     from the mean clock arrival
-``job_tready``    ``clk``   375 ps output delay    driven from a register
-``res_*`` out     fabric    560 ps output delay    driven from registers
-``res_tready``    fabric    560 ps input delay     into a register
-``scan_*``        shift     2.0 ns each way        at 100 MHz
-================  ========  =====================  =================================
+Uncertainty is given for setup and hold. The two clocks are asynchronous,
+and the crossings between them are bounded to 938 ps with no hold check.
+The cluster's timing views carry its insertion delay. ``clk`` reaches the
+port registers 1.038 ns after the pin on average at SS, with a spread of
+106.9 ps (``signoff-cluster-2``). Inside each tile its own tree adds 369.0
+ps at SS (``signoff-tile-2``), which the cluster's tree balances.
 
-Drivers are taken as BUFx4_ASAP7_75t_R and loads as 5 fF. The SDC for each
-mode is in ``constraints/``: ``edv_cluster_func.sdc`` for functional mode and
-``edv_cluster_shift.sdc`` for scan shift.
+Both resets are asserted asynchronously, released through
+``edv_reset_sync``, and must be held for at least 16 cycles of their own
+clock with the clock running. The SDC bounds their paths from the pins to
+938 ps with no hold check. The two resets are independent and may be
+asserted in any order. After a compute reset, the source sends one flush
+packet (a single beat of type 0 with ``job_tlast`` high) before anything
+else, because the parser discards beats up to the first ``job_tlast`` after
+a reset. It then sends a configuration packet if it wants other values than
+the reset ones. A fabric reset discards the packets in the result FIFO, and
+results still inside the compute domain are sent once the FIFO has
+realigned. A compute reset loses all work inside the compute domain, but
+whole packets already in the FIFO still leave.
+
+Port budgets
+------------
+
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF. Delays
+count from the mean clock arrival at the cluster's registers, so the chip's
+budget starts where the cluster's tree delivers the clock. The budgets come
+from ``signoff/edv_cluster.limits.toml`` and ``signoff/edv_cluster.toml``,
+and ``constraints/edv_cluster_func.sdc`` and ``edv_cluster_shift.sdc`` carry
+them.
+
+===========================  ==============  =====  =========  ========  ===================================
+ports                        clock           mode   max (ps)   min (ps)  notes
+===========================  ==============  =====  =========  ========  ===================================
+``job_*`` in                 ``clk``         both   375        0         into a two-entry skid buffer
+``job_tready``               ``clk``         both   375        0         from a register
+``res_*`` out                ``fabric_clk``  both   560        0         from registers
+``res_tready``               ``fabric_clk``  both   560        0         into a register
+``scan_in``, ``scan_out``    chain's clock   func   375        0         hold only, setup is a false path
+``scan_*``                   chain's clock   shift  2,000      0         100 MHz shift, ``scan_en`` included
+``rst_n``, ``fabric_rst_n``  none            both   938 bound  no check  asynchronous assertion
+===========================  ==============  =====  =========  ========  ===================================
+
+Chain 271 and its pins run on ``fabric_clk`` and every other chain on
+``clk``. Note that both SDC files source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, so a chip flow that reads them needs that file or its
+own procedure of the same name.
 
 Scan
 ----
 
-The cluster has 272 chains, each with its own ``scan_in`` and ``scan_out`` bit
-on the west end. Bits ``19 * t`` to ``19 * t + 18`` run through tile ``t``,
-whose 19 chains hold 391 or 392 flops each; bits 247 to 270 are the top's
-chains on ``clk`` (341 flops) and bit 271 its chain on ``fabric_clk`` (293
-flops). Every scan flop is an SDFH with only an inverted output, so each
-stage inverts: after L shift clocks a chain of L flops returns the bit that
-went in, inverted L times. ``scan_en`` is high for the whole shift, which
-also opens every clock gate. The order of the flops in each chain is written
-by the flow to ``scan_chains.txt`` at placement and changed after the clock
-tree, so the netlist is the reference for pattern generation. The tile's flop
-clones are not on a chain and load D in every capture cycle.
+Scan is full, and every chain has its own ``scan_in`` and ``scan_out`` bit
+on the west end. The lengths below are those of ``scan_chains.txt`` in the
+final databases of ``tile-route-5`` and ``cluster-route-5``.
 
-Views
------
+==============  ======  ===================================  ==============  ==========================
+chains          count   runs through                         clock           flops a chain
+==============  ======  ===================================  ==============  ==========================
+0 to 246        247     tile ``t`` holds ``19 * t`` to       ``clk``         392, or 391 for chain
+                        ``19 * t + 18``                                      ``k`` = 1, 2, 3, 10, 12, 16
+247 to 270      24      the cluster's own logic              ``clk``         341
+271             1       FIFO read side, output register      ``fabric_clk``  293
+==============  ======  ===================================  ==============  ==========================
 
-``make`` builds, for each level, the netlist, the routed database, the GDS,
-the SPEF at each corner, the LEF abstract and the Liberty views at the slow
-and fast corners. The tile's views are written one corner to a session. SRAM
-timing rests on the kit's typical-only fakeram views, so every figure that
-depends on it is an estimate.
+Shift runs at 100 MHz with ``scan_en`` high, which also opens every clock
+gate, so a full load takes 392 shift clocks. Every scan flop is an SDFH
+with only an inverted output, so each stage inverts and a chain of L flops
+returns the bit that went in inverted L times. For example, a tile chain of
+392 flops returns it true and the cluster's own chains of 341 return it
+inverted. The chain order is written to ``scan_chains.txt`` at placement and
+changed after the clock tree, so the final netlist is the reference for
+pattern generation. The tile's 403 flop clones (``tile-cts-2``) are not on a
+chain and load D in every capture cycle. ``make scan-shift`` passes on the
+final netlists of ``tile-route-5`` and ``cluster-route-5``.
+
+On the west edge the chains of the south tile row come first from the
+south, then the cluster's own chains around the clocks and resets, then the
+chains of the north row. The north row holds tiles 0 to 3 and 7 to 9, the
+south row tiles 4 to 6 and 10 to 12.
+
+Power and IR drop
+-----------------
+
+The power figures are at TT in the functional mode, with the activity of the
+bench's ``workload`` run (``bench-workload``). That run streams 160-base
+windows in segments of 8, 9, 12, 15 and 64 candidates with the job link
+kept full, for 6,029 ns, and keeps every tile busy (513.6 cells per tile and
+cycle in ``signoff-cluster-2``). The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+=========  ========  ==============================================  =====================
+level      power     covers                                          run
+=========  ========  ==============================================  =====================
+tile       19.57 mW  one tile                                        ``signoff-tile-2``
+cluster    74.12 mW  the top's own cells and the SRAMs at 3 mW each  ``signoff-cluster-2``
+=========  ========  ==============================================  =====================
+
+The tile's timing view carries no power, so the cluster's figure leaves the
+tiles out. With every tile as busy as the one measured, the whole cluster
+draws about 74.1 + 13 x 19.6 = 329 mW, which is an estimate.
+
+The static drop budget of 3% for each rail is split into 1.0% inside the tile
+and 2.0% from the cluster's M9 pins to the tile's M6 pins, because the two
+drops add. Both analyses take ideal supplies at the level's own pins, so the
+chip's grid up to the cluster's M9 pins is outside this budget.
+
+=========  =======  ==========  ==========  =====================  ========
+level      limit    VDD         VSS         run                    met
+=========  =======  ==========  ==========  =====================  ========
+tile       1.0%     0.79%       0.67%       ``signoff-tile-2``     yes
+cluster    2.0%     7.58%       4.76%       ``signoff-cluster-2``  no
+=========  =======  ==========  ==========  =====================  ========
+
+The cluster's worst VDD drop, 53.1 mV, lies at clock delay buffers near x =
+432.6 um, y = 148.8 um. Both runs were judged against the earlier limits of
+1.2% and 1.8%, and their figures stand against the present ones.
+
+Timing across the levels
+------------------------
+
+Hold inside the tile is repaired with a 12 ps margin (``HOLD_SLACK_MARGIN``
+in ``flow/edv_tile/config.mk``), because flat timing on the clock-tree
+cluster read the tile's hold 12.0 ps worse at FF than the tile alone
+(``flat-tile-routed``). On the routed levels ``make flat-timing`` gives:
+
+=====================================  =================  ===============  =====================
+figure                                 tile or its views  flat             run
+=====================================  =================  ===============  =====================
+hold at FF inside a tile               +4.9 ps            -0.06 ps         ``signoff-cluster-2``
+hold at SS inside a tile               +30.6 ps           +26.2 ps         ``signoff-cluster-2``
+setup at SS into a tile                -90.5 ps           -111.7 ps        ``signoff-cluster-2``
+hold at SS out of a tile               -102.4 ps          -127.1 ps        ``signoff-cluster-2``
+=====================================  =================  ===============  =====================
+
+Flat hold at FF inside the tiles reads 5.0 ps worse than the tile alone
+(``gen_tile[3]``). The margin would cover that, but the tile's extracted hold
+landed 7.1 ps under the margin at +4.9 ps (``signoff-tile-2``), so the flat
+figure misses by 0.06 ps. The search for hold inside the tiles stopped at
+its cap of 200,000 paths, so a tile may be missed. The tile's views read the
+paths across its boundary about 21 ps better for setup and 25 ps better for
+hold than flat timing does, so the cluster's timing is judged flat with
+``make flat-timing``.
+
+SRAM views
+----------
+
+The six ``fakeram_256x128`` and two ``fakeram7_64x256`` are the kit's
+placeholder SRAMs. They have a typical Liberty view only, which every corner
+reads, and the SDC derates their cells by 10% instead of 5%. Every figure
+that depends on them is an estimate:
+
+* setup and hold of every path into or out of an SRAM at SS and FF
+* the SRAM clocks, taken about 70 ps ahead of their writers at FF for the
+  SRAMs' 50 ps hold time (``cluster-cts-2``)
+* the cluster's slow and fast Liberty views, wherever a port path meets an
+  SRAM
+* power and IR drop, which count each SRAM at 3 mW rather than from a view
+
+The SRAMs also have no layout, so the cluster's GDS has empty cells in their
+place, and the GDS rule check and LVS do not cover them. They must be
+replaced by real memories with all their views before tape-out.
+
+Hand-off
+--------
+
+``make handoff`` collects both levels from their final databases into
+``build/handoff/``, with ``MANIFEST.txt`` (each file, its level, contents,
+source and the source's sha256), ``SHA256SUMS`` and the sessions' logs.
+Nothing of it is committed.
+
+============================================  ==========================================================
+file                                          contents
+============================================  ==========================================================
+``edv_tile.gds``, ``edv_cluster.gds``         layout, the cluster's with the tiles merged
+``edv_tile.lef``                              tile abstract from ``make edv_tile-abstract``, with M6
+                                              open between the straps for the cluster's buses
+``edv_cluster.lef``                           cluster abstract by ``write_abstract_lef``, every layer
+                                              blocked from x = 0 to 912.864 um and only the pins open
+``edv_<level>_slow.lib``, ``_fast.lib``       timing views in the functional mode at SS and FF
+``edv_tile.v``, ``edv_cluster.v``             final netlists
+``edv_<level>_slow.spef``, ``_fast.spef``     parasitics of the final databases
+``edv_<level>_func.sdc``, ``_shift.sdc``      constraints of both modes
+``edv_tile.odb``, ``edv_cluster.odb``         routed databases
+``edv_tile_pin_order.csv``                    tile pin table, as below
+============================================  ==========================================================
+
+The cluster's Liberty views are written by ``write_timing_model`` in
+``flow/handoff/cluster_abstract.tcl``, one corner to an OpenROAD session,
+because with several corners loaded the fast view gets the slow corner's
+clock to output. The platform's RC rules hold a single model, so the SPEF of
+both corners is one extraction, the same that the flow and signoff write
+for every corner. The target fails if an input is missing or if the tile's
+abstract is older than the tile's database.
+
+On the databases of ``tile-route-5`` and ``cluster-route-5``, whose sha256
+(``df2d3fa0...`` and ``5547a2d6...``) equal those recorded by
+``signoff-tile-2`` and ``signoff-cluster-2``, the target took 2 min 27 s with
+3 threads and wrote 21 files, 782 MB in all. Most of the time goes to the
+two cluster sessions, about a minute each.
 
 Tile pin order
 --------------
 
-All tile pins lie on one edge (south in the R0 orientation), in the order of
-the feeder and gather buses. The order is written by ``flow/edv_tile/pins.tcl``
-and listed in ``runs/`` with each placed run.
+``doc/tile_pin_order.csv`` lists every signal pin of the tile with its
+interface group, direction, edge, layer, position and order along the edge.
+It is generated by ``make pin-order`` (``scripts/pin_order.py``) from the
+routed tile of ``tile-route-5``, and ``flow/edv_tile/pins.tcl`` places the
+pins. All 467 pins lie on the south edge in the tile's own frame, 0.192 um
+apart and alternating between M3 and M5. The north row of the cluster is
+placed R0 and the south row mirrored (MX), so both rows face the middle
+channel with the same order from west to east. ``VDD`` and ``VSS`` are nine
+M6 straps each across the tile.
+
+=======  ====  ==========================================================================
+order    pins  ports
+=======  ====  ==========================================================================
+1-39     39    ``scan_en``, ``scan_in``, ``scan_out``
+40-175   136   ``feed_data``, ``feed_valid``, ``feed_kind``, ``feed_slot``, ``feed_index``
+176-180  5     ``free_valid``, ``free_row``
+181-194  14    ``req_valid``, ``req_row``, ``req_word``, ``req_slot``
+195-457  263   ``gather_data``, ``gather_valid``, ``gather_kind``, ``gather_row``, and
+               ``clk`` at 234 (x = 46.428 um)
+458-459  2     ``req_ack``, ``gather_ack``
+460-467  8     ``cfg_checkpoint``, ``tile_enable``, ``tile_reset``
+=======  ====  ==========================================================================
+
+The table's group column follows the port name prefix (clock, control,
+feeder, release, request, gather, scan), so ``req_ack`` counts as request
+and ``gather_ack`` as gather.
+
+What is not signed off
+----------------------
+
+The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-2``).
+Its open rows in ``signoff/pending`` are these.
+
+==============  ==========================================================================  =====================
+item            figure                                                                      run
+==============  ==========================================================================  =====================
+routing         26,141 router markers after one pass, 16,826 rule violations in the check   ``cluster-route-5``,
+                                                                                            ``signoff-cluster-2``
+slack           setup -192.2 ps at SS in func, -5.71 ns in shift on ``scan_en``,            ``signoff-cluster-2``
+                hold -183.1 ps at FF from ``scan_in[247]``
+clocks          port register skew 106.9 ps against 46.9, clock slew 169.5 ps against 60    ``signoff-cluster-2``
+electrical      469 pins over 0.32 ns of slew, ``scan_en`` without a port buffer            ``signoff-cluster-2``
+IR drop         7.58% on VDD against 2.0%                                                   ``signoff-cluster-2``
+GDS rules       1,354 markers in 405 of the die's 2,024 windows                             ``signoff-cluster-2``
+LVS             1,196 shorts, VDD to VSS among them                                         ``signoff-cluster-2``
+RTL comparison  704 of 8,491 registers differ or have no partner, cause not found           ``signoff-cluster-2``
+flat timing     fails on the cluster's own misses, tile hold -0.06 ps at FF                 ``signoff-cluster-2``
+==============  ==========================================================================  =====================
+
+The tile passes its own signoff run, but two of the project's checks remain
+open on it, both on ``tile-route-5``. Its stage balance spreads 166.3 ps
+against 120 ps. ``make floorplan-final`` fails on it because the check
+judges utilization after the tree and repairs (67.8% against the
+floorplan's 58%) and counts the clones into the chains, which the check is
+to stop doing (``floorplan_final`` in ``signoff/pending``). Full scan does not reach the
+state of the tile's 403 flop clones (``scan_clones`` in ``signoff/pending``).
