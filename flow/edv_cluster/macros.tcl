@@ -144,9 +144,8 @@ place_at [lindex $masks 0] [step_x [expr { $centre_middle - $mask_channel / 2 - 
   [step_y $mask_y] MY
 place_at [lindex $masks 1] [step_x [expr { $centre_middle + $mask_channel / 2 }] ceil] [step_y $mask_y] R0
 
-# The SRAM pin channels are kept free of cells, so that every pin has room for
-# its access vias. A soft blockage would still let legalization put hold
-# buffers there. The channel between the mask SRAMs stays soft.
+# Soft blockages keep the global placer out of the SRAM pin channels, so the
+# pins stay reachable. Hold buffers may still be legalized into them.
 foreach inst [concat $banks $checkpoint] {
   set box [$inst getBBox]
   set x0 [ord::dbu_to_microns [$box xMin]]
@@ -154,9 +153,9 @@ foreach inst [concat $banks $checkpoint] {
   set y0 [ord::dbu_to_microns [$box yMin]]
   set y1 [ord::dbu_to_microns [$box yMax]]
   if { [$inst getOrient] == "R0" } {
-    create_blockage -region [list [expr { $x0 - $pin_channel }] $y0 $x0 $y1]
+    create_blockage -region [list [expr { $x0 - $pin_channel }] $y0 $x0 $y1] -soft
   } else {
-    create_blockage -region [list $x1 $y0 [expr { $x1 + $pin_channel }] $y1]
+    create_blockage -region [list $x1 $y0 [expr { $x1 + $pin_channel }] $y1] -soft
   }
 }
 set west_box [[lindex $masks 0] getBBox]
