@@ -542,12 +542,15 @@ clock to a later one, which in shift mode is a hold miss: on the tile this
 cut the scan links short of hold from 1,380 to 39 before repair (run
 ``tile-cts-1``).
 
-The tile's flop clones (see fanout below) are not on a chain. A clone has the
-original's D, clock and scan enable, and its SI is tied low, because sharing
-the original's SI net would add a load to the flop before it for every clone.
-A clone therefore equals its original in functional mode and after the first
-capture cycle, but its own state cannot be shifted in or out. There are 404
-clones against 7,442 scan flops in the tile.
+The tile's flop clones (see fanout below) are not on a chain. Each clone
+shadows its original in shift instead: its SI takes the original's SI through
+one buffer for the clone's family, and it shares the original's clock and
+scan enable. After every scan load each clone therefore holds its original's
+value. The flop before an original on its chain drives the family's SI loads
+as well, and they count against the 24-load fanout limit, so an original
+whose predecessor can't take them moves behind one that can. The three
+largest families (64, 38 and 26 clones) start a chain, where the scan input
+port drives them. There are 403 clones against 7,442 scan flops in the tile.
 
 Fanout
 ------

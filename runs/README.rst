@@ -4,22 +4,25 @@ Runs
 Each run that decided something has a record beside this table. Figures are
 at SS for setup and FF for hold, in ps, with ideal clocks until a clock tree
 is built. Overflow is global-route overflow, and DRC counts the router's
-markers.
+markers. Cell area is in um2: the synthesized netlist's for ``cluster-place-1``
+(tiles and SRAMs included), ``synth-13`` and ``tile-stage-bal.``, and the
+standard cells of the run's own database elsewhere. A dash means that the
+record holds no area figure.
 
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
-run                stage        WNS         TNS         hold    overflow  DRC     area (um2)     record
+run                stage        WNS         TNS         hold    overflow  DRC     cell area      record
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
-tile-place-1       placement    +73.3       0           +9.5    not run   -       4,835 cells    tile-place-1.rst
-tile-place-2       placement    +155.4      0           +9.6    not run   -       4,795 placed   tile-place-2.rst
-cluster-place-1    placement    -260.7      -220,569    -8.6    see rec.  -       92,835 synth   cluster-place-1.rst
-synth-13           placement    +137.1      0           +9.5    not run   -       4,295 synth    synth-13.rst
-cluster-place-2    global pl.   not run     -           -       stalled   -       5,814 cells    cluster-place-2.rst
-cluster-place-3    placement    +20.6       0           -7.7    27,451    -       5,881 cells    cluster-place-3.rst
+tile-place-1       placement    +73.3       0           +9.5    not run   -       4,835          tile-place-1.rst
+tile-place-2       placement    +155.4      0           +9.6    not run   -       4,795          tile-place-2.rst
+cluster-place-1    placement    -260.7      -220,569    -8.6    see rec.  -       92,835         cluster-place-1.rst
+synth-13           placement    +137.1      0           +9.5    not run   -       4,295          synth-13.rst
+cluster-place-2    global pl.   not run     -           -       stalled   -       5,814          cluster-place-2.rst
+cluster-place-3    placement    +20.6       0           -7.7    27,451    -       5,881          cluster-place-3.rst
 bench-workload     RTL bench    -           -           -       -         -       -              bench-workload.rst
-tile-cts-1         clock tree   +64.0       0           +5.0    not run   -       4,907 cells    tile-cts-1.rst
-tile-stage-bal.    placement    +274.7      0           -       not run   -       4,245 synth    tile-stage-balance.rst
+tile-cts-1         clock tree   +64.0       0           +5.0    not run   -       4,907          tile-cts-1.rst
+tile-stage-bal.    placement    +274.7      0           -       not run   -       4,245          tile-stage-balance.rst
 cluster-gather     placement    +8.5        0           -       not run   -       -              cluster-gather.rst
-cluster-place-4    placement    -90.7       -11,557     -0.2    4,132     -       5,889 cells    cluster-place-4.rst
+cluster-place-4    placement    -90.7       -11,557     -0.2    4,132     -       5,889          cluster-place-4.rst
 cluster-place-5    placement    +35.7       0           -51.2   118       -       -              cluster-place-5.rst
 tile-route-1       det. route   stopped     -           -       0         14,210  -              tile-route-1.rst
 tile-cts-2         clock tree   +46.7       0           +5.1    0         -       -              tile-cts-2.rst
@@ -29,7 +32,7 @@ cluster-grt-1      global rt.   -           -           -       36        -     
 flat-cts           clock tree   -28.7       -108.5      -124.7  -         -       -              flat-cts.rst
 signoff-cts        clock tree   -           -           -       -         -       -              signoff-cts.rst
 cluster-cts-2      clock tree   +1.2        0           -77.9   -         -       -              cluster-cts-2.rst
-tile-route-3       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-3.rst
+tile-route-3       final        +46.8       0           -58.0   0         0       5,481          tile-route-3.rst
 tile-eco-1         ECO          stopped     -           -       -         -       -              tile-eco-1.rst
 cluster-route-1    global rt.   -           -           -       3         -       -              cluster-route-1.rst
 cluster-route-2    global rt.   -           -           -       22        -       -              cluster-route-1.rst
@@ -37,7 +40,7 @@ cluster-route-3    det. route   stopped     -           -       22        26,476
 flat-tile-routed   mixed        -24.9       -872.3      -86.9   -         -       -              flat-tile-routed.rst
 signoff-final      final        +46.8       0           -58.0   -         -       -              signoff-final.rst
 tile-eco-2         ECO          stopped     -           -       -         -       -              tile-eco-2.rst
-tile-route-4       final        +46.8       0           -58.0   0         0       5,481 cells    tile-route-4.rst
+tile-route-4       final        +46.8       0           -58.0   0         0       5,481          tile-route-4.rst
 cluster-cts-3      clock tree   +0.95       0           -90.0   -         -       -              cluster-cts-3.rst
 cluster-route-4    det. route   -           -           -       88        25,010  -              cluster-route-4.rst
 signoff-cluster-1  final        -225.1      see rec.    -226.1  -         -       -              signoff-cluster-1.rst
@@ -45,7 +48,7 @@ tile-route-5       final        +48.8       0           +4.9    0         0     
 cluster-cts-4      clock tree   +0.56       0           -96.4   -         -       -              cluster-cts-4.rst
 cluster-route-5    det. route   -           -           -       87        26,141  -              cluster-route-5.rst
 signoff-tile-2     final        +48.8       0           +4.9    -         0       5,604          signoff-tile-2.rst
-signoff-cluster-2  final        -192.2      see rec.    -183.1  -         -       -              signoff-cluster-2.rst
+signoff-cluster-2  final        -192.2      see rec.    -183.1  -         -       7,069          signoff-cluster-2.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work

@@ -1,7 +1,8 @@
 # Nets that carry scan signals alone
 
 # A net is a scan net when every load is an SI or SE pin (flops and clock
-# gates), or a buffer or inverter that drives scan nets only.
+# gates), a hardened block's scan input, or a buffer or inverter that drives
+# scan nets only.
 proc scan_only_net { net } {
   global scan_only
   if { [info exists scan_only($net)] } {
@@ -19,10 +20,13 @@ proc scan_only_net { net } {
     }
     incr sinks
     set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
     if { $pin == "SI" || $pin == "SE" } {
       continue
     }
-    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] && ($pin == "scan_en" || [string match scan_in* $pin]) } {
+      continue
+    }
     if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
       set output_net "NULL"
       foreach other [$inst getITerms] {

@@ -30,9 +30,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells edv_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: their M4 supply pins meet the M5 straps that pass over them
+# SRAMs: their M4 supply pins meet the M5 straps that pass over them. The
+# halo stays inside the rows' own 0.54 um, because the core grid puts no via
+# into a halo: at 1.0 um the rows 0.54 to 1.0 um above and below each SRAM
+# were fed only from their ends, 35 um apart, and read 53 mV of drop on the
+# routed cluster (runs/signoff-cluster-2.rst).
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x256} \
-  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid srams -layers {M4 M5}
 
 # M6 over the tiles is kept for the east-west buses. pdngen, which the flow
