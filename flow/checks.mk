@@ -8,7 +8,7 @@ OPENROAD_REPORT = openroad -no_init -no_splash -exit -threads 2
 
 .PHONY: signoff signoff-runs signoff-tile signoff-cluster project-checks \
 	stage-balance fanout floorplan-final scan-shift four-state flat-timing \
-	flat-timing-slow flat-timing-fast edv_tile-all edv_cluster-all
+	flat-timing-slow flat-timing-fast flat-timing-bad-spef flat-timing-bad-search edv_tile-all edv_cluster-all
 
 # whole levels, each stage from the database that the one before saved
 edv_tile-all:
@@ -57,47 +57,76 @@ fanout:
 	! EDV_BAD_INPUT=1 EDV_ODB=$(EDV_TILE_FINAL).odb $(OPENROAD_REPORT) scripts/fanout.tcl > $(EDV_REPORTS)/fanout_bad.log 2>&1
 	grep -q ': FAIL' $(EDV_REPORTS)/fanout_bad.log
 
-# utilization, channels, pins, M6, chains and SLVT share on both final databases
+# Floorplan and scan targets on both final databases. Each level is run
+# again with its layout spoiled and with one scan chain cut, and both must
+# fail. The cluster counts the tile chains it passes through in the tile's
+# final database.
+FLOORPLAN_CHECK = openroad -python -exit -threads 2 scripts/check_floorplan.py --
+
 floorplan-final:
 	mkdir -p $(EDV_REPORTS)
-	openroad -python -exit -threads 2 scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_FINAL).odb
-	! openroad -python -exit -threads 2 scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_FINAL).odb \
+	$(FLOORPLAN_CHECK) --level edv_tile --odb $(EDV_TILE_FINAL).odb
+	! $(FLOORPLAN_CHECK) --level edv_tile --odb $(EDV_TILE_FINAL).odb \
 		--bad-input > $(EDV_REPORTS)/floorplan_tile_bad.log 2>&1
 	grep -q ': FAIL' $(EDV_REPORTS)/floorplan_tile_bad.log
-	openroad -python -exit -threads 2 scripts/check_floorplan.py -- --level edv_cluster --odb $(EDV_CLUSTER_FINAL).odb
-	! openroad -python -exit -threads 2 scripts/check_floorplan.py -- --level edv_cluster --odb $(EDV_CLUSTER_FINAL).odb \
+	! $(FLOORPLAN_CHECK) --level edv_tile --odb $(EDV_TILE_FINAL).odb \
+		--bad-input chain > $(EDV_REPORTS)/floorplan_tile_chain_bad.log 2>&1
+	grep -q '^FAIL  scan chains' $(EDV_REPORTS)/floorplan_tile_chain_bad.log
+	$(FLOORPLAN_CHECK) --level edv_cluster --odb $(EDV_CLUSTER_FINAL).odb --tile-odb $(EDV_TILE_FINAL).odb
+	! $(FLOORPLAN_CHECK) --level edv_cluster --odb $(EDV_CLUSTER_FINAL).odb --tile-odb $(EDV_TILE_FINAL).odb \
 		--bad-input > $(EDV_REPORTS)/floorplan_cluster_bad.log 2>&1
 	grep -q ': FAIL' $(EDV_REPORTS)/floorplan_cluster_bad.log
+	! $(FLOORPLAN_CHECK) --level edv_cluster --odb $(EDV_CLUSTER_FINAL).odb --tile-odb $(EDV_TILE_FINAL).odb \
+		--bad-input chain > $(EDV_REPORTS)/floorplan_cluster_chain_bad.log 2>&1
+	grep -q '^FAIL  scan chains' $(EDV_REPORTS)/floorplan_cluster_chain_bad.log
 
 # flat timing: each level alone, then flat, one sta session a corner
+FLAT_DIR = $(BUILD)/flat/final
 FLAT_TIMING = sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
 flat-timing-slow flat-timing-fast: flat-timing-%:
-	FLAT_RUN=tile FLAT_CORNER=$* $(FLAT_TIMING)
-	FLAT_RUN=cluster FLAT_CORNER=$* $(FLAT_TIMING)
-	FLAT_RUN=flat FLAT_CORNER=$* $(FLAT_TIMING)
+	FLAT_OUT=$(FLAT_DIR)/$* FLAT_RUN=tile FLAT_CORNER=$* $(FLAT_TIMING)
+	FLAT_OUT=$(FLAT_DIR)/$* FLAT_RUN=cluster FLAT_CORNER=$* $(FLAT_TIMING)
+	FLAT_OUT=$(FLAT_DIR)/$* FLAT_RUN=flat FLAT_CORNER=$* $(FLAT_TIMING)
 
-# The bad input leaves one tile instance without its SPEF and must fail.
+# Both bad inputs must fail on the last tile instance: one reads no SPEF for
+# it, the other drops what its searches find.
+flat-timing-bad-spef:
+	! FLAT_OUT=$(FLAT_DIR)/slow FLAT_RUN=flat FLAT_CORNER=slow FLAT_BAD_INPUT=spef $(FLAT_TIMING)
+	grep -qF "without full parasitics, in {gen_tile[12].u_tile}" $(FLAT_DIR)/slow/bad_input/flat.rpt
+
+flat-timing-bad-search:
+	! FLAT_OUT=$(FLAT_DIR)/slow FLAT_RUN=flat FLAT_CORNER=slow FLAT_BAD_INPUT=search $(FLAT_TIMING)
+	grep -qF "no inside hold path for gen_tile[12].u_tile" $(FLAT_DIR)/slow/bad_search/flat.rpt
+
 flat-timing:
-	! FLAT_RUN=flat FLAT_CORNER=slow FLAT_BAD_INPUT=1 $(FLAT_TIMING)
-	grep -qF "without full parasitics, in {gen_tile[12].u_tile}" build/flat/final/slow/bad_input/flat.rpt
+	$(MAKE) -j 2 flat-timing-bad-spef flat-timing-bad-search
 	$(MAKE) -j 2 flat-timing-slow flat-timing-fast
 
 # Scan shift through every chain of both levels on the final netlists, and the
-# four-state reset simulation of both synthesized netlists. Flop clones are
-# off the chains by design (--allow-clones). A bad input must fail with exit
-# status 1, not 2, which is a run that could not finish.
+# four-state reset simulation of both synthesized netlists. Flop clones stay
+# off the chains and shadow their originals in shift (--shadow-clones), which
+# both the trace and the bench check. A bad input must fail with exit status
+# 1, not 2, which is a run that could not finish. The moved clone must be
+# caught by the trace and by the bench.
 SCAN_STAGE ?= final
+SCAN_BAD_CLONE = $(BUILD)/scan/edv_tile_bad_clone
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist tests/cases/scan_top.v --block tests/cases/scan_block.v \
-		--fabric-chains 5 --out $(BUILD)/scan/cases
+		--fabric-chains 5 --shadow-clones --out $(BUILD)/scan/cases
 	python3 scripts/scan_shift.py --netlist tests/cases/scan_top.v --block tests/cases/scan_block.v \
-		--fabric-chains 5 --bad-input clock --out $(BUILD)/scan/cases_bad; test $$? -eq 1
-	python3 scripts/scan_shift.py --level edv_tile --stage $(SCAN_STAGE) --allow-clones --out $(BUILD)/scan/edv_tile
-	python3 scripts/scan_shift.py --level edv_tile --stage $(SCAN_STAGE) --allow-clones --bad-input link \
+		--fabric-chains 5 --shadow-clones --bad-input clock --out $(BUILD)/scan/cases_bad; test $$? -eq 1
+	python3 scripts/scan_shift.py --level edv_tile --stage $(SCAN_STAGE) --shadow-clones --out $(BUILD)/scan/edv_tile
+	python3 scripts/scan_shift.py --level edv_tile --stage $(SCAN_STAGE) --shadow-clones --bad-input link \
 		--out $(BUILD)/scan/edv_tile_bad; test $$? -eq 1
-	python3 scripts/scan_shift.py --level edv_cluster --stage $(SCAN_STAGE) --allow-clones --out $(BUILD)/scan/edv_cluster
+	mkdir -p $(SCAN_BAD_CLONE)
+	python3 scripts/scan_shift.py --level edv_tile --stage $(SCAN_STAGE) --shadow-clones --bad-input clone \
+		--out $(SCAN_BAD_CLONE) > $(SCAN_BAD_CLONE)/run.log 2>&1; \
+		status=$$?; cat $(SCAN_BAD_CLONE)/run.log; test $$status -eq 1
+	grep -q '^edv_tile: clone .* takes SI from' $(SCAN_BAD_CLONE)/run.log
+	grep -q '^Bench: FAIL: .* 1 of [0-9]* clones differ' $(SCAN_BAD_CLONE)/run.log
+	python3 scripts/scan_shift.py --level edv_cluster --stage $(SCAN_STAGE) --shadow-clones --out $(BUILD)/scan/edv_cluster
 
 four-state:
 	python3 scripts/four_state.py --level edv_tile

@@ -102,23 +102,198 @@ def check_common(block, level, config):
     check(not plain, "scan flops", f"{len(plain)} flops are not scan flops" + (f" (first {plain[0]})" if plain else ""))
 
     check_slvt(block)
-    return flops
 
 
-def check_tile(block, config):
-    flops = check_common(block, "edv_tile", config)
+def read_block(file_name):
+    if not os.path.isfile(file_name):
+        return None, None
+    db = odb.read_db(odb.dbDatabase.create(), file_name)
+    if db is None or db.getChip() is None or db.getChip().getBlock() is None:
+        return None, None
+    return db, db.getChip().getBlock()
 
-    core = block.getCoreArea()
-    core_area = um(block, core.dx()) * um(block, core.dy())
-    cell_area = 0.0
+
+def cell_areas(block):
+    areas = {}
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or is_filler(master):
-            continue
-        cell_area += um(block, master.getWidth()) * um(block, master.getHeight())
-    utilization = 100.0 * cell_area / core_area
+        if not master.isBlock() and not is_filler(master):
+            areas[inst.getName()] = um(block, master.getWidth()) * um(block, master.getHeight())
+    return areas
+
+
+# The outline is sized so that the synthesized cells, with the growth of the
+# scan swap, fill the target share of the core (outline.tcl). Clock tree
+# cells, clones, hold and repair buffers and upsizing come later and are not
+# part of that figure, so utilization is judged on the floorplan database
+# that the checked one was built from.
+def check_utilization(block, odb_file, floorplan_file):
+    _, plan = read_block(floorplan_file)
+    if plan is None:
+        check(False, "tile utilization", f"cannot read the floorplan database {floorplan_file}")
+        return
+
+    core = block.getCoreArea()
+    plan_core = plan.getCoreArea()
+    same_core = (core.dx(), core.dy()) == (plan_core.dx(), plan_core.dy())
+    newer = os.path.getmtime(floorplan_file) > os.path.getmtime(odb_file)
+    check(same_core and not newer, "floorplan database",
+          f"{floorplan_file}, core {'as' if same_core else 'unlike'} the checked database's"
+          + (", written after the checked database" if newer else ""))
+
+    core_area = um(plan, plan_core.dx()) * um(plan, plan_core.dy())
+    plan_cells = cell_areas(plan)
+    utilization = 100.0 * sum(plan_cells.values()) / core_area
     check(abs(utilization - TILE_UTILIZATION) <= UTILIZATION_TOLERANCE, "tile utilization",
-          f"{utilization:.1f}% of {core_area:.0f} um2, target {TILE_UTILIZATION}% within {UTILIZATION_TOLERANCE}")
+          f"{utilization:.1f}% of {core_area:.0f} um2 at the floorplan, target {TILE_UTILIZATION}% within {UTILIZATION_TOLERANCE}")
+
+    cells = cell_areas(block)
+    added = [area for name, area in cells.items() if name not in plan_cells]
+    kept = sum(area for name, area in cells.items() if name in plan_cells)
+    share = lambda area: 100.0 * area / core_area
+    print(f"      checked database: {share(sum(cells.values())):.1f}% in all, {share(sum(added)):.1f} points "
+          f"from {len(added)} cells added after the floorplan, {share(kept - sum(plan_cells.values())):+.1f} "
+          f"from floorplan cells resized or removed")
+
+
+LINK_CELL = re.compile(r"(BUF|INV|HB|CKINV)")
+
+
+def is_clone(inst):
+    return re.search(r"_clone\d+$", inst.getName()) is not None
+
+
+def clone_original(inst):
+    return re.sub(r"_clone\d+$", "", inst.getName())
+
+
+def port_index(name, prefix):
+    match = re.fullmatch(rf"{prefix}\[(\d+)\]", name)
+    return int(match.group(1)) if match else None
+
+
+# Scan inputs that a net reaches through buffers and inverters: the SI pin
+# of a scan flop, a scan_in pin of a tile, or a scan_out port. Buffers on a
+# flop's functional fanout are searched too, since repair can share one
+# buffer between a link and functional loads.
+def link_ends(net):
+    ends = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and port_index(bterm.getName(), "scan_out") is not None:
+                ends.append(("port", bterm.getName()))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" and master.getName().startswith("SDF"):
+                ends.append(("flop", inst))
+            elif master.isBlock() and port_index(pin, "scan_in") is not None:
+                ends.append(("tile", inst, port_index(pin, "scan_in")))
+            elif LINK_CELL.match(master.getName()):
+                pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+    return ends
+
+
+# Follows chain index from port scan_in[index] to port scan_out[index], one
+# link at a time. A tile on the way counts as the length of its own chain,
+# taken from tile_lengths. Returns the flops and tiles passed, the chain's
+# length and, if the chain could not be traced, why.
+def trace_chain(block, index, tile_lengths):
+    where = f"scan_in[{index}]"
+    net = block.findBTerm(where).getNet()
+    stages = []
+    length = 0
+    visited = set()
+    while True:
+        ends = link_ends(net) if net is not None else []
+        # A clone's SI follows its original's through a shadow buffer, so
+        # the clone is left out where its original is on the same link.
+        originals = {end[1].getName() for end in ends if end[0] == "flop"}
+        ends = [end for end in ends
+                if not (end[0] == "flop" and is_clone(end[1]) and clone_original(end[1]) in originals)]
+        if len(ends) != 1:
+            return stages, length, f"{len(ends)} scan inputs after {where}"
+        end = ends[0]
+        if end[0] == "port":
+            if end[1] != f"scan_out[{index}]":
+                return stages, length, f"ends at {end[1]}"
+            return stages, length, None
+
+        inst = end[1]
+        if inst.getId() in visited:
+            return stages, length, f"returns to {inst.getName()}"
+        visited.add(inst.getId())
+        stages.append(inst)
+        if end[0] == "flop":
+            length += 1
+            output = inst.findITerm("QN")
+            where = f"{inst.getName()}/QN"
+        else:
+            tile_chain = end[2]
+            if tile_chain not in tile_lengths:
+                return stages, length, f"tile chain {tile_chain} of {inst.getName()} was not traced"
+            length += tile_lengths[tile_chain]
+            output = inst.findITerm(f"scan_out[{tile_chain}]")
+            where = f"{inst.getName()}/scan_out[{tile_chain}]"
+        net = output.getNet() if output is not None else None
+
+
+def scan_ports(block):
+    return sorted(index for index in (port_index(bterm.getName(), "scan_in") for bterm in block.getBTerms())
+                  if index is not None)
+
+
+def trace_chains(block, tile_lengths):
+    ports = scan_ports(block)
+    lengths = {}
+    problems = []
+    on_chain = set()
+    through_tiles = 0
+    for index in ports:
+        stages, length, problem = trace_chain(block, index, tile_lengths)
+        if problem:
+            problems.append(f"chain {index}: {problem}")
+            continue
+        lengths[index] = length
+        on_chain.update(inst.getName() for inst in stages if not inst.getMaster().isBlock())
+        through_tiles += len([inst for inst in stages if inst.getMaster().isBlock()])
+    return ports, lengths, problems, on_chain, through_tiles
+
+
+# Every chain is traced through the netlist and held to the limit. Clones
+# stay off the chains (their SI is tied low or follows the original's), and
+# any other scan flop off a chain fails.
+def check_chains(block, tile_lengths=None):
+    ports, lengths, problems, on_chain, through_tiles = trace_chains(block, tile_lengths or {})
+    for problem in problems[:10]:
+        print(f"      {problem}")
+    long_chains = [index for index, length in lengths.items() if length > CHAIN_MAX_FLOPS]
+    spread = f"{min(lengths.values())} to {max(lengths.values())} flops" if lengths else "no chain"
+    check(ports and not problems and not long_chains, "scan chains",
+          f"{len(lengths)} of {len(ports)} chains traced from scan_in to scan_out, {spread}, "
+          f"{len(long_chains)} over the limit of {CHAIN_MAX_FLOPS}"
+          + (f", {through_tiles} through a tile" if tile_lengths is not None else ""))
+
+    scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+    clones = [inst for inst in scan if is_clone(inst)]
+    off = [inst.getName() for inst in scan if inst.getName() not in on_chain and not is_clone(inst)]
+    check(scan and not off, "flops on the chains",
+          f"{len(on_chain)} of {len(scan)} scan flops, {len(clones)} clones off the chains, {len(off)} other flops off"
+          + (f" (first {off[0]})" if off else ""))
+
+
+def check_tile(block, config, odb_file, floorplan_file):
+    check_common(block, "edv_tile", config)
+    check_utilization(block, odb_file, floorplan_file)
 
     edges = pin_edges(block)
     off_south = [name for name, (side, layer) in edges.items() if side != "south"]
@@ -142,16 +317,11 @@ def check_tile(block, config):
     share = 100.0 * len(blocked) / tracks
     check(share <= TILE_M6_SHARE, "tile M6 reservation", f"straps take {len(blocked)} of {tracks} M6 tracks ({share:.1f}%), limit {TILE_M6_SHARE}%")
 
-    # One chain for each scan_in bit of the tile
-    chains = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")])
-    scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
-    per_chain = -(-len(scan) // chains) if chains else len(scan)
-    check(chains > 0 and per_chain <= CHAIN_MAX_FLOPS, "tile chain length",
-          f"{len(scan)} scan flops in {chains} chains, {per_chain} a chain, limit {CHAIN_MAX_FLOPS}")
+    check_chains(block)
 
 
-def check_cluster(block, config):
-    flops = check_common(block, "edv_cluster", config)
+def check_cluster(block, config, tile_file):
+    check_common(block, "edv_cluster", config)
 
     die = block.getDieArea()
     tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "edv_tile"]
@@ -212,10 +382,20 @@ def check_cluster(block, config):
     halos = [inst for inst in srams if inst.getHalo() is not None]
     check(len(blockages) + len(halos) > 0, "keep-outs", f"{len(blockages)} placement blockages, {len(halos)} SRAM halos")
 
+    # The tile chains pass through the tiles, so each counts the flops of the
+    # tile chain it enters, traced in the tile's own database.
+    _, tile_block = read_block(tile_file)
+    if tile_block is None:
+        check(False, "scan chains", f"cannot read the tile database {tile_file}")
+        return
+    ports, tile_lengths = trace_chains(tile_block, {})[:2]
+    print(f"      tile chains: {len(tile_lengths)} of {len(ports)} traced in {tile_file}")
+    check_chains(block, tile_lengths)
 
-def self_test(db, block, level, config):
-    # A bad input: every signal pin moved to the wrong edge, a tile turned and
-    # every cell with an SLVT twin swapped to it.
+
+# A bad layout: every signal pin moved to the wrong edge, a tile turned and
+# every cell with an SLVT twin swapped to it.
+def spoil_layout(db, block):
     die = block.getDieArea()
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
@@ -237,37 +417,50 @@ def self_test(db, block, level, config):
             twin = db.findMaster(name[:-1] + "SL")
             if twin is not None:
                 inst.swapMaster(twin)
-    if level == "edv_tile":
-        check_tile(block, config)
-    else:
-        check_cluster(block, config)
+
+
+# A bad chain: the last chain is cut at the scan input of its middle flop.
+def cut_chain(block):
+    ports = scan_ports(block)
+    if not ports:
+        sys.exit("bad input: no scan_in port")
+    stages, length, problem = trace_chain(block, ports[-1], {})
+    flops = [inst for inst in stages if not inst.getMaster().isBlock()]
+    if problem or not flops:
+        sys.exit(f"bad input: chain {ports[-1]} cannot be cut ({problem or 'no flop'})")
+    middle = flops[len(flops) // 2]
+    middle.findITerm("SI").disconnect()
+    print(f"bad input: chain {ports[-1]} cut at {middle.getName()}/SI")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["edv_tile", "edv_cluster"], required=True)
     parser.add_argument("--odb", help="default: the level's routed database, 6_final.odb")
+    parser.add_argument("--floorplan-odb", help="the tile's floorplan, default: 2_floorplan.odb beside --odb")
+    parser.add_argument("--tile-odb", help="the tile the cluster reads, default: the tile's 6_final.odb")
     parser.add_argument("--config", help="the level's flow/*/config.mk")
-    parser.add_argument("--bad-input", action="store_true", help="corrupt the database first; the check must fail")
+    parser.add_argument("--bad-input", nargs="?", const="layout", choices=["layout", "chain"],
+                        help="corrupt the layout or cut a scan chain first; the check must fail")
     options = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
     config = options.config or f"flow/{options.level}/config.mk"
     odb_file = options.odb or f"build/{options.level}/results/asap7/{options.level}/base/6_final.odb"
+    floorplan_file = options.floorplan_odb or os.path.join(os.path.dirname(odb_file), "2_floorplan.odb")
+    tile_file = options.tile_odb or "build/edv_tile/results/asap7/edv_tile/base/6_final.odb"
 
-    if not os.path.isfile(odb_file):
+    db, block = read_block(odb_file)
+    if block is None:
         sys.exit(f"cannot read {odb_file}")
-    db = odb.dbDatabase.create()
-    db = odb.read_db(db, odb_file)
-    if db is None or db.getChip() is None:
-        sys.exit(f"cannot read {odb_file}")
-    block = db.getChip().getBlock()
     print(f"{options.level}: {odb_file}")
 
-    if options.bad_input:
-        self_test(db, block, options.level, config)
-    elif options.level == "edv_tile":
-        check_tile(block, config)
+    if options.bad_input == "layout":
+        spoil_layout(db, block)
+    elif options.bad_input == "chain":
+        cut_chain(block)
+    if options.level == "edv_tile":
+        check_tile(block, config, odb_file, floorplan_file)
     else:
-        check_cluster(block, config)
+        check_cluster(block, config, tile_file)
 
     print(f"{options.level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
     sys.exit(1 if failures else 0)

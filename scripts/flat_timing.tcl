@@ -14,6 +14,18 @@ proc setting { name default } {
   return $default
 }
 
+proc flow_setting { config name } {
+  set stream [open $config]
+  set text [read $stream]
+  close $stream
+  foreach line [split $text "\n"] {
+    if { [regexp [format {^\s*(?:export\s+)?%s\s*[:?]?=\s*(\S+)} $name] $line -> value] } {
+      return $value
+    }
+  }
+  return ""
+}
+
 proc need_file { file_name } {
   if { ![file isfile $file_name] || [file size $file_name] == 0 } {
     error "missing or empty file: $file_name"
@@ -155,7 +167,12 @@ proc finish { } {
 # Placed netlists and their placement parasitics stand in for the final
 # views until those exist. Their figures are estimates and say so.
 set estimate [expr { [setting FLAT_ESTIMATE 0] != 0 }]
-set bad_input [expr { [setting FLAT_BAD_INPUT 0] != 0 }]
+# Bad inputs: spef leaves the last tile instance without its SPEF, and search
+# drops what the searches of that instance find. Both runs must fail.
+set bad_input [setting FLAT_BAD_INPUT none]
+if { $bad_input ni {none spef search} } {
+  error "FLAT_BAD_INPUT must be spef or search, not $bad_input"
+}
 if { $estimate } {
   set tile_defaults [list $placed_dir/edv_tile.v $placed_dir/edv_tile.spef $placed_dir/abstract]
   set cluster_defaults [list $placed_dir/edv_cluster.v $placed_dir/edv_cluster.spef]
@@ -175,8 +192,8 @@ set cluster_spef [setting FLAT_CLUSTER_SPEF [lindex $cluster_defaults 1]]
 set clocks [setting FLAT_CLOCKS [expr { $estimate ? "ideal" : "propagated" }]]
 set level_dir [setting FLAT_OUT $root/build/flat/$stage/$corner]
 set out_dir $level_dir
-if { $bad_input } {
-  set out_dir $level_dir/bad_input
+if { $bad_input != "none" } {
+  set out_dir $level_dir/[dict get {spef bad_input search bad_search} $bad_input]
 }
 file mkdir $out_dir
 
@@ -313,8 +330,7 @@ if { $run == "tile" && $tile_spef != "none" } {
 }
 if { $run == "flat" && $tile_spef != "none" } {
   set spef_tiles $tiles
-  # The bad-input case leaves the last tile instance without its SPEF.
-  if { $bad_input } {
+  if { $bad_input == "spef" } {
     set spef_tiles [lrange $tiles 0 end-1]
     puts "bad input: no SPEF for [lindex $tiles end]"
   }
@@ -578,105 +594,149 @@ foreach {delay check} {max setup min hold} {
 
 # worst paths by category
 # Into paths enter a tile at its pins and out paths leave one. Inside paths run
-# from a register of a tile to an endpoint of the same tile. Alone, the tile's
-# into and out paths run from and to its ports.
+# from a register of a tile to an endpoint of the same tile, and between paths
+# to an endpoint of another tile. Alone, the tile's into and out paths run from
+# and to its ports.
+# Every tile instance gets searches of its own, each for its single worst
+# path at setup and at hold. A search across all the tiles returns one path
+# an endpoint, so an instance whose paths are not the worst at any endpoint
+# is left out, and a cap on the path count can leave out whole instances.
 step "worst paths"
 set tile_inputs {}
 set tile_outputs {}
 foreach tile $tiles {
+  dict set tile_inputs $tile {}
+  dict set tile_outputs $tile {}
   foreach pin [get_pins $tile/*] {
     set port [get_property $pin lib_pin_name]
     if { $port == "clk" } {
       continue
     }
     if { [get_property $pin direction] == "input" } {
-      lappend tile_inputs $pin
+      dict lappend tile_inputs $tile $pin
     } elseif { [get_property $pin direction] == "output" } {
-      lappend tile_outputs $pin
+      dict lappend tile_outputs $tile $pin
     }
   }
 }
+
+set searches {}
 switch $run {
   tile {
-    set searches [list inside [list -from [all_registers -clock_pins]] \
-                    into [list -from [all_inputs -no_clocks]] \
-                    out [list -to [all_outputs]]]
+    set inner_endpoints {}
+    foreach pin [sta::endpoints] {
+      if { ![$pin is_top_level_port] } {
+        lappend inner_endpoints $pin
+      }
+    }
+    lappend searches [list $top inside [list -from [all_registers -clock_pins] -to $inner_endpoints]] \
+      [list $top into [list -from [all_inputs -no_clocks]]] \
+      [list $top out [list -to [all_outputs]]]
   }
   cluster {
-    set searches [list into [list -to $tile_inputs] out [list -through $tile_outputs]]
+    foreach tile $tiles {
+      lappend searches [list $tile into [list -to [dict get $tile_inputs $tile]]] \
+        [list $tile out [list -through [dict get $tile_outputs $tile]]]
+    }
   }
   flat {
     set tile_clock_pins {}
+    set tile_endpoints {}
     foreach pin [all_registers -clock_pins] {
-      if { [tile_of [get_full_name $pin]] != "" } {
-        lappend tile_clock_pins $pin
+      set tile [tile_of [get_full_name $pin]]
+      if { $tile != "" } {
+        dict lappend tile_clock_pins $tile $pin
       }
     }
-    set searches [list inside [list -from $tile_clock_pins] \
-                    into [list -through $tile_inputs] out [list -through $tile_outputs]]
+    foreach pin [sta::endpoints] {
+      set tile [tile_of [get_full_name $pin]]
+      if { $tile != "" } {
+        dict lappend tile_endpoints $tile $pin
+      }
+    }
+    foreach tile $tiles {
+      if { ![dict exists $tile_clock_pins $tile] || ![dict exists $tile_endpoints $tile] } {
+        fail "$tile has no register clock pin or no endpoint"
+        continue
+      }
+      set other_endpoints {}
+      foreach other $tiles {
+        if { $other != $tile && [dict exists $tile_endpoints $other] } {
+          lappend other_endpoints {*}[dict get $tile_endpoints $other]
+        }
+      }
+      set from [dict get $tile_clock_pins $tile]
+      lappend searches [list $tile inside [list -from $from -to [dict get $tile_endpoints $tile]]] \
+        [list $tile between [list -from $from -to $other_endpoints]] \
+        [list $tile into [list -through [dict get $tile_inputs $tile]]] \
+        [list $tile out [list -through [dict get $tile_outputs $tile]]]
+    }
   }
 }
 
 set paths_file $out_dir/$run.paths
 set stream [open $paths_file w]
-puts $stream "Worst path of each category, $run at $corner ($label figures, $clocks clocks)"
+puts $stream "Worst path of each category and tile instance, $run at $corner ($label figures, $clocks clocks)"
 close $stream
 set report_options {-format full_clock_expanded -fields {input_pin hier_pin cap slew fanout} -digits 1}
 sta::parse_report_path_options flat_timing report_options full_clock_expanded 1
 
-set path_limit 200000
 set worst {}
 set per_tile {}
-dict for {category search} $searches {
-  foreach {delay check} {max setup min hold} {
-    set path_ends [find_timing_paths {*}$search -path_delay $delay -group_path_count $path_limit \
-                     -endpoint_path_count 1 -sort_by_slack]
-    if { [llength $path_ends] >= $path_limit } {
-      fail "$category $check: $path_limit paths or more, so some tiles may be missed"
-    }
-    set firsts {}
-    foreach path_end $path_ends {
-      set start_tile [tile_of [get_full_name [get_property $path_end startpoint]]]
-      set end_tile [tile_of [get_full_name [$path_end pin]]]
-      set bucket $category
-      if { $category == "inside" } {
-        if { [[$path_end pin] is_top_level_port] || ($run == "flat" && $end_tile == "") } {
-          continue
-        }
-        if { $end_tile != $start_tile } {
-          set bucket between
-        }
-      }
-      set key [expr { $category == "into" ? $end_tile : $start_tile }]
-      if { $key == "" } {
-        set key $top
-      }
-      set slack [slack_ps $path_end]
-      if { ![dict exists $per_tile $key $bucket $check] || $slack < [dict get $per_tile $key $bucket $check] } {
-        dict set per_tile $key $bucket $check $slack
-      }
-      if { ![dict exists $firsts $bucket] } {
-        dict set firsts $bucket $path_end
-        dict set worst $bucket $check [list $slack $key]
-      }
-    }
-    if { ![dict exists $firsts $category] } {
-      fail "no $category path for $check"
-    }
-    dict for {bucket path_end} $firsts {
-      set stream [open $paths_file a]
-      puts $stream "\n==== $bucket, $check, worst of [llength $path_ends] endpoints searched\n"
-      close $stream
-      sta::redirect_file_append_begin $paths_file
-      sta::report_path_ends [list $path_end]
-      sta::redirect_file_end
+set bad_tile [expr { $bad_input == "search" ? [lindex $tiles end] : "" }]
+set previous_key ""
+foreach search $searches {
+  lassign $search key category options
+  if { $key != $previous_key } {
+    step "worst paths of $key"
+    set previous_key $key
+  }
+  # An empty pin list would widen the search to the whole design.
+  set empty {}
+  foreach {option pins} $options {
+    if { [llength $pins] == 0 } {
+      lappend empty $option
     }
   }
+  if { [llength $empty] > 0 } {
+    fail "$key has no pins to search $category paths $empty"
+    continue
+  }
+  set path_ends [find_timing_paths {*}$options -path_delay min_max -group_path_count 1 -endpoint_path_count 1 \
+                   -sort_by_slack]
+  if { $key == $bad_tile } {
+    puts "bad input: the $category search of $key found [llength $path_ends] paths, dropped"
+    set path_ends {}
+  }
+  foreach path_end $path_ends {
+    set check [dict get {max setup min hold} [$path_end min_max]]
+    set slack [slack_ps $path_end]
+    if { [dict exists $per_tile $key $category $check] && $slack >= [dict get $per_tile $key $category $check] } {
+      continue
+    }
+    dict set per_tile $key $category $check $slack
+    if { ![dict exists $worst $category $check] || $slack < [lindex [dict get $worst $category $check] 0] } {
+      dict set worst $category $check [list $slack $key]
+    }
+    set stream [open $paths_file a]
+    puts $stream "\n==== $key, $category, $check\n"
+    close $stream
+    sta::redirect_file_append_begin $paths_file
+    sta::report_path_ends [list $path_end]
+    sta::redirect_file_end
+  }
 }
-foreach tile $tiles {
-  foreach category [dict keys $searches] {
-    if { ![dict exists $per_tile $tile $category] } {
-      fail "no $category path found for $tile"
+
+# Between paths are counted where they exist. Every other category must
+# have a setup and a hold path for the level alone and for each instance.
+set searched [expr { $run == "tile" ? [list $top] : $tiles }]
+set required [dict get {tile {inside into out} cluster {into out} flat {inside into out}} $run]
+foreach key $searched {
+  foreach category $required {
+    foreach check {setup hold} {
+      if { ![dict exists $per_tile $key $category $check] } {
+        fail "no $category $check path for $key"
+      }
     }
   }
 }
@@ -715,10 +775,7 @@ dict for {category checks} $worst {
   lappend lines [format "  %-8s %10s  %-22s %10s  %s" $category [ps $setup_slack] $setup_where [ps $hold_slack] $hold_where]
 }
 if { [llength $tiles] > 0 } {
-  set categories [lsearch -all -inline -not [dict keys $searches] inside]
-  if { $run == "flat" } {
-    set categories [list into out inside between]
-  }
+  set categories [expr { $run == "flat" ? {into out inside between} : $required }]
   set header [format "  %-20s" instance]
   foreach category $categories {
     append header [format " %9s %9s" "$category S" "$category H"]
@@ -787,18 +844,49 @@ if { $run == "flat" } {
     lappend lines [format "  %-24s %10s %12s %14s" $name {*}[lmap value $values { ps $value }]]
   }
 
-  # The tile's hold margin covers what flat timing loses inside the tile.
-  set flat_hold [figure $worst inside hold]
-  if { [dict exists $levels tile] && $flat_hold != "" } {
-    set alone_hold [figure [dict get $levels tile] worst inside hold]
-    if { $alone_hold != "" } {
-      lassign $flat_hold flat_slack flat_where
-      lassign $alone_hold alone_slack
-      set difference [expr { $flat_slack - $alone_slack }]
-      set margin [expr { max(0.0, -$difference) }]
-      lappend lines "" [format "hold inside the tile: alone %.1f ps, flat %.1f ps at %s, flat minus alone %+.1f ps" \
-                          $alone_slack $flat_slack $flat_where $difference] \
-        [format "hold margin the tile needs alone at the %s corner: %.1f ps" $corner $margin]
+  # hold inside the tiles against the tile's margin
+  # The tile's hold repair keeps HOLD_SLACK_MARGIN to cover what hold inside
+  # the tile loses flat, so each instance's worst inside hold is held against
+  # the tile's worst alone.
+  set config $root/flow/edv_tile/config.mk
+  set hold_margin [expr { [file isfile $config] ? [flow_setting $config HOLD_SLACK_MARGIN] : "" }]
+  set alone_hold ""
+  if { [dict exists $levels tile] } {
+    set alone_hold [lindex [figure [dict get $levels tile] worst inside hold] 0]
+  }
+  if { ![string is double -strict $hold_margin] } {
+    fail "no HOLD_SLACK_MARGIN in $config"
+  } elseif { $alone_hold == "" } {
+    fail "no inside hold slack from the tile run at $corner"
+  } else {
+    lappend lines "" [format "hold inside each tile instance (ps), the tile alone %.1f, margin %.1f (HOLD_SLACK_MARGIN)" \
+                        $alone_hold $hold_margin] \
+      [format "  %-20s %9s %13s" instance flat "flat - alone"]
+    set largest_loss 0.0
+    set loss_where ""
+    foreach tile $tiles {
+      set flat_slack [figure $per_tile $tile inside hold]
+      if { $flat_slack == "" } {
+        lappend lines [format "  %-20s %9s %13s" $tile - -]
+        continue
+      }
+      set difference [expr { $flat_slack - $alone_hold }]
+      lappend lines [format "  %-20s %9.1f %+13.1f" $tile $flat_slack $difference]
+      if { -$difference > $largest_loss } {
+        set largest_loss [expr { -$difference }]
+        set loss_where $tile
+      }
+    }
+    if { $loss_where == "" } {
+      lappend lines "No instance reads worse hold flat than the tile alone."
+    } elseif { $largest_loss <= $hold_margin } {
+      lappend lines [format "The largest loss, %.1f ps at %s, is covered by the %.1f ps margin." \
+                       $largest_loss $loss_where $hold_margin]
+    } else {
+      lappend lines [format "The largest loss, %.1f ps at %s, exceeds the %.1f ps margin." \
+                       $largest_loss $loss_where $hold_margin]
+      fail [format "hold inside %s reads %.1f ps worse flat than alone, more than the tile's %.1f ps hold margin" \
+              $loss_where $largest_loss $hold_margin]
     }
   }
 

@@ -22,6 +22,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_")
+CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_")
+OUTPUT_PINS = {"Y", "QN", "H", "L", "GCLK", "CON", "SN"}
 CLONE = re.compile(r"^(.*)_clone\d+$")
 KNOWN_MASTER = re.compile(r"^(\w+_ASAP7_75t_[A-Z]+|fakeram\w+)$")
 
@@ -38,9 +40,10 @@ def bit_name(bit):
 class Level:
     """One module of the netlist with its connectivity, for chain tracing."""
 
-    def __init__(self, module, blocks):
+    def __init__(self, module, blocks, shadows=()):
         self.module = module
         self.blocks = blocks
+        self.shadows = set(shadows)
         self.alias = {}
         for target, source in module.assigns:
             for left, right in zip(target, source):
@@ -55,6 +58,16 @@ class Level:
             if direction == "output":
                 for bit in module.bits(name):
                     self.out_ports.setdefault(self.find(bit), []).append(bit)
+        self.repeaters = {}
+        for inst in module.instances:
+            if BUFFER.match(inst.master) or INVERTER.match(inst.master):
+                output = inst.pins.get("Y")
+            elif CLOCK_GATE.match(inst.master):
+                output = inst.pins.get("GCLK")
+            else:
+                continue
+            if output:
+                self.repeaters[self.find(output[0])] = inst
 
     def find(self, bit):
         root = bit
@@ -83,6 +96,25 @@ class Level:
             raise TraceError(f"{inst.name}.{port} has {len(bits)} bits connected, {inst.master} has {width}")
         return self.find(bits[block.port_bit(port, index)])
 
+    def source(self, net, gates=None):
+        """Net that drives net through buffers and inverters, and the parity on the way.
+
+        Clock gates are passed too when gates is a list, which collects their names.
+        """
+        net = self.find(net)
+        parity = 0
+        for _ in range(256):
+            inst = self.repeaters.get(net)
+            if inst is None or (gates is None and CLOCK_GATE.match(inst.master)):
+                return net, parity
+            if CLOCK_GATE.match(inst.master):
+                gates.append(inst.name)
+                net = self.pin_bit(inst, "CLK")
+            else:
+                parity ^= bool(INVERTER.match(inst.master))
+                net = self.pin_bit(inst, "A")
+        raise TraceError(f"more than 256 repeaters in a row before net {bit_name(net)}")
+
     def next_stages(self, net, parity):
         """Scan inputs reached from net through buffers and inverters."""
         found = []
@@ -97,6 +129,8 @@ class Level:
                 if port[0] == "scan_out":
                     found.append(("port", port[1], parity, net))
             for inst, pin, position in self.loads.get(net, []):
+                if inst.name in self.shadows:
+                    continue
                 if SCAN_FLOP.match(inst.master) and pin == "SI":
                     found.append(("flop", inst, parity, net))
                 elif BUFFER.match(inst.master) and pin == "A":
@@ -160,14 +194,33 @@ def describe(stage):
     return f"{item[0].name}/scan_in[{item[1]}]"
 
 
-def trace_module(module, blocks, max_length, exclude, allow_clones=False):
-    """Traces every chain of module and checks that every flop is on one."""
-    level = Level(module, blocks)
+class Traced:
+    """Chains of one module, and its clones with their originals on a chain as (clone, original)."""
+
+    def __init__(self, module, chains, errors, clones, clone_errors):
+        self.module = module
+        self.chains = chains
+        self.errors = errors
+        self.clones = clones
+        self.clone_errors = clone_errors
+
+
+def trace_module(module, blocks, max_length, exclude, shadow_clones=False):
+    """Traces every chain of module and checks that every flop is on one or shadows one."""
     if "scan_in" not in module.ports or "scan_out" not in module.ports:
         raise TraceError(f"{module.name} has no scan_in or scan_out port")
     count = len(module.bits("scan_in"))
     if len(module.bits("scan_out")) != count:
         raise TraceError(f"{module.name}: scan_in and scan_out differ in width")
+
+    instances = {inst.name: inst for inst in module.instances}
+    clones = []
+    if shadow_clones:
+        for inst in module.instances:
+            match = CLONE.match(inst.name)
+            if FLOP.match(inst.master) and match and match.group(1) in instances:
+                clones.append((inst, instances[match.group(1)]))
+    level = Level(module, blocks, [clone.name for clone, _ in clones])
 
     chains = []
     errors = []
@@ -189,16 +242,13 @@ def trace_module(module, blocks, max_length, exclude, allow_clones=False):
 
     # every flop and every block chain on a chain
     missing = []
-    clones = 0
     unknown = sorted({inst.master for inst in module.instances if not KNOWN_MASTER.match(inst.master)} - set(blocks))
     if unknown:
         errors.append(f"no netlist for {', '.join(unknown)}")
+    clone_names = {clone.name for clone, _ in clones}
     for inst in module.instances:
-        if FLOP.match(inst.master) and inst.name not in on_chain:
-            original = CLONE.match(inst.name)
-            if allow_clones and original and original.group(1) in on_chain:
-                clones += 1
-            elif not any(fnmatch.fnmatchcase(inst.name, pattern) for pattern in exclude):
+        if FLOP.match(inst.master) and inst.name not in on_chain and inst.name not in clone_names:
+            if not any(fnmatch.fnmatchcase(inst.name, pattern) for pattern in exclude):
                 missing.append(inst.name)
         if inst.master in blocks:
             for index in range(len(blocks[inst.master].chains)):
@@ -206,16 +256,56 @@ def trace_module(module, blocks, max_length, exclude, allow_clones=False):
                     missing.append(f"{inst.name}/{index}")
     if missing:
         errors.append(f"{len(missing)} flops or block chains on no chain, first {', '.join(missing[:5])}")
-    if clones:
-        print(f"{module.name}: {clones} clones off the chains, each with its original on one")
 
-    return chains, errors
+    # clones off the chains
+    pairs = []
+    clone_errors = []
+    for clone, original in clones:
+        if original.name in on_chain:
+            pairs.append((clone.name, original.name))
+            problem = shadow_problem(level, clone, original)
+        elif any(fnmatch.fnmatchcase(clone.name, pattern) for pattern in exclude):
+            continue
+        else:
+            problem = f"has its original {original.name} on no chain"
+        if problem:
+            clone_errors.append(f"clone {clone.name} {problem}")
+
+    return Traced(module, chains, errors, pairs, clone_errors)
 
 
-class Traced:
-    def __init__(self, module, chains):
-        self.module = module
-        self.chains = chains
+def shadow_problem(level, clone, original):
+    """How a clone fails to take its original's scan input, scan enable and clock, or None."""
+    if not SCAN_FLOP.match(clone.master):
+        return f"is a {clone.master}, which has no scan input"
+    try:
+        for pin in ("SI", "SE", "CLK"):
+            found = {}
+            for inst in (clone, original):
+                gates = [] if pin == "CLK" else None
+                net, parity = level.source(level.pin_bit(inst, pin), gates)
+                found[inst.name] = (net, parity, tuple(gates or ()))
+            if found[clone.name] != found[original.name]:
+                return (f"takes {pin} from {source_text(level, *found[clone.name])}, "
+                        f"its original {original.name} from {source_text(level, *found[original.name])}")
+    except TraceError as error:
+        return str(error)
+    return None
+
+
+def source_text(level, net, parity, gates):
+    if net[0] == "$const":
+        text = f"constant {net[1]}"
+    else:
+        text = f"net {bit_name(net)}"
+        drivers = [f"{inst.name}/{pin}" for inst, pin, _ in level.loads.get(net, []) if pin in OUTPUT_PINS]
+        if drivers:
+            text += f" ({', '.join(drivers)})"
+    if parity:
+        text += " inverted"
+    if gates:
+        text += f" through {', '.join(gates)}"
+    return text
 
 
 # netlist sources
@@ -252,27 +342,49 @@ def netlist_of(design, stage, out_dir):
 
 # bad input
 
-def sabotage(path, module, chains, kind, out_dir):
-    """Writes a copy of the netlist with one fault on the longest chain of module."""
-    own = {chain: [name for name in found[2] if "/" not in name] for chain, found in enumerate(chains)}
+def sabotage(path, traced, kind, out_dir):
+    """Writes a copy of the netlist with one fault on the longest chain of the module, or on one clone."""
+    module = traced.module
+    instances = {inst.name: inst for inst in module.instances}
+    lines = pathlib.Path(path).read_text().split("\n")
+    copy = out_dir / f"{pathlib.Path(path).stem}_bad_{kind}.v"
+
+    # A clone moved to its original's output still toggles in shift, one cycle late.
+    if kind == "clone":
+        if not traced.clones:
+            raise RuntimeError(f"{module.name} has no clone with its original on a chain")
+        victim, original = sorted(traced.clones)[len(traced.clones) // 2]
+        _, output = pin_connection(lines, instances[original], "QN")
+        number, scan_in = pin_connection(lines, instances[victim], "SI")
+        lines[number] = lines[number][:scan_in.start()] + f".SI({output.group(1)} )" + lines[number][scan_in.end():]
+        copy.write_text("\n".join(lines))
+        print(f"Bad input: SI of {victim} moved to the QN net of {original} in {copy}")
+        return copy
+
+    own = {chain: [name for name in found[2] if "/" not in name] for chain, found in enumerate(traced.chains)}
     chain = max(own, key=lambda chain: len(own[chain]))
     flops = own[chain]
     if not flops:
         raise RuntimeError(f"{module.name} has no flop of its own on a chain")
     victim = flops[len(flops) // 2]
-    inst = next(inst for inst in module.instances if inst.name == victim)
     pin = "SI" if kind == "link" else "CLK"
-    lines = pathlib.Path(path).read_text().split("\n")
-    for number in range(inst.line - 1, len(lines)):
-        lines[number], count = re.subn(rf"\.{pin}\s*\(\s*[^()]*?\s*\)", f".{pin}(1'b0)", lines[number], count=1)
-        if count:
-            break
-        if ";" in lines[number]:
-            raise RuntimeError(f"no {pin} connection found on {victim}")
-    copy = out_dir / f"{pathlib.Path(path).stem}_bad_{kind}.v"
+    number, connection = pin_connection(lines, instances[victim], pin)
+    lines[number] = lines[number][:connection.start()] + f".{pin}(1'b0)" + lines[number][connection.end():]
     copy.write_text("\n".join(lines))
     print(f"Bad input: {pin} of {victim} (chain {chain}) tied to 0 in {copy}")
     return copy
+
+
+def pin_connection(lines, inst, pin):
+    """Line index and match of the connection of pin in the statement of inst."""
+    pattern = re.compile(rf"\.{pin}\s*\(\s*([^()]*?)\s*\)")
+    for number in range(inst.line - 1, len(lines)):
+        match = pattern.search(lines[number])
+        if match:
+            return number, match
+        if ";" in lines[number]:
+            break
+    raise RuntimeError(f"no {pin} connection found on {inst.name}")
 
 
 # bench
@@ -294,6 +406,13 @@ module scan_shift_tb;
   integer checked = 0;
   integer done = 0;
 
+  localparam integer CLONES = {clones};
+  wire [{clone_width}-1:0] clone_state;
+  wire [{clone_width}-1:0] original_state;
+  reg [{clone_width}-1:0] clone_differs = {{{clone_width}{{1'b0}}}};
+  integer clone_errors = 0;
+  integer clones_checked = 0;
+
   {top} dut (
 {connections}
   );
@@ -301,6 +420,50 @@ module scan_shift_tb;
   initial begin
 {tables}
   end
+
+{clone_states}
+
+  task automatic show_clone(input integer index, input integer step);
+    reg [8*24:1] moment;
+    begin
+      if (step < 0)
+        $sformat(moment, "after the load");
+      else
+        $sformat(moment, "at %0.1f ns", $realtime);
+      case (index)
+{clone_names}
+        default: $display("clone %0d: %b, its original %b, %0s", index, clone_state[index], original_state[index], moment);
+      endcase
+    end
+  endtask
+
+  task automatic clone_error(input integer index, input integer step);
+    begin
+      clone_differs[index] = 1'b1;
+      clone_errors = clone_errors + 1;
+      if (clone_errors <= MAX_ERRORS) show_clone(index, step);
+    end
+  endtask
+
+  // A clone and its original are both unknown until their first shift edge, so only the check after
+  // the load (step -1) asks for a 0 or 1. Each clone is reported once.
+  task automatic check_clones(input integer step);
+    integer index;
+    begin
+      if (clone_state !== original_state)
+        for (index = 0; index < CLONES; index = index + 1)
+          if (!clone_differs[index] && clone_state[index] !== original_state[index])
+            clone_error(index, step);
+      if (step < 0)
+        for (index = 0; index < CLONES; index = index + 1)
+          if (!clone_differs[index]) begin
+            if (clone_state[index] === 1'b0 || clone_state[index] === 1'b1)
+              clones_checked = clones_checked + 1;
+            else
+              clone_error(index, step);
+          end
+    end
+  endtask
 
   function automatic pattern_bit(input integer chain, input integer step);
     reg [31:0] x;
@@ -342,6 +505,7 @@ module scan_shift_tb;
         #(half - 0.5);
         for (chain = 0; chain < CHAINS; chain = chain + 1)
           if (fabric[chain] == domain) check_chain(chain, step);
+        check_clones(step);
         #0.5;
         if (domain) fabric_clk = 1'b1; else clk = 1'b1;
         #half;
@@ -356,10 +520,14 @@ module scan_shift_tb;
 
   initial begin
     wait (done == 2);
-    if (errors == 0 && checked == {expected_checks})
-      $display("SCAN PASS: %0d chains, %0d bits checked", CHAINS, checked);
+    #1;
+    check_clones(-1);
+    if (errors == 0 && checked == {expected_checks} && clone_errors == 0 && clones_checked == CLONES)
+      $display("SCAN PASS: %0d chains, %0d bits checked, %0d clones equal to their originals",
+               CHAINS, checked, clones_checked);
     else
-      $display("SCAN FAIL: %0d wrong, missing or unknown bits of %0d checked", errors, checked);
+      $display("SCAN FAIL: %0d wrong, missing or unknown bits of %0d checked, %0d of %0d clones differ from their originals",
+               errors, checked, clone_errors, CLONES);
     $finish;
   end
 
@@ -367,7 +535,7 @@ endmodule
 """
 
 
-def write_bench(module, chains, fabric_chains, pattern_bits, out_file, seed):
+def write_bench(module, chains, fabric_chains, pattern_bits, out_file, seed, shadows):
     connections = []
     for port in module.port_order:
         direction = module.ports[port]
@@ -393,8 +561,21 @@ def write_bench(module, chains, fabric_chains, pattern_bits, out_file, seed):
     fabric_steps = max(lengths[True]) + pattern_bits if fabric_chains else 0
     expected = sum((fabric_steps if chain in fabric_chains else clk_steps) - chains[chain][0]
                    for chain in range(len(chains)))
+    states = []
+    names = []
+    for index, (label, clone, original) in enumerate(shadows):
+        states.append(f"  assign clone_state[{index}] = {clone}.QN;\n"
+                      f"  assign original_state[{index}] = {original}.QN;")
+        text = label.replace("\\", "\\\\").replace('"', '\\"').replace("%", "%%")
+        names.append(f'        {index}: $display("clone {text}: %b, its original %b, %0s", '
+                     f'clone_state[{index}], original_state[{index}], moment);')
+    if not shadows:
+        states.append("  assign clone_state = 1'b0;\n  assign original_state = 1'b0;")
+
     # The two shift clocks differ in period, so a flop on the wrong clock can't keep step.
     out_file.write_text(BENCH.format(
+        clones=len(shadows), clone_width=max(len(shadows), 1), clone_states="\n".join(states),
+        clone_names="\n".join(names),
         chains=len(chains), top=module.name, connections=",\n".join(connections), tables="\n".join(tables),
         seed=seed, clk_steps=clk_steps, clk_half=5.0, fabric_steps=fabric_steps, fabric_half=7.0,
         expected_checks=expected))
@@ -419,13 +600,15 @@ def main():
                         help="comma-separated chains shifted on fabric_clk (the cluster's last chain by default)")
     parser.add_argument("--exclude", action="append", default=["*reset_sync*"],
                         help="instance pattern of flops that stay off the chains")
-    parser.add_argument("--allow-clones", action="store_true",
-                        help="accept a flop named <original>_clone<N> off the chains when its original is on one")
+    parser.add_argument("--shadow-clones", action="store_true",
+                        help="keep flops named <original>_clone<N> off the chains, each with its original's scan "
+                             "input, scan enable and clock, and compare their states in the simulation")
     parser.add_argument("--max-length", type=int, default=400)
     parser.add_argument("--pattern-bits", type=int, default=128, help="pattern bits through every chain")
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=0x5CA11ED)
-    parser.add_argument("--bad-input", choices=["link", "clock"],
-                        help="tie the scan input or the clock of one flop to 0 in a copy of the top netlist")
+    parser.add_argument("--bad-input", choices=["link", "clock", "clone"],
+                        help="in a copy of the top netlist, tie the scan input or the clock of one flop to 0, "
+                             "or move the scan input of one clone to its original's output")
     parser.add_argument("--rename-clashes", action="store_true",
                         help="rename instances that share their name with a net in a simulation copy")
     parser.add_argument("--trace-only", action="store_true")
@@ -462,13 +645,15 @@ def main():
     blocks = {}
     parsed = {}
     failed = False
+    clone_errors = 0
     for path in block_files:
         parsed[path] = gate_netlist.read_netlist(path)
         for name, module in parsed[path].items():
-            chains, errors = trace_module(module, {}, args.max_length, args.exclude, args.allow_clones)
-            report_chains(name, chains, errors, out_dir)
-            failed |= bool(errors)
-            blocks[name] = Traced(module, chains)
+            traced = trace_module(module, {}, args.max_length, args.exclude, args.shadow_clones)
+            report_chains(traced, out_dir)
+            failed |= bool(traced.errors)
+            clone_errors += len(traced.clone_errors)
+            blocks[name] = traced
     modules = gate_netlist.read_netlist(top_file)
     parsed[top_file] = modules
     original_top = top_file
@@ -480,32 +665,37 @@ def main():
     if failed:
         print("SCAN FAIL: block chains are broken")
         return 1
-    chains, errors = trace_module(module, blocks, args.max_length, args.exclude, args.allow_clones)
-    report_chains(top_name, chains, errors, out_dir)
-    if errors:
+    traced = trace_module(module, blocks, args.max_length, args.exclude, args.shadow_clones)
+    report_chains(traced, out_dir)
+    if traced.errors:
         print("SCAN FAIL: chain trace")
         return 1
     for chain in fabric_chains:
-        if chain >= len(chains):
+        if chain >= len(traced.chains):
             raise SystemExit(f"fabric chain {chain} does not exist")
 
     if args.bad_input:
-        top_file = sabotage(top_file, module, chains, args.bad_input, out_dir)
-        if args.bad_input == "link":
-            # the trace must catch a broken link before any simulation
-            chains, errors = trace_module(gate_netlist.read_netlist(top_file)[top_name], blocks,
-                                          args.max_length, args.exclude, args.allow_clones)
-            report_chains(top_name, chains, errors, out_dir)
-            if errors:
+        top_file = sabotage(top_file, traced, args.bad_input, out_dir)
+        # A broken link must stop the trace. A moved clone is reported by the trace and the bench.
+        if args.bad_input in ("link", "clone"):
+            traced = trace_module(gate_netlist.read_netlist(top_file)[top_name], blocks,
+                                  args.max_length, args.exclude, args.shadow_clones)
+            report_chains(traced, out_dir)
+            if traced.errors:
                 print("SCAN FAIL: chain trace")
                 return 1
+    clone_errors += len(traced.clone_errors)
     print(f"Trace: {time.time() - started:.0f} s")
     if args.trace_only:
+        if clone_errors:
+            print(f"SCAN FAIL: {clone_errors} clones do not shadow their originals")
+            return 1
         print("SCAN PASS: chain trace only, no simulation")
         return 0
 
     # An instance named like a net is legal in odb but not in Verilog, and Icarus refuses it.
     clashes = {path: clashing_names(found) for path, found in parsed.items()}
+    renamed = {}
     if any(clashes.values()):
         first = next(name for names in clashes.values() for name in names)
         count = sum(len(names) for names in clashes.values())
@@ -516,11 +706,15 @@ def main():
         print(f"Renamed {count} instances that share their name with a net, first {first}")
         block_files = [rename_instances(path, parsed[path], clashes[path], out_dir) for path in block_files]
         top_file = rename_instances(top_file, parsed[original_top], clashes[original_top], out_dir)
+        renamed = {name: {inst.name for inst in found.instances if inst.name in found.nets}
+                   for netlist in parsed.values() for name, found in netlist.items()}
 
     # bench and simulation
     bench = out_dir / "scan_shift_tb.v"
-    clk_steps, fabric_steps = write_bench(module, chains, fabric_chains, args.pattern_bits, bench, args.seed)
-    print(f"Shift: {clk_steps} clk cycles, {fabric_steps} fabric_clk cycles")
+    shadows = shadow_paths(traced, blocks, renamed)
+    clk_steps, fabric_steps = write_bench(module, traced.chains, fabric_chains, args.pattern_bits, bench,
+                                          args.seed, shadows)
+    print(f"Shift: {clk_steps} clk cycles, {fabric_steps} fabric_clk cycles, {len(shadows)} clones compared")
     cells = gate_netlist.write_kit_models(out_dir / "cells")
     sources = [str(bench), str(top_file)] + [str(path) for path in block_files] + SRAM_MODELS + [str(path) for path in cells]
     program = out_dir / "scan_shift_tb.vvp"
@@ -536,16 +730,39 @@ def main():
     log = (out_dir / "sim.log").read_text()
     verdicts = [line for line in log.splitlines() if line.startswith("SCAN ")]
     for line in log.splitlines():
-        if line.startswith("chain "):
+        if line.startswith(("chain ", "clone ")):
             print(line)
     if len(verdicts) != 1:
         print(f"SCAN FAIL: no verdict in {out_dir / 'sim.log'}")
         return 2
-    if status != 0 or not verdicts[0].startswith("SCAN PASS"):
-        print(verdicts[0])
+    # The bench verdict is only shown when the trace has already failed a clone.
+    if clone_errors:
+        print(f"Bench: {verdicts[0][len('SCAN '):]}")
+        print(f"SCAN FAIL: {clone_errors} clones do not shadow their originals")
         return 1
     print(verdicts[0])
+    if status != 0 or not verdicts[0].startswith("SCAN PASS"):
+        return 1
     return 0
+
+
+def shadow_paths(traced, blocks, renamed):
+    """(label, clone path, original path) in the bench of every clone with its original on a chain."""
+    def path(*names):
+        return "dut" + "".join(f".\\{name} " for name in names)
+
+    def sim_name(module, name):
+        return f"{name}_cell" if name in renamed.get(module.name, ()) else name
+
+    found = [(clone, path(sim_name(traced.module, clone)), path(sim_name(traced.module, original)))
+             for clone, original in traced.clones]
+    for inst in traced.module.instances:
+        if inst.master in blocks:
+            block = blocks[inst.master]
+            outer = sim_name(traced.module, inst.name)
+            found += [(f"{inst.name}/{clone}", path(outer, sim_name(block.module, clone)),
+                       path(outer, sim_name(block.module, original))) for clone, original in block.clones]
+    return found
 
 
 def clashing_names(modules):
@@ -575,7 +792,10 @@ def rename_instances(path, modules, names, out_dir):
     return copy
 
 
-def report_chains(name, chains, errors, out_dir):
+def report_chains(traced, out_dir):
+    name = traced.module.name
+    chains = traced.chains
+    errors = traced.errors
     lengths = [chain[0] for chain in chains if chain]
     with open(out_dir / f"{name}_chains.txt", "w") as out:
         for index, chain in enumerate(chains):
@@ -590,6 +810,20 @@ def report_chains(name, chains, errors, out_dir):
         print(f"{name}: {error}")
     if len(chain_errors) > 10:
         print(f"{name}: {len(chain_errors) - 10} more chain errors")
+
+    if not traced.clones and not traced.clone_errors:
+        return
+    clone_file = out_dir / f"{name}_clones.txt"
+    with open(clone_file, "w") as out:
+        for clone, original in traced.clones:
+            out.write(f"{clone} {original}\n")
+        for error in traced.clone_errors:
+            out.write(f"FAIL {error}\n")
+    print(f"{name}: {len(traced.clones)} clones traced to their originals, {len(traced.clone_errors)} fail")
+    for error in traced.clone_errors[:20]:
+        print(f"{name}: {error}")
+    if len(traced.clone_errors) > 20:
+        print(f"{name}: {len(traced.clone_errors) - 20} more clone errors in {clone_file}")
 
 
 if __name__ == "__main__":

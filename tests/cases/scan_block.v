@@ -1,4 +1,4 @@
-// Hand-made stitched block for scripts/scan_shift.py: two chains, a clock gate, a buffer and an inverter on chain nets
+// Hand-made stitched block for scripts/scan_shift.py: two chains, a clock gate, a buffer and an inverter on chain nets, two clones
 module scan_block (clk, scan_en, scan_in, scan_out, data_in, data_out);
   input clk;
   input scan_en;
@@ -15,6 +15,11 @@ module scan_block (clk, scan_en, scan_in, scan_out, data_in, data_out);
   wire q3;
   wire q4;
   wire sum;
+  wire stage_a_shadow_si;
+  wire q1_clone;
+  wire stage_b_shadow_inverted;
+  wire stage_b_shadow_si;
+  wire q3_clone;
 
   ICGx1_ASAP7_75t_L \core_gate.gate  (.ENA(1'b0), .SE(scan_en), .CLK(clk), .GCLK(gated_clk));
 
@@ -29,5 +34,11 @@ module scan_block (clk, scan_en, scan_in, scan_out, data_in, data_out);
   SDFHx1_ASAP7_75t_L \stage_b[0]$_DFF_P_  (.CLK(gated_clk), .D(sum), .SE(scan_en), .SI(scan_in[1]), .QN(q3));
   SDFHx1_ASAP7_75t_SL \stage_b[1]$_DFF_P_  (.CLK(gated_clk), .D(q3), .SE(scan_en), .SI(q3), .QN(q4));
   assign scan_out[1] = q4;
+
+  BUFx2_ASAP7_75t_L \stage_a[1]$_DFF_P__shadow  (.A(q0_buffered), .Y(stage_a_shadow_si));
+  SDFHx1_ASAP7_75t_L \stage_a[1]$_DFF_P__clone1  (.CLK(clk), .D(q0), .SE(scan_en), .SI(stage_a_shadow_si), .QN(q1_clone));
+  INVx1_ASAP7_75t_L \stage_b[0]$_DFF_P__shadow  (.A(scan_in[1]), .Y(stage_b_shadow_inverted));
+  INVx1_ASAP7_75t_L \stage_b[0]$_DFF_P__shadow_inverter  (.A(stage_b_shadow_inverted), .Y(stage_b_shadow_si));
+  SDFHx1_ASAP7_75t_L \stage_b[0]$_DFF_P__clone1  (.CLK(gated_clk), .D(sum), .SE(scan_en), .SI(stage_b_shadow_si), .QN(q3_clone));
   assign data_out = q4;
 endmodule
