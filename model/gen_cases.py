@@ -14,6 +14,7 @@ MAGIC = 0xED5CA5E5
 TILES = 13
 SCRIPT_DEPTH = 8192
 EXPECT_DEPTH = 4096
+RESET_HOLD = 16  # the shortest reset the interface allows, in edges of the reset's own clock
 
 # Script operations, as decoded by the bench
 END, BEAT, IDLE, RESET_COMPUTE, RESET_FABRIC, READY, WAIT_RESULTS, MARK, CHECK_ARRIVED, HEADER = range(10)
@@ -64,7 +65,7 @@ class Script:
     def check_arrived(self, least):
         self.op(CHECK_ARRIVED, least)
 
-    def compute_reset(self, hold=6):
+    def compute_reset(self, hold=RESET_HOLD):
         self.op(RESET_COMPUTE, hold)
         self.cycles += hold + 200
         for candidate in self.cluster.accepted[self.settled:]:
@@ -72,7 +73,7 @@ class Script:
         self.cluster.compute_reset()
         self.settled = len(self.cluster.accepted)
 
-    def fabric_reset(self, allowance, hold=5):
+    def fabric_reset(self, allowance, hold=RESET_HOLD):
         # The allowance is the most results that the reset may discard with the packets in the 8 FIFO entries and
         # the output register: 7 with the port stalled and a checkpoint beat for every record, 11 with a free port,
         # where one packet may be cut halfway, and 36 when one-beat packets of four records can fill the FIFO.
@@ -251,7 +252,7 @@ def reset_compute():
     query = script.new_query()
     first, second = model.segment_beats(9, query)
     script.beat(first, False)
-    script.compute_reset(hold=3)
+    script.compute_reset()
     script.beat(second, True)
     script.candidate(9, True, script.random_bases(160), 40)
     script.run(8, 160, index=9, query=query, length_field=0)
@@ -261,7 +262,7 @@ def reset_compute():
     # Both ports busy, back to back resets
     for _ in range(2):
         script.run(12, 160)
-        script.compute_reset(hold=2)
+        script.compute_reset()
         script.flush()
     script.run(5, 160)
     script.write()
@@ -294,7 +295,7 @@ def reset_fabric():
     script.ready(HALF)
     for _ in range(2):
         script.run(9, 160)
-    script.fabric_reset(allowance=36, hold=2)
+    script.fabric_reset(allowance=36)
     script.run(9, 160)
     script.ready(FREE)
     script.wait_results()

@@ -13,6 +13,7 @@ module edv_cluster_tb;
   // The core reset leaves its two-flop synchronizer on the second edge after rst_n rises, then passes the core
   // reset register, two channel stages, two tile stages and the done register, so job_tready can't rise sooner.
   localparam int READY_EDGES = 8;
+  localparam int RESET_HOLD = 16;
   localparam real FABRIC_PERIOD = 1.25;
   localparam real SETTLE = 0.05;
   localparam logic [31:0] MAGIC = 32'hED5CA5E5;
@@ -72,6 +73,7 @@ module edv_cluster_tb;
   int exposed [EXPECT_DEPTH];
   int allowance_of [64];
   int fabric_resets = 0;
+  int compute_resets = 0;
   bit in_packet [EXPECT_DEPTH];
   int expected_count = 0;
   int script_length = 0;
@@ -83,6 +85,7 @@ module edv_cluster_tb;
   // Run state
   real clk_period = 0.938;
   longint cycle = 0;
+  longint fabric_cycle = 0;
   longint last_progress = 0;
   int errors = 0;
   int position = 0;
@@ -156,6 +159,7 @@ module edv_cluster_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
 
   task automatic clk_step();
     @(posedge clk);
@@ -218,8 +222,12 @@ module edv_cluster_tb;
     job_tlast = 1'b1;
   endtask
 
+  bit compute_released = 1'b0;
+  bit fabric_released = 1'b0;
+
   task automatic send_beat(input logic [255:0] data, input logic last, input int gap);
     logic ready_seen;
+    longint offered;
     if (gap > 0) begin
       idle_source();
       repeat (gap) clk_step();
@@ -228,6 +236,7 @@ module edv_cluster_tb;
     job_tdata = data;
     job_tlast = last;
     source_waiting = 1'b1;
+    offered = cycle + 1;
     forever begin
       ready_seen = job_tready;
       clk_step();
@@ -235,16 +244,25 @@ module edv_cluster_tb;
     end
     source_waiting = 1'b0;
     last_progress = cycle;
+    if (compute_released) begin
+      $display("compute reset %0d: first beat offered at cycle %0d, taken at cycle %0d", compute_resets, offered, cycle);
+      compute_released = 1'b0;
+    end
   endtask
 
+  // Returns half a cycle after the release, so a beat that follows is offered at the first edge.
   task automatic compute_reset(input int hold);
     idle_source();
     #(0.3 * clk_period);
     rst_n = 1'b0;
+    $display("compute reset %0d at cycle %0d for %0d cycles, %0d results in flight", compute_resets + 1, cycle + 1, hold,
+             in_flight());
+    compute_resets++;
     repeat (hold) clk_step();
     #(0.4 * clk_period);
     rst_n = 1'b1;
-    clk_step();
+    compute_released = 1'b1;
+    $display("compute reset %0d released before cycle %0d", compute_resets, cycle + 1);
   endtask
 
   task automatic fabric_reset(input int hold, input int allowance, input int sent);
@@ -259,11 +277,14 @@ module edv_cluster_tb;
         exposed[index] = fabric_resets;
         exposed_now++;
       end
-    $display("fabric reset %0d at cycle %0d with %0d results outstanding, up to %0d may be lost", fabric_resets, cycle,
-             exposed_now, allowance);
+    $display("fabric reset %0d at cycle %0d (fabric cycle %0d) for %0d fabric cycles with %0d results outstanding, %s",
+             fabric_resets, cycle, fabric_cycle + 1, hold, exposed_now, $sformatf("up to %0d may be lost", allowance));
     repeat (hold) fabric_step();
     #(0.45 * FABRIC_PERIOD);
     fabric_rst_n = 1'b1;
+    fabric_released = 1'b1;
+    $display("fabric reset %0d released before fabric cycle %0d, res_tready %0d", fabric_resets, fabric_cycle + 1,
+             res_tready);
   endtask
 
   task automatic list_outstanding();
@@ -274,6 +295,13 @@ module edv_cluster_tb;
         shown++;
       end
   endtask
+
+  function automatic int in_flight();
+    int count = 0;
+    for (int index = 0; index < expected_count; index++)
+      if (entry_position(index) < position && entry_epoch(index) == compute_resets && !arrived[index]) count++;
+    return count;
+  endfunction
 
   function automatic int outstanding(input int limit);
     int count = 0;
@@ -314,6 +342,8 @@ module edv_cluster_tb;
       int arg = entry_arg(position);
       logic [255:0] data = script[position][255:0];
       if (op != OP_BEAT) idle_source();
+      if ((op == OP_RESET_COMPUTE || op == OP_RESET_FABRIC) && arg < RESET_HOLD)
+        error($sformatf("script line %0d holds a reset for %0d cycles, the interface asks for %0d", position, arg, RESET_HOLD));
       case (op)
         OP_BEAT: send_beat(data, script[position][256], arg);
         OP_IDLE: repeat (arg) clk_step();
@@ -479,6 +509,11 @@ module edv_cluster_tb;
             error("res_tvalid fell or res_tdata/res_tlast changed before res_tready");
           if (seen_valid && seen_ready) begin
             if (trace) $display("cycle %0d result beat %h last %0d", cycle, seen_data, seen_last);
+            if (fabric_released) begin
+              $display("fabric reset %0d: first result beat taken at fabric cycle %0d (cycle %0d)", fabric_resets,
+                       fabric_cycle, cycle);
+              fabric_released = 1'b0;
+            end
             result_beat(seen_data, seen_last);
             last_progress = cycle;
             last_result_cycle = cycle;
@@ -601,13 +636,14 @@ module edv_cluster_tb;
   initial begin
     idle_source();
     load_cases();
+    // Both resets held for at least 16 edges of their own clocks
     repeat (4) @(posedge fabric_clk);
     checks_on = 1'b1;
     fabric_checks_on = 1'b1;
     repeat (12) clk_step();
     #(0.4 * clk_period);
     rst_n = 1'b1;
-    fabric_step();
+    repeat (3) fabric_step();
     #(0.2 * FABRIC_PERIOD);
     fabric_rst_n = 1'b1;
     clk_step();
