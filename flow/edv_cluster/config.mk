@@ -106,14 +106,10 @@ export PRE_RESIZE_TCL = $(EDV_CLUSTER_FLOW)/scan_enable.tcl
 # The tree builder balances the tiles' clock pins against the insertion delay
 # in their Liberty views. Timing is repaired in cts_repair.tcl after the SRAMs
 # have joined the register tree and the SDC has read the tree's latency.
-# Leaf clusters are kept small, since leaves of 26 sinks over 50 um read
-# 140 ps of delay and up to 170 ps of slew on the routed cluster against the
-# 60 ps clock slew limit (runs/signoff-cluster-2.rst).
+# The tree builder's own clustering stays. With leaves of 16 sinks and 40 um
+# it placed trunk buffers over the tiles, out of the legalizer's reach
+# (DPL-0036).
 export PRE_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_prepare.tcl
-# Level balancing put trunk buffers over the tiles, out of reach of the
-# legalizer (DPL-0036), so the tree keeps clear of the macros instead.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 40 -obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_repair.tcl
 # Hold across the tiles' edges read 24.7 ps worse in flat timing than from
@@ -135,8 +131,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(EDV_CLUSTER_FLOW)/fastroute.tcl
 # 22 overflowing edges and thirty left 3 (runs/cluster-route-1.rst,
 # runs/cluster-route-3.rst), so fifty are allowed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Timing is repaired again on the global route's parasitics.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Timing is not repaired again at global routing, because the flow's hold
+# repair there has no iteration limit and stalls as it did after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and after a global route that ends with
 # overflow the repair left no routes behind (EST-0005, runs/cluster-route-1.rst).
 export SKIP_ANTENNA_REPAIR = 1

@@ -1,9 +1,10 @@
 # Before the clock tree
 
-# Clock wires are estimated on M5, the most resistive of the layers M4 to M7
-# that global routing gives them. Estimated on M7 and routed on any layer, a
-# leaf read 140 ps on the routed cluster (runs/signoff-cluster-2.rst).
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on M7, which carries the trunk along the strip.
+# On M5 the tree put trunk buffers at the die's north edge over the tiles,
+# out of the legalizer's reach (DPL-0036). Global routing keeps the clock on
+# M4 to M7.
+set_wire_rc -clock -layer M7
 
 # The tree builder would put the SRAMs on the tiles' macro tree. Their clock
 # pins are taken off the clock here and joined to the register tree after it
@@ -28,3 +29,17 @@ foreach inst [$block getInsts] {
 }
 close $out
 puts "Clock pins of $count SRAMs set aside"
+
+# The tree builder puts some trunk buffers at the die's north edge over the
+# tiles, about 40 um from the nearest row, beyond the legalizer's default
+# reach of 500 sites and 100 rows (DPL-0036 on clkbuf_3_*_clk_regs). The tree
+# step's legalization may move cells up to 100 um.
+if { [info commands ::edv_stock_detailed_placement] == {} } {
+  rename ::detailed_placement ::edv_stock_detailed_placement
+  proc ::detailed_placement { args } {
+    if { [lsearch -exact $args -max_displacement] < 0 } {
+      lappend args -max_displacement {100 100}
+    }
+    uplevel 1 [list ::edv_stock_detailed_placement {*}$args]
+  }
+}

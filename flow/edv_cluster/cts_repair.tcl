@@ -55,8 +55,11 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
 
 report_clock_latency
 
+# Hold repair at the 25 ps margin found 10,319 endpoints short and gained
+# nothing after about 1,600 iterations (TNS -21.8 ns, worst -83.2 ps at a
+# gather chain register), so it stops after 2,000 and the rest is listed.
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing_helper -hold -max_iterations 2000
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

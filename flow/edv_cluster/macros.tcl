@@ -95,6 +95,25 @@ foreach inst $tiles {
   }
 }
 
+# Plain channels
+# The channels between tile columns carry wires only, so soft blockages keep
+# the placer out of them.
+set tile_boxes {}
+foreach inst $tiles {
+  set box [$inst getBBox]
+  lappend tile_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+foreach west $tile_boxes {
+  lassign $west west_x0 west_y0 west_x1 west_y1
+  foreach east $tile_boxes {
+    lassign $east east_x0 east_y0 east_x1 east_y1
+    if { $east_y0 == $west_y0 && $east_x0 > $west_x1 && $east_x0 - $west_x1 < 2 * $gap } {
+      create_blockage -soft -region [list $west_x1 $west_y0 $east_x0 $west_y1]
+    }
+  }
+}
+
 # SRAMs
 # The six 256x128 stand upright across the middle channel in back-to-back
 # pairs, pins facing out: reference banks 0 and 1 west of the middle, 2 and 3
