@@ -505,7 +505,8 @@ time and its own clock buffer under the SDC's 5% derates.
 ``fabric_clk`` runs to the FIFO's read side and the output registers only.
 Once the tree is built the SDC is read again, so that the port budgets count
 from the tree's mean arrival, and timing is repaired. Clock wires are
-estimated on M5 in the tile and on M7 in the cluster.
+estimated on M5 in the tile and on M7 in the cluster, where global routing
+keeps the clock on M4 to M7.
 
 In the tile the tree runs under the tile clock gate and the eight stage
 gates, and hold is repaired with a 12 ps margin after the tree and again
@@ -515,7 +516,12 @@ tile reads hold inside the tiles 12 ps worse than the tile alone at FF
 tile path's hold by up to about 7 ps more after the repair at global route
 (``tile-route-4``), which the margin does not cover. After the functional
 repair, ``flow/edv_tile/shift_hold.tcl`` repairs hold in the shift mode on
-the paths from the scan ports, with a 15 ps margin, in a session of its own. ``4_clock_tree.rpt`` of each
+the paths from the scan ports, with a 15 ps margin, in a session of its own
+(``flow/common/shift_hold.tcl``). That session also splits the scan nets to
+at most 32 loads and holds every other net, since it is timed at the shift
+clock. The repair after the tree brings every stage register to 200 ps of
+setup slack on placement parasitics, so that the routed stages stay within
+the 120 ps balance (102.7 ps on ``tile-route-6``). ``4_clock_tree.rpt`` of each
 level lists the arrival at every sink group, written by
 ``flow/common/clock_report.tcl``. In the first cluster tree
 (``cluster-cts-1``) the SRAMs hung on the nearest ungated leaf and were about
@@ -573,3 +579,8 @@ mesh, fed at its M9 block pins. The 3% static drop budget for each rail is
 split into 1.0% inside the tile and 2.0% from the cluster's pins to the tile's
 pins, because the two drops add. The routed tile's drop of 0.79% (run
 ``signoff-tile-2``) set the tile's share. Each SRAM is counted at 3 mW.
+
+The SRAMs' own grids keep a halo of 0.5 um, inside the rows' 0.54 um, because
+the core grid places no via in a halo. With a 1.0 um halo the rows beside
+each SRAM were fed only from their ends, 35 um apart, and the routed cluster
+read 7.58% of drop there (``signoff-cluster-2``).
