@@ -42,9 +42,9 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - high
      - Every stage registers the next stage's ``Eq``, stage 7 prepares the
        next pass
-     - Routed tile at SS, setup +46.8 ps in signoff
-       (``runs/signoff-final.rst``). The stages' worst slacks spread over
-       130.7 ps against the 120 ps target (see ``signoff/pending``)
+     - Routed tile at SS (``runs/tile-route-6.rst``): the stages' worst
+       slacks spread over 102.7 ps against the 120 ps target
+       (``make stage-balance``)
    * - R5
      - Checkpoint rows went stale or leaked, and a threshold change judged
        earlier candidates
@@ -76,7 +76,9 @@ run exists and passes. Bench runs are the ``+test=`` names of
        ``scripts/check_floorplan.py``. After one detailed routing pass, most
        of the router's markers lie among the cells between the SRAMs
        (``runs/cluster-route-4.rst``; 26,141 markers after the one pass of
-       ``runs/cluster-route-5.rst``), so the centre is not yet shown to route
+       ``runs/cluster-route-5.rst``). ``runs/cluster-place-6.rst`` spreads
+       the centre's cells at a density of 0.35; the centre is not yet shown
+       to route
    * - R9
      - The tile area left out the scan flops
      - medium
