@@ -49,6 +49,10 @@ cluster-cts-4      clock tree   +0.56       0           -96.4   -         -     
 cluster-route-5    det. route   -           -           -       87        26,141  -              cluster-route-5.rst
 signoff-tile-2     final        +48.8       0           +4.9    -         0       5,604          signoff-tile-2.rst
 signoff-cluster-2  final        -192.2      see rec.    -183.1  -         -       7,069          signoff-cluster-2.rst
+tile-route-6       final        +44.2       0           +3.6    0         0       5,587          tile-route-6.rst
+tile-eco-3         ECO          stopped     -           -       -         1,477   -              tile-eco-3.rst
+cluster-place-6    placement    +73.2       0           -       82        -       -              cluster-place-6.rst
+cluster-cts-5      global rt.   -1.1        -           -86.2   157       -       -              cluster-cts-5.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -72,4 +76,9 @@ DRC figure is the router's count after its one pass, and
 so its figures are those of the earlier strip. ``cluster-place-2``, the first
 with 13 tiles, was stopped in global placement because it did not converge;
 ``cluster-place-3`` placed without the routability mode.
-
+``tile-route-6``'s timing figures are those of its whole signoff run, which
+failed on slew only; ``tile-eco-3``'s DRC figure is the router's count after
+the first pass of its second attempt, when it was stopped.
+``cluster-place-6``'s overflow is the place report's own global route, and
+``cluster-cts-5``'s the global route after 10 of its 50 rounds; its WNS and
+hold are the tree step's, on placement parasitics.

@@ -49,7 +49,7 @@ centre's cells between the SRAMs instead of three clumps. Global routing in
 ``place_report.tcl`` (its own ten rounds) left 82 overflowing edges: 62 in
 the centre, horizontal, between the checkpoint pair and the mask SRAMs above
 it (x 510 to 530 um, y 110 to 170 um), 17 over the west tiles' pin edges and
-3 in the middle channel. Placed setup at SS with ideal clocks is +73.2 ps.
+3 in the middle channel. Placed setup at SS with ideal clocks is +73.2 ps (worst endpoint of ``3_place_paths.rpt``).
 
 Scan enable
 -----------
