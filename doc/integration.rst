@@ -5,9 +5,10 @@ The cluster is one hardened partition, ``edv_cluster``, of 913.680 x
 211.680 um, with 13 hardened ``edv_tile`` instances and eight SRAMs inside.
 The accelerator places eight of them in its cluster column, each between the
 chaining cluster on its north edge and the traceback cluster on its south
-edge. The tile is signed off (``signoff-tile-2``) and the cluster is not
-(``signoff-cluster-2``), so the cluster's views below are good for
-floorplanning and early chip timing, and its open items are listed at the
+edge. Neither level is signed off: the tile's current database
+(``tile-route-6``) misses slew on 33 scan enable pins by up to 7 ps, and the
+cluster fails its run (``signoff-cluster-2``). The views below are good for
+floorplanning and early chip timing, and the open items are listed at the
 end. Every figure names the record in ``runs/`` of the run that made it.
 
 Pins
@@ -297,14 +298,13 @@ electrical      469 pins over 0.32 ns of slew, ``scan_en`` without a port buffer
 IR drop         7.58% on VDD against 2.0%                                                   ``signoff-cluster-2``
 GDS rules       1,354 markers in 405 of the die's 2,024 windows                             ``signoff-cluster-2``
 LVS             1,196 shorts, VDD to VSS among them                                         ``signoff-cluster-2``
-RTL comparison  704 of 8,491 registers differ or have no partner, cause not found           ``signoff-cluster-2``
-flat timing     fails on the cluster's own misses, tile hold -0.06 ps at FF                 ``signoff-cluster-2``
+RTL comparison  704 of 8,491 registers differ or unmatched; synthesis fixed, not rerun       ``signoff-cluster-2``
+flat timing     fails where the cluster fails; all 13 tiles searched, hold 5.0 ps worse     ``make flat-timing``
 ==============  ==========================================================================  =====================
 
-The tile passes its own signoff run, but two of the project's checks remain
-open on it, both on ``tile-route-5``. Its stage balance spreads 166.3 ps
-against 120 ps. ``make floorplan-final`` fails on it because the check
-judges utilization after the tree and repairs (67.8% against the
-floorplan's 58%) and counts the clones into the chains, which the check is
-to stop doing (``floorplan_final`` in ``signoff/pending``). Full scan does not reach the
-state of the tile's 403 flop clones (``scan_clones`` in ``signoff/pending``).
+The tile of ``tile-route-6`` passes every check of its own signoff run but
+slew, where 33 scan enable pins read up to 0.327 ns against 0.32 ns
+(``edv_tile:electrical`` in ``signoff/pending``). Its stage balance (102.7 ps),
+fanout (24), scan shift with the clones shadowing their originals, and
+``make floorplan-final`` pass. The earlier ``tile-route-5``, on which the
+figures above that name ``signoff-tile-2`` were taken, was signed off.
