@@ -84,8 +84,3 @@ set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks f
 set_max_delay 938 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
-# The scan enable's input delay on the other clock is not a crossing: each
-# clock's flops take scan_en under that clock's own 2 ns budget above, so the
-# crossing bound does not apply to it.
-set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-set_false_path -setup -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks clk]

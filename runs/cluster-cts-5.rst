@@ -66,13 +66,18 @@ FIFO's SE pins:
                           938.000  938.000   max_delay
                                   -3337.889   slack (VIOLATED)
 
-The path falls under the shift SDC's crossing bound between the clocks,
-because ``scan_en`` carries an input delay on each clock. Each clock's flops
-take it under their own clock's 2 ns budget, so a false path through
-``scan_en`` between the clocks now keeps the bound off it. With that, shift
-setup on this database reads +532.3 ps (a scratch session with placement
-parasitics). The -5.71 ns of ``signoff-cluster-2`` ran through the same bound,
-on the chain of slew buffers that ``cluster-place-6`` replaced by a tree.
+The path falls under the shift SDC's crossing bound between the clocks
+(one compute period), because ``scan_en`` carries a 2 ns input delay on each
+clock. Two fixes were tried in the SDC and judged with ``signoff run --early``
+on this build's netlist. A false path through ``scan_en`` between the clocks
+left those paths without a bound (``constrained`` fails: "no bound on the
+paths to ... SE"), and a bound of one shift period broke the specification's
+limit on ``set_max_delay`` (``sdc``: "10 (at most 0.938)"). The SDC is back
+as it was, so the miss stays open: the scan enable needs a budget and tree
+that reach the other clock's flops within 938 ps. The -5.71 ns of
+``signoff-cluster-2`` ran through the same bound, on the chain of slew
+buffers that ``cluster-place-6`` replaced by a tree (1.25 ns from the port
+to the farthest SE pin on placement parasitics).
 
 Hold
 ----

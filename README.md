@@ -40,7 +40,8 @@ the run that made it. Neither level is signed off at that commit.
   ([cluster-place-6](runs/cluster-place-6.rst),
   [cluster-cts-5](runs/cluster-cts-5.rst)): register names for the RTL
   comparison, the centre's density, the SRAM grid halo behind the IR drop,
-  the scan enable's tree and its shift constraint. Hold after the tree is
+  and the scan enable's tree. The scan enable's shift setup miss comes from
+  the 938 ps crossing bound between the clocks and is still open. Hold after the tree is
   still short by up to 86 ps on a 25 ps margin, and the cluster has not been
   routed again. Every open item is in [signoff/pending](signoff/pending) with
   its figure.
@@ -54,7 +55,7 @@ The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 | tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +44.2 ps, extracted | [tile-route-6](runs/tile-route-6.rst) |
 | tile hold at SS and FF | no miss | +3.6 ps at FF, +25.7 ps at SS; shift +25.7 ps | [tile-route-6](runs/tile-route-6.rst) |
 | tile slew | 0.32 ns | 0.327 ns on 33 scan enable pins (open) | [tile-route-6](runs/tile-route-6.rst) |
-| cluster setup at SS | no miss | -192.2 ps func, shift -5.71 ns (routed, old scripts); after the new tree -1.1 ps func, shift +532 ps | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-5](runs/cluster-cts-5.rst) |
+| cluster setup at SS | no miss | -192.2 ps func, shift -5.71 ns (routed, old scripts); after the new tree -1.1 ps func, shift -3.4 ns on the same crossing bound | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-5](runs/cluster-cts-5.rst) |
 | cluster hold at SS and FF | no miss | -183.1 ps at FF (routed, old scripts); -86.2 ps after the new tree | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-5](runs/cluster-cts-5.rst) |
 | uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-2](runs/signoff-tile-2.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
 | port-register skew | 5% of the period, 46.9 ps | tile 31.9 ps; cluster 106.9 ps at SS (open) | [tile-route-6](runs/tile-route-6.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
