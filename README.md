@@ -21,7 +21,7 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The flow scripts are those of commit `5c68da1`, and each figure below names
+The flow scripts are those of commit `a289fd5`, and each figure below names
 the run that made it. Neither level is signed off at that commit.
 
 - **Tile.** `tile-route-6` brought the stage balance within its target
