@@ -52,7 +52,7 @@ signoff-cluster-2  final        -192.2      see rec.    -183.1  -         -     
 tile-route-6       final        +44.2       0           +3.6    0         0       5,587          tile-route-6.rst
 tile-eco-3         ECO          stopped     -           -       -         1,477   -              tile-eco-3.rst
 cluster-place-6    placement    +73.2       0           -       82        -       -              cluster-place-6.rst
-cluster-cts-5      global rt.   -1.1        -           -86.2   157       -       -              cluster-cts-5.rst
+cluster-cts-5      global rt.   -1.1        -           -86.2   143       -       -              cluster-cts-5.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -80,5 +80,5 @@ with 13 tiles, was stopped in global placement because it did not converge;
 failed on slew only; ``tile-eco-3``'s DRC figure is the router's count after
 the first pass of its second attempt, when it was stopped.
 ``cluster-place-6``'s overflow is the place report's own global route, and
-``cluster-cts-5``'s the global route after 10 of its 50 rounds; its WNS and
+``cluster-cts-5``'s the global route after 20 of its 50 rounds; its WNS and
 hold are the tree step's, on placement parasitics.

@@ -107,11 +107,12 @@ middle channel, horizontal                     7
 centre, horizontal                             2
 =============================================  ========
 
-The centre, where the place report's own route had left 62 edges, is almost
-clear. The rest lie in the gcell rows of the tiles' first M6 strap pair
+After 20 rounds (``congestion-20.rpt``) 143 edges were left, 142 of them
+vertical over the tiles and one in the middle channel, and none in the
+centre, where the place report's own route had left 62. The rest lie in the gcell rows of the tiles' first M6 strap pair
 (y = 119.13 um in the north row, 91.77 um in the south row, 2.2 um inside the
 pin edges, 93 of them at x = 150 to 200 um), where global routing gives the
 vertical layers no capacity at all, on the gather and feeder nets that enter
 the tiles' pins. That is the cause found in ``cluster-route-3``, still
-unresolved. The route had not finished its 50 rounds when this record was
-written, and no detailed route was started.
+unresolved. The route was stopped in its 21st round, and no detailed route was
+started.

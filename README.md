@@ -73,7 +73,7 @@ The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 | DRC | no violation | tile 0; cluster 1,354 markers (open) | [tile-route-6](runs/tile-route-6.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
 | LVS | no class beyond a stock block's | tile pass; cluster 1,196 shorts (open) | [tile-route-6](runs/tile-route-6.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
-| global route overflow | none | tile 0; cluster 157 edges after 10 rounds, 167 of them over the tiles' pin edges (open) | [tile-route-6](runs/tile-route-6.rst), [cluster-cts-5](runs/cluster-cts-5.rst) |
+| global route overflow | none | tile 0; cluster 143 edges after 20 rounds, 142 over the tiles' pin edges and none in the centre (open) | [tile-route-6](runs/tile-route-6.rst), [cluster-cts-5](runs/cluster-cts-5.rst) |
 | flat timing | as each level alone | every tile instance searched; inside-tile hold 5.0 ps worse flat, within the 12 ps margin; fails where the cluster fails | `make flat-timing` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
