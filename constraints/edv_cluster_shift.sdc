@@ -7,8 +7,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# fabric_clk
-create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+# fabric_clk. In shift the tester drives both clock ports from one 100 MHz
+# source, in phase (doc/integration.rst), so fabric_clk is timed as a copy of
+# clk: the scan enable, which both clocks' flops take, then reaches them in
+# one clock family and is held to its port budget on both.
+create_generated_clock -name fabric_clk -source [get_ports clk] -divide_by 1 [get_ports fabric_clk]
 set_clock_uncertainty -setup 38 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
@@ -76,11 +79,5 @@ set_input_delay -min 0 {*}$fabric_clock [get_ports scan_en] -add_delay
 set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fabric_rst_n}]
 
-# clock crossings
-# The result FIFO's Gray pointers, realign handshake and entries cross
-# between the clocks. They keep the functional bound of one compute period and
-# have no hold check.
-set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fabric_clk]
-set_max_delay 938 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
+# In shift the paths between clk and fabric_clk are timed as paths of one
+# clock, at the shift period, with hold.

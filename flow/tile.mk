@@ -51,11 +51,13 @@ edv_tile-final:
 # report and GDS again from the ECO's database. Slew is repaired with a 10%
 # margin, because signoff's extraction read the scan enable's leaf pins up to
 # 7 ps over the 0.32 ns limit where the flow's own SPEF read them under it
-# (tile-route-6).
+# (tile-route-6). Hold is repaired to zero slack here, not to the flow's
+# 12 ps margin: with the margin the ECO added 242 hold buffers on paths that
+# signoff already passed, and their routing did not converge (tile-eco-3).
 edv_tile-eco:
 	test -f $(EDV_TILE_RESULTS)/6_final.odb
 	$(EDV_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_tile_shift.sdc SLEW_MARGIN=10
+		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_tile_shift.sdc SLEW_MARGIN=10 HOLD_SLACK_MARGIN=0
 	$(EDV_TILE_ORFS) do-6_final.sdc do-6_report do-gds
 
 # One openroad session a corner, since with several corners loaded every

@@ -53,8 +53,12 @@ if { $corner != "slow" } {
   exit
 }
 
-# The cluster routes over the tile on M6, so M6 is blocked only on the
-# straps. The signal layers are blocked over the whole die.
+# The cluster routes over the tile on M6 and M7. The signal layers are
+# blocked over the whole die. M6 carries only the supply straps, which the
+# VDD and VSS pins already give, so M6 gets no obstruction: global routing
+# merges a macro's obstructions on a layer, and with the straps as M6
+# obstructions it took all M7 capacity in the gcell rows of the straps, so
+# that no wire could reach M6 between them (runs/cluster-grt-2.rst).
 set lef_file $out_dir/edv_tile.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
@@ -70,21 +74,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
   if { [$layer getName] == $::env(MAX_ROUTING_LAYER) } {
     break
-  }
-}
-set strap_rects {}
-foreach net [$block getNets] {
-  if { [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if { ![$box isVia] && [[$box getTechLayer] getName] == "M6" } {
-        lappend strap_rects [format "%.3f %.3f %.3f %.3f" \
-          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-      }
-    }
   }
 }
 
@@ -110,12 +99,47 @@ dict for {layer rects} $kept {
 foreach layer $signal_layers {
   lappend obs "    LAYER $layer ;" "     RECT  $die_rect ;"
 }
-lappend obs "    LAYER M6 ;"
-foreach rect [lsort -unique $strap_rects] {
-  lappend obs "     RECT  $rect ;"
-}
 set lines [concat [lrange $lines 0 $obs_start-1] $obs [lrange $lines $obs_end end]]
 set lef [open $lef_file w]
 puts -nonewline $lef [join $lines "\n"]
 close $lef
-puts "LEF in $lef_file: $signal_layers blocked, M6 on [llength [lsort -unique $strap_rects]] straps"
+
+# Every M6 shape of the tile must be a supply pin shape, since M6 has no
+# obstruction.
+set supply_m6 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] == "M6" } {
+        incr supply_m6
+      }
+    }
+  }
+}
+set pin_m6 0
+set pin_layer ""
+foreach line $lines {
+  if { [regexp {^\s*PIN (\S+)} $line -> pin] } {
+    set in_pin $pin
+  }
+  if { [regexp {^\s*LAYER (\S+) ;} $line -> layer] } {
+    set pin_layer $layer
+  }
+  if { [info exists in_pin] && $in_pin in {VDD VSS} && $pin_layer == "M6" && [string match "*RECT*" $line] } {
+    incr pin_m6
+  }
+  if { [regexp {^\s*END (\S+)} $line -> name] && [info exists in_pin] && $name == $in_pin } {
+    unset in_pin
+  }
+}
+# Signal wires stay below M6, so the LEF needs no M6 obstruction for them.
+if { "M6" in $signal_layers } {
+  error "abstract: signal routing reaches M6 ($::env(MAX_ROUTING_LAYER)), which the LEF would not block"
+}
+if { $pin_m6 < $supply_m6 } {
+  error "abstract: $supply_m6 M6 supply straps but only $pin_m6 M6 supply pin shapes"
+}
+puts "LEF in $lef_file: $signal_layers blocked, M6 open but for $pin_m6 supply pin shapes"
