@@ -51,8 +51,14 @@ port                y (um)     ``func``    ``shift``   uncertainty    reaches
 ``scan_en``         100.048    0           1           -              every scan flop and clock gate
 ==================  =========  ==========  ==========  =============  ================================
 
-Uncertainty is given for setup and hold. The two clocks are asynchronous,
-and the crossings between them are bounded to 938 ps with no hold check.
+Uncertainty is given for setup and hold. In ``func`` the two clocks are
+asynchronous, and the crossings between them are bounded to 938 ps with no
+hold check. In ``shift`` the tester drives both clock pins from one 100 MHz
+source, in phase: ``edv_cluster_shift.sdc`` creates ``fabric_clk`` as a copy
+of ``clk``, so that ``scan_en``, which the flops of both clocks take, is held
+to its 2 ns budget on both, and paths between the clocks are timed for setup
+and hold at the shift period. A tester that shifts the two clocks apart must
+first time that case again.
 The cluster's timing views carry its insertion delay. ``clk`` reaches the
 port registers 1.038 ns after the pin on average at SS, with a spread of
 106.9 ps (``signoff-cluster-2``). Inside each tile its own tree adds 369.0

@@ -38,13 +38,13 @@ edv_cluster-place:
 
 # As at the tile, the scan nets are split and shift-mode hold from the scan
 # ports is repaired in a session of its own after the tree step, here with
-# the top's 25 ps hold margin.
+# the top's 10 ps hold margin.
 edv_cluster-cts:
 	test -f $(EDV_CLUSTER_RESULTS)/3_place.odb
 	$(EDV_CLUSTER_ORFS) clean_cts
 	$(EDV_CLUSTER_ORFS) do-cts
 	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
-		EDV_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_SHIFT_HOLD_MARGIN=25
+		EDV_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_SHIFT_HOLD_MARGIN=10
 
 edv_cluster-route:
 	test -f $(EDV_CLUSTER_RESULTS)/4_cts.odb

@@ -150,6 +150,14 @@ while { 1 } {
 if { ![design_is_routed] } {
   error "ECO: unrouted nets after detailed routing"
 }
+# The router ends after its last pass with whatever markers are left: any
+# left fails the ECO (tile-eco-4 ended with 246 and wrote its database).
+set drc_stream [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $drc_stream]]
+close $drc_stream
+if { $markers > 0 } {
+  error "ECO: $markers routing rule markers left after detailed routing"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

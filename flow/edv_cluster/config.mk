@@ -112,10 +112,14 @@ export PRE_RESIZE_TCL = $(EDV_CLUSTER_FLOW)/scan_enable.tcl
 export PRE_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_repair.tcl
-# Hold across the tiles' edges read 24.7 ps worse in flat timing than from
-# the tiles' views (runs/signoff-cluster-2.rst), so the top repairs hold with
-# that much margin.
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired with a 10 ps margin. The 24.7 ps by which flat timing read
+# hold across the tiles' edges worse than the tiles' views did
+# (runs/signoff-cluster-2.rst) came from views written with the clock port's
+# driving cell in every arc; without it the flat loss is 5.0 ps
+# (flat-timing on tile-route-6). At 25 ps the repair counted 9,224
+# endpoints, nearly every D and SI pin of the top, since a register's direct
+# link to its neighbour has about 20 ps of hold slack at FF (cluster-cts-8).
+export HOLD_SLACK_MARGIN = 10
 
 # routing and final
 # The platform gives M8 and M9 no resistance, which stops the final report's

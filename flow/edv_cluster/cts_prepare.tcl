@@ -6,29 +6,37 @@
 # M4 to M7.
 set_wire_rc -clock -layer M7
 
-# The tree builder would put the SRAMs on the tiles' macro tree. Their clock
-# pins are taken off the clock here and joined to the register tree after it
-# is built (cts_repair.tcl), so that they are clocked with the flops they talk
-# to. The nets are kept by name in a file, since the next step is a new
-# session.
+# The tree builder would put the SRAMs and the tiles on a macro tree of its
+# own, which parts from the register tree at the root. Their clock pins are
+# taken off the clock here and joined to the register tree after it is built
+# (cts_repair.tcl), so that they are clocked with the flops they talk to. The
+# nets are kept by name in a file each, since the next step is a new session.
 set block [ord::get_db_block]
-set out [open $::env(RESULTS_DIR)/sram_clocks.txt w]
-set count 0
-foreach inst [$block getInsts] {
-  if { ![string match fakeram* [[$inst getMaster] getName]] } {
-    continue
+foreach { kind pattern file_name } {
+  SRAMs fakeram* sram_clocks.txt
+  tiles edv_tile tile_clocks.txt
+} {
+  set out [open $::env(RESULTS_DIR)/$file_name w]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { ![string match $pattern [[$inst getMaster] getName]] } {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if { $net == "NULL" } {
+      error "cts_prepare: [$inst getName] has no clock"
+    }
+    puts $out "[$inst getName] [$net getName]"
+    $pin disconnect
+    incr count
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if { $net == "NULL" } {
-    error "cts_prepare: [$inst getName] has no clock"
+  close $out
+  if { $count == 0 } {
+    error "cts_prepare: no $kind found"
   }
-  puts $out "[$inst getName] [$net getName]"
-  $pin disconnect
-  incr count
+  puts "Clock pins of $count $kind set aside"
 }
-close $out
-puts "Clock pins of $count SRAMs set aside"
 
 # The tree builder puts some trunk buffers at the die's north edge over the
 # tiles, about 40 um from the nearest row, beyond the legalizer's default

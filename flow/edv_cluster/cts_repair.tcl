@@ -1,9 +1,13 @@
 # After the clock tree: SRAM clocks, latency, timing repair
 
 set block [ord::get_db_block]
-set stream [open $::env(RESULTS_DIR)/sram_clocks.txt]
-set entries [split [string trim [read $stream]] "\n"]
-close $stream
+proc cr_read_entries { file_name } {
+  set stream [open $::env(RESULTS_DIR)/$file_name]
+  set entries [split [string trim [read $stream]] "\n"]
+  close $stream
+  return $entries
+}
+set entries [cr_read_entries sram_clocks.txt]
 
 # SRAM clocks onto their writers' gate input, or else onto the register-tree
 # nets 70 ps ahead of their earliest writers' clock arrival at FF: 20 ps for
@@ -13,6 +17,71 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(EDV_ROOT)/flow/edv_cluster/sram_clocks.tcl
 attach_sram_clocks $entries BUFx12f_ASAP7_75t_L 70 60
+
+# Tile clocks from a trunk of their own, with the tile's own insertion from
+# its views and 20 ps for the tile's own buffer (tile_clocks.tcl).
+source $::env(EDV_ROOT)/flow/edv_cluster/tile_clocks.tcl
+set tile_insertion_early [tc_lib_insertion $::env(EDV_TILE_ABSTRACT)/edv_tile_fast.lib clk]
+set tile_insertion_late [tc_lib_insertion $::env(EDV_TILE_ABSTRACT)/edv_tile_slow.lib clk]
+puts [format "Tile insertion %.1f ps at FF, %.1f ps at SS" $tile_insertion_early $tile_insertion_late]
+set tile_entries [cr_read_entries tile_clocks.txt]
+set tile_root [lindex [split [lindex $tile_entries 0] " "] 1]
+# one repeater at the west end and one at each tile column, on the middle
+# channel's centre line
+set trunk_xs [list 20.0]
+foreach entry $tile_entries {
+  set inst [$block findInst [lindex [split $entry " "] 0]]
+  set pin_box [[$inst findITerm clk] getBBox]
+  lappend trunk_xs [ord::dbu_to_microns [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
+}
+set trunk_xs [lsort -real -unique $trunk_xs]
+# a repeater every 150 um at most, across the centre too
+set spaced {}
+set last {}
+foreach x $trunk_xs {
+  if { $last != {} && $x - $last > 150.0 } {
+    set parts [expr { int(ceil(($x - $last) / 150.0)) }]
+    for { set k 1 } { $k < $parts } { incr k } {
+      lappend spaced [expr { $last + ($x - $last) * $k / $parts }]
+    }
+  }
+  lappend spaced $x
+  set last $x
+}
+set trunk_xs $spaced
+set trunk [build_tile_trunk $tile_root BUFx12f_ASAP7_75t_L 105.84 $trunk_xs]
+estimate_parasitics -placement
+set tiles [attach_tile_clocks $tile_entries clk BUFx12f_ASAP7_75t_L \
+  $tile_insertion_early $tile_insertion_late 20 40 $trunk]
+puts "Clock pins of $tiles tiles on the tile trunk ([llength $trunk_xs] repeaters)"
+# The trunk reaches the east tiles about 110 ps later than they want at FF
+# (cluster-cts-7), so the register tree starts behind a delay chain that
+# takes its registers as much later: about 10 ps a buffer at FF.
+set first_trunk [$block findInst tile_trunk_1]
+set root_delay 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  estimate_parasitics -placement
+  set latest [tc_latest_tile clk]
+  puts [format "Latest tile pin %.1f ps behind its wanted arrival at FF, %d buffers on the register tree's root" \
+    $latest $root_delay]
+  if { $latest <= 10.0 } {
+    break
+  }
+  set more [expr { int(ceil(($latest + 10.0) / 10.0)) }]
+  tc_delay_register_tree $tile_root $first_trunk BUFx2_ASAP7_75t_L $more
+  incr root_delay $more
+}
+# The SRAMs' taps are the writers' clock gate inputs or leaf nets ahead of
+# them, up to 230 ps ahead of the writers' mean at SS, which cost 201 ps of
+# setup on their inputs (cluster-cts-8). They get delay chains too, to 40 ps
+# ahead of their writers' mean at FF.
+set ::sram_tune_lead 40
+dict for { key record } $::sram_clock_branches {
+  lset record 4 $::sram_tune_lead
+  lset record 5 $::sram_tune_lead
+  dict set ::tile_clock_branches $key $record
+}
+puts "Tile and SRAM clock delay buffers: [tune_tile_clocks clk BUFx2_ASAP7_75t_L 10 5]"
 detailed_placement
 
 # The port budgets count from the clocks' mean arrival at the registers,
@@ -46,6 +115,12 @@ repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
+# Port registers near their clock's mean arrival (port_clocks.tcl): the
+# specification's window is 46.9 ps for clk; 35 ps leaves room for routing.
+source $::env(EDV_ROOT)/flow/edv_cluster/port_clocks.tcl
+align_port_registers {clk fabric_clk} 35 40 4
+estimate_parasitics -placement
+
 source $::env(EDV_ROOT)/flow/common/clock_report.tcl
 write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
   tiles edv_tile
@@ -55,9 +130,8 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
 
 report_clock_latency
 
-# Hold repair at the 25 ps margin found 10,319 endpoints short and gained
-# nothing after about 1,600 iterations (TNS -21.8 ns, worst -83.2 ps at a
-# gather chain register), so it stops after 2,000 and the rest is listed.
+# Hold repair gained nothing after about 1,600 iterations on the stalled
+# endpoints of cluster-cts-5, so it is given 2,000.
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 2000
 detailed_placement

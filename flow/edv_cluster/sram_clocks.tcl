@@ -57,6 +57,10 @@ proc sc_fanin_flops { net depth } {
         lappend flops $inst
         continue
       }
+      # a macro's outputs come from its own registers
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
       foreach input [$inst getITerms] {
         if { [$input isInputSignal] && [$input getNet] != "NULL" } {
           lappend next [$input getNet]
@@ -69,6 +73,7 @@ proc sc_fanin_flops { net depth } {
 }
 
 set ::sram_clock_buffers 0
+set ::sram_clock_branches [dict create]
 
 proc sc_is_flop { inst } {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
@@ -84,6 +89,44 @@ proc sc_arrivals { pin_name } {
   return [list $early $late]
 }
 
+# Nets of the ungated register tree under a root net, each with the early
+# (FF) and late (SS) arrival at its driver's output and the driver's place
+proc sc_register_tree_nets { root_name } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if { ![sc_is_flop $inst] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set chain [list $net]
+    set driver [sc_driver $net]
+    while { $driver != {} && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      set net [[[$driver getInst] findITerm A] getNet]
+      lappend chain $net
+      set driver [sc_driver $net]
+    }
+    if { $driver != {} || [$net getName] != $root_name } {
+      continue
+    }
+    foreach tree_net [lrange $chain 0 end-1] {
+      dict set nets [$tree_net getName] $tree_net
+    }
+  }
+  set list {}
+  foreach tree_net [dict values $nets] {
+    set buffer [[sc_driver $tree_net] getInst]
+    lassign [$buffer getLocation] x y
+    lappend list [list $tree_net {*}[sc_arrivals [$buffer getName]/Y] $x $y]
+  }
+  return $list
+}
+
 # entries: list of "instance root_net" lines written by cts_prepare.tcl.
 # lead: how far (ps) the net should be ahead of the SRAM's earliest writer:
 # the SRAM's own buffer, its hold time and the clock derates of the SDC
@@ -94,46 +137,12 @@ proc attach_sram_clocks { entries buffer_cell lead reach } {
   set block [ord::get_db_block]
   set reach_dbu [ord::microns_to_dbu $reach]
 
-  # Nets of the ungated register tree of each root, with the early (FF) and
-  # late (SS) arrival at their driver's output and its place
   set candidates [dict create]
   foreach entry $entries {
     lassign [split $entry " "] inst_name root_name
-    if { [dict exists $candidates $root_name] } {
-      continue
+    if { ![dict exists $candidates $root_name] } {
+      dict set candidates $root_name [sc_register_tree_nets $root_name]
     }
-    set nets [dict create]
-    set seen [dict create]
-    foreach inst [$block getInsts] {
-      if { ![sc_is_flop $inst] } {
-        continue
-      }
-      set net [[$inst findITerm CLK] getNet]
-      if { $net == "NULL" || [dict exists $seen [$net getName]] } {
-        continue
-      }
-      dict set seen [$net getName] 1
-      set chain [list $net]
-      set driver [sc_driver $net]
-      while { $driver != {} && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-        set net [[[$driver getInst] findITerm A] getNet]
-        lappend chain $net
-        set driver [sc_driver $net]
-      }
-      if { $driver != {} || [$net getName] != $root_name } {
-        continue
-      }
-      foreach tree_net [lrange $chain 0 end-1] {
-        dict set nets [$tree_net getName] $tree_net
-      }
-    }
-    set list {}
-    foreach tree_net [dict values $nets] {
-      set buffer [[sc_driver $tree_net] getInst]
-      lassign [$buffer getLocation] x y
-      lappend list [list $tree_net {*}[sc_arrivals [$buffer getName]/Y] $x $y]
-    }
-    dict set candidates $root_name $list
   }
 
   foreach entry $entries {
@@ -247,6 +256,9 @@ proc attach_sram_clocks { entries buffer_cell lead reach } {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffer_net
     $clk_pin connect $buffer_net
+    # kept for a delay chain to the writers' mean arrival (tile_clocks.tcl)
+    dict set ::sram_clock_branches s$::sram_clock_buffers [list $inst_name [$net getName] \
+      $buffer {} $lead $lead $bx $by [dict keys $writers]]
     puts [format "SRAM %s on %s (%.1f/%.1f ps at FF/SS) for %d writers from %.1f/%.1f ps, buffer at (%.2f, %.2f)" \
       $inst_name [$net getName] $early $late $count [expr { $want_early + $lead }] \
       [expr { $want_late + $lead }] [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
