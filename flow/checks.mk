@@ -18,7 +18,6 @@ edv_tile-all:
 	$(MAKE) edv_tile-cts
 	$(MAKE) edv_tile-route
 	$(MAKE) edv_tile-final
-	$(MAKE) edv_tile-eco
 	$(MAKE) edv_tile-abstract
 
 edv_cluster-all:
