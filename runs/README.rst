@@ -53,6 +53,13 @@ tile-route-6       final        +44.2       0           +3.6    0         0     
 tile-eco-3         ECO          stopped     -           -       -         1,477   -              tile-eco-3.rst
 cluster-place-6    placement    +73.2       0           -       82        -       -              cluster-place-6.rst
 cluster-cts-5      global rt.   -1.1        -           -86.2   143       -       -              cluster-cts-5.rst
+cluster-grt-2      global rt.   -           -           -       0 on M7   -       -              cluster-grt-2.rst
+cluster-place-7    placement    +16.3       -           -       52        -       -              cluster-place-7.rst
+cluster-cts-6      clock tree   -155        -           -       -         -       -              cluster-cts-9.rst
+cluster-cts-7      clock tree   stopped     -           -       -         -       -              cluster-cts-9.rst
+cluster-cts-8      clock tree   stopped     -           -128.7  -         -       -              cluster-cts-9.rst
+cluster-cts-9      clock tree   +2.12       -           -68.1   -         -       -              cluster-cts-9.rst
+tile-eco-4         ECO          -           -           -       -         246     -              tile-eco-4.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -82,3 +89,12 @@ the first pass of its second attempt, when it was stopped.
 ``cluster-place-6``'s overflow is the place report's own global route, and
 ``cluster-cts-5``'s the global route after 20 of its 50 rounds; its WNS and
 hold are the tree step's, on placement parasitics.
+``cluster-grt-2`` is a set of first global routes on ``cluster-cts-5``'s
+database with three tile abstracts; its figure is M7 overflow after the first
+route without the M6 obstructions. ``cluster-place-7``'s overflow is the
+place report's own global route. ``cluster-cts-6`` to ``cluster-cts-8`` were
+stopped in or after the tree step; ``cluster-cts-6``'s WNS is setup after the
+tree, and ``cluster-cts-8``'s hold the repair's start at a 25 ps margin.
+``cluster-cts-9``'s figures are the tree step's after repair, on placement
+parasitics. ``tile-eco-4``'s DRC figure is the router's after its second
+attempt; its database is not used.
