@@ -74,3 +74,24 @@ proc repair_scan_nets { max_fanout } {
   # no fanout limit for the rest of the session
   set_max_fanout 100000 [current_design]
 }
+
+# Worst slew on the SE pins at the session's parasitics, in ps (the STA's
+# user units), for the record: the figure to set against signoff's on the
+# routed database.
+proc report_scan_net_slew { } {
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  foreach pin [get_pins -hierarchical */SE] {
+    incr count
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if { $count == 0 } {
+    error "report_scan_net_slew: no SE pins found"
+  }
+  puts "Scan enable slew: $count SE pins, worst [format %.1f $worst] ps at $worst_pin"
+}

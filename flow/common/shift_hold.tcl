@@ -43,8 +43,25 @@ report_worst_slack -min
 # Functional nets are held, because the split is timed at the shift clock.
 # On tile-route-5 it had put BUFx2 buffers with 32 loads into stage 6 and 7
 # paths, 124 and 104 ps each on the routed tile.
+#
+# The split repairs slew with a margin of its own (EDV_SCAN_SLEW_MARGIN, in
+# percent, 20 unless set). The functional SDC holds scan_en constant, so no
+# later repair in the flow sees these nets: on tile-route-6 signoff read 33
+# SE pins at up to 0.327 ns against the 0.32 ns limit, where this session's
+# placement estimate had kept them under it, and the routed-database ECO at
+# a 10% margin found 19 such nets on the flow's own SPEF (tile-eco-3).
 source $::env(EDV_ROOT)/flow/common/scan_nets.tcl
+report_scan_net_slew
+set scan_slew_margin [expr { [info exists ::env(EDV_SCAN_SLEW_MARGIN)] ? $::env(EDV_SCAN_SLEW_MARGIN) : 20 }]
+set flow_slew_margin [expr { [info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : "" }]
+set ::env(SLEW_MARGIN) $scan_slew_margin
 repair_scan_nets 32
+if { $flow_slew_margin == "" } {
+  unset ::env(SLEW_MARGIN)
+} else {
+  set ::env(SLEW_MARGIN) $flow_slew_margin
+}
+report_scan_net_slew
 detailed_placement
 estimate_parasitics -placement
 
