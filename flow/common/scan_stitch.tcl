@@ -275,29 +275,38 @@ proc write_chain_list { file_name first_port chains } {
 }
 
 # The scan pin that a net feeds, through buffers. Buffers on the way are
-# collected in the list that buffers_name names.
-proc next_scan_pin { net buffers_name } {
+# collected in the list that buffers_name names. A flop's output can drive
+# its functional loads and the next SI through buffers of one repaired tree,
+# so every buffer branch is searched, to a depth of 16.
+proc next_scan_pin { net buffers_name { depth 0 } } {
   upvar $buffers_name buffers
-  for { set depth 0 } { $depth < 16 } { incr depth } {
-    set next {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if { $pin == "SI" && ![regexp {_clone[0-9]+$} [$inst getName]] } {
-        return $iterm
-      }
-      if { [string match *_scan_out [$inst getName]] } {
-        return $iterm
-      }
-      if { $pin == "A" && [string match BUF* [[$inst getMaster] getName]] } {
-        set next $inst
-      }
+  if { $depth >= 16 } {
+    return {}
+  }
+  set branches {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { $pin == "SI" && ![regexp {_clone[0-9]+$} [$inst getName]] } {
+      return $iterm
     }
-    if { $next == {} } {
-      return {}
+    if { [string match *_scan_out [$inst getName]] } {
+      return $iterm
     }
-    lappend buffers $next
-    set net [[$next findITerm Y] getNet]
+    if { $pin == "A" && [string match BUF* [[$inst getMaster] getName]] } {
+      lappend branches $inst
+    }
+  }
+  foreach branch $branches {
+    set path {}
+    set found [next_scan_pin [[$branch findITerm Y] getNet] path [expr { $depth + 1 }]]
+    if { $found != {} } {
+      lappend buffers $branch
+      foreach inst $path {
+        lappend buffers $inst
+      }
+      return $found
+    }
   }
   return {}
 }

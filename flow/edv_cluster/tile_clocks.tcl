@@ -307,9 +307,17 @@ proc tc_delay_register_tree { root_name trunk_input cell count } {
   }
   set net $root
   set first {}
-  for { set k 1 } { $k <= $count } { incr k } {
+  # names go on from an earlier call's chain
+  set k0 0
+  while { [$block findInst clk_regs_delay_[expr { $k0 + 1 }]] != "NULL" } {
+    incr k0
+  }
+  for { set k [expr { $k0 + 1 }] } { $k <= $k0 + $count } { incr k } {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_regs_delay_$k]
     set out_net [odb::dbNet_create $block clk_regs_delay_$k]
+    if { $buffer == "NULL" || $out_net == "NULL" } {
+      error "tc_delay_register_tree: clk_regs_delay_$k exists already"
+    }
     $out_net setSigType CLOCK
     if { $first == {} } {
       set first [lindex $loads 0]
