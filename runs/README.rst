@@ -60,6 +60,7 @@ cluster-cts-7      clock tree   stopped     -           -       -         -     
 cluster-cts-8      clock tree   stopped     -           -128.7  -         -       -              cluster-cts-9.rst
 cluster-cts-9      clock tree   +2.12       -           -68.1   -         -       -              cluster-cts-9.rst
 tile-eco-4         ECO          -           -           -       -         246     -              tile-eco-4.rst
+tile-route-7       final        +52.5       0           +4.7    0         0       5,591          tile-route-7.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -98,3 +99,5 @@ tree, and ``cluster-cts-8``'s hold the repair's start at a 25 ps margin.
 ``cluster-cts-9``'s figures are the tree step's after repair, on placement
 parasitics. ``tile-eco-4``'s DRC figure is the router's after its second
 attempt; its database is not used.
+``tile-route-7``'s timing figures are those of its whole signoff run, which
+passes (SIGNOFF PASS).

@@ -131,9 +131,22 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt {clk fabric_clk} {
 report_clock_latency
 
 # Hold repair gained nothing after about 1,600 iterations on the stalled
-# endpoints of cluster-cts-5, so it is given 2,000.
+# endpoints of cluster-cts-5, so it is given 2,000. On cluster-cts-10 it
+# stalled at -47.8 ps on one scan input's first SI for its last 200
+# iterations, while a new call on the database it wrote mended that path at
+# once and went on to -21.9 ps. The repair is called again while a call
+# gains at least 1 ps, up to 4 calls.
 repair_timing_helper -setup
-repair_timing_helper -hold -max_iterations 2000
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+for { set call 1 } { $call <= 4 } { incr call } {
+  repair_timing_helper -hold -max_iterations 2000
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "Hold repair call %d: worst hold slack %.2f to %.2f ps" $call $hold_before $hold_after]
+  if { $hold_after >= $::env(HOLD_SLACK_MARGIN) || $hold_after < $hold_before + 1.0 } {
+    break
+  }
+  set hold_before $hold_after
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
