@@ -61,6 +61,9 @@ cluster-cts-8      clock tree   stopped     -           -128.7  -         -     
 cluster-cts-9      clock tree   +2.12       -           -68.1   -         -       -              cluster-cts-9.rst
 tile-eco-4         ECO          -           -           -       -         246     -              tile-eco-4.rst
 tile-route-7       final        +52.5       0           +4.7    0         0       5,591          tile-route-7.rst
+cluster-cts-10     global rt.   +0.71       -           -47.8   0         -       -              cluster-cts-12.rst
+cluster-cts-11     global rt.   -31.35      -           +9.28   0         -       -              cluster-cts-12.rst
+cluster-cts-12     clock tree   -2.97       -           +9.28   -         -       -              cluster-cts-12.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -101,3 +104,8 @@ parasitics. ``tile-eco-4``'s DRC figure is the router's after its second
 attempt; its database is not used.
 ``tile-route-7``'s timing figures are those of its whole signoff run, which
 passes (SIGNOFF PASS).
+``cluster-cts-10`` to ``cluster-cts-12``'s WNS and hold are the tree step's,
+on placement parasitics; ``cluster-cts-10`` was built on views of the tile's
+tree-step database, and its hold figure is the stalled repair's. The overflow
+of ``cluster-cts-10`` and ``cluster-cts-11`` is that of the flow's global
+route, after all its rounds.

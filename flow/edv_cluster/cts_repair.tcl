@@ -91,6 +91,18 @@ read_sdc $::env(EDV_CLUSTER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Set by arrival alone, the SRAM clocks left the ref buffer's bank 3 chip
+# enable 31.4 ps short of setup at SS after repair, from a dispatcher
+# register clocked 216 ps after the SRAM (cluster-cts-11): the SS arrival
+# of a BUFx2 chain and of the register tree do not follow their FF
+# arrivals alike. Each SRAM's chain is now moved by setup slack on its two
+# sides, to 20 ps where the other side has room; a BUFx2 adds about 15 ps
+# at SS. Hold is repaired afterwards.
+puts "SRAM clock buffers moved by setup slack: [tc_balance_macro_setup \
+  [dict keys $::sram_clock_branches] clk BUFx2_ASAP7_75t_L 20.0 15.0 4]"
+detailed_placement
+estimate_parasitics -placement
+
 # The cluster's own chains follow the tiles' chains on the scan ports.
 source $::env(EDV_ROOT)/flow/common/scan_stitch.tcl
 set tile_chains 0

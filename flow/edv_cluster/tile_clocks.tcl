@@ -378,3 +378,62 @@ proc tune_tile_clocks { clock_pin delay_cell tolerance rounds } {
   }
   return $total
 }
+
+# Worst setup slack in ps into a macro's data inputs and out of it, at the
+# session's SDC and parasitics. A side with no path reads 1e30.
+proc tc_macro_setup { inst_name clock_pin } {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    if { [get_property $pin direction] == "input" && [get_property $pin lib_pin_name] != $clock_pin } {
+      lappend inputs $pin
+    }
+  }
+  set in_slack 1e30
+  set out_slack 1e30
+  foreach path [find_timing_paths -path_delay max -to $inputs -group_path_count 1] {
+    set in_slack [expr { min($in_slack, [get_property $path slack]) }]
+  }
+  foreach path [find_timing_paths -path_delay max -from [get_cells $inst_name] -group_path_count 1] {
+    set out_slack [expr { min($out_slack, [get_property $path slack]) }]
+  }
+  return [list $in_slack $out_slack]
+}
+
+# SRAM clock chains by setup slack, after tune_tile_clocks set them by
+# arrival. An SRAM whose inputs miss setup (or come within target ps of it)
+# while its outputs have room takes its clock later by chain buffers, as far
+# as half the difference between the sides and no further than target needs;
+# the other way round it takes it earlier, down to no chain. step is a chain
+# buffer's delay at SS in ps; each round measures again. Needs the
+# functional SDC with propagated clocks. Returns the buffers added, net.
+proc tc_balance_macro_setup { branches clock_pin delay_cell target step rounds } {
+  set added 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    set changed 0
+    foreach branch $branches {
+      lassign [dict get $::tile_clock_branches $branch] inst_name net_name buffer chain
+      lassign [tc_macro_setup $inst_name $clock_pin] in_slack out_slack
+      set length [llength $chain]
+      set move 0.0
+      if { $in_slack < $target && $out_slack > $in_slack } {
+        set move [expr { min(($out_slack - $in_slack) / 2.0, $target - $in_slack) }]
+      } elseif { $out_slack < $target && $in_slack > $out_slack } {
+        set move [expr { -min(($in_slack - $out_slack) / 2.0, $target - $out_slack) }]
+      }
+      set buffers [expr { $move >= 0 ? int(ceil($move / $step)) : -int(ceil(-$move / $step)) }]
+      set new_length [expr { max(0, $length + $buffers) }]
+      puts [format "setup round %d: %s inputs %.1f ps, outputs %.1f ps, chain %d to %d" \
+        $round $inst_name $in_slack $out_slack $length $new_length]
+      if { $new_length != $length } {
+        tc_set_chain $branch $new_length $delay_cell
+        incr added [expr { $new_length - $length }]
+        incr changed
+      }
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $added
+}
