@@ -115,7 +115,8 @@ then found 94 endpoints (against the SRAM inputs before) and ended at
 -7.37 ps on a parser clock gate's enable (``u_parser.gen_entry[1].u_gate``);
 the three hold calls went from -156.3 to -122.9, -31.6 and +10.0 ps (2,324,
 1,081 and 247 endpoints, 4,874 buffers), and the tree step ended at
--2.97 ps setup and +9.28 ps hold. The shift session ended at +13.73 ps
+-2.97 ps setup and +9.28 ps hold. The shift session read setup at +560.0 ps
+before its split and ended with hold at +13.73 ps
 (43 buffers; worst SE slew 316.2 ps before the scan-net split, 256.0 ps
 after). The SRAMs' mean clock arrival at SS went from 837.0 to 887.5 ps,
 next to the registers' 889.0 ps.

@@ -21,30 +21,28 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The flow scripts are those of commit `a289fd5`, and each figure below names
-the run that made it. Neither level is signed off at that commit.
+The flow scripts are those of commit `3845f2f`, and each figure below names
+the run that made it. At that commit the tile is signed off and the cluster
+is not.
 
-- **Tile.** `tile-route-6` brought the stage balance within its target
-  (102.7 ps against 120) and made every flop clone shadow its original in
-  scan shift. Its whole signoff run passed every check but slew: 33 scan
-  enable pins read up to 0.327 ns against 0.32 ns
-  ([tile-route-6](runs/tile-route-6.rst)). The ECO that repairs that slew did not finish its route
-  ([tile-eco-3](runs/tile-eco-3.rst)), so the tile is not signed off. The earlier
-  routed tile, `tile-route-5`, was signed off (SIGNOFF PASS,
-  [signoff-tile-2](runs/signoff-tile-2.rst)) but missed the stage balance
-  and left the clones off scan.
+- **Tile.** `tile-route-7` is signed off: its whole signoff run ends
+  SIGNOFF PASS ([tile-route-7](runs/tile-route-7.rst)). It is
+  `tile-route-6`'s flow with a 20% slew margin on the scan-net split, which
+  brought the scan enable's worst leaf pin from 0.327 ns to 0.3132 ns against
+  0.32 ns. The stage balance is 110.1 ps against 120, and every flop clone
+  shadows its original in scan shift.
 - **Cluster.** Its last routed database is still the one-pass route of
   `cluster-route-5`, which fails signoff
-  ([signoff-cluster-2](runs/signoff-cluster-2.rst)). The causes found there
-  are fixed in the scripts and judged on a new build up to global route
-  ([cluster-place-6](runs/cluster-place-6.rst),
-  [cluster-cts-5](runs/cluster-cts-5.rst)): register names for the RTL
-  comparison, the centre's density, the SRAM grid halo behind the IR drop,
-  and the scan enable's tree. The scan enable's shift setup miss comes from
-  the 938 ps crossing bound between the clocks and is still open. Hold after the tree is
-  still short by up to 86 ps on a 25 ps margin, and the cluster has not been
-  routed again. Every open item is in [signoff/pending](signoff/pending) with
-  its figure.
+  ([signoff-cluster-2](runs/signoff-cluster-2.rst)). On the current scripts
+  and `tile-route-7`'s views the flow's global route ends with no overflow,
+  and the tree step ends at -2.97 ps setup and +9.28 ps hold at FF, +13.73 ps
+  shift hold, on placement parasitics
+  ([cluster-cts-12](runs/cluster-cts-12.rst)): the tile abstract no longer
+  obstructs M6 ([cluster-grt-2](runs/cluster-grt-2.rst)), the tiles and SRAMs
+  take their clocks by measurement from a trunk and delay chains, and the
+  hold repair is called again while it gains. The cluster has not been
+  routed in detail on these scripts. Every open item is in
+  [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2).
@@ -52,28 +50,28 @@ The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, `cells_per_tile_cycle` | 8,192 cells a cycle for 16 tiles (512 a tile) | 513.6 a tile, 6,676.5 for 13 tiles | bench `test=workload` |
-| tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +44.2 ps, extracted | [tile-route-6](runs/tile-route-6.rst) |
-| tile hold at SS and FF | no miss | +3.6 ps at FF, +25.7 ps at SS; shift +25.7 ps | [tile-route-6](runs/tile-route-6.rst) |
-| tile slew | 0.32 ns | 0.327 ns on 33 scan enable pins (open) | [tile-route-6](runs/tile-route-6.rst) |
-| cluster setup at SS | no miss | -192.2 ps func, shift -5.71 ns (routed, old scripts); after the new tree -1.1 ps func, shift -3.4 ns on the same crossing bound | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-5](runs/cluster-cts-5.rst) |
-| cluster hold at SS and FF | no miss | -183.1 ps at FF (routed, old scripts); -86.2 ps after the new tree | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-5](runs/cluster-cts-5.rst) |
+| tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst) |
+| tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst) |
+| tile slew | 0.32 ns | 0.3132 ns, 0 pins over | [tile-route-7](runs/tile-route-7.rst) |
+| cluster setup at SS | no miss | -192.2 ps func, shift -5.71 ns (routed, old scripts); -2.97 ps func at the tree step and +560.0 ps shift at the start of the shift session, on the current scripts (placement parasitics) | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-12](runs/cluster-cts-12.rst) |
+| cluster hold at SS and FF | no miss | -183.1 ps at FF (routed, old scripts); +9.28 ps func and +13.73 ps shift at the tree step on the current scripts | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-12](runs/cluster-cts-12.rst) |
 | uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-2](runs/signoff-tile-2.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| port-register skew | 5% of the period, 46.9 ps | tile 31.9 ps; cluster 106.9 ps at SS (open) | [tile-route-6](runs/tile-route-6.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| stage balance | within 120 ps | 102.7 ps | `make stage-balance` on [tile-route-6](runs/tile-route-6.rst) |
+| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 106.9 ps at SS (routed, old scripts; open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
+| stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-7](runs/tile-route-7.rst) |
 | pass latency | at most 8 cycles, identical in every instance | 8, RTL assertions in every bench run | bench |
-| fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout`, [tile-route-6](runs/tile-route-6.rst) |
-| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 272 chains; shift passes | `make scan-shift`, `make floorplan-final` on [tile-route-6](runs/tile-route-6.rst) |
-| tile utilization | 58% | 57.9% at the floorplan (67.6% routed) | [tile-route-6](runs/tile-route-6.rst) |
+| fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout`, [tile-route-7](runs/tile-route-7.rst) |
+| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 272 chains; shift passes | `scripts/scan_shift.py`, `scripts/check_floorplan.py` on [tile-route-7](runs/tile-route-7.rst) |
+| tile utilization | 58% | 57.9% at the floorplan (68.0% routed) | [tile-route-7](runs/tile-route-7.rst) |
 | die area | frozen outline: tile 8,627 um2, cluster 193,408 um2 | 8,626.7 and 193,407.8 um2 | signoff `goals` |
-| placed cells | about 432,000 in all | 13 x 33,169 (tile-route-6) + 44,524 (cluster-route-5) = 475,721 | signoff `placement` |
+| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-7) + 44,524 (cluster-route-5) = 474,863 | signoff `placement` |
 | plain channels between tiles | at most 12 um | 8.64 um | [cluster-place-4](runs/cluster-place-4.rst) |
 | SLVT share | at most 25% at each level | tile 10.3%, cluster 8.0% | `make floorplan-final` |
-| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.71%; cluster 7.58% (routed, old grid), placed estimate 4.80% to 1.19% with the new grid | [tile-route-6](runs/tile-route-6.rst), [cluster-place-6](runs/cluster-place-6.rst) |
-| power | SRAMs at 3 mW each | tile 19.6 mW; cluster 74.1 mW without the tiles (workload activity) | [tile-route-6](runs/tile-route-6.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| DRC | no violation | tile 0; cluster 1,354 markers (open) | [tile-route-6](runs/tile-route-6.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| LVS | no class beyond a stock block's | tile pass; cluster 1,196 shorts (open) | [tile-route-6](runs/tile-route-6.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
+| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 7.58% (routed, old grid), placed estimate 4.80% to 1.19% with the new grid | [tile-route-7](runs/tile-route-7.rst), [cluster-place-6](runs/cluster-place-6.rst) |
+| power | SRAMs at 3 mW each | tile 19.6 mW; cluster 74.1 mW without the tiles (workload activity) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
+| DRC | no violation | tile 0; cluster 1,354 markers (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
+| LVS | no class beyond a stock block's | tile pass; cluster 1,196 shorts (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
-| global route overflow | none | tile 0; cluster 143 edges after 20 rounds, 142 over the tiles' pin edges and none in the centre (open) | [tile-route-6](runs/tile-route-6.rst), [cluster-cts-5](runs/cluster-cts-5.rst) |
+| global route overflow | none | tile 0; cluster 0 after the flow's global route | [tile-route-7](runs/tile-route-7.rst), [cluster-cts-12](runs/cluster-cts-12.rst) |
 | flat timing | as each level alone | every tile instance searched; inside-tile hold 5.0 ps worse flat, within the 12 ps margin; fails where the cluster fails | `make flat-timing` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
