@@ -165,5 +165,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+tc_check_net_names
+
 # Tree and repair buffers join the supply nets.
 global_connect

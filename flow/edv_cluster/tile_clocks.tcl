@@ -94,7 +94,7 @@ proc build_tile_trunk { root_name cell y xs } {
   foreach x $xs {
     incr k
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $cell] tile_trunk_$k]
-    set out_net [odb::dbNet_create $block tile_trunk_$k]
+    set out_net [odb::dbNet_create $block tile_trunk_${k}_clk]
     $out_net setSigType CLOCK
     set x_dbu [ord::microns_to_dbu $x]
     $repeater setLocation $x_dbu $y_dbu
@@ -250,7 +250,7 @@ proc tc_set_chain { branch length delay_cell } {
   for { set k 1 } { $k <= $length } { incr k } {
     set chain_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] \
       tile_clkdly_${branch}_$k]
-    set out_net [odb::dbNet_create $block tile_clkdly_${branch}_$k]
+    set out_net [odb::dbNet_create $block tile_clkdly_${branch}_${k}_clk]
     $out_net setSigType CLOCK
     $chain_buffer setLocation $bx $by
     $chain_buffer setPlacementStatus PLACED
@@ -314,7 +314,7 @@ proc tc_delay_register_tree { root_name trunk_input cell count } {
   }
   for { set k [expr { $k0 + 1 }] } { $k <= $k0 + $count } { incr k } {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_regs_delay_$k]
-    set out_net [odb::dbNet_create $block clk_regs_delay_$k]
+    set out_net [odb::dbNet_create $block clk_regs_delay_${k}_clk]
     if { $buffer == "NULL" || $out_net == "NULL" } {
       error "tc_delay_register_tree: clk_regs_delay_$k exists already"
     }
@@ -436,4 +436,22 @@ proc tc_balance_macro_setup { branches clock_pin delay_cell target step rounds }
     }
   }
   return $added
+}
+
+# No net may share its name with an instance: a SPEF node "name:index" of
+# such a net reads as a pin of the instance, and its parasitics are lost.
+# The trunk and delay chains of cluster-cts-12 named a buffer and its output
+# net alike, and the final report dropped 1,000 such nodes (STA-1652).
+proc tc_check_net_names { } {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if { [$block findInst [$net getName]] != "NULL" } {
+      lappend clashes [$net getName]
+    }
+  }
+  if { [llength $clashes] > 0 } {
+    error "tile_clocks: [llength $clashes] nets share an instance's name, first [lindex $clashes 0]"
+  }
+  puts "Net names: none shares an instance's name"
 }
