@@ -64,6 +64,7 @@ tile-route-7       final        +52.5       0           +4.7    0         0     
 cluster-cts-10     global rt.   +0.71       -           -47.8   0         -       -              cluster-cts-12.rst
 cluster-cts-11     global rt.   -31.35      -           +9.28   0         -       -              cluster-cts-12.rst
 cluster-cts-12     clock tree   -2.97       -           +9.28   -         -       -              cluster-cts-12.rst
+cluster-route-6    final        -265.1      see rec.    -214.4  0         0       -              cluster-route-6.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -109,3 +110,6 @@ on placement parasitics; ``cluster-cts-10`` was built on views of the tile's
 tree-step database, and its hold figure is the stalled repair's. The overflow
 of ``cluster-cts-10`` and ``cluster-cts-11`` is that of the flow's global
 route, after all its rounds.
+``cluster-route-6``'s DRC figure is the router's after its last pass, and
+its timing figures are signoff's on a database whose clock chain nets lost
+their parasitics to a name clash (see the record).
