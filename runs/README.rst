@@ -65,6 +65,8 @@ cluster-cts-10     global rt.   +0.71       -           -47.8   0         -     
 cluster-cts-11     global rt.   -31.35      -           +9.28   0         -       -              cluster-cts-12.rst
 cluster-cts-12     clock tree   -2.97       -           +9.28   -         -       -              cluster-cts-12.rst
 cluster-route-6    final        -265.1      see rec.    -214.4  0         0       -              cluster-route-6.rst
+cluster-route-7    det. route   stopped     -           -       0         23,132  -              cluster-grt-3.rst
+cluster-grt-3      global rt.   -6.67       -           -124.7  0         -       -              cluster-grt-3.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -113,3 +115,7 @@ route, after all its rounds.
 ``cluster-route-6``'s DRC figure is the router's after its last pass, and
 its timing figures are signoff's on a database whose clock chain nets lost
 their parasitics to a name clash (see the record).
+``cluster-route-7`` was killed for memory in its second router pass; its DRC
+figure is the router's after the first. ``cluster-grt-3``'s figures are its
+repair's on global-route parasitics, the hold repair stopped while stalled;
+its overflow is that of the first global route.

@@ -21,7 +21,7 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The flow scripts are those of commit `3845f2f`, and each figure below names
+The flow scripts are those of commit `baa8e28`, and each figure below names
 the run that made it. At that commit the tile is signed off and the cluster
 is not.
 
@@ -31,17 +31,20 @@ is not.
   brought the scan enable's worst leaf pin from 0.327 ns to 0.3132 ns against
   0.32 ns. The stage balance is 110.1 ps against 120, and every flop clone
   shadows its original in scan shift.
-- **Cluster.** Its last routed database is still the one-pass route of
-  `cluster-route-5`, which fails signoff
-  ([signoff-cluster-2](runs/signoff-cluster-2.rst)). On the current scripts
+- **Cluster.** Not signed off. On the current scripts
   and `tile-route-7`'s views the flow's global route ends with no overflow,
   and the tree step ends at -2.97 ps setup and +9.28 ps hold at FF, +13.73 ps
   shift hold, on placement parasitics
   ([cluster-cts-12](runs/cluster-cts-12.rst)): the tile abstract no longer
   obstructs M6 ([cluster-grt-2](runs/cluster-grt-2.rst)), the tiles and SRAMs
   take their clocks by measurement from a trunk and delay chains, and the
-  hold repair is called again while it gains. The cluster has not been
-  routed in detail on these scripts. Every open item is in
+  hold repair is called again while it gains. Its detailed route now ends
+  with no violation after 14 passes, and signoff's routing and LVS checks
+  pass on it ([cluster-route-6](runs/cluster-route-6.rst)); that database's
+  clock chain nets were named like their buffers, which cost them their
+  parasitics and the netlist checks, and the scripts since name them apart.
+  On routed clock wires hold misses by about 125 ps at the gather registers
+  ([cluster-grt-3](runs/cluster-grt-3.rst)). Every open item is in
   [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
@@ -69,7 +72,7 @@ The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 | static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 7.58% (routed, old grid), placed estimate 4.80% to 1.19% with the new grid | [tile-route-7](runs/tile-route-7.rst), [cluster-place-6](runs/cluster-place-6.rst) |
 | power | SRAMs at 3 mW each | tile 19.6 mW; cluster 74.1 mW without the tiles (workload activity) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
 | DRC | no violation | tile 0; cluster 1,354 markers (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| LVS | no class beyond a stock block's | tile pass; cluster 1,196 shorts (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
+| LVS | no class beyond a stock block's | tile pass; cluster no short and no open | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
 | global route overflow | none | tile 0; cluster 0 after the flow's global route | [tile-route-7](runs/tile-route-7.rst), [cluster-cts-12](runs/cluster-cts-12.rst) |
 | flat timing | as each level alone | every tile instance searched; inside-tile hold 5.0 ps worse flat, within the 12 ps margin; fails where the cluster fails | `make flat-timing` |
