@@ -40,6 +40,29 @@ largest flop fanout (``make fanout``)         24                   24
 ============================================  ===================  ===================
 
 The router's violations by pass: 12,127, 1,755, 1,500, 80, 15, 14, 14, 0.
+``make stage-balance`` on the final database and its SPEF:
+
+.. code-block:: text
+
+   stage  endpoints  slack (ps)  from worst  cells  endpoint
+   0            412       259.1        87.2     11  datapath.s0_best_column[4]$_SDFF_PP0_/D
+   1            409       275.1       103.1     12  datapath.s1_pv_high[59]$_SDFF_PP0_/D
+   2            412       260.0        88.0     11  datapath.s2_pv_low[63]$_SDFF_PP0_/D
+   3            407       265.7        93.8     12  datapath.s3_pv_high[55]$_SDFF_PP0_/D
+   4            406       282.1       110.1     13  datapath.s4_best_column[5]$_SDFF_PP0_/D
+   5            402       226.2        54.2     14  datapath.s5_ph_last$_SDFF_PP0_/D
+   6            463       244.0        72.0     13  datapath.s6_best_column[7]$_SDFF_PP0_/D
+   7            414       172.0         0.0      8  datapath.s7_eq[2]$_SDFF_PP0_/D
+
+   spread 110.1 ps, limit 120 ps: PASS
+
+``make fanout``: ``largest 24 loads, 0 flops over 24: PASS`` over 7,845
+flops. ``scripts/scan_shift.py --level edv_tile --stage final
+--shadow-clones``: ``SCAN PASS: 19 chains, 2438 bits checked, 403 clones
+equal to their originals``. ``scripts/four_state.py --level edv_tile``:
+``FOUR-STATE PASS``. ``make pin-order`` regenerated
+``doc/tile_pin_order.csv`` from this database; only its hash line changed.
+
 ``check_floorplan.py`` passed every item: 57.9% utilization at the
 floorplan, 19 chains traced with 391 to 392 flops, 7,442 scan flops on the
 chains and 403 clones off them, 10.3% SLVT cells.
