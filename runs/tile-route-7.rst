@@ -103,3 +103,11 @@ scaled down):
 
 .. image:: pictures/edv_tile_route.png
    :width: 320
+
+A third whole run with the release bars (``signoff run
+signoff/edv_tile.toml --release -j 4``), where nothing is pending at the
+tile, ends the same way, and its report marks it as a release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS edv_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -26,7 +26,7 @@ the run that made it. At that commit the tile is signed off and the cluster
 is not.
 
 - **Tile.** `tile-route-7` is signed off: its whole signoff run ends
-  SIGNOFF PASS ([tile-route-7](runs/tile-route-7.rst)). It is
+  SIGNOFF PASS, with the release bars too ([tile-route-7](runs/tile-route-7.rst)). It is
   `tile-route-6`'s flow with a 20% slew margin on the scan-net split, which
   brought the scan enable's worst leaf pin from 0.327 ns to 0.3132 ns against
   0.32 ns. The stage balance is 110.1 ps against 120, and every flop clone
