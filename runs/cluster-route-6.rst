@@ -81,6 +81,13 @@ clocks          11 of 16: port-register skew 67.5 ps at SS against 46.9 ps, 41 o
                 ``signoff-cluster-2``: 106.9 ps, 391 over); clock slew 131.7 ps
                 at TT on 4 of 8,450 pins
 sdc             23 of 23 pass; ``constrained`` 19 of 19; ``exceptions`` 3 of 3
+drc             3 of 4: the deck ran on 405 of the die's 2,024 windows and found no
+                marker in the judged rules; the fourth is the pending row
+                ``edv_cluster:drc``, which signoff asks to remove
+mutants         2 of 2 pass
+record          10 of 17: the figures in ``runs/signoff.csv`` were
+                ``signoff-cluster-2``'s; they now hold this run's, without
+                ``power_mw``, which this run could not measure
 ==============  ====================================================================
 
 The tiles' clocks come from the trunk and chains whose wires this timing
@@ -93,3 +100,14 @@ registers about 430 and 890 ps after the pins at SS; the paths end on D
 pins, which a flop does not capture while ``scan_en`` is 1, and the SDC's
 treatment of them is open. The slew misses are on nets that no repair
 saw after global routing, since ``SKIP_INCREMENTAL_REPAIR`` is set.
+
+The run took 92 minutes at 4 jobs and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL edv_cluster (not signed off): 15 passed; failed: gatesim, equiv, structure, crossings, routing, power, drc, lvs, parasitics, record; open: rtl, ir, slack, clocks, electrical; ...
+
+``routing``, ``drc`` and ``lvs`` fail only on their pending rows, which are
+taken out; ``gatesim``, ``equiv``, ``structure``, ``crossings``, ``power``,
+``rtl`` and ``ir`` could not read the netlist; ``parasitics`` is the name
+clash; ``slack``, ``clocks`` and ``electrical`` are open misses.

@@ -39,8 +39,8 @@ is not.
   obstructs M6 ([cluster-grt-2](runs/cluster-grt-2.rst)), the tiles and SRAMs
   take their clocks by measurement from a trunk and delay chains, and the
   hold repair is called again while it gains. Its detailed route now ends
-  with no violation after 14 passes, and signoff's routing and LVS checks
-  pass on it ([cluster-route-6](runs/cluster-route-6.rst)); that database's
+  with no violation after 14 passes, and signoff's routing, DRC and LVS
+  checks pass on it ([cluster-route-6](runs/cluster-route-6.rst)); that database's
   clock chain nets were named like their buffers, which cost them their
   parasitics and the netlist checks, and the scripts since name them apart.
   On routed clock wires hold misses by about 125 ps at the gather registers
@@ -71,7 +71,7 @@ The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 | SLVT share | at most 25% at each level | tile 10.3%, cluster 8.0% | `make floorplan-final` |
 | static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 7.58% (routed, old grid), placed estimate 4.80% to 1.19% with the new grid | [tile-route-7](runs/tile-route-7.rst), [cluster-place-6](runs/cluster-place-6.rst) |
 | power | SRAMs at 3 mW each | tile 19.6 mW; cluster 74.1 mW without the tiles (workload activity) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| DRC | no violation | tile 0; cluster 1,354 markers (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
+| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
 | LVS | no class beyond a stock block's | tile pass; cluster no short and no open | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
 | global route overflow | none | tile 0; cluster 0 after the flow's global route | [tile-route-7](runs/tile-route-7.rst), [cluster-cts-12](runs/cluster-cts-12.rst) |
