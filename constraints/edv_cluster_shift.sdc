@@ -79,5 +79,21 @@ set_input_delay -min 0 {*}$fabric_clock [get_ports scan_en] -add_delay
 set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fabric_rst_n}]
 
-# In shift the paths between clk and fabric_clk are timed as paths of one
-# clock, at the shift period, with hold.
+# Clock crossings. Between the two clocks' registers only the functional
+# crossings run, as in func: the result FIFO's Gray pointers, the realign
+# request and acknowledge, and the entries read under the synchronized
+# packet count, all into D pins. In shift scan_en is 1, so every scan flop
+# (SDFHx1: the scan mux passes SI while SE is high) takes SI and its D pin
+# captures nothing; no chain runs from one clock's registers into the
+# other's. These paths keep func's bound of one compute period and have no
+# hold check. Timed as paths of one clock, they read a hold miss of 600 ps
+# at SS (cluster-route-6), since the tree gives clk's registers about 460 ps
+# more insertion than fabric_clk's. SI pins keep their hold check.
+set clk_registers [all_registers -clock clk]
+set fabric_registers [all_registers -clock fabric_clk]
+set clk_d_pins [get_pins -of_objects $clk_registers -filter "direction == input && name == D"]
+set fabric_d_pins [get_pins -of_objects $fabric_registers -filter "direction == input && name == D"]
+set_max_delay 938 -ignore_clock_latency -from $fabric_registers -to $clk_d_pins
+set_max_delay 938 -ignore_clock_latency -from $clk_registers -to $fabric_d_pins
+set_false_path -hold -from $fabric_registers -to $clk_d_pins
+set_false_path -hold -from $clk_registers -to $fabric_d_pins

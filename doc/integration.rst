@@ -56,9 +56,11 @@ asynchronous, and the crossings between them are bounded to 938 ps with no
 hold check. In ``shift`` the tester drives both clock pins from one 100 MHz
 source, in phase: ``edv_cluster_shift.sdc`` creates ``fabric_clk`` as a copy
 of ``clk``, so that ``scan_en``, which the flops of both clocks take, is held
-to its 2 ns budget on both, and paths between the clocks are timed for setup
-and hold at the shift period. A tester that shifts the two clocks apart must
-first time that case again.
+to its 2 ns budget on both. The register-to-register crossings between the
+clocks end on D pins, which capture nothing while ``scan_en`` is high, and no
+chain crosses between the clocks; they keep the functional bound of 938 ps
+and have no hold check, as in ``func``. A tester that shifts the two clocks
+apart must first time that case again.
 The cluster's timing views carry its insertion delay. ``clk`` reaches the
 port registers 1.038 ns after the pin on average at SS, with a spread of
 106.9 ps (``signoff-cluster-2``). Inside each tile its own tree adds 369.0

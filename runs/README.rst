@@ -67,6 +67,8 @@ cluster-cts-12     clock tree   -2.97       -           +9.28   -         -     
 cluster-route-6    final        -265.1      see rec.    -214.4  0         0       -              cluster-route-6.rst
 cluster-route-7    det. route   stopped     -           -       0         23,132  -              cluster-grt-3.rst
 cluster-grt-3      global rt.   -6.67       -           -124.7  0         -       -              cluster-grt-3.rst
+cluster-grt-4      global rt.   -186.27     -           -125.8  0         -       -              cluster-grt-4.rst
+cluster-grt-5      global rt.   -221.53     -49,963     -78.6   0         -       -              cluster-grt-5.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -119,3 +121,7 @@ their parasitics to a name clash (see the record).
 figure is the router's after the first. ``cluster-grt-3``'s figures are its
 repair's on global-route parasitics, the hold repair stopped while stalled;
 its overflow is that of the first global route.
+``cluster-grt-4`` reads ``cluster-route-7``'s global route without repair;
+``cluster-grt-5``'s figures are those on global-route parasitics after its
+chain step and repair (hold at SS), and its overflow is that of the global
+route before them.

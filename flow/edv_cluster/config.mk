@@ -135,9 +135,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(EDV_CLUSTER_FLOW)/fastroute.tcl
 # 22 overflowing edges and thirty left 3 (runs/cluster-route-1.rst,
 # runs/cluster-route-3.rst), so fifty are allowed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Timing is not repaired again at global routing, because the flow's hold
-# repair there has no iteration limit and stalls as it did after the tree.
+# The flow's own repair at global routing stays off: on the global route the
+# tiles' clock pins stood up to 76 ps ahead of their partner registers, and
+# its hold repair stalled at -124.7 ps behind them (cluster-grt-3). After the
+# global route, grt_repair.tcl sets the tile and SRAM clock chains again on
+# the global route's parasitics and then repairs slew, setup and hold.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(EDV_CLUSTER_FLOW)/grt_repair.tcl
 # The kit has no antenna rules, and after a global route that ends with
 # overflow the repair left no routes behind (EST-0005, runs/cluster-route-1.rst).
 export SKIP_ANTENNA_REPAIR = 1

@@ -47,6 +47,34 @@ proc tc_fanout_flops { net depth } {
   return $flops
 }
 
+# Parasitics for the measurements: the placement estimate in the tree step,
+# and at global routing (::tc_global_routing set) the global route's own,
+# with the nets changed since the last measurement routed first. The tree
+# step's M7 estimate of the clock wires read the register tree about 100 ps
+# earlier at FF than the global route did, and the tiles' chains, set on it,
+# then left their clock pins up to 76 ps ahead of their partners
+# (cluster-grt-4).
+set ::tc_global_routing 0
+proc tc_estimate { } {
+  if { $::tc_global_routing } {
+    tc_global_route -end_incremental -allow_congestion
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    tc_global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# The global router itself, also where fastroute.tcl wraps it
+proc tc_global_route { args } {
+  if { [info commands ::edv_stock_global_route] != {} } {
+    ::edv_stock_global_route {*}$args
+  } else {
+    ::global_route {*}$args
+  }
+}
+
 # Mean of the rise values of a Liberty pin's min and max clock tree paths
 proc tc_lib_insertion { lib_file pin_name } {
   set stream [open $lib_file]
@@ -342,10 +370,10 @@ proc tc_delay_register_tree { root_name trunk_input cell count } {
 proc tune_tile_clocks { clock_pin delay_cell tolerance rounds } {
   set lengths [dict create]
   dict for { branch record } $::tile_clock_branches {
-    dict set lengths $branch 0
+    dict set lengths $branch [llength [lindex $record 3]]
   }
   for { set round 1 } { $round <= $rounds } { incr round } {
-    estimate_parasitics -placement
+    tc_estimate
     set changed 0
     dict for { branch record } $::tile_clock_branches {
       lassign $record inst_name net_name buffer chain
@@ -409,7 +437,7 @@ proc tc_macro_setup { inst_name clock_pin } {
 proc tc_balance_macro_setup { branches clock_pin delay_cell target step rounds } {
   set added 0
   for { set round 1 } { $round <= $rounds } { incr round } {
-    estimate_parasitics -placement
+    tc_estimate
     set changed 0
     foreach branch $branches {
       lassign [dict get $::tile_clock_branches $branch] inst_name net_name buffer chain
@@ -454,4 +482,87 @@ proc tc_check_net_names { } {
     error "tile_clocks: [llength $clashes] nets share an instance's name, first [lindex $clashes 0]"
   }
   puts "Net names: none shares an instance's name"
+}
+
+# The tile and SRAM clock branches of a saved database, rebuilt from the
+# names that attach_tile_clocks, attach_sram_clocks and tc_set_chain give:
+# tile_clkbuf_N or sram_clkbuf_N, behind tile_clkdly_<branch>_1 ... _k. A
+# tile's partners are the registers that feed it or take its outputs, an
+# SRAM's its writers, as when the branches were made. Sets
+# ::tile_clock_branches and returns the number of branches.
+proc tc_branches_from_db { insertion_early insertion_late sram_lead } {
+  set block [ord::get_db_block]
+  set ::tile_clock_branches [dict create]
+  foreach buffer [$block getInsts] {
+    if { ![regexp {^(tile|sram)_clkbuf_([0-9]+)$} [$buffer getName] -> kind number] } {
+      continue
+    }
+    set branch [expr { $kind == "tile" ? $number : "s$number" }]
+    set macro {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+        set macro [$iterm getInst]
+      }
+    }
+    if { $macro == {} } {
+      error "tile_clocks: [$buffer getName] drives no macro"
+    }
+    # back along the chain to the tree net
+    set chain {}
+    set net [[$buffer findITerm A] getNet]
+    while { 1 } {
+      set driver [sc_driver $net]
+      if { $driver == {} } {
+        error "tile_clocks: net [$net getName] ahead of [$buffer getName] has no driver"
+      }
+      set driver_inst [$driver getInst]
+      if { ![string match "tile_clkdly_${branch}_*" [$driver_inst getName]] } {
+        break
+      }
+      set chain [linsert $chain 0 $driver_inst]
+      set net [[$driver_inst findITerm A] getNet]
+    }
+    set partners [dict create]
+    foreach iterm [$macro getITerms] {
+      set pin_net [$iterm getNet]
+      if { $pin_net == "NULL" || [[$iterm getMTerm] getName] == "clk" } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        set flops [sc_fanin_flops $pin_net 6]
+      } elseif { [$iterm isOutputSignal] && $kind == "tile" } {
+        set flops [tc_fanout_flops $pin_net 6]
+      } else {
+        continue
+      }
+      foreach flop $flops {
+        if { [[$flop findITerm CLK] getNet] != "NULL" } {
+          dict set partners [$flop getName] 1
+        }
+      }
+    }
+    if { $kind == "tile" } {
+      set early $insertion_early
+      set late $insertion_late
+    } else {
+      set early $sram_lead
+      set late $sram_lead
+    }
+    lassign [$buffer getLocation] bx by
+    dict set ::tile_clock_branches $branch [list [$macro getName] [$net getName] $buffer $chain \
+      $early $late $bx $by [dict keys $partners]]
+  }
+  return [dict size $::tile_clock_branches]
+}
+
+# Each branch's macro clock pin against its wanted arrival, one line each
+proc tc_report_branches { tag clock_pin } {
+  dict for { branch record } $::tile_clock_branches {
+    lassign $record inst_name net_name buffer chain
+    lassign [tc_wanted $branch] want_early want_late
+    lassign [sc_arrivals $inst_name/$clock_pin] early late
+    puts [format "%s %-4s %-28s chain %2d  FF %7.1f wanted %7.1f (%+6.1f)  SS %7.1f wanted %7.1f (%+6.1f)" \
+      $tag $branch $inst_name [llength $chain] $early $want_early [expr { $early - $want_early }] \
+      $late $want_late [expr { $late - $want_late }]]
+  }
 }
