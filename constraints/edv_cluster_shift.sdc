@@ -84,11 +84,13 @@ set_false_path -hold -from [get_ports {rst_n fabric_rst_n}]
 # request and acknowledge, and the entries read under the synchronized
 # packet count, all into D pins. In shift scan_en is 1, so every scan flop
 # (SDFHx1: the scan mux passes SI while SE is high) takes SI and its D pin
-# captures nothing; no chain runs from one clock's registers into the
-# other's. These paths keep func's bound of one compute period and have no
-# hold check. Timed as paths of one clock, they read a hold miss of 600 ps
-# at SS (cluster-route-6), since the tree gives clk's registers about 460 ps
-# more insertion than fabric_clk's. SI pins keep their hold check.
+# captures nothing. scripts/scan_shift.py (make scan-shift) shows this on
+# the final netlist: it fails unless every flop lies on a traced chain, and
+# a load and unload with scan_en high returns every chain's pattern. These
+# paths keep func's bound of one compute period and have no hold check.
+# Timed as paths of one clock, they read a hold miss of 600 ps at SS
+# (cluster-route-6), since the tree gives clk's registers about 460 ps more
+# insertion than fabric_clk's. SI pins keep their hold check.
 set clk_registers [all_registers -clock clk]
 set fabric_registers [all_registers -clock fabric_clk]
 set clk_d_pins [get_pins -of_objects $clk_registers -filter "direction == input && name == D"]
