@@ -53,6 +53,21 @@ The worst paths on the global route after the repair
 - hold -78.55 ps at SS: ``scan_in[24]`` into ``gen_tile[1].u_tile/scan_in[5]``
   (the tile's hold time there is 233.1 ps).
 
+A trial of ``flow/edv_cluster/hold_branches.tcl`` in an analysis session on
+the step's database (placement estimate with the fitted clock-wire RC,
+2 threads, 3 minutes; nothing written): the estimate read setup -80.61 ps
+and hold -24.89 ps before, where the global route reads -221.53 and
+-78.55 ps, so the placement estimate of the data wires is far from the
+global route here too. ``move_hold_to_branches -20 10 BUFx2 10 20 3``
+found 68 endpoints with setup under -20 ps behind hold chains, took out
+their 749 hold buffers, and put 1,367 buffers on 68 gate inputs, 55 of
+them still short of hold after three rounds at 20 buffers each. Setup then
+read -79.67 ps at ``gen_tile[9].u_tile/cfg_checkpoint[1]`` (TNS -1,764.46
+ps), no longer at a gather register. The tiles' ``gather_data`` arrive
+about 200 ps before their gather registers' clock at FF: the tile's wanted
+arrival, the mean of all its partner registers, sits far ahead of the
+gather registers that take its outputs. The step is not part of the flow.
+
 What it decided: the chain step holds at FF on the global route, and the
 fitted clock-wire RC lets the hold repair run in minutes. Open: hold delay
 that goes on the tile-output branch and not on the shared D pin, chains
