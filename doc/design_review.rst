@@ -77,8 +77,10 @@ run exists and passes. Bench runs are the ``+test=`` names of
        of the router's markers lie among the cells between the SRAMs
        (``runs/cluster-route-4.rst``; 26,141 markers after the one pass of
        ``runs/cluster-route-5.rst``). ``runs/cluster-place-6.rst`` spreads
-       the centre's cells at a density of 0.35; the centre is not yet shown
-       to route
+       the centre's cells at a density of 0.35, and
+       ``runs/cluster-route-6.rst`` routes the whole cluster to no
+       violation after 14 router passes, with signoff's DRC and LVS
+       passing on it
    * - R9
      - The tile area left out the scan flops
      - medium
@@ -93,7 +95,11 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - ``scripts/check_floorplan.py`` (7.7% of the M6 tracks). Global route
        left 88 overflowing edges, all on M7 in the rows of the tiles' first
        strap pairs, and no router marker lies over a tile
-       (``runs/cluster-route-4.rst``); 87 edges in ``runs/cluster-route-5.rst``
+       (``runs/cluster-route-4.rst``); 87 edges in ``runs/cluster-route-5.rst``.
+       The cause was the tile abstract's M6 obstructions, which took the M7
+       capacity in those rows (``runs/cluster-grt-2.rst``); without them
+       global routing ends with no overflow (``runs/cluster-cts-12.rst``,
+       ``runs/cluster-route-6.rst``)
    * - S1
      - The FIFO's Gray write pointer jumped several entries at ``tlast``, so
        the read side could see a false count and send unwritten entries
