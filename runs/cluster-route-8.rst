@@ -1,0 +1,42 @@
+cluster-route-8: detailed route of cluster-grt-5
+==================================================
+
+``do-5_2_route`` with 12 threads on ``cluster-grt-5``'s database in
+``build/edv_cluster_r``, started at 22:04. The router's violation count
+after each pass:
+
+.. code-block:: text
+
+   30,065  9,099  7,938  3,040  1,956  1,600  1,297  1,154  995  934
+
+against ``cluster-route-6``'s 23,132, 3,651, 2,375, 152 and 32 after its
+first five passes.
+
+Where the markers lie, from the router's report after pass 5
+(``5_route_drc.rpt-5.rpt``, 1,600 markers, counted in 50 um squares):
+1,330 in the square from (50, 100) to (100, 150) um, 229 in the one at
+(250, 100), 30 at (500, 150), 10 at (650, 100). By type: 691
+end-of-line keep-out, 448 shorts, 157 end-of-line spacing, 153 metal
+spacing, 116 cut spacing, 24 cut shorts. The first square holds 3,477
+cells, 2,915 of them hold buffers (BUFx2), with 114 gather registers of
+``gen_side[0]`` and 128 AO32 gates: the hold repair of ``cluster-grt-5``
+put about 25 buffers ahead of each gather register there.
+
+Why the gather registers need that much hold delay, from a
+``report_checks -format full_clock_expanded`` at FF on ``cluster-grt-5``'s
+database with global-route parasitics
+(``gen_tile[3].u_tile/gather_data[34]`` to
+``gen_side[0].u_gather_chain.place_item[436]/D``): the tile's clock pin
+is reached at 370.4 ps (trunk, 31 chain buffers, its own buffer) and
+``gather_data`` leaves it at 626.7 ps, while the register's clock comes at
+753.4 ps, through the register tree's 14-buffer root delay chain (184.7
+ps), four wire repeaters (134.3 ps), 14 levels of BUFx24 and a leaf
+buffer, ``clkbuf_leaf_48_clk_regs``, that takes 125.4 ps on its own. The
+registers' mean clock arrival under ``clk`` is 571.2 ps at FF
+(``cluster-grt-5``), so these gather registers are clocked about 180 ps
+after the mean that the tile's chain is set to.
+
+Open: the tile's clock target set by the slack of its own paths, as the
+SRAMs' is, or the gather registers brought towards the mean of the tree;
+until then the gather chains' hold buffers crowd the west end of the
+middle channel.

@@ -21,9 +21,9 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The flow scripts are those of commit `baa8e28`, and each figure below names
-the run that made it. At that commit the tile is signed off and the cluster
-is not.
+The tile's figures come from the flow scripts of commit `baa8e28`, the
+cluster's newest runs from those of commit `225b6a0`, and each figure below
+names the run that made it. The tile is signed off and the cluster is not.
 
 - **Tile.** `tile-route-7` is signed off: its whole signoff run ends
   SIGNOFF PASS, with the release bars too ([tile-route-7](runs/tile-route-7.rst)). It is
@@ -31,21 +31,20 @@ is not.
   brought the scan enable's worst leaf pin from 0.327 ns to 0.3132 ns against
   0.32 ns. The stage balance is 110.1 ps against 120, and every flop clone
   shadows its original in scan shift.
-- **Cluster.** Not signed off. On the current scripts
-  and `tile-route-7`'s views the flow's global route ends with no overflow,
-  and the tree step ends at -2.97 ps setup and +9.28 ps hold at FF, +13.73 ps
-  shift hold, on placement parasitics
-  ([cluster-cts-12](runs/cluster-cts-12.rst)): the tile abstract no longer
-  obstructs M6 ([cluster-grt-2](runs/cluster-grt-2.rst)), the tiles and SRAMs
-  take their clocks by measurement from a trunk and delay chains, and the
-  hold repair is called again while it gains. Its detailed route now ends
-  with no violation after 14 passes, and signoff's routing, DRC and LVS
-  checks pass on it ([cluster-route-6](runs/cluster-route-6.rst)); that database's
-  clock chain nets were named like their buffers, which cost them their
-  parasitics and the netlist checks, and the scripts since name them apart.
-  On routed clock wires hold misses by about 125 ps at the gather registers
-  ([cluster-grt-3](runs/cluster-grt-3.rst)). Every open item is in
-  [signoff/pending](signoff/pending) with its figure.
+- **Cluster.** Not signed off. Global routing ends with no overflow, and
+  the route of [cluster-route-6](runs/cluster-route-6.rst) ends with no
+  violation after 14 passes, with signoff's routing, DRC and LVS checks
+  passing on it. Timing is open. The tree step's wire estimate reads the
+  register tree about 100 ps earlier than the global route does
+  ([cluster-grt-4](runs/cluster-grt-4.rst)), so the tile and SRAM clock
+  chains are now set again after the global route, where setup reads
+  -221.53 ps and hold -78.55 ps after the repair
+  ([cluster-grt-5](runs/cluster-grt-5.rst)). The gather registers are
+  clocked about 180 ps after the register tree's mean, which the tiles'
+  chains aim at, and their hold buffers crowd the west end of the middle
+  channel, where the route of that database had 934 violations after 10
+  passes ([cluster-route-8](runs/cluster-route-8.rst)). Every open item is
+  in [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2).
