@@ -8,9 +8,15 @@ after each pass:
 .. code-block:: text
 
    30,065  9,099  7,938  3,040  1,956  1,600  1,297  1,154  995  934
+   551  356  256  141  77  59  58  58  21  21  13  13  2  2  2 ...
 
 against ``cluster-route-6``'s 23,132, 3,651, 2,375, 152 and 32 after its
 first five passes.
+
+From pass 23 on, two markers stay, both on M3 in that square: a
+spacing marker between ``VSS`` and ``net26136`` at (71.409, 112.303) um and
+a short between ``VDD`` and ``net35119`` at (71.511, 112.573) um (router
+report after pass 30).
 
 Where the markers lie, from the router's report after pass 5
 (``5_route_drc.rpt-5.rpt``, 1,600 markers, counted in 50 um squares):
