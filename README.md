@@ -55,10 +55,10 @@ The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 | tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst) |
 | tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst) |
 | tile slew | 0.32 ns | 0.3132 ns, 0 pins over | [tile-route-7](runs/tile-route-7.rst) |
-| cluster setup at SS | no miss | -192.2 ps func, shift -5.71 ns (routed, old scripts); -2.97 ps func at the tree step and +560.0 ps shift at the start of the shift session, on the current scripts (placement parasitics) | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-12](runs/cluster-cts-12.rst) |
-| cluster hold at SS and FF | no miss | -183.1 ps at FF (routed, old scripts); +9.28 ps func and +13.73 ps shift at the tree step on the current scripts | [signoff-cluster-2](runs/signoff-cluster-2.rst), [cluster-cts-12](runs/cluster-cts-12.rst) |
+| cluster setup at SS | no miss | -221.53 ps in func on global-route parasitics after the repair; -265.1 ps on the routed database of cluster-route-6, whose clock chain nets had no parasitics; shift's crossings now keep func's bound | [cluster-grt-5](runs/cluster-grt-5.rst), [cluster-route-6](runs/cluster-route-6.rst) |
+| cluster hold at SS and FF | no miss | -78.55 ps at SS on global-route parasitics after the repair; -214.4 ps at FF on cluster-route-6 (clock chain nets without parasitics) | [cluster-grt-5](runs/cluster-grt-5.rst), [cluster-route-6](runs/cluster-route-6.rst) |
 | uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-2](runs/signoff-tile-2.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 106.9 ps at SS (routed, old scripts; open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
+| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 67.5 ps at SS, 41 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
 | stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-7](runs/tile-route-7.rst) |
 | pass latency | at most 8 cycles, identical in every instance | 8, RTL assertions in every bench run | bench |
 | fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout`, [tile-route-7](runs/tile-route-7.rst) |
@@ -68,7 +68,7 @@ The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 | placed cells | about 432,000 in all | 13 x 33,103 (tile-route-7) + 44,524 (cluster-route-5) = 474,863 | signoff `placement` |
 | plain channels between tiles | at most 12 um | 8.64 um | [cluster-place-4](runs/cluster-place-4.rst) |
 | SLVT share | at most 25% at each level | tile 10.3%, cluster 8.0% | `make floorplan-final` |
-| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 7.58% (routed, old grid), placed estimate 4.80% to 1.19% with the new grid | [tile-route-7](runs/tile-route-7.rst), [cluster-place-6](runs/cluster-place-6.rst) |
+| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 1.83% on VDD and 1.71% on VSS in the flow's final report, not yet read by signoff's `ir` (open) | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
 | power | SRAMs at 3 mW each | tile 19.6 mW; cluster 74.1 mW without the tiles (workload activity) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
 | DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
 | LVS | no class beyond a stock block's | tile pass; cluster no short and no open | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
