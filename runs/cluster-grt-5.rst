@@ -68,6 +68,33 @@ about 200 ps before their gather registers' clock at FF: the tile's wanted
 arrival, the mean of all its partner registers, sits far ahead of the
 gather registers that take its outputs. The step is not part of the flow.
 
+Each tile's worst slack on the step's database with global-route
+parasitics (analysis session, ``find_timing_paths`` to the tile's inputs
+and from its outputs), in ps:
+
+.. code-block:: text
+
+   tile   in setup  in hold  out setup  out hold
+   0        143.3     61.0     141.9       6.4
+   1        147.8    -78.6     -74.7      46.3
+   2        151.5      0.6     -70.9       3.1
+   3          4.4    -18.3    -194.6      25.3
+   4        138.4     24.5     121.4       8.9
+   5        152.5    -48.2     -48.4      14.3
+   6        179.5      3.3     -64.5      -0.8
+   7         61.7     46.9     -90.7     -34.3
+   8         21.1     71.2    -110.1      28.3
+   9         23.4     33.4     -11.5      30.0
+   10        57.7     62.6     -42.3     -38.5
+   11        22.9     68.1    -104.6      31.3
+   12        63.7      5.3     -63.3      43.3
+
+The outputs' setup misses are the gather paths behind the hold buffers:
+once the gather registers' hold has its buffers, the same paths lack setup
+at SS, where the tiles' BUFx2 chains also bring their clocks late. The
+window between the tile's launch and the gather register's capture has to
+come from the clocks, not from buffers.
+
 What it decided: the chain step holds at FF on the global route, and the
 fitted clock-wire RC lets the hold repair run in minutes. Open: hold delay
 that goes on the tile-output branch and not on the shared D pin, chains
