@@ -69,7 +69,7 @@ cluster-route-7    det. route   stopped     -           -       0         23,132
 cluster-grt-3      global rt.   -6.67       -           -124.7  0         -       -              cluster-grt-3.rst
 cluster-grt-4      global rt.   -186.27     -           -125.8  0         -       -              cluster-grt-4.rst
 cluster-grt-5      global rt.   -221.53     -49,963     -78.6   0         -       -              cluster-grt-5.rst
-cluster-route-8    det. route   see rec.    -           -       0         2       -              cluster-route-8.rst
+cluster-route-8    det. route   stopped     -           -       0         2       -              cluster-route-8.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -126,4 +126,4 @@ its overflow is that of the first global route.
 ``cluster-grt-5``'s figures are those on global-route parasitics after its
 chain step and repair (hold at SS), and its overflow is that of the global
 route before them.
-``cluster-route-8``'s DRC figure is the router's after its thirtieth pass.
+``cluster-route-8`` was stopped after its 40th router pass, and its DRC figure is the router's there.

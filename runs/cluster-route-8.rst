@@ -2,18 +2,19 @@ cluster-route-8: detailed route of cluster-grt-5
 ==================================================
 
 ``do-5_2_route`` with 12 threads on ``cluster-grt-5``'s database in
-``build/edv_cluster_r``, started at 22:04. The router's violation count
-after each pass:
+``build/edv_cluster_r``, started at 22:04 and stopped at 00:23 after its
+40th pass, with two markers left since pass 23; no routed database was
+written. The router's violation count after each pass:
 
 .. code-block:: text
 
    30,065  9,099  7,938  3,040  1,956  1,600  1,297  1,154  995  934
-   551  356  256  141  77  59  58  58  21  21  13  13  2  2  2 ...
+   551  356  256  141  77  59  58  58  21  21  13  13  2 (passes 23 to 40)
 
 against ``cluster-route-6``'s 23,132, 3,651, 2,375, 152 and 32 after its
 first five passes.
 
-From pass 23 on, two markers stay, both on M3 in that square: a
+From pass 23 on, two markers stayed, both on M3 in that square: a
 spacing marker between ``VSS`` and ``net26136`` at (71.409, 112.303) um and
 a short between ``VDD`` and ``net35119`` at (71.511, 112.573) um (router
 report after pass 30).

@@ -43,7 +43,8 @@ names the run that made it. The tile is signed off and the cluster is not.
   clocked about 180 ps after the register tree's mean, which the tiles'
   chains aim at, and their hold buffers crowd the west end of the middle
   channel, where the route of that database still had two markers, a short
-  to VDD among them, after 30 passes ([cluster-route-8](runs/cluster-route-8.rst)). Every open item is
+  to VDD among them, when it was stopped after 40 passes
+  ([cluster-route-8](runs/cluster-route-8.rst)). Every open item is
   in [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
