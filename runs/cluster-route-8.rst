@@ -43,7 +43,17 @@ registers' mean clock arrival under ``clk`` is 571.2 ps at FF
 (``cluster-grt-5``), so these gather registers are clocked about 180 ps
 after the mean that the tile's chain is set to.
 
-Open: the tile's clock target set by the slack of its own paths, as the
+The leaf buffer's 125.4 ps is mostly the wire ahead of it: its driver,
+``clkbuf_4_1__f_clk_regs`` at (191.7, 110.2) um, serves 15 sinks spread
+from x = 67.4 to 235.6 um, and the leaf buffer stands at (81.5, 113.9) um,
+about 110 um away, while the leaf's own 26 registers lie within 15 x 4 um.
+The tree step built that net on its M7 estimate, where the same register
+reads 525.2 ps at FF against a mean of 473.4 ps (analysis session on the
+tree-step database), 52 ps after the mean instead of 180.
+
+Open: the tree built on a clock-wire RC that matches the global route (the
+fitted value of ``grt_repair.tcl``), so that such nets get their
+repeaters; the tile's clock target set by the slack of its own paths, as the
 SRAMs' is, or the gather registers brought towards the mean of the tree;
 until then the gather chains' hold buffers crowd the west end of the
 middle channel.
