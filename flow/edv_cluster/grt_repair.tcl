@@ -1,29 +1,15 @@
-# After global routing: clock branches set again, then timing repaired, on
-# the global route's parasitics
-#
-# The tree step sets the tiles' and SRAMs' clock delay chains by measurement
-# on its placement estimate, with clock wires on M7. On the global route of
-# cluster-route-7's tree the register tree arrived about 100 ps later at FF
-# than that estimate said, while the tiles on long delay chains moved less:
-# seven tiles' clock pins were 54 to 76 ps ahead of their partner registers,
-# and every tile-to-gather path behind them missed hold, by up to 125.8 ps on
-# 2,151 endpoints (cluster-grt-4). The flow's own repair at this step then
-# stalled at -124.7 ps (cluster-grt-3). Here the branches are rebuilt from
-# the database, set again on the global route, and only then is timing
-# repaired, hold in calls repeated while they gain. The changed nets are
-# routed incrementally between measurements (tile_clocks.tcl, tc_estimate).
-#
-# Sourced by the flow after its global route (POST_GLOBAL_ROUTE_TCL), with
-# SKIP_INCREMENTAL_REPAIR set so that the flow's own repair stays out.
+# Clock chains and timing repair on the global route
+
+# We set the tile and SRAM chains again here because the tree step's M7
+# estimate reads the register tree about 100 ps early (cluster-grt-4). The
+# flow's own repair stays off (SKIP_INCREMENTAL_REPAIR).
 
 source $::env(EDV_ROOT)/flow/edv_cluster/sram_clocks.tcl
 source $::env(EDV_ROOT)/flow/edv_cluster/tile_clocks.tcl
 source $::env(EDV_ROOT)/flow/edv_cluster/port_clocks.tcl
 
-# Edits to the database that the resizer did not make itself leave its
-# parasitics marked invalid, and its next repair stops (EST-0104) until a
-# placement estimate clears the marks; the global route's parasitics are
-# then read again over it.
+# Our own edits leave the resizer's parasitics marked invalid, and it stops
+# with EST-0104 until a placement estimate clears them.
 proc grt_estimate { } {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
@@ -38,7 +24,7 @@ report_worst_slack -min
 
 set tile_insertion_early [tc_lib_insertion $::env(EDV_TILE_ABSTRACT)/edv_tile_fast.lib clk]
 set tile_insertion_late [tc_lib_insertion $::env(EDV_TILE_ABSTRACT)/edv_tile_slow.lib clk]
-# the SRAMs' lead, as in the tree step (cts_repair.tcl)
+# branches, SRAM lead 40 ps as in the tree step
 set branch_count [tc_branches_from_db $tile_insertion_early $tile_insertion_late 40]
 if { $branch_count != 21 } {
   error "grt_repair: $branch_count clock branches found, 13 tiles and 8 SRAMs expected"
@@ -46,8 +32,7 @@ if { $branch_count != 21 } {
 tc_report_branches before clk
 
 tc_global_route -start_incremental
-# Tiles and SRAMs by arrival, then the SRAMs by setup slack, as in the tree
-# step.
+# chains by arrival, then SRAMs by setup slack
 puts "Tile and SRAM clock delay buffers: [tune_tile_clocks clk BUFx2_ASAP7_75t_L 10 5]"
 set sram_branches {}
 foreach branch [dict keys $::tile_clock_branches] {
@@ -60,7 +45,7 @@ puts "SRAM clock buffers moved by setup slack: [tc_balance_macro_setup \
 tc_estimate
 tc_report_branches after clk
 
-# Port registers near their clock's mean arrival, on the routed tree
+# port registers
 align_port_registers {clk fabric_clk} 35 40 4
 detailed_placement
 tc_global_route -end_incremental -allow_congestion
@@ -70,10 +55,8 @@ puts "Global route, after the branches are set again:"
 report_worst_slack -max
 report_worst_slack -min
 
-# The resizer keeps the global route of the nets that it changes itself, and
-# stops (EST-0104) inside an incremental route of the caller's. As in the
-# flow's own repair, each repair runs outside one, and the cells that the
-# legalizer then moves are routed again in one.
+# The resizer routes its own changes and must run outside our incremental
+# route, so legalized moves are routed in one of their own afterwards.
 proc grt_settle { } {
   tc_global_route -start_incremental
   detailed_placement
@@ -81,26 +64,19 @@ proc grt_settle { } {
   grt_estimate
 }
 
-# Slew and load, with the scan enable free for this repair only, as in the
-# tree step; then setup, then hold in calls repeated while each gains at
-# least 1 ps.
+# slew, scan enable free for this repair only
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 grt_settle
+
+# setup
 repair_timing_helper -setup
 grt_settle
-# Hold. Each iteration of the resizer on the global route's parasitics
-# routes its changed nets again, about 4 s each on this design: the first
-# call found 2,572 endpoints from -225.1 ps and had reached 70 iterations
-# after 5 minutes (cluster-grt-5, stopped). Hold is therefore repaired on the
-# placement estimate, with the clock wires at an RC fitted to the global
-# route: on cluster-grt-4's database the registers' mean clock arrival at FF
-# read 562.7 ps on the global route, 542.7 ps with M4's RC and 599.7 ps with
-# M3's, and these values lie a third of the way from M4's to M3's. The calls
-# are repeated while each gains at least 1 ps, inside an incremental route
-# of their own so that the router takes every net they make or change, and
-# the global route's parasitics are then read again.
+# Hold on the placement estimate, because the resizer takes about 4 s an
+# iteration on global-route parasitics here. The clock-wire RC is fitted to
+# the global route (cluster-grt-4). Calls repeat while
+# each gains 1 ps.
 set_wire_rc -clock -resistance 2.6e-02 -capacitance 1.77e-01
 estimate_parasitics -placement
 tc_global_route -start_incremental
@@ -127,8 +103,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
 
-# Every net that the router must route has a guide in the database, which
-# the detailed router reads.
+# route guides for the detailed router
 set unguided {}
 foreach net [[ord::get_db_block] getNets] {
   if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {

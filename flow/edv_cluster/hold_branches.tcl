@@ -1,13 +1,8 @@
-# Hold delay on the early branch, not on a D pin that a setup path shares
-#
-# The gather registers' D pins end two kinds of path through one AO32 gate:
-# the tile's gather_data, launched early, and the select and reset paths,
-# long and late. The resizer mends hold by buffers on the D pin's own net,
-# which delays both: on cluster-grt-5 twelve hold buffers there left
-# core_reset's path to place_item[436] 221.5 ps short of setup. Here such
-# chains are taken out, and the hold delay goes on the gate input that the
-# hold path enters by, which no setup path from the other inputs crosses.
-# Needs sram_clocks.tcl (sc_driver), propagated clocks and parasitics.
+# Hold delay on the hold path's own gate input
+
+# The resizer puts hold buffers on a gather register's D pin, which the long
+# select and reset paths share, so we move that delay to the gate input of
+# the early tile data (cluster-grt-5). Not yet part of the flow.
 
 # Hold buffers in a plain chain ahead of a register pin, nearest first
 proc hb_hold_chain { pin_name } {

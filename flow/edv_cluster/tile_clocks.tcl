@@ -47,13 +47,8 @@ proc tc_fanout_flops { net depth } {
   return $flops
 }
 
-# Parasitics for the measurements: the placement estimate in the tree step,
-# and at global routing (::tc_global_routing set) the global route's own,
-# with the nets changed since the last measurement routed first. The tree
-# step's M7 estimate of the clock wires read the register tree about 100 ps
-# earlier at FF than the global route did, and the tiles' chains, set on it,
-# then left their clock pins up to 76 ps ahead of their partners
-# (cluster-grt-4).
+# Measurements use the placement estimate in the tree step and the global
+# route after it, with changed nets routed first.
 set ::tc_global_routing 0
 proc tc_estimate { } {
   if { $::tc_global_routing } {
@@ -484,12 +479,8 @@ proc tc_check_net_names { } {
   puts "Net names: none shares an instance's name"
 }
 
-# The tile and SRAM clock branches of a saved database, rebuilt from the
-# names that attach_tile_clocks, attach_sram_clocks and tc_set_chain give:
-# tile_clkbuf_N or sram_clkbuf_N, behind tile_clkdly_<branch>_1 ... _k. A
-# tile's partners are the registers that feed it or take its outputs, an
-# SRAM's its writers, as when the branches were made. Sets
-# ::tile_clock_branches and returns the number of branches.
+# Branches of a saved database, found by the names that the tree step
+# gives its buffers (tile_clkbuf_N, sram_clkbuf_N, tile_clkdly_*)
 proc tc_branches_from_db { insertion_early insertion_late sram_lead } {
   set block [ord::get_db_block]
   set ::tile_clock_branches [dict create]
