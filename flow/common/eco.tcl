@@ -28,6 +28,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
+# Setup where the level asks for it: on the cluster the reset fan-out's
+# BUFx2 repeaters and the gather registers' hold buffers were left behind
+# setup after the global route's hold repair (cluster-grt-6).
+if { [info exists ::env(EDV_ECO_SETUP)] && $::env(EDV_ECO_SETUP) == 1 } {
+  repair_timing_helper -setup
+}
+
 # hold, functional mode
 repair_timing_helper -hold
 

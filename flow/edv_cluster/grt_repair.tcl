@@ -32,8 +32,17 @@ if { $branch_count != 21 } {
 tc_report_branches before clk
 
 tc_global_route -start_incremental
+# The tree step's chains of LVT BUFx2 slowed more from FF to SS than the
+# register tree did: tiles on long chains came 44 to 85 ps late at SS once
+# set at FF (cluster-grt-5). In the libraries the SLVT BUFx2 slows by 1.67
+# to 1.74 times from FF to SS and the LVT one by 1.76 to 1.84, so the
+# chains are built again of the SLVT cell at their lengths.
+set chain_cell BUFx2_ASAP7_75t_SL
+dict for { branch record } $::tile_clock_branches {
+  tc_set_chain $branch [llength [lindex $record 3]] $chain_cell
+}
 # chains by arrival, then SRAMs by setup slack
-puts "Tile and SRAM clock delay buffers: [tune_tile_clocks clk BUFx2_ASAP7_75t_L 10 5]"
+puts "Tile and SRAM clock delay buffers: [tune_tile_clocks clk $chain_cell 10 5]"
 set sram_branches {}
 foreach branch [dict keys $::tile_clock_branches] {
   if { [string match s* $branch] } {
@@ -41,7 +50,18 @@ foreach branch [dict keys $::tile_clock_branches] {
   }
 }
 puts "SRAM clock buffers moved by setup slack: [tc_balance_macro_setup \
-  $sram_branches clk BUFx2_ASAP7_75t_L 20.0 15.0 4]"
+  $sram_branches clk $chain_cell 20.0 13.0 4]"
+# Tiles by hold slack: the gather registers that take the tiles' outputs
+# are clocked about 180 ps after the mean that the chains aim at
+# (cluster-route-8), so hold is balanced between each tile's two sides.
+set tile_branches {}
+foreach branch [dict keys $::tile_clock_branches] {
+  if { ![string match s* $branch] } {
+    lappend tile_branches $branch
+  }
+}
+puts "Tile clock buffers moved by hold slack: [tc_balance_tile_hold \
+  $tile_branches clk $chain_cell 20.0 9.0 3]"
 tc_estimate
 tc_report_branches after clk
 

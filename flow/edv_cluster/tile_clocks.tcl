@@ -461,6 +461,65 @@ proc tc_balance_macro_setup { branches clock_pin delay_cell target step rounds }
   return $added
 }
 
+# Worst hold slack in ps into a tile's inputs from registers (scan and
+# other ports left out) and out of its outputs, at the session's SDC and
+# parasitics. A side with no path reads 1e30.
+proc tc_macro_hold { inst_name clock_pin } {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    if { [get_property $pin direction] == "input" && [get_property $pin lib_pin_name] != $clock_pin } {
+      lappend inputs $pin
+    }
+  }
+  set in_slack 1e30
+  set out_slack 1e30
+  foreach path [find_timing_paths -path_delay min -from [all_registers] -to $inputs -group_path_count 1] {
+    set in_slack [expr { min($in_slack, [get_property $path slack]) }]
+  }
+  foreach path [find_timing_paths -path_delay min -from [get_cells $inst_name] -group_path_count 1] {
+    set out_slack [expr { min($out_slack, [get_property $path slack]) }]
+  }
+  return [list $in_slack $out_slack]
+}
+
+# Tile clock chains by slack, after tune_tile_clocks set them by arrival.
+# A tile whose outputs lack hold while its inputs have more takes its clock
+# later by half the difference, and the other way round, as far as setup
+# keeps target ps on the side that loses it. step is a chain buffer's delay
+# at FF in ps; each round measures again. Returns the buffers added, net.
+proc tc_balance_tile_hold { branches clock_pin delay_cell target step rounds } {
+  set added 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    tc_estimate
+    set changed 0
+    foreach branch $branches {
+      lassign [dict get $::tile_clock_branches $branch] inst_name net_name buffer chain
+      lassign [tc_macro_hold $inst_name $clock_pin] in_hold out_hold
+      lassign [tc_macro_setup $inst_name $clock_pin] in_setup out_setup
+      set length [llength $chain]
+      set move [expr { ($in_hold - $out_hold) / 2.0 }]
+      if { $move > 0 } {
+        set move [expr { max(0.0, min($move, $out_setup - $target)) }]
+      } else {
+        set move [expr { min(0.0, max($move, $target - $in_setup)) }]
+      }
+      set buffers [expr { $move >= 0 ? int(floor($move / $step)) : -int(floor(-$move / $step)) }]
+      set new_length [expr { max(0, $length + $buffers) }]
+      puts [format "hold round %d: %s hold in %.1f out %.1f ps, setup in %.1f out %.1f ps, chain %d to %d" \
+        $round $inst_name $in_hold $out_hold $in_setup $out_setup $length $new_length]
+      if { $new_length != $length } {
+        tc_set_chain $branch $new_length $delay_cell
+        incr added [expr { $new_length - $length }]
+        incr changed
+      }
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $added
+}
+
 # No net may share its name with an instance: a SPEF node "name:index" of
 # such a net reads as a pin of the instance, and its parasitics are lost.
 # The trunk and delay chains of cluster-cts-12 named a buffer and its output
