@@ -46,14 +46,14 @@ edv_cluster-cts:
 	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 		EDV_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_SHIFT_HOLD_MARGIN=10
 
-# The detailed route ends after DETAILED_ROUTE_END_ITERATION passes, and
-# route_fix.tcl routes the nets of any marker left again.
+# The detailed route ends after DETAILED_ROUTE_END_ITERATION passes.
+# flow/edv_cluster/route_fix.tcl, which routes the nets of the markers left
+# again, is not part of the flow: on cluster-route-9 its router took the
+# 2 markers to 1,537 in its first pass.
 edv_cluster-route:
 	test -f $(EDV_CLUSTER_RESULTS)/4_cts.odb
 	$(EDV_CLUSTER_ORFS) clean_route
-	$(EDV_CLUSTER_ORFS) do-5_1_grt do-5_2_route
-	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/edv_cluster/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
-	$(EDV_CLUSTER_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(EDV_CLUSTER_ORFS) do-route
 
 edv_cluster-final:
 	test -f $(EDV_CLUSTER_RESULTS)/5_route.odb

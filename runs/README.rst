@@ -70,6 +70,7 @@ cluster-grt-3      global rt.   -6.67       -           -124.7  0         -     
 cluster-grt-4      global rt.   -186.27     -           -125.8  0         -       -              cluster-grt-4.rst
 cluster-grt-5      global rt.   -221.53     -49,963     -78.6   0         -       -              cluster-grt-5.rst
 cluster-route-8    det. route   stopped     -           -       0         2       -              cluster-route-8.rst
+cluster-grt-6      global rt.   -201.65     -34,402     -53.5   0         -       -              cluster-grt-6.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -127,3 +128,5 @@ its overflow is that of the first global route.
 chain step and repair (hold at SS), and its overflow is that of the global
 route before them.
 ``cluster-route-8`` was stopped after its 40th router pass, and its DRC figure is the router's there.
+``cluster-grt-6``'s figures are those on global-route parasitics after its
+chain step and repair (hold at SS), as for ``cluster-grt-5``.

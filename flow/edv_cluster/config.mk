@@ -145,7 +145,7 @@ export POST_GLOBAL_ROUTE_TCL = $(EDV_CLUSTER_FLOW)/grt_repair.tcl
 # The kit has no antenna rules, and after a global route that ends with
 # overflow the repair left no routes behind (EST-0005, runs/cluster-route-1.rst).
 # cluster-route-8 kept two markers on M3 from its 23rd pass to its 40th,
-# so the router stops after 24 and route_fix.tcl takes what is left.
+# so the router stops after 24.
 export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -1,10 +1,10 @@
 # Markers left by the detailed route: their nets are routed again
 #
-# The router's passes end at DETAILED_ROUTE_END_ITERATION. Markers that
-# stayed through its last passes lay on M3 between the via stacks of an M5
-# supply strap (cluster-route-8). Here the signal nets of each marker, and
-# the other nets of the cells that they join, lose their wires and are
-# routed again on new guides. Any marker left fails the step.
+# Not part of the flow: on cluster-route-9 the router's first pass here took
+# 2 markers to 1,537 and the second to 1,492, and the step was stopped.
+# The signal nets of each marker, and the other nets of the cells that they
+# join, lose their wires and are routed again on new guides. Any marker left
+# fails the step.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -70,8 +70,46 @@ foreach net [dict values $nets] {
 puts "route_fix: [dict size $nets] nets routed again: [dict keys $nets]"
 global_route -end_incremental
 
+# Detailed routing can stop with DRT-1231 (a pin without an access point)
+# on a cell whose nets kept their wires (first start of cluster-route-9);
+# the wires of every net on that cell are then destroyed too, and routing
+# runs again.
+proc rf_route_nets_of_inst { block name } {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if { $inst == "NULL" } {
+    error "route_fix: no cell $name for a pin without access point"
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
 set fix_report $::env(REPORTS_DIR)/5_route_fix_drc.rpt
-detailed_route -output_drc $fix_report -droute_end_iter 20 -verbose 1
+proc rf_detailed_route { } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -droute_end_iter 20 -verbose 1
+}
+for { set attempt 1 } { 1 } { incr attempt } {
+  set drt_log ""
+  if { ![catch { tee -variable drt_log rf_detailed_route } err] } {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log]
+  if { $attempt >= 4 || [llength $pins] == 0 } {
+    error "route_fix: detailed routing failed on attempt $attempt: $err"
+  }
+  foreach { - pin } $pins {
+    set name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+    puts "route_fix: attempt $attempt stopped at $pin; [rf_route_nets_of_inst $block $name] nets of its cell routed again"
+  }
+}
 if { ![design_is_routed] } {
   error "route_fix: unrouted nets after detailed routing"
 }
