@@ -80,7 +80,11 @@ run exists and passes. Bench runs are the ``+test=`` names of
        the centre's cells at a density of 0.35, and
        ``runs/cluster-route-6.rst`` routes the whole cluster to no
        violation after 14 router passes, with signoff's DRC and LVS
-       passing on it
+       passing on it. The route of the newer clock chains,
+       ``runs/cluster-route-9.rst``, keeps 2 markers after 24 passes in the
+       west end of the middle channel, among the gather registers' hold
+       buffers, and signoff's LVS finds one short there
+       (``runs/signoff-cluster-3.rst``; open)
    * - R9
      - The tile area left out the scan flops
      - medium
@@ -99,7 +103,8 @@ run exists and passes. Bench runs are the ``+test=`` names of
        The cause was the tile abstract's M6 obstructions, which took the M7
        capacity in those rows (``runs/cluster-grt-2.rst``); without them
        global routing ends with no overflow (``runs/cluster-cts-12.rst``,
-       ``runs/cluster-route-6.rst``)
+       ``runs/cluster-route-6.rst``, ``runs/cluster-grt-5.rst``), and no
+       router marker of ``runs/cluster-route-9.rst`` lies over a tile
    * - S1
      - The FIFO's Gray write pointer jumped several entries at ``tlast``, so
        the read side could see a false count and send unwritten entries

@@ -5,11 +5,10 @@ The cluster is one hardened partition, ``edv_cluster``, of 913.680 x
 211.680 um, with 13 hardened ``edv_tile`` instances and eight SRAMs inside.
 The accelerator places eight of them in its cluster column, each between the
 chaining cluster on its north edge and the traceback cluster on its south
-edge. Neither level is signed off: the tile's current database
-(``tile-route-6``) misses slew on 33 scan enable pins by up to 7 ps, and the
-cluster fails its run (``signoff-cluster-2``). The views below are good for
-floorplanning and early chip timing, and the open items are listed at the
-end. Every figure names the record in ``runs/`` of the run that made it.
+edge. The tile is signed off on ``tile-route-7``; the cluster is not, and
+its whole signoff run on ``cluster-route-9`` fails (``signoff-cluster-3``).
+The views below are good for floorplanning and early chip timing, and the
+open items are listed at the end. Every figure names the record in ``runs/`` of the run that made it.
 
 Pins
 ----
@@ -62,9 +61,10 @@ chain crosses between the clocks; they keep the functional bound of 938 ps
 and have no hold check, as in ``func``. A tester that shifts the two clocks
 apart must first time that case again.
 The cluster's timing views carry its insertion delay. ``clk`` reaches the
-port registers 1.038 ns after the pin on average at SS, with a spread of
-106.9 ps (``signoff-cluster-2``). Inside each tile its own tree adds 369.0
-ps at SS (``signoff-tile-2``), which the cluster's tree balances.
+port registers 0.878 ns after the pin on average at SS, and the latest
+0.947 ns, 68.6 ps after that mean (``signoff-cluster-3``). Inside each tile
+its own tree adds 342.5 ps at SS and 218.0 ps at FF (the views of
+``tile-route-7``), which the cluster's clock chains allow for.
 
 Both resets are asserted asynchronously, released through
 ``edv_reset_sync``, and must be held for at least 16 cycles of their own
@@ -145,19 +145,20 @@ The power figures are at TT in the functional mode, with the activity of the
 bench's ``workload`` run (``bench-workload``). That run streams 160-base
 windows in segments of 8, 9, 12, 15 and 64 candidates with the job link
 kept full, for 6,029 ns, and keeps every tile busy (513.6 cells per tile and
-cycle in ``signoff-cluster-2``). The activity comes from a simulation without
+cycle in ``signoff-cluster-3``). The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 =========  ========  ==============================================  =====================
 level      power     covers                                          run
 =========  ========  ==============================================  =====================
-tile       19.57 mW  one tile                                        ``signoff-tile-2``
-cluster    74.12 mW  the top's own cells and the SRAMs at 3 mW each  ``signoff-cluster-2``
+tile       19.62 mW  one tile                                        ``tile-route-7``
+cluster    329.3 mW  the top's cells, the SRAMs at 3 mW each and     ``signoff-cluster-3``
+                     13 tiles at the tile run's 19.62 mW
 =========  ========  ==============================================  =====================
 
-The tile's timing view carries no power, so the cluster's figure leaves the
-tiles out. With every tile as busy as the one measured, the whole cluster
-draws about 74.1 + 13 x 19.6 = 329 mW, which is an estimate.
+The tile's timing view carries no power, so signoff counts each tile at its
+own run's figure: the top's own cells and the SRAMs draw 329.3 - 13 x 19.62
+= 74.2 mW. The SRAM share is an estimate, since their views give no power.
 
 The static drop budget of 3% for each rail is split into 1.0% inside the tile
 and 2.0% from the cluster's M9 pins to the tile's M6 pins, because the two
@@ -167,13 +168,13 @@ chip's grid up to the cluster's M9 pins is outside this budget.
 =========  =======  ==========  ==========  =====================  ========
 level      limit    VDD         VSS         run                    met
 =========  =======  ==========  ==========  =====================  ========
-tile       1.0%     0.79%       0.67%       ``signoff-tile-2``     yes
-cluster    2.0%     7.58%       4.76%       ``signoff-cluster-2``  no
+tile       1.0%     0.70%       0.68%       ``tile-route-7``       yes
+cluster    2.0%     1.977%      1.909%      ``signoff-cluster-3``  yes
 =========  =======  ==========  ==========  =====================  ========
 
-The cluster's worst VDD drop, 53.1 mV, lies at clock delay buffers near x =
-432.6 um, y = 148.8 um. Both runs were judged against the earlier limits of
-1.2% and 1.8%, and their figures stand against the present ones.
+The cluster's worst VDD drop, 13.8 mV, lies in ``gen_tile[7]`` at (657.72,
+162.90) um, and its worst VSS drop, 13.4 mV, in ``gen_tile[5]``. The
+cluster's margin to its 2.0% is 0.02 points on VDD.
 
 Timing across the levels
 ------------------------
@@ -181,25 +182,24 @@ Timing across the levels
 Hold inside the tile is repaired with a 12 ps margin (``HOLD_SLACK_MARGIN``
 in ``flow/edv_tile/config.mk``), because flat timing on the clock-tree
 cluster read the tile's hold 12.0 ps worse at FF than the tile alone
-(``flat-tile-routed``). On the routed levels ``make flat-timing`` gives:
+(``flat-tile-routed``). On the final databases of ``tile-route-7`` and
+``cluster-route-9`` ``make flat-timing``, one search for each tile instance,
+gives:
 
 =====================================  =================  ===============  =====================
 figure                                 tile or its views  flat             run
 =====================================  =================  ===============  =====================
-hold at FF inside a tile               +4.9 ps            -0.06 ps         ``signoff-cluster-2``
-hold at SS inside a tile               +30.6 ps           +26.2 ps         ``signoff-cluster-2``
-setup at SS into a tile                -90.5 ps           -111.7 ps        ``signoff-cluster-2``
-hold at SS out of a tile               -102.4 ps          -127.1 ps        ``signoff-cluster-2``
+hold at FF inside a tile               +4.7 ps            +4.7 ps          ``signoff-cluster-3``
+setup at SS inside a tile              +52.5 ps           +52.5 ps         ``signoff-cluster-3``
+hold at FF into a tile                 -67.5 ps           -80.1 ps         ``signoff-cluster-3``
+hold at SS, whole cluster              -143.3 ps          -150.2 ps        ``signoff-cluster-3``
+setup at SS, whole cluster             -299.0 ps          -299.0 ps        ``signoff-cluster-3``
 =====================================  =================  ===============  =====================
 
-Flat hold at FF inside the tiles reads 5.0 ps worse than the tile alone
-(``gen_tile[3]``). The margin would cover that, but the tile's extracted hold
-landed 7.1 ps under the margin at +4.9 ps (``signoff-tile-2``), so the flat
-figure misses by 0.06 ps. The search for hold inside the tiles stopped at
-its cap of 200,000 paths, so a tile may be missed. The tile's views read the
-paths across its boundary about 21 ps better for setup and 25 ps better for
-hold than flat timing does, so the cluster's timing is judged flat with
-``make flat-timing``.
+Inside the tiles flat hold reads 0.0 ps worse than the tile alone at both
+corners, within the 12 ps margin. Across the tile's edge, at FF, flat hold
+reads 12.6 ps worse than the tile's views do, so the cluster's timing is
+judged flat with ``make flat-timing``.
 
 SRAM views
 ----------
@@ -291,28 +291,22 @@ and ``gather_ack`` as gather.
 What is not signed off
 ----------------------
 
-The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-2``).
+The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-3``).
 Its open rows in ``signoff/pending`` are these.
 
 ==============  ==========================================================================  =====================
 item            figure                                                                      run
 ==============  ==========================================================================  =====================
-routing         26,141 router markers after one pass, 16,826 rule violations in the check   ``cluster-route-5``,
-                                                                                            ``signoff-cluster-2``
-slack           setup -192.2 ps at SS in func, -5.71 ns in shift on ``scan_en``,            ``signoff-cluster-2``
-                hold -183.1 ps at FF from ``scan_in[247]``
-clocks          port register skew 106.9 ps against 46.9, clock slew 169.5 ps against 60    ``signoff-cluster-2``
-electrical      469 pins over 0.32 ns of slew, ``scan_en`` without a port buffer            ``signoff-cluster-2``
-IR drop         7.58% on VDD against 2.0%                                                   ``signoff-cluster-2``
-GDS rules       1,354 markers in 405 of the die's 2,024 windows                             ``signoff-cluster-2``
-LVS             1,196 shorts, VDD to VSS among them                                         ``signoff-cluster-2``
-RTL comparison  704 of 8,491 registers differ or unmatched; synthesis fixed, not rerun       ``signoff-cluster-2``
-flat timing     fails where the cluster fails; all 13 tiles searched, hold 5.0 ps worse     ``make flat-timing``
+routing         2 router markers on M3 after 24 passes, a VDD short and a VSS spacing       ``cluster-route-9``
+LVS             1 short, VDD to ``net35119``                                                ``signoff-cluster-3``
+slack           setup -299.0 ps at SS in func; hold -143.3 ps at SS, -67.5 ps at FF         ``signoff-cluster-3``
+clocks          port register skew 68.6 ps against 46.9, clock slew 72.6 ps against 60      ``signoff-cluster-3``
+electrical      272 pins over 0.32 ns of slew at SS, 4 pins over their capacitance          ``signoff-cluster-3``
+crossings       the result FIFO's request into its synchronizer is decoded from a 2-bit     ``signoff-cluster-3``
+                state register (RTL)
+flat timing     fails where the cluster fails; every tile instance searched                 ``make flat-timing``
 ==============  ==========================================================================  =====================
 
-The tile of ``tile-route-6`` passes every check of its own signoff run but
-slew, where 33 scan enable pins read up to 0.327 ns against 0.32 ns
-(``edv_tile:electrical`` in ``signoff/pending``). Its stage balance (102.7 ps),
-fanout (24), scan shift with the clones shadowing their originals, and
-``make floorplan-final`` pass. The earlier ``tile-route-5``, on which the
-figures above that name ``signoff-tile-2`` were taken, was signed off.
+The tile of ``tile-route-7`` passes its whole signoff run with the release
+bars, as do its stage balance (110.1 ps), fanout (24), scan shift with the
+clones shadowing their originals, and ``make floorplan-final``.

@@ -71,6 +71,8 @@ cluster-grt-4      global rt.   -186.27     -           -125.8  0         -     
 cluster-grt-5      global rt.   -221.53     -49,963     -78.6   0         -       -              cluster-grt-5.rst
 cluster-route-8    det. route   stopped     -           -       0         2       -              cluster-route-8.rst
 cluster-grt-6      global rt.   -201.65     -34,402     -53.5   0         -       -              cluster-grt-6.rst
+cluster-route-9    det. route   -299.0      -           -67.5   0         2       8,568          cluster-route-9.rst
+signoff-cl.-3      signoff      -299.0      -           -67.5   0         2       8,568          signoff-cluster-3.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -130,3 +132,6 @@ route before them.
 ``cluster-route-8`` was stopped after its 40th router pass, and its DRC figure is the router's there.
 ``cluster-grt-6``'s figures are those on global-route parasitics after its
 chain step and repair (hold at SS), as for ``cluster-grt-5``.
+``cluster-route-9``'s timing figures are those of its whole signoff run,
+``signoff-cluster-3``, and its DRC figure is the router's after its 24th
+pass; its overflow is that of ``cluster-grt-5``'s global route.

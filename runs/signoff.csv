@@ -2,18 +2,19 @@ name,figure,value
 edv_cluster,bench_cells_per_cycle,6676.5
 edv_cluster,bench_cells_per_tile_cycle,513.6
 edv_cluster,bench_cycles,6428
-edv_cluster,cell_area_um2,7513.25
+edv_cluster,cell_area_um2,8568.33
 edv_cluster,core_area_um2,191072
 edv_cluster,die_area_um2,193408
-edv_cluster,excepted_endpoints,1108
-edv_cluster,exceptions,11
-edv_cluster,hold_slack_ns,-0.600087
+edv_cluster,excepted_endpoints,1656
+edv_cluster,exceptions,15
+edv_cluster,hold_slack_ns,-0.143311
 edv_cluster,max_delays_ns,0.938
 edv_cluster,period_ns,0.938
-edv_cluster,setup_slack_ns,-0.265096
+edv_cluster,power_mw,329.252
+edv_cluster,setup_slack_ns,-0.299012
 edv_cluster,synth_cells,34009
 edv_cluster,timed_endpoints,50285
-edv_cluster,wire_length_um,1.2592e+06
+edv_cluster,wire_length_um,1.30234e+06
 edv_tile,bench_cells_per_cycle,6676.5
 edv_tile,bench_cells_per_tile_cycle,513.6
 edv_tile,bench_cycles,6428

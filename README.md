@@ -21,9 +21,10 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The tile's figures come from the flow scripts of commit `baa8e28`, the
-cluster's newest runs from those of commit `225b6a0`, and each figure below
-names the run that made it. The tile is signed off and the cluster is not.
+The tile's figures come from the flow scripts of commit `baa8e28`. The
+cluster's routed database was built on the global-route step of commit
+`2e26505` and signed off at commit `2b44709`. Each figure below names the run
+that made it. The tile is signed off and the cluster is not.
 
 - **Tile.** `tile-route-7` is signed off: its whole signoff run ends
   SIGNOFF PASS, with the release bars too ([tile-route-7](runs/tile-route-7.rst)). It is
@@ -31,21 +32,29 @@ names the run that made it. The tile is signed off and the cluster is not.
   brought the scan enable's worst leaf pin from 0.327 ns to 0.3132 ns against
   0.32 ns. The stage balance is 110.1 ps against 120, and every flop clone
   shadows its original in scan shift.
-- **Cluster.** Not signed off. Global routing ends with no overflow, and
-  the route of [cluster-route-6](runs/cluster-route-6.rst) ends with no
-  violation after 14 passes, with signoff's routing, DRC and LVS checks
-  passing on it. Timing is open. The tree step's wire estimate reads the
-  register tree about 100 ps earlier than the global route does
-  ([cluster-grt-4](runs/cluster-grt-4.rst)), so the tile and SRAM clock
-  chains are now set again after the global route, where setup reads
-  -221.53 ps and hold -78.55 ps after the repair
-  ([cluster-grt-5](runs/cluster-grt-5.rst)). The gather registers are
-  clocked about 180 ps after the register tree's mean, which the tiles'
-  chains aim at, and their hold buffers crowd the west end of the middle
-  channel, where the route of that database still had two markers, a short
-  to VDD among them, when it was stopped after 40 passes
-  ([cluster-route-8](runs/cluster-route-8.rst)). Every open item is
-  in [signoff/pending](signoff/pending) with its figure.
+- **Cluster.** Not signed off. Its whole signoff run on the routed database
+  of [cluster-route-9](runs/cluster-route-9.rst) ends SIGNOFF FAIL
+  ([signoff-cluster-3](runs/signoff-cluster-3.rst)). These pass: the RTL
+  comparison, the static drop (1.98% on VDD and 1.91% on VSS against 2.0%),
+  DRC, power, the benches and the gate-level runs. These are missed:
+  - setup by 299.0 ps at SS, from `core_reset` through the gather
+    registers' hold buffers;
+  - hold by 143.3 ps at SS (scan inputs into a tile) and by 67.5 ps at FF;
+  - port-register skew, at 68.6 ps against 46.9;
+  - slew, on 272 pins;
+  - routing: the router's last two markers on M3 are left, a short to
+    VDD among them, which LVS finds as well;
+  - crossings: the result FIFO's request into its synchronizer is decoded
+    from a 2-bit state register in the RTL.
+
+  The gather registers are clocked about 180 ps after the register tree's
+  mean, behind a 110 um clock net that the tree step sized on its M7
+  estimate ([cluster-route-8](runs/cluster-route-8.rst)). Their hold
+  buffers fill the square where the markers lie. The global-route step now
+  builds the clock chains of SLVT buffers ([cluster-grt-6](runs/cluster-grt-6.rst),
+  setup -201.65 ps and hold -53.48 ps on global-route parasitics). That step
+  has not been routed. Every open item is in [signoff/pending](signoff/pending)
+  with its figure.
 
 The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2).
@@ -56,27 +65,45 @@ The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 | tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst) |
 | tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst) |
 | tile slew | 0.32 ns | 0.3132 ns, 0 pins over | [tile-route-7](runs/tile-route-7.rst) |
-| cluster setup at SS | no miss | -221.53 ps in func on global-route parasitics after the repair; -265.1 ps on the routed database of cluster-route-6, whose clock chain nets had no parasitics; shift's crossings now keep func's bound | [cluster-grt-5](runs/cluster-grt-5.rst), [cluster-route-6](runs/cluster-route-6.rst) |
-| cluster hold at SS and FF | no miss | -78.55 ps at SS on global-route parasitics after the repair; -214.4 ps at FF on cluster-route-6 (clock chain nets without parasitics) | [cluster-grt-5](runs/cluster-grt-5.rst), [cluster-route-6](runs/cluster-route-6.rst) |
-| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-2](runs/signoff-tile-2.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 67.5 ps at SS, 41 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
+| cluster setup at SS | no miss | -299.0 ps in func on the routed database (1,228 endpoints); -201.65 ps on the newer global-route step's parasitics | [signoff-cluster-3](runs/signoff-cluster-3.rst), [cluster-grt-6](runs/cluster-grt-6.rst) |
+| cluster hold at SS and FF | no miss | -143.3 ps at SS and -67.5 ps at FF on the routed database, in func and shift | [signoff-cluster-3](runs/signoff-cluster-3.rst) |
+| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-2](runs/signoff-tile-2.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
+| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 68.6 ps at SS, 15 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
 | stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-7](runs/tile-route-7.rst) |
 | pass latency | at most 8 cycles, identical in every instance | 8, RTL assertions in every bench run | bench |
 | fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout`, [tile-route-7](runs/tile-route-7.rst) |
-| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 272 chains; shift passes | `scripts/scan_shift.py`, `scripts/check_floorplan.py` on [tile-route-7](runs/tile-route-7.rst) |
+| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 272 chains of 292 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
 | tile utilization | 58% | 57.9% at the floorplan (68.0% routed) | [tile-route-7](runs/tile-route-7.rst) |
 | die area | frozen outline: tile 8,627 um2, cluster 193,408 um2 | 8,626.7 and 193,407.8 um2 | signoff `goals` |
-| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-7) + 44,524 (cluster-route-5) = 474,863 | signoff `placement` |
+| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-7) + 66,441 (cluster-route-9) = 496,780 | signoff `placement` |
 | plain channels between tiles | at most 12 um | 8.64 um | [cluster-place-4](runs/cluster-place-4.rst) |
-| SLVT share | at most 25% at each level | tile 10.3%, cluster 8.0% | `make floorplan-final` |
-| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 1.83% on VDD and 1.71% on VSS in the flow's final report, not yet read by signoff's `ir` (open) | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
-| power | SRAMs at 3 mW each | tile 19.6 mW; cluster 74.1 mW without the tiles (workload activity) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-2](runs/signoff-cluster-2.rst) |
-| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
-| LVS | no class beyond a stock block's | tile pass; cluster no short and no open | [tile-route-7](runs/tile-route-7.rst), [cluster-route-6](runs/cluster-route-6.rst) |
+| SLVT share | at most 25% at each level | tile 10.3%, cluster 5.5% | `make floorplan-final` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
+| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 1.977% on VDD and 1.909% on VSS | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
+| power | SRAMs at 3 mW each | tile 19.6 mW; cluster 329.3 mW with the tiles, 74.2 mW without them (workload activity, TT) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
+| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows; the cluster router left 2 markers (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
+| LVS | no class beyond a stock block's | tile pass; cluster 1 short, VDD to net35119 (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
-| global route overflow | none | tile 0; cluster 0 after the flow's global route | [tile-route-7](runs/tile-route-7.rst), [cluster-cts-12](runs/cluster-cts-12.rst) |
-| flat timing | as each level alone | every tile instance searched; inside-tile hold 5.0 ps worse flat, within the 12 ps margin; fails where the cluster fails | `make flat-timing` |
+| global route overflow | none | tile 0; cluster 0 | [tile-route-7](runs/tile-route-7.rst), [cluster-grt-5](runs/cluster-grt-5.rst) |
+| flat timing | as each level alone | every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails | `make flat-timing` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
+
+## Release 1.0
+
+Release 1.0 rests on the signoff runs made at commit `2b44709`. This
+section and the records of those runs were written after them. The design
+is not signed off: the tile is, and the cluster is not.
+
+- The tile's whole signoff run with the release bars ends SIGNOFF PASS on
+  `tile-route-7` ([tile-route-7](runs/tile-route-7.rst)).
+- The cluster's whole signoff run on `cluster-route-9` ends SIGNOFF FAIL
+  ([signoff-cluster-3](runs/signoff-cluster-3.rst)), so no release run was
+  made at that level. Its misses are listed under Status and in
+  [signoff/pending](signoff/pending), each with its figure and cause.
+- `make handoff` writes both levels' views from these databases to
+  `build/handoff`, with a manifest of each file and its source.
+- `make signoff` has not been run from a clean checkout for this release.
+  Each level's figures come from the runs named above, on databases that
+  the flow built stage by stage.
 
 ## Tools
 
