@@ -138,6 +138,13 @@ module edv_result_fifo (
     end
   end
 
+  // The request register stands for the READ_REQUEST state.
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_reset) begin
+      assert (request == (read_state == READ_REQUEST));
+    end
+  end
+
   // The published state is left alone by the compute reset, so packets
   // already counted still leave. Only the realign handshake clears it.
   always_ff @(posedge clk) begin
@@ -192,8 +199,8 @@ module edv_result_fifo (
     .q     (request_sync)
   );
 
-  // Read side
-  assign request = read_state == READ_REQUEST;
+  // Read side. The request is a register of its own, so that the
+  // synchronizer takes a flop's output, not a decode of read_state.
   assign available = (read_state == READ_RUN) && (read_count_gray != count_gray_sync);
   assign load = available && (!res_tvalid || res_tready);
 
@@ -225,6 +232,7 @@ module edv_result_fifo (
   always_ff @(posedge fabric_clk) begin
     if (fabric_reset) begin
       read_state <= READ_REQUEST;
+      request <= 1'b1;
       read_pointer <= '0;
       read_gray <= '0;
       read_count <= '0;
@@ -236,6 +244,7 @@ module edv_result_fifo (
         READ_REQUEST: begin
           if (acknowledge_sync) begin
             read_state <= READ_WAIT;
+            request <= 1'b0;
           end
         end
         READ_WAIT: begin

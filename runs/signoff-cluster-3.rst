@@ -36,11 +36,21 @@ in ``runs/signoff.csv``):
    placed cells          66,441; standard-cell area 8,568 um2; wire 1,302,339 um
 
 The crossing comes from the RTL: ``request = read_state == READ_REQUEST``
-in ``rtl/edv_result_fifo.sv`` decodes the 2-bit state into the
+in ``rtl/edv_result_fifo.sv`` decoded the 2-bit state into the
 synchronizer. Earlier netlists recoded ``read_state`` one-hot, where
 ``request`` was a single flop, and ``signoff-cluster-2`` passed
-``crossings``; synthesis keeps FSM encodings since ``cluster-place-6``. The
-mend is a register for ``request`` in the RTL, then a build from synthesis.
+``crossings``; synthesis keeps FSM encodings since ``cluster-place-6``.
+After this run ``request`` became a register of its own, set in reset and
+cleared with the move to ``READ_WAIT``, with an assertion that it equals
+the state decode in every bench run. ``signoff run --only
+lock,design,bench,mutants,coverage`` on the changed RTL passes (cluster
+mutant survivor 93 as before). The routed database of this run is from the
+RTL before the change, and the cluster has not been built again from it.
+
+After the pending rows were changed, ``signoff run --only
+rtl,ir,crossings,routing,lvs -j 8`` on the same database (before the RTL
+change) gave ``rtl`` and ``ir`` PASS and ``crossings``, ``routing`` and
+``lvs`` OPEN under their new rows (``build/signoff/edv_cluster_rows``).
 
 The project's checks on the same final databases: ``make floorplan-final``
 passes at both levels (cluster: 272 chains traced, 292 to 392 flops, 0

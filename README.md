@@ -44,8 +44,10 @@ that made it. The tile is signed off and the cluster is not.
   - slew, on 272 pins;
   - routing: the router's last two markers on M3 are left, a short to
     VDD among them, which LVS finds as well;
-  - crossings: the result FIFO's request into its synchronizer is decoded
-    from a 2-bit state register in the RTL.
+  - crossings: the result FIFO's request into its synchronizer was decoded
+    from a 2-bit state register in the RTL. After that run the request
+    became a register of its own, with the bench passing; the cluster has
+    not been built again from the changed RTL.
 
   The gather registers are clocked about 180 ps after the register tree's
   mean, behind a 110 um clock net that the tree step sized on its M7
@@ -56,7 +58,7 @@ that made it. The tile is signed off and the cluster is not.
   has not been routed. Every open item is in [signoff/pending](signoff/pending)
   with its figure.
 
-The RTL is frozen. The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
+The RTL is frozen but for one change after the cluster's last signoff run, the result FIFO's request register ([signoff-cluster-3](runs/signoff-cluster-3.rst)). The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2).
 
 | target | limit | measured | run |
