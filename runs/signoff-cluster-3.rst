@@ -42,7 +42,8 @@ synchronizer. Earlier netlists recoded ``read_state`` one-hot, where
 ``crossings``; synthesis keeps FSM encodings since ``cluster-place-6``.
 After this run ``request`` became a register of its own, set in reset and
 cleared with the move to ``READ_WAIT``, with an assertion that it equals
-the state decode in every bench run. ``signoff run --only
+the state decode in every bench run; with the clearing line taken out of a
+copy of the RTL, the bench's ``idle`` run stops on that assertion at 27 ns. ``signoff run --only
 lock,design,bench,mutants,coverage`` on the changed RTL passes (cluster
 mutant survivor 93 as before). The routed database of this run is from the
 RTL before the change, and the cluster has not been built again from it.
