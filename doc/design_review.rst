@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice by reading, with concrete failing cases. The
-first review (R1 to R10) was fixed in the plan before any RTL was written.
-The second (S1 to S6) found faults in the plan's FIFO, dispatcher, mask
-queue, packer, reference buffer and parser rules, which the specification
-settles. Each row names the bench run or flow run that covers it once that
-run exists and passes. Bench runs are the ``+test=`` names of
-``tb/edv_cluster_tb.sv``, and flow runs are recorded in ``runs/``.
+The design was reviewed twice on paper, against concrete failing cases. The
+faults of the first review (R1 to R10) were fixed before any RTL was written.
+The second review (S1 to S6) found faults in the FIFO, dispatcher, mask queue,
+packer, reference buffer and parser rules, which the specification settles.
+Each row names the bench run or flow run that covers it once that run exists
+and passes. Bench runs are the ``+test=`` names of ``tb/edv_cluster_tb.sv``,
+and flow runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,8 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - high
      - Every stage registers the next stage's ``Eq``, stage 7 prepares the
        next pass
-     - Routed tile at SS (``runs/tile-route-6.rst``): the stages' worst
-       slacks spread over 102.7 ps against the 120 ps target
+     - Routed tile at SS (``runs/tile-route-6.rst``), where the stages'
+       worst slacks spread over 102.7 ps against the 120 ps target
        (``make stage-balance``)
    * - R5
      - Checkpoint rows went stale or leaked, and a threshold change judged
@@ -75,16 +75,16 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - Cluster placement with legal macros (``runs/cluster-place-3.rst``) and
        ``scripts/check_floorplan.py``. After one detailed routing pass, most
        of the router's markers lie among the cells between the SRAMs
-       (``runs/cluster-route-4.rst``; 26,141 markers after the one pass of
-       ``runs/cluster-route-5.rst``). ``runs/cluster-place-6.rst`` spreads
+       (``runs/cluster-route-4.rst``), and ``runs/cluster-route-5.rst`` has
+       26,141 markers after its one pass. ``runs/cluster-place-6.rst`` spreads
        the centre's cells at a density of 0.35, and
        ``runs/cluster-route-6.rst`` routes the whole cluster to no
        violation after 14 router passes, with signoff's DRC and LVS
        passing on it. The route of the newer clock chains,
        ``runs/cluster-route-9.rst``, keeps 2 markers after 24 passes in the
        west end of the middle channel, among the gather registers' hold
-       buffers, and signoff's LVS finds one short there
-       (``runs/signoff-cluster-3.rst``; open)
+       buffers, and signoff's LVS finds one short there, which is still
+       open (``runs/signoff-cluster-3.rst``)
    * - R9
      - The tile area left out the scan flops
      - medium
@@ -99,10 +99,10 @@ run exists and passes. Bench runs are the ``+test=`` names of
      - ``scripts/check_floorplan.py`` (7.7% of the M6 tracks). Global route
        left 88 overflowing edges, all on M7 in the rows of the tiles' first
        strap pairs, and no router marker lies over a tile
-       (``runs/cluster-route-4.rst``); 87 edges in ``runs/cluster-route-5.rst``.
-       The cause was the tile abstract's M6 obstructions, which took the M7
-       capacity in those rows (``runs/cluster-grt-2.rst``); without them
-       global routing ends with no overflow (``runs/cluster-cts-12.rst``,
+       (``runs/cluster-route-4.rst``), and ``runs/cluster-route-5.rst``
+       left 87. The cause was the tile abstract's M6 obstructions, which took
+       the M7 capacity in those rows (``runs/cluster-grt-2.rst``). Without
+       them global routing ends with no overflow (``runs/cluster-cts-12.rst``,
        ``runs/cluster-route-6.rst``, ``runs/cluster-grt-5.rst``), and no
        router marker of ``runs/cluster-route-9.rst`` lies over a tile
    * - S1

@@ -2,9 +2,9 @@ Interface
 =========
 
 The cluster has one job input stream on ``clk``, one result output stream on
-``fabric_clk``, two clocks, two resets and the scan ports. Everything else in
-this page describes the packets on the two streams and the internal tile port,
-which chip integration sees as the pins of the hardened ``edv_tile``.
+``fabric_clk``, two clocks, two resets and the scan ports. The tile port is
+internal to the cluster, and chip integration sees it as the pins of the
+hardened ``edv_tile``.
 
 Cluster ports
 -------------
@@ -89,19 +89,19 @@ is ``SCAN_CHAINS = 19 * TILES + 25`` (272 with 13 tiles).
      - in
      - ``SCAN_CHAINS``
      -
-     - Scan chain inputs, one a chain
+     - Scan chain inputs, one per chain
    * - ``scan_out``
      - out
      - ``SCAN_CHAINS``
      -
-     - Scan chain outputs, one a chain
+     - Scan chain outputs, one per chain
 
 Scan chain ``19 * t + k`` (k from 0 to 18) runs through tile ``t``. Chains
 ``19 * TILES`` to ``19 * TILES + 23`` are the cluster's own ``clk`` chains and
 chain ``19 * TILES + 24`` is the ``fabric_clk`` chain. Scan flops are inserted
 after synthesis, so the RTL ties the cluster's own ``scan_out`` bits low.
 
-Both streams follow the AXI4-Stream rules: ``tvalid`` never depends on
+Both streams follow the AXI4-Stream rules. ``tvalid`` never depends on
 ``tready``, and once ``tvalid`` is high, ``tdata`` and ``tlast`` hold until the
 beat is taken. ``tkeep`` and ``tstrb`` are not used, so every beat is a whole
 256-bit word.
@@ -240,18 +240,18 @@ of segment index (see the specification, dispatcher).
 Dropped packets
 ~~~~~~~~~~~~~~~
 
-A packet is dropped, and counted once, when:
+A packet is dropped, and counted once, in these cases:
 
-* its first beat has type 0 and ``job_tlast`` low, or type 1 and ``job_tlast``
-  low (the parser then discards up to the next ``job_tlast``);
-* it is a configuration packet that is refused (see above);
-* it is a segment or candidate packet with ``job_tlast`` high on its first beat;
+* its first beat has type 0 or 1 and ``job_tlast`` low (the parser then
+  discards up to the next ``job_tlast``)
+* it is a configuration packet that is refused (see above)
+* it is a segment or candidate packet with ``job_tlast`` high on its first beat
 * it is a segment or candidate packet with ``job_tlast`` low on its second beat
-  (the parser discards up to the next ``job_tlast``);
-* it is a candidate with a window length field above 40;
-* it is a candidate whose segment index names no open segment, that is, no
-  segment packet of that index has been accepted since the row was last
-  freed, or the last candidate of that segment has already been accepted.
+  (the parser discards up to the next ``job_tlast``)
+* it is a candidate with a window length field above 40
+* it is a candidate whose segment index names no open segment, because no
+  segment packet of that index has been accepted since the row was last freed
+  or because the last candidate of that segment has already been accepted
 
 A candidate dropped on its second beat leaves no trace beyond the count. The
 count is 15 bits wide, wraps, and is reported in every result record.
@@ -267,7 +267,7 @@ holds at least one record and no new result has reached it for 16 ``clk``
 cycles. Unused records of a closed packet have their valid bit low and all
 other bits zero.
 
-Result record, record ``r`` at bits ``64r + 63`` to ``64r`` of the result beat:
+Record ``r`` of the result beat is at bits ``64r + 63`` to ``64r``.
 
 ======  =====  ============================================================
 bits    width  field
@@ -301,8 +301,8 @@ reset             effect
 ``rst_n``         Clears the whole compute domain, tiles included, with every clock
                   gate open. ``job_tready`` falls as soon as ``rst_n`` is asserted
                   and rises only after the reset has been released in the farthest
-                  tile, at the earliest 8 ``clk`` cycles after
-                  ``rst_n`` rises. Work in the compute domain is lost. Result packets already
+                  tile, at the earliest 8 ``clk`` cycles after ``rst_n`` rises.
+                  Work in the compute domain is lost. Result packets already
                   published to the result FIFO still leave whole on the result
                   port, and a packet being written is discarded.
 ``fabric_rst_n``  Clears the read side of the result FIFO and the output register,
@@ -483,7 +483,7 @@ which ``ack`` is high, the cluster must not take the item again, and the tile
 loads its next item or drops ``valid`` at the end of that cycle. So one item
 can pass every two cycles.
 
-Tile result record, in ``gather_data[63:0]``:
+The tile sends its result record in ``gather_data[63:0]``.
 
 ======  =====  =============================================================
 bits    width  field

@@ -9,24 +9,25 @@ difference vectors to the traceback cluster. The cluster is built in ASAP7 as
 two hardened levels, ``edv_tile`` and ``edv_cluster``, and runs at 1,066 MHz
 (0.938 ns) at the SS corner (0.63 V, 100 C).
 
-Ports, packets and records are listed in :doc:`interface`. This page explains
-how the cluster produces them.
+Ports, packets and records are listed in :doc:`interface`.
 
 Function
 --------
 
 Each candidate is scored against one 128-base query segment (m = 128). The
-alignment is semi-global: the whole query is aligned, and it may start and end
-anywhere in the reference window. Costs are unit (match 0, mismatch, insertion
-and deletion 1). Let ``D[i][j]`` be the distance of query bases 1 to i against
-the window ending at reference base j, with ``D[i][0] = i`` and ``D[0][j] = 0``.
-The candidate's result is
+alignment is semi-global. The whole query is aligned, and the alignment may
+start and end anywhere in the reference window. Costs are unit (match 0,
+mismatch, insertion and deletion 1). Let ``D[i][j]`` be the distance of query
+bases 1 to i against the window ending at reference base j, with
+``D[i][0] = i`` and ``D[0][j] = 0``. The candidate's result has three parts:
 
-* best score: the least ``D[128][j]`` over the window's columns j = 1 to n;
-* best end column: the lowest j that gives the best score;
-* checkpoint: the vertical differences ``D[i][c] - D[i-1][c]`` for i = 1 to 128
-  after the checkpoint column c, coded as ``Pv`` (bit ``i - 1`` set for +1) and
-  ``Mv`` (bit ``i - 1`` set for -1), taken only when n is at least c.
+* the best score, which is the least ``D[128][j]`` over the window's columns
+  j = 1 to n
+* the best end column, which is the lowest j that gives the best score
+* the checkpoint, which holds the vertical differences ``D[i][c] - D[i-1][c]``
+  for i = 1 to 128 after the checkpoint column c, coded as ``Pv`` (bit
+  ``i - 1`` set for +1) and ``Mv`` (bit ``i - 1`` set for -1), and is taken
+  only when n is at least c
 
 Scores never exceed 128, so 8 bits hold them. A query or reference N matches
 nothing, not even another N.
@@ -53,9 +54,10 @@ reference model in ``model/`` computes the same figures both with the
 recurrence and with the plain dynamic program, and the two agree on every test
 case.
 
-Example: with the query 128 copies of A and a 160-base window of A, the score
-falls by one in each of the first 128 columns, so the best score is 0 at column
-128. A window whose bases 33 to 160 equal the query gives 0 at column 160.
+For example, take a query of 128 copies of A and a 160-base window of A. The
+score falls by one in each of the first 128 columns, and the best score is 0 at
+column 128. A window whose bases 33 to 160 equal the query gives 0 at column
+160.
 
 Throughput
 ~~~~~~~~~~
@@ -63,11 +65,13 @@ Throughput
 A tile advances one candidate by four reference columns every cycle, which is
 512 cells (4 x 128) a cycle. A 160-base candidate takes 40 passes. With all 13
 tiles busy the cluster computes 6,656 cells a cycle, or 0.33 candidates a
-cycle at 160 bases (8,192 and 0.4 with 16 tiles). The bench measures ``cells_per_tile_cycle`` over the steady
-window of the sustained workload: the cells (128 times the window length) of
-the results that arrive between the quarter and three quarters of the run's
-results, divided by the cycles between those two arrivals and by ``TILES``.
-The target is at least 486, 95% of 512.
+cycle at 160 bases (8,192 and 0.4 with 16 tiles).
+
+The testbench measures ``cells_per_tile_cycle`` over the steady window of the
+sustained workload. The window runs from the arrival at a quarter of the run's
+results to the arrival at three quarters. The cells of the results in it (128
+times the window length) are divided by the cycles between those two arrivals
+and by ``TILES``. The target is at least 486, which is 95% of 512.
 
 Data flow
 ---------
@@ -119,9 +123,9 @@ Mask builder and mask queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The builder holds beat 0 of a segment and, with beat 1, forms the four 128-bit
-masks and writes them into row ``index`` of both ``edv_sram_64x256``: A in bits
-127 to 0 and C in 255 to 128 of the first, G and T likewise in the second. Each
-row has a state:
+masks and writes them into row ``index`` of both ``edv_sram_64x256``. The first
+holds A in bits 127 to 0 and C in 255 to 128, and the second holds G and T
+likewise. Each row has a state:
 
 ===========  ==============================================================
 state        meaning
@@ -139,13 +143,13 @@ reused index can never give a tile another segment's masks.
 Reference buffer
 ~~~~~~~~~~~~~~~~
 
-Four ``edv_sram_256x128`` banks. A candidate takes one row in all four banks,
-from a free list of 256 rows. Bank k holds header byte k and bases 40k to
-40k + 39. Beat 0 writes banks 0 and 1 and beat 1 writes banks 2 and 3. A write
-always wins its bank, and reads wait in a queue for each bank that is served in
-arrival order. The row is freed when word 3 has been read for its slot. Every
-candidate reads all four words, whatever its window, because the tag is in
-words 2 and 3.
+The buffer has four ``edv_sram_256x128`` banks. A candidate takes one row in
+all four banks, from a free list of 256 rows. Bank k holds header byte k and
+bases 40k to 40k + 39. Beat 0 writes banks 0 and 1 and beat 1 writes banks 2
+and 3. A write always wins its bank, and reads wait in a queue for each bank
+that is served in arrival order. The row is freed when word 3 has been read for
+its slot. Every candidate reads all four words, whatever its window, because
+the tag is in words 2 and 3.
 
 Each bank sees 0.4 writes and 0.4 reads a cycle at full rate (80% busy), so the
 tiles request a word well before they need it (see the next-word buffer).
@@ -173,12 +177,12 @@ assignments. The count of a set falls when the tile's result for it reaches
 the packer, and a set with a zero count can be reloaded. No pass in the tile
 uses a set then, because every candidate of that set has left the tile.
 
-Four feeders, one a quadrant of the tiles (west-north, west-south,
-east-north, east-south, up to four tiles each), carry a 128-bit word and its sideband one word a
-cycle from the centre, through register stages in the channel, to their
-tiles. Each feeder takes words from a 4 x 4 crossbar behind the banks and from
-the dispatcher. Checkpoint row releases ride on the feeder beside the word, so
-they never wait for it.
+Four feeders, one per quadrant of the tiles (west-north, west-south,
+east-north, east-south, up to four tiles each), carry a 128-bit word and its
+sideband one word a cycle from the centre, through register stages in the
+channel, to their tiles. Each feeder takes words from a 4 x 4 crossbar behind
+the banks and from the dispatcher. Checkpoint row releases ride on the feeder
+beside the word, so they never wait for it.
 
 Two request chains, west and east, bring word requests from the tiles to the
 bank queues, and two gather chains bring checkpoints and result records to
@@ -209,11 +213,12 @@ eight-stage ring, so one pass enters every cycle and a pass takes exactly
 eight cycles. A pass advances one slot by four reference columns.
 
 The 128-bit additions are split at bit 64 with the carry registered. Column c
-of a pass takes stages 2c and 2c + 1: the low half (bits 63 to 0) in stage 2c,
-and the high half, with the registered carry and bit 63 of the low half's
-``Ph`` and ``Mh``, in stage 2c + 1. Each stage also selects and registers the
-64-bit ``Eq`` half that the next stage needs, so every addition starts from
-flip-flops and the mask select runs beside the adder, not in front of it.
+of a pass takes stages 2c and 2c + 1. The low half (bits 63 to 0) is computed
+in stage 2c, and the high half, with the registered carry and bit 63 of the low
+half's ``Ph`` and ``Mh``, in stage 2c + 1. Each stage also selects and
+registers the 64-bit ``Eq`` half that the next stage needs, so every addition
+starts from flip-flops and the mask select runs beside the adder, not in front
+of it.
 
 =====  =====================================================================
 stage  work
@@ -270,11 +275,11 @@ base) as a one-hot select in four copies, one for each 16-bit group, so every
 select flop drives 16 mask multiplexers. Stage registers are named
 ``s<stage>_<signal>`` so the stage-balance report can group their endpoints.
 
-Clock gates: each stage's registers are gated by the slot-valid of the pass in
-that stage, and a tile-level gate stops the tile core when ``tile_enable`` is
-low and the tile is empty (no slot, no queued candidate, no output item and
-all 16 checkpoint rows free). Every gate is open while ``tile_reset`` is high.
-The input registers and the gate enables run on the free clock, so a word can
+Each stage's registers are gated by the slot-valid of the pass in that stage,
+and a tile-level gate stops the tile core when ``tile_enable`` is low and the
+tile is empty (no slot, no queued candidate, no output item and all 16
+checkpoint rows free). Every gate is open while ``tile_reset`` is high. The
+input registers and the gate enables run on the free clock, so a word can
 arrive at any time.
 
 Checkpoint store and result packer
@@ -376,8 +381,8 @@ asks that every stage's worst path lies within 120 ps of the worst stage.
 Tile
 ~~~~
 
-The plan estimated the tile at about 6,700 flops and 26,000 cells. The first
-synthesis (run ``tile-place-2`` in ``runs/``) gave these figures.
+The early estimate for the tile was about 6,700 flops and 26,000 cells. The
+first synthesis (run ``tile-place-2`` in ``runs/``) gave these figures.
 
 =======================================  ===========
 item                                     flops
@@ -403,11 +408,11 @@ Cluster
 ~~~~~~~
 
 The synthesis of the top in this release gave 33,609 cells of its own logic,
-with 8,372 flops, and the tile gave 29,781 (run ``synth-13`` in ``runs/``).
-The plan's 16,000 top cells left out the inverters that ASAP7's flops need
-(they have only an inverted output) and the width of the data multiplexers.
-We set ``TILES`` so that ``TILES`` times the tile's cells plus the top's cells
-comes nearest 432,000:
+with 8,372 flops, and the tile gave 29,781 (run ``synth-13`` in ``runs/``). The
+early estimate of 16,000 top cells left out the inverters that ASAP7's flops
+need (they have only an inverted output) and the width of the data
+multiplexers. We set ``TILES`` so that ``TILES`` times the tile's cells plus
+the top's cells comes nearest 432,000:
 
 =======  ===========  ===============
 TILES    cells        from 432,000
@@ -435,7 +440,7 @@ RTL freeze
 The RTL is frozen from this release on. A later change needs a reason from a
 report, a review or a failing test, and is judged by the same runs. The
 outlines that follow from the frozen RTL are in the table. Each level's limits
-hold its area as a goal: ``die_area_um2`` at most 8,627 and 193,408 um2.
+hold its area as a goal, with ``die_area_um2`` at most 8,627 and 193,408 um2.
 
 ===============  =====================  ==============  ====================================
 level            die (um)               area (um2)      from
@@ -464,7 +469,7 @@ tiles of 92.88 um, seven in the north row and six in the south row, it is
 913.68 x 211.68 um (4.3:1), with one tile slot empty at the west end of the
 south row. The tiles sit in two rows. The channels between tile columns are
 plain, 8.64 um wide, and the specification holds them to 12 um. The middle
-channel between the rows is a logic channel of 23.76 um: it holds the feeder,
+channel between the rows is a logic channel of 23.76 um. It holds the feeder,
 chain and reset registers and carries every east-west bus that does not fit
 on M6 over the tiles. At 11.88 um the placed cluster overflowed global
 routing on 27,000 to 53,000 edges, at 23.76 um on 128 (runs
@@ -493,28 +498,27 @@ Clock tree
 ``clk`` enters at the west end, runs along the middle channel to the centre,
 and from there a balanced tree reaches the tile clock pins and the centre's
 registers. The top tree is balanced against the tiles' own insertion delay,
-which their timing views carry. SRAM clock pins hang on the register tree,
-not on a separate macro tree. They are taken off the clock before the tree
-is built and joined afterwards next to the registers that write them
-(``flow/edv_cluster/sram_clocks.tcl``). Where most writers sit behind one
-clock gate, as in the mask queue and the reference buffer, the SRAM takes
-the gate's clock input.
-Otherwise it takes the register-tree net whose arrival is about 70 ps ahead
-of its earliest writer at FF, which leaves room for the SRAM's 50 ps hold
-time and its own clock buffer under the SDC's 5% derates.
-``fabric_clk`` runs to the FIFO's read side and the output registers only.
-Once the tree is built the SDC is read again, so that the port budgets count
-from the tree's mean arrival, and timing is repaired. Clock wires are
-estimated on M5 in the tile and on M7 in the cluster, where global routing
-keeps the clock on M4 to M7.
+which their timing views carry. SRAM clock pins hang on the register tree, not
+on a separate macro tree. They are taken off the clock before the tree is built
+and joined afterwards next to the registers that write them
+(``flow/edv_cluster/sram_clocks.tcl``). Where most writers sit behind one clock
+gate, as in the mask queue and the reference buffer, the SRAM takes the gate's
+clock input. Otherwise it takes the register-tree net whose arrival is about
+70 ps ahead of its earliest writer at FF, which leaves room for the SRAM's 50 ps
+hold time and its own clock buffer under the SDC's 5% derates. ``fabric_clk``
+runs to the FIFO's read side and the output registers only. Once the tree is
+built the SDC is read again, so that the port budgets count from the tree's
+mean arrival, and timing is repaired. Clock wires are estimated on M5 in the
+tile and on M7 in the cluster, where global routing keeps the clock on M4 to
+M7.
 
 In the tile the tree runs under the tile clock gate and the eight stage
 gates, and hold is repaired with a 12 ps margin after the tree and again
 after global routing (``HOLD_SLACK_MARGIN``). Flat timing with the routed
 tile reads hold inside the tiles 12 ps worse than the tile alone at FF
-(``flat-tile-routed``), which sets the margin; the routed parasitics move a
+(``flat-tile-routed``), which sets the margin. The routed parasitics move a
 tile path's hold by up to about 7 ps more after the repair at global route
-(``tile-route-4``), which the margin does not cover. After the functional
+(``tile-route-4``), and the margin does not cover that. After the functional
 repair, ``flow/edv_tile/shift_hold.tcl`` repairs hold in the shift mode on
 the paths from the scan ports, with a 15 ps margin, in a session of its own
 (``flow/common/shift_hold.tcl``). That session also splits the scan nets to
@@ -544,12 +548,12 @@ no chain ends on a synchronizer's first stage.
 After the clock tree each chain is reordered so that its flops follow their
 leaf clock nets from the latest mean arrival to the earliest, keeping the
 order by location inside a leaf. A chain link then seldom runs from an early
-clock to a later one, which in shift mode is a hold miss: on the tile this
-cut the scan links short of hold from 1,380 to 39 before repair (run
+clock to a later one, which would be a hold miss in shift mode. On the tile
+this cut the scan links short of hold from 1,380 to 39 before repair (run
 ``tile-cts-1``).
 
 The tile's flop clones (see fanout below) are not on a chain. Each clone
-shadows its original in shift instead: its SI takes the original's SI through
+shadows its original in shift instead. Its SI takes the original's SI through
 one buffer for the clone's family, and it shares the original's clock and
 scan enable. After every scan load each clone therefore holds its original's
 value. The flop before an original on its chain drives the family's SI loads
@@ -563,7 +567,7 @@ Fanout
 
 The specification allows no tile flop more than 24 loads, counted through
 buffers and inverters. Before the clock tree, every flop with more loads is
-cloned by location (``flow/common/clone_flops.tcl``): its buffer tree is taken
+cloned by location (``flow/common/clone_flops.tcl``). Its buffer tree is taken
 apart, its sinks are split into groups of at most 24 by bisection, and each
 group gets a copy of the flop placed at its centre, with one inverter for the
 sinks that need the other polarity. The reset distribution leads, with up to

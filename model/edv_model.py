@@ -1,4 +1,4 @@
-"""Reference model of edv_cluster: job beats in, result records and checkpoints out."""
+"""Reference model of edv_cluster, from job beats to result records and checkpoints."""
 
 import dataclasses
 import sys
@@ -241,8 +241,8 @@ class Cluster:
         return self.candidate(first, data, position)
 
     def configure(self, data):
-        # A good configuration waits until every earlier candidate is judged, even inside an open segment, whose
-        # later candidates then take the new values and the segment's masks. A refused one counts at once.
+        # A good configuration waits until every earlier candidate is judged, even inside an open segment. The
+        # segment's later candidates then take the new values and its masks. A refused one counts at once.
         threshold = (data >> 2) & 0xFF
         length = (data >> 10) & 0x3F
         checkpoint = (data >> 16) & 0xFF
@@ -289,7 +289,7 @@ class Cluster:
         return self.accepted
 
 
-# Examples from the specification
+# Worked examples
 
 def examples():
     all_a = [0] * ROWS

@@ -16,7 +16,7 @@ SCRIPT_DEPTH = 8192
 EXPECT_DEPTH = 4096
 RESET_HOLD = 16  # the shortest reset the interface allows, in edges of the reset's own clock
 
-# Script operations, as decoded by the bench
+# Script operations, as the testbench decodes them
 END, BEAT, IDLE, RESET_COMPUTE, RESET_FABRIC, READY, WAIT_RESULTS, MARK, CHECK_ARRIVED, HEADER = range(10)
 FREE, STALLED, HALF, QUARTER, SIXTEENTH = range(5)
 
@@ -74,9 +74,9 @@ class Script:
         self.settled = len(self.cluster.accepted)
 
     def fabric_reset(self, allowance, hold=RESET_HOLD):
-        # The allowance is the most results that the reset may discard with the packets in the 8 FIFO entries and
-        # the output register: 7 with the port stalled and a checkpoint beat for every record, 11 with a free port,
-        # where one packet may be cut halfway, and 36 when one-beat packets of four records can fill the FIFO.
+        # The allowance is the most results the reset may discard from the 8 FIFO entries and the output register.
+        # That is 7 with the port stalled and a checkpoint beat for every record, 11 with a free port, where one
+        # packet may be cut halfway, and 36 when one-beat packets of four records can fill the FIFO.
         self.op(RESET_FABRIC, hold, 0, allowance)
 
     def config(self, threshold=16, default_length=40, checkpoint=96, mask=0xFFFF, reserved=0, gap=0):

@@ -1,5 +1,4 @@
-# Holds a placed or routed database and the flow settings to the floorplan, scan and SLVT targets.
-# Run with: openroad -python -exit scripts/check_floorplan.py -- --level edv_tile [--odb FILE]
+# Floorplan, scan and SLVT checks of a placed or routed database
 import argparse
 import os
 import re
@@ -41,7 +40,7 @@ def flow_setting(config, name):
     return None
 
 
-# Tap, fill and decap cells carry no logic.
+# Tap, fill and decap cells
 def is_filler(master):
     return master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getType().startswith("ENDCAP") \
         or master.getName().startswith(("FILLER", "DECAP", "TAPCELL"))
@@ -122,11 +121,10 @@ def cell_areas(block):
     return areas
 
 
-# The outline is sized so that the synthesized cells, with the growth of the
-# scan swap, fill the target share of the core (outline.tcl). Clock tree
-# cells, clones, hold and repair buffers and upsizing come later and are not
-# part of that figure, so utilization is judged on the floorplan database
-# that the checked one was built from.
+# Judge utilization on the floorplan database that the checked one was built
+# from. The outline (outline.tcl) is sized for the synthesized cells with the
+# scan swap, and clock tree cells, clones, hold and repair buffers and upsizing
+# come later.
 def check_utilization(block, odb_file, floorplan_file):
     _, plan = read_block(floorplan_file)
     if plan is None:
@@ -172,9 +170,8 @@ def port_index(name, prefix):
     return int(match.group(1)) if match else None
 
 
-# Scan inputs that a net reaches through buffers and inverters: the SI pin
-# of a scan flop, a scan_in pin of a tile, or a scan_out port. Buffers on a
-# flop's functional fanout are searched too, since repair can share one
+# Scan inputs (SI, a tile's scan_in, a scan_out port) behind buffers and
+# inverters. Functional buffers are searched too, because repair can share one
 # buffer between a link and functional loads.
 def link_ends(net):
     ends = []
@@ -203,10 +200,8 @@ def link_ends(net):
     return ends
 
 
-# Follows chain index from port scan_in[index] to port scan_out[index], one
-# link at a time. A tile on the way counts as the length of its own chain,
-# taken from tile_lengths. Returns the flops and tiles passed, the chain's
-# length and, if the chain could not be traced, why.
+# Chain from scan_in to scan_out as (stages, length, problem), with each tile
+# counted as its own chain's length from tile_lengths
 def trace_chain(block, index, tile_lengths):
     where = f"scan_in[{index}]"
     net = block.findBTerm(where).getNet()
@@ -215,8 +210,8 @@ def trace_chain(block, index, tile_lengths):
     visited = set()
     while True:
         ends = link_ends(net) if net is not None else []
-        # A clone's SI follows its original's through a shadow buffer, so
-        # the clone is left out where its original is on the same link.
+        # Leave out a clone whose original is on the same link, because its SI
+        # follows the original's through a shadow buffer.
         originals = {end[1].getName() for end in ends if end[0] == "flop"}
         ends = [end for end in ends
                 if not (end[0] == "flop" and is_clone(end[1]) and clone_original(end[1]) in originals)]
@@ -269,9 +264,8 @@ def trace_chains(block, tile_lengths):
     return ports, lengths, problems, on_chain, through_tiles
 
 
-# Every chain is traced through the netlist and held to the limit. Clones
-# stay off the chains (their SI is tied low or follows the original's), and
-# any other scan flop off a chain fails.
+# Chain lengths and flops off the chains. Clones stay off (their SI is tied
+# low or follows the original's), and any other scan flop off a chain fails.
 def check_chains(block, tile_lengths=None):
     ports, lengths, problems, on_chain, through_tiles = trace_chains(block, tile_lengths or {})
     for problem in problems[:10]:
@@ -333,8 +327,8 @@ def check_cluster(block, config, tile_file):
     check(len(north) + len(south) == len(tiles) and not wrong, "tile rows and orientation",
           f"{len(north)} north (R0), {len(south)} south (MX), {len(wrong)} wrong")
 
-    # Channels between tile columns are plain and held to the limit. The
-    # middle channel between the rows holds registers, so it is reported only.
+    # The middle channel holds registers, so only the plain channels between
+    # tile columns are held to the limit.
     gaps = []
     for row in (north, south):
         boxes = sorted((t.getBBox().xMin(), t.getBBox().xMax()) for t in row)
@@ -357,8 +351,8 @@ def check_cluster(block, config, tile_file):
     pairs_out = True
     ordered = sorted(tall, key=lambda inst: inst.getBBox().xMin())
     for left, right in zip(ordered[0::2], ordered[1::2]):
-        # The macro's pins lie on its west edge in R0, so a pair back to back with
-        # its pins facing out is R0 on the west and MY on the east.
+        # Pins are on the west edge in R0, so a back-to-back pair with its pins
+        # facing out is R0 on the west and MY on the east.
         if not (left.getOrient() == "R0" and right.getOrient() == "MY"):
             pairs_out = False
     spans = all(inst.getBBox().yMin() < middle < inst.getBBox().yMax() for inst in tall)
@@ -382,8 +376,7 @@ def check_cluster(block, config, tile_file):
     halos = [inst for inst in srams if inst.getHalo() is not None]
     check(len(blockages) + len(halos) > 0, "keep-outs", f"{len(blockages)} placement blockages, {len(halos)} SRAM halos")
 
-    # The tile chains pass through the tiles, so each counts the flops of the
-    # tile chain it enters, traced in the tile's own database.
+    # Tile chain lengths, traced in the tile's own database
     _, tile_block = read_block(tile_file)
     if tile_block is None:
         check(False, "scan chains", f"cannot read the tile database {tile_file}")
@@ -393,8 +386,8 @@ def check_cluster(block, config, tile_file):
     check_chains(block, tile_lengths)
 
 
-# A bad layout: every signal pin moved to the wrong edge, a tile turned and
-# every cell with an SLVT twin swapped to it.
+# Bad layout, with every signal pin on the wrong edge, a tile turned and every
+# cell that has an SLVT twin swapped to it
 def spoil_layout(db, block):
     die = block.getDieArea()
     for bterm in block.getBTerms():
@@ -419,7 +412,7 @@ def spoil_layout(db, block):
                 inst.swapMaster(twin)
 
 
-# A bad chain: the last chain is cut at the scan input of its middle flop.
+# Bad chain, cut at the SI of the last chain's middle flop
 def cut_chain(block):
     ports = scan_ports(block)
     if not ports:
@@ -433,6 +426,7 @@ def cut_chain(block):
     print(f"bad input: chain {ports[-1]} cut at {middle.getName()}/SI")
 
 
+# openroad -python -exit scripts/check_floorplan.py -- --level edv_tile [--odb FILE]
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["edv_tile", "edv_cluster"], required=True)

@@ -1,4 +1,4 @@
-"""Gate-level simulation helpers: ASAP7 kit cell models in our flavours and a structural netlist reader."""
+"""Gate-level simulation helpers, with ASAP7 kit cell models in the L and SL flavours and a structural netlist reader."""
 
 import pathlib
 import re

@@ -1,5 +1,4 @@
-# Table of the tile's signal pins with their edge, layer, position and order along the edge.
-# Run with: openroad -python -exit scripts/pin_order.py -- [--odb FILE] [--out FILE]
+# Table of the tile's signal pins and their order along each edge
 import argparse
 import csv
 import hashlib
@@ -10,7 +9,7 @@ import odb
 
 TILE_RESULTS = "build/edv_tile/results/asap7/edv_tile/base"
 
-# interface groups by port name prefix, as in doc/interface.rst
+# Interface groups by port prefix, as in doc/interface.rst
 GROUPS = [
     ("clk", "clock"),
     ("tile_", "control"),
@@ -55,6 +54,7 @@ def sha256(file_name):
     return digest.hexdigest()
 
 
+# openroad -python -exit scripts/pin_order.py -- [--odb FILE] [--out FILE]
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=f"{TILE_RESULTS}/6_final.odb")
@@ -99,7 +99,7 @@ def main():
     if not pins:
         raise SystemExit(f"pin_order: no signal pins in {args.odb}")
 
-    # order from the west end (N, S) or the south end (E, W) of each edge
+    # Order from the west end (N, S) or the south end (E, W)
     for side in "NSEW":
         on_edge = sorted((pin for pin in pins if pin["side"] == side), key=lambda pin: pin["along"])
         for order, pin in enumerate(on_edge, 1):

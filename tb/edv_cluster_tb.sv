@@ -1,4 +1,4 @@
-// Self-checking bench of edv_cluster, driven by the scripts in tests/cases/
+// Self-checking testbench of edv_cluster, driven by the scripts in tests/cases/
 `timescale 1ns/1ps
 
 module edv_cluster_tb;
@@ -10,8 +10,8 @@ module edv_cluster_tb;
   localparam int MAX_ERRORS = 20;
   localparam int STALL_LIMIT = 5000;
   localparam int QUIET_CYCLES = 1000;
-  // The core reset leaves its two-flop synchronizer on the second edge after rst_n rises, then passes the core
-  // reset register, two channel stages, two tile stages and the done register, so job_tready can't rise sooner.
+  // job_tready rises 8 edges after rst_n at the earliest, two for the reset synchronizer and one each for the
+  // core reset register, the two channel stages, the two tile stages and the done register.
   localparam int READY_EDGES = 8;
   localparam int RESET_HOLD = 16;
   localparam real FABRIC_PERIOD = 1.25;
@@ -150,8 +150,8 @@ module edv_cluster_tb;
 
   initial forever #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
 
-  // The design's assertions wait until both resets have been applied and
-  // released once, since before that a gate-level run holds unknown state.
+  // Hold the design's assertions off until both resets have been applied and released once, because a
+  // gate-level run holds unknown state before that.
   initial begin
     $assertoff;
     wait (rst_n === 1'b1 && fabric_rst_n === 1'b1);

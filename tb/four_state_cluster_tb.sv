@@ -1,4 +1,4 @@
-// Reset of the edv_cluster netlist in four-state simulation: no control output may be unknown after reset
+// Four-state reset check of the edv_cluster netlist's control outputs
 `timescale 1ns/10ps
 
 module four_state_cluster_tb;
@@ -22,7 +22,7 @@ module four_state_cluster_tb;
   wire res_tlast;
   wire [SCAN_CHAINS-1:0] scan_out;
 
-  // idle inputs: no job beat, scan off
+  // Idle job port, scan off
   edv_cluster dut (
     .clk(clk),
     .fabric_clk(fabric_clk),
@@ -69,7 +69,7 @@ module four_state_cluster_tb;
     #(PERIOD / 4) unknown_at_start = $isunknown({res_tvalid, res_tlast});
   end
 
-  // compute domain
+  // Compute domain
   initial begin
     repeat (reset_cycles) @(posedge clk);
     #(PERIOD / 4) rst_n = 1'b1;
@@ -82,7 +82,7 @@ module four_state_cluster_tb;
     clk_done = 1;
   end
 
-  // fabric domain, with the sink first stalled and then ready
+  // Fabric domain, sink stalled then ready
   initial begin
     repeat (reset_cycles) @(posedge fabric_clk);
     #(FABRIC_PERIOD / 4) fabric_rst_n = 1'b1;

@@ -1,4 +1,4 @@
-// Reset of the edv_tile netlist in four-state simulation: no control output may be unknown after reset
+// Four-state reset check of the edv_tile netlist's control outputs
 `timescale 1ns/10ps
 
 module four_state_tile_tb;
@@ -21,7 +21,7 @@ module four_state_tile_tb;
   wire [255:0] gather_data;
   wire [18:0] scan_out;
 
-  // idle inputs: tile enabled, reset checkpoint column, no feeder word, no acknowledge
+  // Idle tile, enabled, at the reset checkpoint column
   edv_tile dut (
     .clk(clk),
     .tile_reset(tile_reset),
@@ -73,7 +73,7 @@ module four_state_tile_tb;
     repeat (reset_cycles) @(posedge clk);
     #(PERIOD / 4) tile_reset = 1'b0;
 
-    // sampled in the middle of the low phase, after every flop has settled
+    // Sample at the falling edge, after every flop has settled
     for (int cycle = 0; cycle < idle_cycles; cycle++) begin
       @(negedge clk);
       check("req_valid", req_valid, cycle);

@@ -1,4 +1,4 @@
-# Verilator build and runs of edv_cluster_tb, from the repository root: make -f tb/sim.mk [TESTS="idle drain"]
+# Verilator runs of edv_cluster_tb (make -f tb/sim.mk TESTS="idle drain" from the repository root)
 
 BUILD ?= build/verif/sim
 JOBS ?= 4
