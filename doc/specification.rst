@@ -456,18 +456,19 @@ Floorplan
 
                           north edge: job_* pins over the centre
   +--------------------------------------------------------------------------------+
-  | T   T   T   T  |  mask queue (2)   parser     |  T   T   T   T   north row, R0  |
+  | T   T   T   T  |  mask queue (2)   parser     |  T   T   T       north row, R0  |
   |                |  ref |ref  ref| ref ckpt|ckpt |                  pins south     |
  W|===== channel: feeders, requests, gather and reset, clock trunk =================|E
   |                |  (pairs back to back)        |                  south row, MX  |
-  | T   T   T   T  |  packer   result FIFO        |  T   T   T   T   pins north     |
+  | .   T   T   T  |  packer   result FIFO        |  T   T   T       pins north     |
   +--------------------------------------------------------------------------------+
                           south edge: res_* pins under the centre
 
 The cluster is a strip of about 5:1 between its two neighbours. With 13
 tiles of 92.88 um, seven in the north row and six in the south row, it is
 913.68 x 211.68 um (4.3:1), with one tile slot empty at the west end of the
-south row. The tiles sit in two rows. The channels between tile columns are
+south row (``.`` in the sketch). The tiles sit in two rows, four columns
+west of the centre and three east of it. The channels between tile columns are
 plain, 8.64 um wide, and the specification holds them to 12 um. The middle
 channel between the rows is a logic channel of 23.76 um. It holds the feeder,
 chain and reset registers and carries every east-west bus that does not fit
