@@ -73,6 +73,10 @@ cluster-route-8    det. route   stopped     -           -       0         2     
 cluster-grt-6      global rt.   -201.65     -34,402     -53.5   0         -       -              cluster-grt-6.rst
 cluster-route-9    det. route   -299.0      -           -67.5   0         2       8,568          cluster-route-9.rst
 signoff-cl.-3      signoff      -299.0      -           -67.5   0         2       8,568          signoff-cluster-3.rst
+cluster-cts-13     clock tree   -51.5       -           stopped -         -       -              cluster-cts-13.rst
+cluster-cts-14     clock tree   -30.1       -           stopped -         -       -              cluster-cts-13.rst
+cluster-cts-15     global rt.   -173.0      -           -82.2   -         -       -              cluster-cts-13.rst
+cluster-cts-16     global rt.   -231.1      -           -93.4   -         -       -              cluster-cts-13.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -135,3 +139,7 @@ chain step and repair (hold at SS), as for ``cluster-grt-5``.
 ``cluster-route-9``'s timing figures are those of its whole signoff run,
 ``signoff-cluster-3``, and its DRC figure is the router's after its 24th
 pass; its overflow is that of ``cluster-grt-5``'s global route.
+``cluster-cts-13`` and ``cluster-cts-14`` were stopped in the tree step's
+hold repair, and ``cluster-cts-15`` and ``cluster-cts-16`` with the machine,
+in the global-route step's repair; the figures of the last two are those after
+the chain step on global-route parasitics, before that repair.

@@ -110,6 +110,7 @@ export PRE_RESIZE_TCL = $(EDV_CLUSTER_FLOW)/scan_enable.tcl
 # it placed trunk buffers over the tiles, out of the legalizer's reach
 # (DPL-0036).
 export PRE_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_prepare.tcl
+export EDV_CLOCK_SPLIT_REACH ?= 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_repair.tcl
 # Hold is repaired with a 10 ps margin. The 24.7 ps by which flat timing read

@@ -9,6 +9,18 @@ proc cr_read_entries { file_name } {
 }
 set entries [cr_read_entries sram_clocks.txt]
 
+# Long last-level nets
+# The tree builder left clkbuf_4_1__f_clk_regs driving leaf buffers up to
+# 124 um west of it, and on the global route the gather registers behind
+# the farthest leaf were clocked 180 ps after the tree's mean
+# (cluster-route-8). Sinks beyond EDV_CLOCK_SPLIT_REACH get a buffer of
+# their own.
+if { $::env(EDV_CLOCK_SPLIT_REACH) > 0 } {
+  source $::env(EDV_ROOT)/flow/edv_cluster/clock_split.tcl
+  puts "Last-level clock buffers moved and copied: [split_far_clock_sinks $::env(EDV_CLOCK_SPLIT_REACH)]"
+  detailed_placement
+}
+
 # SRAM clocks onto their writers' gate input, or else onto the register-tree
 # nets 70 ps ahead of their earliest writers' clock arrival at FF: 20 ps for
 # the SRAM's own buffer and 50 ps for its hold time against the SDC's 5%
@@ -97,9 +109,10 @@ estimate_parasitics -placement
 # of a BUFx2 chain and of the register tree do not follow their FF
 # arrivals alike. Each SRAM's chain is now moved by setup slack on its two
 # sides, to 20 ps where the other side has room; a BUFx2 adds about 15 ps
-# at SS. Hold is repaired afterwards.
+# at SS. Hold is repaired afterwards, so a move keeps the losing side's
+# hold above -100 ps at FF.
 puts "SRAM clock buffers moved by setup slack: [tc_balance_macro_setup \
-  [dict keys $::sram_clock_branches] clk BUFx2_ASAP7_75t_L 20.0 15.0 4]"
+  [dict keys $::sram_clock_branches] clk BUFx2_ASAP7_75t_L 20.0 15.0 4 -100.0 10.0]"
 detailed_placement
 estimate_parasitics -placement
 

@@ -50,7 +50,7 @@ foreach branch [dict keys $::tile_clock_branches] {
   }
 }
 puts "SRAM clock buffers moved by setup slack: [tc_balance_macro_setup \
-  $sram_branches clk $chain_cell 20.0 13.0 4]"
+  $sram_branches clk $chain_cell 20.0 13.0 4 -100.0 8.0]"
 # Tiles by hold slack: the gather registers that take the tiles' outputs
 # are clocked about 180 ps after the mean that the chains aim at
 # (cluster-route-8), so hold is balanced between each tile's two sides.
@@ -65,9 +65,12 @@ puts "Tile clock buffers moved by hold slack: [tc_balance_tile_hold \
 tc_estimate
 tc_report_branches after clk
 
-# port registers
-align_port_registers {clk fabric_clk} 35 40 4
-detailed_placement
+# Port registers
+# The specification's window of 46.9 ps is a spread, so registers stay
+# within 20 ps of their clock's mean. At 35 ps the routed cluster spread
+# them over 68.6 ps (runs/signoff-cluster-3.rst).
+align_port_registers {clk fabric_clk} 20 40 6
+detailed_placement -max_displacement {100 100}
 tc_global_route -end_incremental -allow_congestion
 set ::tc_global_routing 0
 grt_estimate
@@ -77,16 +80,23 @@ report_worst_slack -min
 
 # The resizer routes its own changes and must run outside our incremental
 # route, so legalized moves are routed in one of their own afterwards.
+# Repair buffers on long wires can land over a tile, up to half its
+# height from a row. At the legalizer's default of 100 rows wire33095 found
+# no place after the slew repair kept a margin (DPL-0036), so cells may
+# move up to 100 um here, as in the tree step.
 proc grt_settle { } {
   tc_global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {100 100}
   tc_global_route -end_incremental -allow_congestion
   grt_estimate
 }
 
-# slew, scan enable free for this repair only
+# Slew and load, with the scan enable free for this repair only. The
+# routed cluster read slew up to 0.452 ns on the 112 loads of one BUFx10
+# (net14780) and load over on 4 pins (runs/signoff-cluster-3.rst), so the
+# repair keeps a 20% margin on both against the detailed route.
 unset_case_analysis [get_ports scan_en]
-repair_design_helper
+repair_design -verbose -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 grt_settle
 
@@ -112,7 +122,7 @@ for { set call 1 } { $call <= 6 } { incr call } {
   }
   set hold_before $hold_after
 }
-detailed_placement
+detailed_placement -max_displacement {100 100}
 tc_global_route -end_incremental -allow_congestion
 grt_estimate
 check_placement -verbose

@@ -429,7 +429,13 @@ proc tc_macro_setup { inst_name clock_pin } {
 # the other way round it takes it earlier, down to no chain. step is a chain
 # buffer's delay at SS in ps; each round measures again. Needs the
 # functional SDC with propagated clocks. Returns the buffers added, net.
-proc tc_balance_macro_setup { branches clock_pin delay_cell target step rounds } {
+# With a hold_floor, a move stops where the hold slack on the side that
+# loses it would fall below hold_floor ps, at hold_step ps a buffer at FF:
+# on the fitted clock-wire RC ref buffer bank 3 took 19 buffers for its
+# address inputs and left its wd_in pins 263 ps short of hold, more than
+# the hold repair could mend.
+proc tc_balance_macro_setup { branches clock_pin delay_cell target step rounds \
+  { hold_floor {} } { hold_step 10.0 } } {
   set added 0
   for { set round 1 } { $round <= $rounds } { incr round } {
     tc_estimate
@@ -445,6 +451,16 @@ proc tc_balance_macro_setup { branches clock_pin delay_cell target step rounds }
         set move [expr { -min(($in_slack - $out_slack) / 2.0, $target - $out_slack) }]
       }
       set buffers [expr { $move >= 0 ? int(ceil($move / $step)) : -int(ceil(-$move / $step)) }]
+      if { $hold_floor != {} && $buffers != 0 } {
+        lassign [tc_macro_hold $inst_name $clock_pin] in_hold out_hold
+        set room [expr { $buffers > 0 ? $in_hold : $out_hold }]
+        set most [expr { max(0, int(floor(($room - $hold_floor) / $hold_step))) }]
+        if { abs($buffers) > $most } {
+          puts [format "setup round %d: %s hold %.1f ps on the losing side, %d of %d buffers" \
+            $round $inst_name $room $most [expr { abs($buffers) }]]
+          set buffers [expr { $buffers > 0 ? $most : -$most }]
+        }
+      }
       set new_length [expr { max(0, $length + $buffers) }]
       puts [format "setup round %d: %s inputs %.1f ps, outputs %.1f ps, chain %d to %d" \
         $round $inst_name $in_slack $out_slack $length $new_length]
