@@ -63,7 +63,7 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_PLACED_ODB)
 	! openroad -python -exit scripts/check_floorplan.py -- --level edv_tile --odb $(EDV_TILE_PLACED_ODB) --bad-input
 
-# The function checks and the flow run side by side: 8 threads and 6.
+# The function checks (8 threads) and the flow (6) run side by side.
 ci:
 	$(MAKE) --output-sync=target -j 2 ci-function ci-flow
 	$(MAKE) ci-early

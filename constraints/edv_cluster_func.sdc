@@ -64,24 +64,23 @@ set_input_delay -max 375 {*}$fabric_clock [get_ports "scan_in\[$last_chain\]"]
 set_input_delay -min 0 {*}$fabric_clock [get_ports "scan_in\[$last_chain\]"]
 set_output_delay -max 375 {*}$fabric_clock [get_ports "scan_out\[$last_chain\]"]
 set_output_delay -min 0 {*}$fabric_clock [get_ports "scan_out\[$last_chain\]"]
+
 # In this mode scan_en holds every scan mux on its data input, so what the
 # scan ports carry is never used, and the farthest tile is 950 um from them.
 # Only their hold is timed here. Shift mode times both.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# asynchronous resets
-# rst_n and fabric_rst_n are asserted at any time and released through
-# edv_reset_sync, so they are bounded to one compute period and carry no hold
-# check.
+# Asynchronous resets. rst_n and fabric_rst_n are asserted at any time and
+# released through edv_reset_sync, so they are bounded to one compute period
+# and carry no hold check.
 set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fabric_rst_n}]
 
-# clock crossings
-# The only paths between the clocks are the result FIFO's Gray pointers, the
-# realign request and acknowledge, and entries read under the synchronized
-# packet count. They keep a bound of one compute period, so that the skew
-# between pointer bits stays under a cycle, and have no hold check.
+# Clock crossings. The only paths between the clocks are the result FIFO's Gray
+# pointers, the realign request and acknowledge, and entries read under the
+# synchronized packet count. They keep a bound of one compute period, so that
+# the skew between pointer bits stays under a cycle, and have no hold check.
 set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fabric_clk]
 set_max_delay 938 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]

@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # fabric_clk. In shift the tester drives both clock ports from one 100 MHz
 # source, in phase (doc/integration.rst), so fabric_clk is timed as a copy of
-# clk: the scan enable, which both clocks' flops take, then reaches them in
-# one clock family and is held to its port budget on both.
+# clk. The scan enable, which the flops of both clocks take, then reaches them
+# in one clock family and is held to its port budget on both.
 create_generated_clock -name fabric_clk -source [get_ports clk] -divide_by 1 [get_ports fabric_clk]
 set_clock_uncertainty -setup 38 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
@@ -72,25 +72,25 @@ set_output_delay -min 0 {*}$fabric_clock $fabric_scan_output
 set_input_delay -max 2000 {*}$fabric_clock [get_ports scan_en] -add_delay
 set_input_delay -min 0 {*}$fabric_clock [get_ports scan_en] -add_delay
 
-# asynchronous resets
-# rst_n and fabric_rst_n are asserted at any time and released through
-# edv_reset_sync, so they are bounded to one compute period and carry no hold
-# check.
+# Asynchronous resets. rst_n and fabric_rst_n are asserted at any time and
+# released through edv_reset_sync, so they are bounded to one compute period
+# and carry no hold check.
 set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fabric_rst_n}]
 
-# Clock crossings. Between the two clocks' registers only the functional
-# crossings run, as in func: the result FIFO's Gray pointers, the realign
-# request and acknowledge, and the entries read under the synchronized
-# packet count, all into D pins. In shift scan_en is 1, so every scan flop
-# (SDFHx1: the scan mux passes SI while SE is high) takes SI and its D pin
-# captures nothing. scripts/scan_shift.py (make scan-shift) shows this on
-# the final netlist: it fails unless every flop lies on a traced chain, and
-# a load and unload with scan_en high returns every chain's pattern. These
-# paths keep func's bound of one compute period and have no hold check.
-# Timed as paths of one clock, they read a hold miss of 600 ps at SS
-# (cluster-route-6), since the tree gives clk's registers about 460 ps more
-# insertion than fabric_clk's. SI pins keep their hold check.
+# Clock crossings. As in func, the only paths between the two clocks'
+# registers are the result FIFO's Gray pointers, the realign request and
+# acknowledge, and the entries read under the synchronized packet count, and
+# all of them end on D pins. In shift scan_en is 1, so every scan flop takes
+# SI and its D pin captures nothing (the SDFHx1 scan mux passes SI while SE is
+# high). scripts/scan_shift.py (make scan-shift) checks this on the final
+# netlist. It fails unless every flop lies on a traced chain, and a load and
+# unload with scan_en high must return every chain's pattern.
+#
+# These paths therefore keep func's bound of one compute period and have no
+# hold check. Timed as paths of one clock, they read a hold miss of 600 ps at
+# SS (cluster-route-6), because the tree gives clk's registers about 460 ps
+# more insertion than fabric_clk's. SI pins keep their hold check.
 set clk_registers [all_registers -clock clk]
 set fabric_registers [all_registers -clock fabric_clk]
 set clk_d_pins [get_pins -of_objects $clk_registers -filter "direction == input && name == D"]

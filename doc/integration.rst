@@ -5,10 +5,10 @@ The cluster is one hardened partition, ``edv_cluster``, of 913.680 x
 211.680 um, with 13 hardened ``edv_tile`` instances and eight SRAMs inside.
 The accelerator places eight of them in its cluster column, each between the
 chaining cluster on its north edge and the traceback cluster on its south
-edge. The tile is signed off on ``tile-route-7``; the cluster is not, and
-its whole signoff run on ``cluster-route-9`` fails (``signoff-cluster-3``).
-The views below are good for floorplanning and early chip timing, and the
-open items are listed at the end. Every figure names the record in ``runs/`` of the run that made it.
+edge. The tile is signed off on ``tile-route-7``. The cluster is not, and
+its whole signoff run on ``cluster-route-9`` fails (``signoff-cluster-3``),
+but its views are good for floorplanning and early chip timing. Every figure
+names the record in ``runs/`` of the run that made it.
 
 Pins
 ----
@@ -53,13 +53,14 @@ port                y (um)     ``func``    ``shift``   uncertainty    reaches
 Uncertainty is given for setup and hold. In ``func`` the two clocks are
 asynchronous, and the crossings between them are bounded to 938 ps with no
 hold check. In ``shift`` the tester drives both clock pins from one 100 MHz
-source, in phase: ``edv_cluster_shift.sdc`` creates ``fabric_clk`` as a copy
-of ``clk``, so that ``scan_en``, which the flops of both clocks take, is held
-to its 2 ns budget on both. The register-to-register crossings between the
-clocks end on D pins, which capture nothing while ``scan_en`` is high, and no
-chain crosses between the clocks; they keep the functional bound of 938 ps
-and have no hold check, as in ``func``. A tester that shifts the two clocks
-apart must first time that case again.
+source, in phase. ``edv_cluster_shift.sdc`` therefore creates ``fabric_clk``
+as a copy of ``clk``, so that ``scan_en``, which the flops of both clocks
+take, is held to its 2 ns budget on both. The register-to-register crossings
+between the clocks end on D pins, which capture nothing while ``scan_en`` is
+high, and no chain crosses between the clocks. These crossings keep the
+functional bound of 938 ps and have no hold check, as in ``func``. A tester
+that shifts the two clocks apart must first time that case again.
+
 The cluster's timing views carry its insertion delay. ``clk`` reaches the
 port registers 0.878 ns after the pin on average at SS, and the latest
 0.947 ns, 68.6 ps after that mean (``signoff-cluster-3``). Inside each tile
@@ -157,8 +158,9 @@ cluster    329.3 mW  the top's cells, the SRAMs at 3 mW each and     ``signoff-c
 =========  ========  ==============================================  =====================
 
 The tile's timing view carries no power, so signoff counts each tile at its
-own run's figure: the top's own cells and the SRAMs draw 329.3 - 13 x 19.62
-= 74.2 mW. The SRAM share is an estimate, since their views give no power.
+own run's figure. The top's own cells and the SRAMs then draw
+329.3 - 13 x 19.62 = 74.2 mW. The SRAM share is an estimate, since their
+views give no power.
 
 The static drop budget of 3% for each rail is split into 1.0% inside the tile
 and 2.0% from the cluster's M9 pins to the tile's M6 pins, because the two
@@ -299,12 +301,12 @@ item            figure                                                          
 ==============  ==========================================================================  =====================
 routing         2 router markers on M3 after 24 passes, a VDD short and a VSS spacing       ``cluster-route-9``
 LVS             1 short, VDD to ``net35119``                                                ``signoff-cluster-3``
-slack           setup -299.0 ps at SS in func; hold -143.3 ps at SS, -67.5 ps at FF         ``signoff-cluster-3``
+slack           setup -299.0 ps at SS in func, hold -143.3 ps at SS and -67.5 ps at FF      ``signoff-cluster-3``
 clocks          port register skew 68.6 ps against 46.9, clock slew 72.6 ps against 60      ``signoff-cluster-3``
 electrical      272 pins over 0.32 ns of slew at SS, 4 pins over their capacitance          ``signoff-cluster-3``
 crossings       the result FIFO's request into its synchronizer is decoded from a 2-bit     ``signoff-cluster-3``
                 state register (RTL)
-flat timing     fails where the cluster fails; every tile instance searched                 ``make flat-timing``
+flat timing     fails where the cluster fails, with every tile instance searched            ``make flat-timing``
 ==============  ==========================================================================  =====================
 
 The tile of ``tile-route-7`` passes its whole signoff run with the release

@@ -1,5 +1,4 @@
-# The project's own checks on the final databases, the signoff runs, and the
-# whole rebuild behind `make signoff`, run from the repository root
+# Project checks, signoff runs and the rebuild behind `make signoff`
 
 EDV_TILE_FINAL = $(EDV_TILE_RESULTS)/6_final
 EDV_CLUSTER_FINAL = $(EDV_CLUSTER_RESULTS)/6_final
@@ -80,7 +79,7 @@ floorplan-final:
 		--bad-input chain > $(EDV_REPORTS)/floorplan_cluster_chain_bad.log 2>&1
 	grep -q '^FAIL  scan chains' $(EDV_REPORTS)/floorplan_cluster_chain_bad.log
 
-# flat timing: each level alone, then flat, one sta session a corner
+# flat timing, each level alone and then flat, one sta session a corner
 FLAT_DIR = $(BUILD)/flat/final
 FLAT_TIMING = sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
@@ -89,8 +88,8 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 	FLAT_OUT=$(FLAT_DIR)/$* FLAT_RUN=cluster FLAT_CORNER=$* $(FLAT_TIMING)
 	FLAT_OUT=$(FLAT_DIR)/$* FLAT_RUN=flat FLAT_CORNER=$* $(FLAT_TIMING)
 
-# Both bad inputs must fail on the last tile instance: one reads no SPEF for
-# it, the other drops what its searches find.
+# Both bad inputs must fail on the last tile instance. One reads no SPEF for
+# it, and the other drops what its searches find.
 flat-timing-bad-spef:
 	! FLAT_OUT=$(FLAT_DIR)/slow FLAT_RUN=flat FLAT_CORNER=slow FLAT_BAD_INPUT=spef $(FLAT_TIMING)
 	grep -qF "without full parasitics, in {gen_tile[12].u_tile}" $(FLAT_DIR)/slow/bad_input/flat.rpt
@@ -107,8 +106,8 @@ flat-timing:
 # four-state reset simulation of both synthesized netlists. Flop clones stay
 # off the chains and shadow their originals in shift (--shadow-clones), which
 # both the trace and the bench check. A bad input must fail with exit status
-# 1, not 2, which is a run that could not finish. The moved clone must be
-# caught by the trace and by the bench.
+# 1, not 2, because 2 means a run that could not finish. The moved clone must
+# be caught by the trace and by the bench.
 SCAN_STAGE ?= final
 SCAN_BAD_CLONE = $(BUILD)/scan/edv_tile_bad_clone
 

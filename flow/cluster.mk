@@ -48,8 +48,8 @@ edv_cluster-cts:
 
 # The detailed route ends after DETAILED_ROUTE_END_ITERATION passes.
 # flow/edv_cluster/route_fix.tcl, which routes the nets of the markers left
-# again, is not part of the flow: on cluster-route-9 its router took the
-# 2 markers to 1,537 in its first pass.
+# again, is not part of the flow, because on cluster-route-9 its router took
+# the 2 markers to 1,537 in its first pass.
 edv_cluster-route:
 	test -f $(EDV_CLUSTER_RESULTS)/4_cts.odb
 	$(EDV_CLUSTER_ORFS) clean_route
@@ -61,8 +61,9 @@ edv_cluster-final:
 	$(EDV_CLUSTER_ORFS) do-finish
 	$(EDV_CLUSTER_ORFS) do-gds
 
-# Slew, setup and hold repair on the routed database, hold in both modes (flow/common/eco.tcl,
-# as at the tile), then the final report and GDS again from its database.
+# Slew, setup and hold repair on the routed database, with hold in both modes
+# (flow/common/eco.tcl, as at the tile), then the final report and GDS again
+# from its database.
 edv_cluster-eco:
 	test -f $(EDV_CLUSTER_RESULTS)/6_final.odb
 	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \

@@ -26,7 +26,7 @@ edv_tile-place:
 	$(EDV_TILE_ORFS) clean_place
 	$(EDV_TILE_ORFS) do-place
 
-# The tree step times the functional mode; shift_hold.tcl then splits the
+# The tree step times the functional mode. shift_hold.tcl then splits the
 # scan enable's large nets and repairs hold in the shift mode on the paths
 # from the scan ports, in a session of its own.
 edv_tile-cts:
@@ -52,7 +52,7 @@ edv_tile-final:
 # margin, because signoff's extraction read the scan enable's leaf pins up to
 # 7 ps over the 0.32 ns limit where the flow's own SPEF read them under it
 # (tile-route-6). Hold is repaired to zero slack here, not to the flow's
-# 12 ps margin: with the margin the ECO added 242 hold buffers on paths that
+# 12 ps margin. With the margin the ECO added 242 hold buffers on paths that
 # signoff already passed, and their routing did not converge (tile-eco-3).
 edv_tile-eco:
 	test -f $(EDV_TILE_RESULTS)/6_final.odb

@@ -1,14 +1,11 @@
-// Request or gather chain for one side of the cluster.
-//
-// The chain is a line of registers, one place for each tile column, that
-// moves towards the centre every cycle and never stalls. A tile inserts its
-// item only into a place whose upstream neighbour is empty, so the upstream
-// item goes first, and the north and south tile of a column take turns. A
-// single item waits for the centre's open flag (for a request, its bank's
-// flag), while a checkpoint goes as two parts in consecutive cycles, sampled
-// while the tile holds it, and is acked after the second. Checkpoints start
-// only in cycles that bring them to the centre on one parity of the cycle
-// count, opposite for the two chains of a pair.
+// Request or gather chain for one side of the cluster, a line of registers
+// with one place for each tile column that moves towards the centre every
+// cycle and never stalls. A tile inserts its item only into a place whose
+// upstream neighbour is empty, so the upstream item goes first, and the north
+// and south tile of a column take turns. A single item waits for the centre's
+// open flag (for a request, its bank's flag). A checkpoint goes as two parts
+// in consecutive cycles, sampled while the tile holds it, and is acked after
+// the second.
 module edv_chain #(
   parameter int PLACES      = 4,
   parameter int WIDTH       = 13,
@@ -86,12 +83,13 @@ module edv_chain #(
     assign place_south_open = south_open;
   end
 
-  // Insertion choice. A double item starts only when the place upstream is
-  // not inserting. Neighbouring places are always in opposite phases, so in a
-  // cycle where a place may start a double item its upstream neighbour can
-  // insert only a single item or a second part, and single_insert gives that
-  // without the neighbour's own double choice. No path runs through more than
-  // two places.
+  // Insertion choice. Checkpoints start only in cycles that bring them to the
+  // centre on one parity of the cycle count, opposite for the two chains of a
+  // pair. A double item starts only when the place upstream is not inserting.
+  // Neighbouring places are always in opposite phases, so in a cycle where a
+  // place may start a double item its upstream neighbour can insert only a
+  // single item or a second part, and single_insert gives that without the
+  // neighbour's own double choice. No path runs through more than two places.
   always_comb begin
     for (int c = 0; c < PLACES; c++) begin
       upstream_valid[c] = (c < PLACES - 1) ? place_valid[(c + 1) % PLACES] : 1'b0;

@@ -1,11 +1,10 @@
-// Checkpoint store: where the two gather chains meet.
-//
-// A checkpoint arrives in two parts and each half is written into row
-// 16 * tile + local row of its own 256x128 memory (Pv in the first, Mv in the
-// second) in the cycle it arrives. Because the chains deliver first parts on
-// opposite cycle parities, each memory takes at most one write a cycle, and a
-// write always wins over the packer's drain read. Result records wait in a
-// queue for each chain, whose room sets that chain's open flag.
+// Checkpoint store where the two gather chains meet. A checkpoint arrives in
+// two parts, and each half is written into row 16 * tile + local row of its
+// own 256x128 memory (Pv in the first, Mv in the second) in the cycle it
+// arrives. Because the chains deliver first parts on opposite cycle parities,
+// each memory takes at most one write a cycle, and a write always wins over
+// the packer's drain read. Result records wait in a queue for each chain,
+// whose room sets that chain's open flag.
 module edv_ckpt_store #(
   parameter int PLACES = 4
 ) (

@@ -1,11 +1,10 @@
-// BOWDEN-EDV verifier cluster: the centre units, the channel and the tiles.
-//
-// The parser fills the mask queue and the reference buffer and queues
+// BOWDEN-EDV verifier cluster with the centre units, the channel and the
+// tiles. The parser fills the mask queue and the reference buffer and queues
 // candidates for the dispatcher. Four quadrant feeders carry reference words,
 // mask words and assignments out to the tiles, and two request chains and two
-// gather chains bring word requests, checkpoints and result records back.
-// The packer turns results into packets for the result FIFO, which crosses
-// to fabric_clk.
+// gather chains bring word requests, checkpoints and result records back. The
+// packer turns results into packets for the result FIFO, which crosses to
+// fabric_clk.
 module edv_cluster #(
   parameter int TILES = 13
 ) (

@@ -1,14 +1,9 @@
-// Dispatcher: deals queued candidates to tiles in runs of one segment.
-//
+// Dispatcher, which deals queued candidates to tiles in runs of one segment.
 // Candidates wait in a 32-entry queue beside a small queue of groups of
-// consecutive candidates of one segment, and a run of eight is dealt while
-// the head group holds at least 16, or the rest of a closed group as one run.
-// For each tile and mask set we keep the segment held and the candidates
-// dealt but not yet judged, and a run goes to a tile that holds its masks or
-// else to the next enabled tile with an empty set. Mask words go from the
-// mask memory straight to the feeder, whose bank reads they hold off, and
-// each assignment waits in the message register for a cycle without a bank
-// word.
+// consecutive candidates of one segment. A run of eight is dealt while the
+// head group holds at least 16, or the rest of a closed group as one run, and
+// it goes to a tile that holds its masks or else to the next enabled tile
+// with an empty set.
 module edv_dispatcher #(
   parameter int TILES = 16
 ) (
@@ -183,7 +178,9 @@ module edv_dispatcher #(
     end
   end
 
-  // Tile and set state, set s of tile t at index 2 * t + s
+  // Tile and set state, set s of tile t at index 2 * t + s. For each tile and
+  // mask set we keep the segment held and the candidates dealt but not yet
+  // judged.
   logic [2*TILES-1:0] held_valid;
   logic [5:0]         held_segment [2*TILES];
   logic [4:0]         outstanding [2*TILES];
@@ -286,8 +283,9 @@ module edv_dispatcher #(
     pick = (state == STATE_PICK) && (pick_vector != '0);
   end
 
-  // Mask reads and assignments. Mask reads start only once an earlier
-  // assignment has left, so words to one tile stay in order.
+  // Mask reads and assignments. Mask words go from the mask memory straight to
+  // the feeder, whose bank reads they hold off. Mask reads start only once an
+  // earlier assignment has left, so words to one tile stay in order.
   logic [1:0] mask_word;
   logic       message_free;
   logic       send_assign;
@@ -427,7 +425,8 @@ module edv_dispatcher #(
   assign mask_tile = run_tile;
   assign mask_set = run_set;
 
-  // Message register for assignments, held until its feeder takes it
+  // Message register for assignments. An assignment is held there until its
+  // feeder takes it in a cycle without a bank word.
   always_ff @(posedge clk) begin
     if (reset) begin
       message_valid <= 1'b0;

@@ -1,11 +1,9 @@
-// Quadrant feeder: carries one word a cycle from the centre to the tiles of
-// one quadrant.
-//
-// The centre register takes a mask word, the bank word read for this
-// quadrant, or else the waiting assignment, and the channel stages copy it
-// outwards, one stage for every two tile columns. Each stage also carries a
-// checkpoint row release and the configuration, and each tile decodes its own
-// valid bits from the stage in front of its column.
+// Quadrant feeder, which carries one word a cycle from the centre to the tiles
+// of one quadrant. The centre register takes a mask word, the bank word read
+// for this quadrant, or else the waiting assignment, and the channel stages
+// copy it outwards, one stage for every two tile columns. Each stage also
+// carries a checkpoint row release and the configuration, and each tile
+// decodes its own valid bits from the stage in front of its column.
 module edv_feeder #(
   parameter int QUADRANT   = 0,
   parameter int TILE_COUNT = 4,

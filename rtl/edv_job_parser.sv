@@ -1,12 +1,9 @@
 // Job parser with its two-entry skid buffer and the cluster configuration.
-//
 // Beats wait in the skid buffer, so job_tready comes from a register, and a
-// mode register moved only at packet ends tells a header beat from the rest
-// (after reset it discards up to the first job_tlast without counting).
+// mode register moved only at packet ends tells a header beat from the rest.
 // Packets that break a rule are dropped up to their job_tlast and counted
 // once, and a configuration packet waits until every accepted candidate has
-// been judged. Candidate beats go straight into the reference banks, which
-// are reserved a cycle ahead from the beat that will then be at the head.
+// been judged.
 module edv_job_parser #(
   parameter int TILES = 16
 ) (
@@ -145,7 +142,8 @@ module edv_job_parser #(
                 config_mask != '0;
   end
 
-  // Packet decisions
+  // Packet decisions. After reset the parser discards beats up to the first
+  // job_tlast without counting them.
   logic [1:0]  mode;
   logic [9:0]  inflight;
   logic [7:0]  candidate_row;
@@ -294,7 +292,8 @@ module edv_job_parser #(
     end
   end
 
-  // Bank write, with a zero length resolved to the default in header byte 0
+  // Bank write straight from the candidate beat, with a zero length resolved to
+  // the default in header byte 0
   always_comb begin
     write_row = (mode == MODE_CANDIDATE) ? candidate_row : alloc_row;
     write_data = beat;

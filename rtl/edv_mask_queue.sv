@@ -1,9 +1,8 @@
-// Mask queue: segment mask builder, row states and the two 64x256 memories.
-//
-// The builder holds beat 0 of a segment and, with beat 1, decodes the 128
-// query bases into the A, C, G and T match masks of the segment's row (A and
-// C in the first memory, G and T in the second). Each row is free, open or
-// closing, and the dispatcher reads one mask word at a time, retrying when
+// Mask queue with the segment mask builder, the row states and the two 64x256
+// memories. The builder holds beat 0 of a segment and, with beat 1, decodes
+// the 128 query bases into the A, C, G and T match masks of the segment's row
+// (A and C in the first memory, G and T in the second). Each row is free, open
+// or closing, and the dispatcher reads one mask word at a time, retrying when
 // the parser's write takes the same cycle.
 module edv_mask_queue (
   input  logic         clk,

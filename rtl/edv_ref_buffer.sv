@@ -1,9 +1,6 @@
-// Reference buffer: four 256x128 banks holding one row per candidate.
-//
-// The parser writes beat 0 into banks 0 and 1 and beat 1 into banks 2 and 3,
-// reserving the pair a cycle ahead, so a write never meets a read. Word
-// requests wait in a queue for each chain and bank, with a one-bit order
-// queue for each bank and an open flag for each chain and bank, and a bank
+// Reference buffer of four 256x128 banks, holding one row per candidate. The
+// parser writes beat 0 into banks 0 and 1 and beat 1 into banks 2 and 3,
+// reserving the pair a cycle ahead, so a write never meets a read. A bank
 // reads only when its word can go straight from the bank output into the
 // feeder register in the next cycle. Rows come from a 256-bit free list and
 // return when word 3 has been read or when the parser drops a candidate.
@@ -79,7 +76,8 @@ module edv_ref_buffer #(
     end
   end
 
-  // Queues for each chain and bank, entries on gated clocks
+  // Word request queues for each chain and bank, entries on gated clocks.
+  // Each chain and bank also has its own open flag.
   logic [E_WIDTH-1:0] queue_front [2][4];
   logic [2:0]         queue_head [2][4];
   logic [2:0]         queue_tail [2][4];
@@ -112,7 +110,8 @@ module edv_ref_buffer #(
     end
   end
 
-  // Order queues, one bit an entry: 1 when the request came by the east chain
+  // Order queues, one bit an entry, set when the request came by the east
+  // chain
   logic [15:0] order [4];
   logic [3:0]  order_head [4];
   logic [4:0]  order_count [4];
@@ -247,9 +246,8 @@ module edv_ref_buffer #(
     );
   end
 
-  // Free list
-  // The search picks the lowest group of 16 with a free row and then the
-  // lowest free row in it. Only one row returns a cycle, so a dropped
+  // Free list. The search picks the lowest group of 16 with a free row and
+  // then the lowest free row in it. Only one row returns a cycle, so a dropped
   // candidate's row waits in the held register while bank 3 stands still.
   logic [255:0] free_map;
   logic [15:0]  group_any;

@@ -1,13 +1,9 @@
-// Result FIFO between clk and fabric_clk.
-//
-// Eight entries of data and last are written on clk in 64-bit quarters, so
-// the packer can place each record as it comes, and are read on fabric_clk
-// while the read side's packet count differs from the Gray count that the
-// write side publishes at each last beat. A fabric reset raises a realign
-// request, which the write side answers between packets by clearing its
-// pointers and published count. The storage and the published state survive
-// a compute reset, after which the write pointer falls back to the last
-// published entry.
+// Result FIFO between clk and fabric_clk. Eight entries of data and last are
+// written on clk in 64-bit quarters, so the packer can place each record as it
+// comes. They are read on fabric_clk while the read side's packet count
+// differs from the Gray count that the write side publishes at each last
+// beat. A fabric reset raises a realign request, which the write side answers
+// between packets by clearing its pointers and published count.
 module edv_result_fifo (
   input  logic         clk,
   input  logic         reset,
@@ -145,8 +141,9 @@ module edv_result_fifo (
     end
   end
 
-  // The published state is left alone by the compute reset, so packets
-  // already counted still leave. Only the realign handshake clears it.
+  // The storage and the published state are left alone by the compute reset,
+  // so packets already counted still leave. Only the realign handshake clears
+  // the published state.
   always_ff @(posedge clk) begin
     if (realign) begin
       published_pointer <= '0;
@@ -159,6 +156,7 @@ module edv_result_fifo (
     end
   end
 
+  // A compute reset sets the write pointer back to the last published entry
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= published_pointer;

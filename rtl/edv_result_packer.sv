@@ -1,13 +1,10 @@
-// Result packer: judges tile results and writes result packets.
-//
-// Each record is judged against the threshold, reported back to the parser
-// and dispatcher, and written into the next quarter of the result beat in its
-// FIFO entry, once the FIFO has room for every beat the record adds. A packet
+// Result packer, which judges tile results and writes result packets. Each
+// record is judged against the threshold, reported back to the parser and
+// dispatcher, and written into the next quarter of the result beat in its
+// FIFO entry once the FIFO has room for every beat the record adds. A packet
 // closes with four records, or after 16 cycles without one, and is followed
 // by a checkpoint beat for each drained row, whose row then goes back to its
-// tile (at once for a result outside the threshold). The next packet collects
-// records while the last one drains, in the entry after the beats still to
-// come.
+// tile (at once for a result outside the threshold).
 module edv_result_packer (
   input  logic         clk,
   input  logic         reset,
@@ -72,7 +69,8 @@ module edv_result_packer (
                  record_segment, record_end, record_score, record_tag};
   end
 
-  // Open packet
+  // Open packet. It collects records while the last packet drains, in the
+  // entry after the beats still to come.
   logic [2:0]  slot_count;
   logic [3:0]  slot_drain;
   logic [7:0]  slot_row [4];

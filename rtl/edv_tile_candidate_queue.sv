@@ -1,5 +1,4 @@
-// First-in first-out queue of the 16 candidate assignments (reference row and
-// mask set) that the tile has taken and not yet bound to a slot.
+// Queue of 16 candidate assignments (reference row, mask set) awaiting a slot
 module edv_tile_candidate_queue (
   input  logic       clk,
   input  logic       reset,

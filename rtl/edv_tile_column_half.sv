@@ -1,7 +1,6 @@
 // One 64-bit half of a Myers column step. The low half takes carry_in, ph_in
-// and mh_in as zero (free start at row 0), and the high half takes the
-// registered carry and bit 63 of Ph and Mh from the low half. The outputs are
-// Pv and Mv after the column and the values the high half or the score needs.
+// and mh_in as zero (free start at row 0). The high half takes the registered
+// carry and bit 63 of Ph and Mh from the low half.
 module edv_tile_column_half (
   input  logic [63:0] pv,
   input  logic [63:0] mv,
@@ -33,7 +32,8 @@ module edv_tile_column_half (
   );
 
   // (((Eq & Pv) + Pv) ^ Pv) | Eq equals Eq | carry into each bit. We use that
-  // form to leave out the sum XOR, and the carry network stays the only deep path.
+  // form to leave out the sum XOR, and the carry network stays the only deep
+  // path.
   assign xh = eq | carry;
   assign xv = eq | mv;
   assign ph = mv | ~(xh | pv);

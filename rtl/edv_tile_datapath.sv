@@ -325,7 +325,7 @@ module edv_tile_datapath (
   edv_tile_replica #(.WIDTH(8), .COPIES(4)) s4_select_replica (.clk(stage_clk[4]), .reset(stage_reset[4]), .d({4{mask_choice(s3_base3, s3_set)}}), .q(s4_select));
   edv_tile_replica #(.WIDTH(8), .COPIES(4)) s5_select_replica (.clk(stage_clk[5]), .reset(stage_reset[5]), .d({4{mask_choice(s4_base3, s4_set)}}), .q(s5_select));
 
-  // stage 0: column 3 score of the previous pass, result capture, column 0 low
+  // stage 0, column 3 score of the previous pass, result capture, column 0 low
   logic [63:0] stage0_pv;
   logic [63:0] stage0_mv;
   logic        stage0_carry;
@@ -412,7 +412,7 @@ module edv_tile_datapath (
     end
   end
 
-  // stage 1: column 0 high
+  // stage 1, column 0 high
   logic [63:0] stage1_pv;
   logic [63:0] stage1_mv;
   logic        stage1_ph_last;
@@ -480,7 +480,7 @@ module edv_tile_datapath (
     end
   end
 
-  // stage 2: column 1 low, column 0 score
+  // stage 2, column 1 low and column 0 score
   logic [63:0] stage2_pv;
   logic [63:0] stage2_mv;
   logic        stage2_carry;
@@ -553,7 +553,7 @@ module edv_tile_datapath (
     end
   end
 
-  // stage 3: column 1 high
+  // stage 3, column 1 high
   logic [63:0] stage3_pv;
   logic [63:0] stage3_mv;
   logic        stage3_ph_last;
@@ -619,7 +619,7 @@ module edv_tile_datapath (
     end
   end
 
-  // stage 4: column 2 low, column 1 score
+  // stage 4, column 2 low and column 1 score
   logic [63:0] stage4_pv;
   logic [63:0] stage4_mv;
   logic        stage4_carry;
@@ -690,7 +690,7 @@ module edv_tile_datapath (
     end
   end
 
-  // stage 5: column 2 high
+  // stage 5, column 2 high
   logic [63:0] stage5_pv;
   logic [63:0] stage5_mv;
   logic        stage5_ph_last;
@@ -752,7 +752,7 @@ module edv_tile_datapath (
     end
   end
 
-  // stage 6: column 3 low, column 2 score
+  // stage 6, column 3 low and column 2 score
   logic [63:0] stage6_pv;
   logic [63:0] stage6_mv;
   logic        stage6_carry;
@@ -822,7 +822,7 @@ module edv_tile_datapath (
   assign coming_valid = s5_valid;
   assign coming_index = s5_hold[0] ? s5_pass : s5_pass + 6'd1;
 
-  // stage 7: column 3 high, then the slot's next pass enters
+  // stage 7, column 3 high, then the slot's next pass enters
   logic [63:0] stage7_pv;
   logic [63:0] stage7_mv;
   logic [63:0] stage7_pv_high;

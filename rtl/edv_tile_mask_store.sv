@@ -1,6 +1,4 @@
-// Two sets of the four 128-bit match masks (A, C, G, T) of the loaded
-// segments. A mask word from the feeder overwrites one mask, and each mask has
-// its own clock gate because it is written only when a set is reloaded.
+// Two sets of the four 128-bit match masks (A, C, G, T) of the loaded segments
 module edv_tile_mask_store (
   input  logic                   clk,
   input  logic                   reset,
@@ -18,6 +16,8 @@ module edv_tile_mask_store (
       logic         mask_write;
       logic [127:0] mask;
 
+      // A mask word from the feeder overwrites one mask. Each mask has its own
+      // clock gate because it is written only when a set is reloaded.
       assign mask_write = write && write_set == set && write_base == base;
 
       edv_clock_gate mask_gate (

@@ -1,7 +1,4 @@
-// Kogge-Stone carry network of a + b + carry_in over 64 bits.
-// The carry-in is folded into the generate of bit 0, so every carry is six
-// prefix levels deep after the first generate. The Myers step only needs the
-// carries, so the sum bits are left to the user (a ^ b ^ carry).
+// Kogge-Stone carry network of a + b + carry_in over 64 bits
 module edv_tile_prefix_adder (
   input  logic [63:0] a,
   input  logic [63:0] b,
@@ -19,7 +16,8 @@ module edv_tile_prefix_adder (
     logic [WIDTH-1:0] level_generate;
     logic [WIDTH-1:0] level_propagate;
 
-    // bit generate and propagate
+    // The carry-in is folded into the generate of bit 0, so every carry is six
+    // prefix levels deep after the first generate.
     group_generate = a & b;
     group_propagate = a | b;
     group_generate[0] = (a[0] & b[0]) | ((a[0] | b[0]) & carry_in);
@@ -38,6 +36,8 @@ module edv_tile_prefix_adder (
       group_propagate = level_propagate;
     end
 
+    // The Myers step needs only the carries. A user wanting the sum forms
+    // a ^ b ^ carry itself.
     carry = {group_generate[WIDTH-2:0], carry_in};
     carry_out = group_generate[WIDTH-1];
   end

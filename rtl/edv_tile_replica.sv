@@ -1,6 +1,4 @@
-// Copies of a register that synthesis must not merge, each driving its own
-// group of loads. The keep attribute stops yosys from merging copies that
-// have the same input.
+// Register copies, each driving its own group of loads
 module edv_tile_replica #(
   parameter int WIDTH = 1,
   parameter int COPIES = 2
@@ -11,6 +9,8 @@ module edv_tile_replica #(
   output logic [COPIES-1:0][WIDTH-1:0] q
 );
 
+  // The keep attribute stops yosys from merging copies that have the same
+  // input.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     (* keep *)
     always_ff @(posedge clk) begin

@@ -1,6 +1,4 @@
-// Round-robin choice among the slots' pending word requests into the req_*
-// output register. The register loads while it is empty or in the cycle in
-// which req_ack is high, so one request can leave every two cycles.
+// Round-robin arbiter for the slots' word requests
 module edv_tile_request_arbiter (
   input  logic           clk,
   input  logic           reset,
@@ -20,6 +18,8 @@ module edv_tile_request_arbiter (
   logic       found;
   logic [2:0] winner;
 
+  // The req_* register loads while it is empty or in the cycle in which
+  // req_ack is high, so one request can leave every two cycles.
   assign load = !request_valid || ack;
 
   // first pending slot at or after the pointer

@@ -1,8 +1,4 @@
-// Reference word buffers of the eight slots. The next word takes an arriving
-// word (its bases and the length bits of its header byte). In a pass that
-// advances, the current word either takes the next word (word swap) or shifts
-// down by four bases, so the bases of a slot's next pass are always its low
-// twelve bits.
+// Reference word buffers of the eight slots
 module edv_tile_word_buffers (
   input  logic         clk,
   input  logic         reset,
@@ -42,6 +38,8 @@ module edv_tile_word_buffers (
       .gated_clk   (current_clk)
     );
 
+    // The next word takes an arriving word, its bases and the length bits of
+    // its header byte.
     always_ff @(posedge next_clk) begin
       if (reset) begin
         next_word <= '0;
@@ -52,6 +50,9 @@ module edv_tile_word_buffers (
       end
     end
 
+    // In a pass that advances, the current word either takes the next word
+    // (word swap) or shifts down by four bases. The bases of a slot's next
+    // pass are therefore always its low twelve bits.
     always_ff @(posedge current_clk) begin
       if (reset)
         current_word <= '0;

@@ -1,4 +1,4 @@
-# Flow checks shared by the tile and the cluster. Each one fails the step.
+# Flow checks for both levels, each failing its step
 
 # Every supply pin of every instance sits on a net of its own kind.
 proc check_supply_pins { } {
@@ -78,8 +78,8 @@ proc check_endpoints { mode } {
   puts "Endpoints: all constrained in mode $mode"
 }
 
-# Runs a constraint check script on the current database in a fresh session
-# for each mode, so every SDC is read on its own.
+# Constraint check in a fresh session for each mode, so every SDC is read on
+# its own
 proc check_constraints_by_mode { script modes } {
   set check_db $::env(OBJECTS_DIR)/constraint_check.odb
   write_db $check_db
@@ -91,9 +91,9 @@ proc check_constraints_by_mode { script modes } {
   file delete $check_db
 }
 
-# Reads an SDC with every object query made strict, so a pattern or a
-# driving cell that matches nothing stops the read. Run it in a session of its
-# own, since the queries stay strict afterwards.
+# Every object query is made strict, so a pattern or a driving cell that
+# matches nothing stops the read. Run this in a session of its own, because
+# the queries stay strict afterwards.
 proc read_sdc_strict { sdc } {
   foreach query { get_ports get_pins get_cells get_nets get_clocks get_lib_cells } {
     rename ::$query ::loose_$query

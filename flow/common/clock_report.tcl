@@ -1,6 +1,6 @@
-# Clock arrival at every sink, by group: latency and skew
+# Clock latency and skew at every sink, by group
 
-# groups is a list of {label pattern ...}: a sink's instance joins the first
+# groups is a list of {label pattern ...}. A sink's instance joins the first
 # group with a matching pattern, and the rest join "other". Arrivals are the
 # propagated rise arrivals at the sinks' clock pins, in ps.
 proc clock_sink_arrivals { clock_name groups } {

@@ -1,7 +1,7 @@
-# Flop cloning by placement, so that no flop drives more than a set number of loads
+# Flop cloning by placement, to bound every flop's load count
 
-# Buffers and inverters as Liberty knows them, cached by master name:
-# 0 for other cells, 1 for a buffer, 2 for an inverter.
+# Buffers and inverters as Liberty knows them, cached by master name. The
+# kind is 0 for other cells, 1 for a buffer and 2 for an inverter.
 proc repeater_kind { master } {
   global repeater_kinds
   set name [$master getName]
@@ -385,7 +385,7 @@ proc rebalance_family { base limit inverter_master } {
     odb::dbNet_destroy $net
   }
 
-  # copies: spare clones go, missing ones are made with the original's inputs
+  # Spare clones go, and missing ones are made with the original's inputs.
   set master [$base getMaster]
   set output_name [[[flop_output $base] getMTerm] getName]
   set copies_before [llength $members]

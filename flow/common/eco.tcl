@@ -1,8 +1,6 @@
-# Routed-database ECO: slew and hold repair, then an incremental route
-#
-# Reads 6_final.odb with the final extraction at each corner and writes
-# 6_1_fill.odb, from which the flow's final report and GDS steps run again.
+# Slew and hold repair on the routed database, then an incremental route
 
+# final extraction at each corner
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -28,7 +26,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
-# Setup where the level asks for it: on the cluster the reset fan-out's
+# Setup, where the level asks for it. On the cluster the reset fan-out's
 # BUFx2 repeaters and the gather registers' hold buffers were left behind
 # setup after the global route's hold repair (cluster-grt-6).
 if { [info exists ::env(EDV_ECO_SETUP)] && $::env(EDV_ECO_SETUP) == 1 } {
@@ -38,17 +36,17 @@ if { [info exists ::env(EDV_ECO_SETUP)] && $::env(EDV_ECO_SETUP) == 1 } {
 # hold, functional mode
 repair_timing_helper -hold
 
-# Hold, shift mode. The shift SDC is read over the functional one: it gives
-# the scan enable its port budget and the same clocks.
+# Hold, shift mode. The shift SDC is read over the functional one, and it
+# gives the scan enable its port budget with the same clocks.
 unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 read_sdc $::env(EDV_ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing_helper -hold
 
-# Only new and resized cells move: every cell with its old master and place
-# is locked while the new ones are legalized, so that the wires of cells
-# that did not change stay valid.
+# Only new and resized cells move. Every cell with its old master and place
+# is locked while the new ones are legalized, so that the wires of cells that
+# did not change stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -157,8 +155,9 @@ while { 1 } {
 if { ![design_is_routed] } {
   error "ECO: unrouted nets after detailed routing"
 }
-# The router ends after its last pass with whatever markers are left: any
-# left fails the ECO (tile-eco-4 ended with 246 and wrote its database).
+# The router ends after its last pass with whatever markers are left, so any
+# marker left fails the ECO (tile-eco-4 ended with 246 and wrote its
+# database).
 set drc_stream [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $drc_stream]]
 close $drc_stream
@@ -166,6 +165,7 @@ if { $markers > 0 } {
   error "ECO: $markers routing rule markers left after detailed routing"
 }
 
+# The flow's final report and GDS steps run again from 6_1_fill.odb
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

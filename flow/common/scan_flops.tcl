@@ -1,7 +1,7 @@
-# Scan flop swap on the odb netlist, shared by the tile and the cluster
+# Scan flop swap on the odb netlist
 
-# The scan twin of a plain ASAP7 flop: {master invert}, or {} for a cell with
-# no twin. SDFH and SDFL have only QN, so a Q flop needs an inverter after it.
+# Scan twin of a plain ASAP7 flop as {master invert}, or {} for a cell with no
+# twin. SDFH and SDFL have only QN, so a Q flop needs an inverter after it.
 proc scan_twin { master_name } {
   if { [regexp {^DFF([HL])QN(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> edge size flavour] } {
     return [list SDF${edge}${size}${flavour} 0]
@@ -59,10 +59,10 @@ proc scan_swap_growth { { skip {} } } {
   return $growth
 }
 
-# Swaps every plain flop for its scan twin under the same instance name. SE
-# and SI both go to enable_net, so with the scan enable low every flop still
-# loads D until the chains are stitched. Instances that match a pattern in
-# skip (reset synchronizers) keep their master. Returns the number swapped.
+# Every plain flop is swapped for its scan twin under the same instance name.
+# SE and SI both go to enable_net, so with the scan enable low every flop
+# still loads D until the chains are stitched. Instances that match a pattern
+# in skip (reset synchronizers) keep their master.
 proc swap_scan_flops { enable_net { skip {} } } {
   set db [ord::get_db]
   set block [ord::get_db_block]

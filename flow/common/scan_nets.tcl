@@ -44,9 +44,8 @@ proc scan_only_net { net } {
   return $scan_only($net)
 }
 
-# Splits the scan nets to at most max_fanout loads. Every other net is held
-# with dont_touch meanwhile, since the split is made without regard to
-# functional timing.
+# Scan nets are split to at most max_fanout loads. Every other net is held
+# with dont_touch meanwhile, because the split ignores functional timing.
 proc repair_scan_nets { max_fanout } {
   global scan_only
   array unset scan_only
@@ -76,8 +75,8 @@ proc repair_scan_nets { max_fanout } {
 }
 
 # Worst slew on the SE pins at the session's parasitics, in ps (the STA's
-# user units), for the record: the figure to set against signoff's on the
-# routed database.
+# user units). It is printed to be set against signoff's figure on the routed
+# database.
 proc report_scan_net_slew { } {
   set worst 0.0
   set worst_pin ""

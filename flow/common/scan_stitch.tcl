@@ -1,4 +1,4 @@
-# Scan chain stitching by location on the odb netlist, shared by both levels
+# Scan chain stitching by location on the odb netlist
 
 # Scan flops are the SDFH and SDFL cells that scan_flops.tcl swapped in.
 proc scan_flop_insts {} {
@@ -220,9 +220,9 @@ proc stitch_chain { chain in_port out_port buffer_master } {
 }
 
 # Stitches every scan flop into chains of at most max_length flops. domains
-# is a list of {clock_port chain_count} in port order: the chains of the first
-# clock take the first ports from first_port on. Returns the chains as lists
-# of instance names, in the same order.
+# is a list of {clock_port chain_count} in port order, and the chains of the
+# first clock take the first ports from first_port on. Returns the chains as
+# lists of instance names, in the same order.
 proc stitch_scan_chains { domains first_port max_length { avoid {} } } {
   set db [ord::get_db]
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -378,8 +378,8 @@ proc reorder_chains_by_clock { first_port { avoid {} } { max_length 400 } } {
     $tail disconnect
     $tail connect $previous
     # A buffer on a link is removed only once nothing else hangs on its
-    # output, downstream first: repair can share one buffer between a link
-    # and functional loads, and removing that one left its functional loads
+    # output, downstream first. Repair can share one buffer between a link and
+    # functional loads, and removing that one left its functional loads
     # undriven (wire19353/A, runs/cluster-route-4.rst).
     set removed 0
     set buffers [dict get $chain buffers]
@@ -421,7 +421,7 @@ proc order_by_clock { flops } {
   return [lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 3 }]
 }
 
-# Clones from clone_flops.tcl by original: {original_name {clone ...}}.
+# Clones from clone_flops.tcl by original, as {original_name {clone ...}}.
 proc clone_families {} {
   set block [ord::get_db_block]
   set families [dict create]
@@ -549,9 +549,9 @@ proc place_family_heads { chains families max_length { limit 24 } { head_size 16
 }
 
 # Every other family's original must follow a flop that can take the clones'
-# SI loads within the limit, or the scan input port. Where its predecessor can't, the original moves
-# behind the nearest flop of the chain that can, preferring the same leaf
-# clock net.
+# SI loads within the limit, or the scan input port. Where its predecessor
+# can't, the original moves behind the nearest flop of the chain that can,
+# preferring the same leaf clock net.
 proc place_family_originals { order families { limit 24 } } {
   set block [ord::get_db_block]
   set loads [dict create]

@@ -1,4 +1,4 @@
-# Tile abstract for the cluster: one corner's Liberty view a session, and the LEF
+# Tile abstract for the cluster, one corner's Liberty view a session and the LEF
 
 set corner $::env(EDV_ABSTRACT_CORNER)
 set lib_variable [dict get {slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES} $corner]
@@ -55,7 +55,7 @@ if { $corner != "slow" } {
 
 # The cluster routes over the tile on M6 and M7. The signal layers are
 # blocked over the whole die. M6 carries only the supply straps, which the
-# VDD and VSS pins already give, so M6 gets no obstruction: global routing
+# VDD and VSS pins already give, so M6 gets no obstruction. Global routing
 # merges a macro's obstructions on a layer, and with the straps as M6
 # obstructions it took all M7 capacity in the gcell rows of the straps, so
 # that no wire could reach M6 between them (runs/cluster-grt-2.rst).

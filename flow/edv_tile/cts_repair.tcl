@@ -29,12 +29,11 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt clk {
 
 report_clock_latency
 
-# Stage balance margin
-# The ring's stages must end within 120 ps of the worst stage, while stages 0
-# to 5 keep about 230 to 290 ps of setup slack after routing. Repair therefore
-# brings every stage register's D to 200 ps here, by a setup uncertainty that
-# replaces the clock's 28 ps at those registers for this repair only. On
-# tile-route-5 stages 6 and 7 ended at 151.5 and 120.4 ps.
+# Stage balance margin. The ring's stages must end within 120 ps of the worst
+# stage, while stages 0 to 5 keep about 230 to 290 ps of setup slack after
+# routing. Repair therefore brings every stage register's D to 200 ps here, by
+# a setup uncertainty that replaces the clock's 28 ps at those registers for
+# this repair only. On tile-route-5 stages 6 and 7 ended at 151.5 and 120.4 ps.
 set stage_margin 200
 set stage_clock_pins {}
 foreach cell [all_registers -edge_triggered -cells] {

@@ -20,7 +20,7 @@ set step 0.432
 set core_height [expr { round(sqrt($core_area) / $row_pair) * $row_pair }]
 set core_width [expr { ceil($core_area / $core_height / $step) * $step }]
 
-# margins: four rows at the top and bottom, two steps at the sides
+# margins of four rows at the top and bottom and two steps at the sides
 set margin_y 1.08
 set margin_x 0.864
 set die_width [expr { $core_width + 2 * $margin_x }]

@@ -1,4 +1,4 @@
-# Tile power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
+# Tile power grid with M1 and M2 rails, M5 and M6 straps and M6 supply pins
 
 # supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
