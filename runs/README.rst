@@ -73,6 +73,8 @@ cluster-route-8    det. route   stopped     -           -       0         2     
 cluster-grt-6      global rt.   -201.65     -34,402     -53.5   0         -       -              cluster-grt-6.rst
 cluster-route-9    det. route   -299.0      -           -67.5   0         2       8,568          cluster-route-9.rst
 signoff-cl.-3      signoff      -299.0      -           -67.5   0         2       8,568          signoff-cluster-3.rst
+tile-route-8       final        +52.5       0           +4.7    0         0       5,591          tile-route-8.rst
+signoff-tile-3     signoff      +52.5       0           +4.7    -         0       5,591          tile-route-8.rst
 cluster-cts-13     clock tree   -51.5       -           stopped -         -       -              cluster-cts-13.rst
 cluster-cts-14     clock tree   -30.1       -           stopped -         -       -              cluster-cts-13.rst
 cluster-cts-15     global rt.   -173.0      -           -82.2   -         -       -              cluster-cts-13.rst
