@@ -79,6 +79,11 @@ cluster-cts-13     clock tree   -51.5       -           stopped -         -     
 cluster-cts-14     clock tree   -30.1       -           stopped -         -       -              cluster-cts-13.rst
 cluster-cts-15     global rt.   -173.0      -           -82.2   -         -       -              cluster-cts-13.rst
 cluster-cts-16     global rt.   -231.1      -           -93.4   -         -       -              cluster-cts-13.rst
+cluster-place-8    placement    +61.3       -           -50.5   56        -       -              cluster-cts-17.rst
+cluster-cts-17     global rt.   -163.6      -           -38.3   0         -       -              cluster-cts-17.rst
+cluster-cts-18     global rt.   -59.8       -           stopped 0         -       -              cluster-cts-17.rst
+cluster-grt-7      global rt.   -165.5      -           -24.6   0         -       -              cluster-cts-17.rst
+cluster-grt-8      global rt.   -59.8       -           stopped 0         -       -              cluster-cts-17.rst
 =================  ===========  ==========  ==========  ======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -145,3 +150,8 @@ pass; its overflow is that of ``cluster-grt-5``'s global route.
 hold repair, and ``cluster-cts-15`` and ``cluster-cts-16`` with the machine,
 in the global-route step's repair; the figures of the last two are those after
 the chain step on global-route parasitics, before that repair.
+``cluster-place-8``'s figures are its place report's. The figures of
+``cluster-cts-17`` and ``cluster-grt-7`` are those after the global-route
+step's repair, on its parasitics; ``cluster-cts-18`` and ``cluster-grt-8``
+were stopped in that step's hold repair, and their WNS is the setup repair's
+end.

@@ -110,7 +110,10 @@ export PRE_RESIZE_TCL = $(EDV_CLUSTER_FLOW)/scan_enable.tcl
 # it placed trunk buffers over the tiles, out of the legalizer's reach
 # (DPL-0036).
 export PRE_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_prepare.tcl
-export EDV_CLOCK_SPLIT_REACH ?= 60
+# The last-level clock split (clock_split.tcl) is off. At 60 um it left the
+# global-route step's hold repair stalled at -83.8 ps, where the runs
+# without it ended their repair (runs/cluster-cts-17.rst).
+export EDV_CLOCK_SPLIT_REACH ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_repair.tcl
 # Hold is repaired with a 10 ps margin. The 24.7 ps by which flat timing read

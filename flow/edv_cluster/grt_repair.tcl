@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 puts "Global route, before the branches are set again:"
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
 
 set tile_insertion_early [tc_lib_insertion $::env(EDV_TILE_ABSTRACT)/edv_tile_fast.lib clk]
 set tile_insertion_late [tc_lib_insertion $::env(EDV_TILE_ABSTRACT)/edv_tile_slow.lib clk]
@@ -70,6 +71,7 @@ tc_report_branches after clk
 # within 20 ps of their clock's mean. At 35 ps the routed cluster spread
 # them over 68.6 ps (runs/signoff-cluster-3.rst).
 align_port_registers {clk fabric_clk} 20 40 6
+launch_at_mean {core_reset$_DFF_P_}
 detailed_placement -max_displacement {100 100}
 tc_global_route -end_incremental -allow_congestion
 set ::tc_global_routing 0
@@ -77,6 +79,8 @@ grt_estimate
 puts "Global route, after the branches are set again:"
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
 
 # The resizer routes its own changes and must run outside our incremental
 # route, so legalized moves are routed in one of their own afterwards.

@@ -167,3 +167,59 @@ proc align_port_registers { clock_ports window reach most } {
     [llength $registers] $outside $window $moved]
   return $moved
 }
+
+# Early launch of a wide register
+# core_reset drives the gather registers at both ends of the strip through
+# about 600 ps of repeaters, and the tree put it on a late leaf,
+# 235 ps after a gather register at SS (cluster-cts-17). Its clock pin moves up
+# the tree, net by net, until it arrives no later than the mean of the
+# registers under the same root. Its near loads are then repaired for hold.
+proc launch_at_mean { inst_name } {
+  set block [ord::get_db_block]
+  set flop [$block findInst $inst_name]
+  if { $flop == "NULL" } {
+    error "launch_at_mean: no register $inst_name"
+  }
+  set clk_pin [$flop findITerm CLK]
+  set root [pc_root [$clk_pin getNet]]
+  set sum 0.0
+  set count 0
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    if { ![sc_is_flop $inst] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { ![dict exists $roots [$net getName]] } {
+      dict set roots [$net getName] [pc_root $net]
+    }
+    if { [dict get $roots [$net getName]] != $root } {
+      continue
+    }
+    set sum [expr { $sum + [lindex [sc_arrivals [$inst getName]/CLK] 1] }]
+    incr count
+  }
+  set mean [expr { $sum / $count }]
+  set late [lindex [sc_arrivals $inst_name/CLK] 1]
+  set start $late
+  set net [$clk_pin getNet]
+  while { $late > $mean } {
+    set driver [sc_driver $net]
+    if { $driver == {} || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    set net [[$buffer findITerm A] getNet]
+    set late [lindex [sc_arrivals [$buffer getName]/A] 1]
+  }
+  if { $net != [$clk_pin getNet] } {
+    $clk_pin disconnect
+    $clk_pin connect $net
+  }
+  puts [format "%s: clock %.1f ps at SS, mean %.1f ps over %d registers, now on %s at %.1f ps" \
+    $inst_name $start $mean $count [$net getName] $late]
+  return [$net getName]
+}
