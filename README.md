@@ -21,13 +21,16 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The tile's figures come from the flow scripts of commit `baa8e28`. The
-cluster's routed database was built on the global-route step of commit
-`2e26505` and signed off at commit `2b44709`. Each figure below names the run
-that made it. The tile is signed off and the cluster is not.
+The tile's figures come from the flow scripts of commit `baa8e28`, built
+again with the same result on a new machine at commit `89613e8`
+([tile-route-8](runs/tile-route-8.rst)). The cluster's routed database was
+built on the global-route step of commit `2e26505` and signed off at commit
+`2b44709`. Each figure below names the run that made it. The tile is signed
+off and the cluster is not.
 
 - **Tile.** `tile-route-7` is signed off: its whole signoff run ends
-  SIGNOFF PASS, with the release bars too ([tile-route-7](runs/tile-route-7.rst)). It is
+  SIGNOFF PASS, with the release bars too ([tile-route-7](runs/tile-route-7.rst)),
+  and so does that of its exact rebuild `tile-route-8` (`signoff-tile-3`). It is
   `tile-route-6`'s flow with a 20% slew margin on the scan-net split, which
   brought the scan enable's worst leaf pin from 0.327 ns to 0.3132 ns against
   0.32 ns. The stage balance is 110.1 ps against 120, and every flop clone
@@ -46,15 +49,18 @@ that made it. The tile is signed off and the cluster is not.
     VDD among them, which LVS finds as well;
   - crossings: the result FIFO's request into its synchronizer was decoded
     from a 2-bit state register in the RTL. After that run the request
-    became a register of its own, with the bench passing; the cluster has
-    not been built again from the changed RTL.
+    became a register of its own, with the bench passing. The cluster has
+    been built again from the changed RTL to its global route, not yet
+    routed.
 
   The gather registers are clocked about 180 ps after the register tree's
   mean, behind a 110 um clock net that the tree step sized on its M7
   estimate ([cluster-route-8](runs/cluster-route-8.rst)). Their hold
   buffers fill the square where the markers lie. The global-route step now
-  builds the clock chains of SLVT buffers ([cluster-grt-6](runs/cluster-grt-6.rst),
-  setup -201.65 ps and hold -53.48 ps on global-route parasitics). That step
+  builds the clock chains of SLVT buffers and launches `core_reset` at the
+  register tree's mean. On the changed RTL it reads setup -165.5 ps and hold
+  -24.6 ps on global-route parasitics, with no overflow
+  ([cluster-grt-7](runs/cluster-cts-17.rst), commit `3e3dfc6`). That step
   has not been routed. Every open item is in [signoff/pending](signoff/pending)
   with its figure.
 
@@ -67,7 +73,7 @@ The RTL is frozen but for one change after the cluster's last signoff run, the r
 | tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst) |
 | tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst) |
 | tile slew | 0.32 ns | 0.3132 ns, 0 pins over | [tile-route-7](runs/tile-route-7.rst) |
-| cluster setup at SS | no miss | -299.0 ps in func on the routed database (1,228 endpoints); -201.65 ps on the newer global-route step's parasitics | [signoff-cluster-3](runs/signoff-cluster-3.rst), [cluster-grt-6](runs/cluster-grt-6.rst) |
+| cluster setup at SS | no miss | -299.0 ps in func on the routed database (1,228 endpoints); -165.5 ps on the newer global-route step's parasitics, changed RTL | [signoff-cluster-3](runs/signoff-cluster-3.rst), [cluster-grt-7](runs/cluster-cts-17.rst) |
 | cluster hold at SS and FF | no miss | -143.3 ps at SS and -67.5 ps at FF on the routed database, in func and shift | [signoff-cluster-3](runs/signoff-cluster-3.rst) |
 | uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-2](runs/signoff-tile-2.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
 | port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 68.6 ps at SS, 15 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
