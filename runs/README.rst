@@ -88,6 +88,10 @@ cluster-rep-1      global rt.   -159.5      -           -68.0    -         -    
 cluster-route-10   det. route   stopped     -           -        0         1,207   -              cluster-route-10.rst
 cluster-cts-19     clock tree   -8.2        -           +9.8     -         -       -              cluster-cts-19.rst
 cluster-grt-9      global rt.   stopped     -           -        -         -       -              cluster-cts-19.rst
+cluster-place-9    placement    -           -           -        -         -       -              cluster-grt-11.rst
+cluster-grt-10     global rt.   -154.2      -           -80.2    0         -       -              cluster-grt-11.rst
+cluster-grt-11     global rt.   -114.5      -           -50.4    0         -       -              cluster-grt-11.rst
+cluster-grt-12     global rt.   -170.6      -           -78.7    0         -       -              cluster-grt-11.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -159,3 +163,7 @@ the chain step on global-route parasitics, before that repair.
 step's repair, on its parasitics; ``cluster-cts-18`` and ``cluster-grt-8``
 were stopped in that step's hold repair, and their WNS is the setup repair's
 end.
+``cluster-place-9`` was placed on tile views written from the tile's
+tree-step database, for the comparison of ``cluster-grt-10`` to
+``cluster-grt-12``, whose figures are those after the global-route step's
+repair, on its parasitics.

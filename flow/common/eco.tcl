@@ -8,6 +8,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(EDV_ROOT)/flow/common/hold_cells.tcl
 report_worst_slack -max
 report_worst_slack -min
 
@@ -41,7 +42,7 @@ if { [info exists ::env(EDV_ECO_SETUP)] && $::env(EDV_ECO_SETUP) == 1 } {
 }
 
 # hold, functional mode
-repair_timing_helper -hold
+edv_with_hold_cells { repair_timing_helper -hold }
 
 # Hold, shift mode. The shift SDC is read over the functional one, and it
 # gives the scan enable its port budget with the same clocks.
@@ -49,7 +50,7 @@ unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 read_sdc $::env(EDV_ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_timing_helper -hold
+edv_with_hold_cells { repair_timing_helper -hold }
 
 # Only new and resized cells move. Every cell with its old master and place
 # is locked while the new ones are legalized, so that the wires of cells that

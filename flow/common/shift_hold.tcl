@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(EDV_ROOT)/flow/common/hold_cells.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 
@@ -80,7 +81,7 @@ report_checks -path_delay min -group_path_count 3 -format end
 # The margin covers the move from placement to routed parasitics. The same
 # paths read 49.1 ps here against 58.0 ps on the routed tile.
 set shift_hold_margin [expr { [info exists ::env(EDV_SHIFT_HOLD_MARGIN)] ? $::env(EDV_SHIFT_HOLD_MARGIN) : 15 }]
-repair_timing -hold -hold_margin $shift_hold_margin -skip_gate_cloning -verbose
+edv_with_hold_cells { repair_timing -hold -hold_margin $shift_hold_margin -skip_gate_cloning -verbose }
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

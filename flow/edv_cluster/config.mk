@@ -126,6 +126,14 @@ export POST_CTS_TCL = $(EDV_CLUSTER_FLOW)/cts_repair.tcl
 # endpoints, nearly every D and SI pin of the top, since a register's direct
 # link to its neighbour has about 20 ps of hold slack at FF (cluster-cts-8).
 export HOLD_SLACK_MARGIN = 10
+# Hold buffers are the kit's delay cell HB4xp67, which the platform's *xp*
+# pattern bars elsewhere (flow/common/hold_cells.tcl). With BUFx2 the
+# global-route step left 3,297 hold buffers in the square of the west gather
+# registers, where the router did not converge (cluster-route-10). On one
+# placement, that step ended with 21,832 hold buffers, 2,298 of them in the
+# square, and setup -154.2 ps with BUFx2 (cluster-grt-10); with HB4xp67 it
+# ended with 8,166, 694 in the square, and setup -114.5 ps (cluster-grt-11).
+export EDV_HOLD_CELLS ?= HB4xp67_ASAP7_75t_L
 
 # routing and final
 # The platform gives M8 and M9 no resistance, which stops the final report's

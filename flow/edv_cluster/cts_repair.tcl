@@ -1,6 +1,7 @@
 # After the clock tree: SRAM clocks, latency, timing repair
 
 set block [ord::get_db_block]
+source $::env(EDV_ROOT)/flow/common/hold_cells.tcl
 proc cr_read_entries { file_name } {
   set stream [open $::env(RESULTS_DIR)/$file_name]
   set entries [split [string trim [read $stream]] "\n"]
@@ -179,7 +180,7 @@ report_clock_latency
 repair_timing_helper -setup
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 for { set call 1 } { $call <= 4 } { incr call } {
-  repair_timing_helper -hold -max_iterations 2000
+  edv_with_hold_cells { repair_timing_helper -hold -max_iterations 2000 }
   set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "Hold repair call %d: worst hold slack %.2f to %.2f ps" $call $hold_before $hold_after]
   if { $hold_after >= $::env(HOLD_SLACK_MARGIN) || $hold_after < $hold_before + 1.0 } {

@@ -7,6 +7,7 @@
 source $::env(EDV_ROOT)/flow/edv_cluster/sram_clocks.tcl
 source $::env(EDV_ROOT)/flow/edv_cluster/tile_clocks.tcl
 source $::env(EDV_ROOT)/flow/edv_cluster/port_clocks.tcl
+source $::env(EDV_ROOT)/flow/common/hold_cells.tcl
 
 # Our own edits leave the resizer's parasitics marked invalid, and it stops
 # with EST-0104 until a placement estimate clears them.
@@ -117,7 +118,7 @@ tc_global_route -start_incremental
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Hold on the placement estimate with fitted clock wires: %.2f ps" $hold_before]
 for { set call 1 } { $call <= 6 } { incr call } {
-  repair_timing_helper -hold -max_iterations 2000
+  edv_with_hold_cells { repair_timing_helper -hold -max_iterations 2000 }
   set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "Hold repair call %d at global route: worst hold slack %.2f to %.2f ps" \
     $call $hold_before $hold_after]
