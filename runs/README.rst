@@ -92,6 +92,8 @@ cluster-place-9    placement    -           -           -        -         -    
 cluster-grt-10     global rt.   -154.2      -           -80.2    0         -       -              cluster-grt-11.rst
 cluster-grt-11     global rt.   -114.5      -           -50.4    0         -       -              cluster-grt-11.rst
 cluster-grt-12     global rt.   -170.6      -           -78.7    0         -       -              cluster-grt-11.rst
+tile-route-9       final        +52.5       0           +4.7     0         0       5,591          tile-route-9.rst
+signoff-tile-4     signoff      +52.5       0           +4.7     -         0       5,591          tile-route-9.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
