@@ -84,8 +84,11 @@ and flow runs are recorded in ``runs/``.
        passing on it. The route of the newer clock chains,
        ``runs/cluster-route-9.rst``, keeps 2 markers after 24 passes in the
        west end of the middle channel, among the gather registers' hold
-       buffers, and signoff's LVS finds one short there, which is still
-       open (``runs/signoff-cluster-3.rst``)
+       buffers, and signoff's LVS finds one short there
+       (``runs/signoff-cluster-3.rst``). With hold buffers of the kit's
+       delay cell, ``runs/cluster-route-11.rst`` routes the changed RTL to
+       no marker after 14 passes, and signoff's routing, DRC and LVS pass on
+       it (``runs/signoff-cluster-4.rst``)
    * - R9
      - The tile area left out the scan flops
      - medium
@@ -104,8 +107,9 @@ and flow runs are recorded in ``runs/``.
        left 87. The cause was the tile abstract's M6 obstructions, which took
        the M7 capacity in those rows (``runs/cluster-grt-2.rst``). Without
        them global routing ends with no overflow (``runs/cluster-cts-12.rst``,
-       ``runs/cluster-route-6.rst``, ``runs/cluster-grt-5.rst``), and no
-       router marker of ``runs/cluster-route-9.rst`` lies over a tile
+       ``runs/cluster-route-6.rst``, ``runs/cluster-grt-5.rst``,
+       ``runs/cluster-route-11.rst``), and no router marker of
+       ``runs/cluster-route-9.rst`` lies over a tile
    * - S1
      - The FIFO's Gray write pointer jumped several entries at ``tlast``, so
        the read side could see a false count and send unwritten entries

@@ -5,9 +5,10 @@ The cluster is one hardened partition, ``edv_cluster``, of 913.680 x
 211.680 um, with 13 hardened ``edv_tile`` instances and eight SRAMs inside.
 The accelerator places eight of them in its cluster column, each between the
 chaining cluster on its north edge and the traceback cluster on its south
-edge. The tile is signed off on ``tile-route-7``. The cluster is not, and
-its whole signoff run on ``cluster-route-9`` fails (``signoff-cluster-3``),
-but its views are good for floorplanning and early chip timing. Every figure
+edge. The tile is signed off on ``tile-route-7`` and its exact rebuild
+``tile-route-9``. The cluster is not, and its whole signoff run on
+``cluster-route-11`` fails (``signoff-cluster-4``), but its views are good
+for floorplanning and early chip timing. Every figure
 names the record in ``runs/`` of the run that made it.
 
 Pins
@@ -62,8 +63,8 @@ functional bound of 938 ps and have no hold check, as in ``func``. A tester
 that shifts the two clocks apart must first time that case again.
 
 The cluster's timing views carry its insertion delay. ``clk`` reaches the
-port registers 0.878 ns after the pin on average at SS, and the latest
-0.947 ns, 68.6 ps after that mean (``signoff-cluster-3``). Inside each tile
+port registers 0.853 ns after the pin on average at SS, and the latest
+0.929 ns, 76.4 ps after that mean (``signoff-cluster-4``). Inside each tile
 its own tree adds 342.5 ps at SS and 218.0 ps at FF (the views of
 ``tile-route-7``), which the cluster's clock chains allow for.
 
@@ -146,20 +147,20 @@ The power figures are at TT in the functional mode, with the activity of the
 bench's ``workload`` run (``bench-workload``). That run streams 160-base
 windows in segments of 8, 9, 12, 15 and 64 candidates with the job link
 kept full, for 6,029 ns, and keeps every tile busy (513.6 cells per tile and
-cycle in ``signoff-cluster-3``). The activity comes from a simulation without
+cycle in ``signoff-cluster-4``). The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 =========  ========  ==============================================  =====================
 level      power     covers                                          run
 =========  ========  ==============================================  =====================
 tile       19.62 mW  one tile                                        ``tile-route-7``
-cluster    329.3 mW  the top's cells, the SRAMs at 3 mW each and     ``signoff-cluster-3``
+cluster    328.3 mW  the top's cells, the SRAMs at 3 mW each and     ``signoff-cluster-4``
                      13 tiles at the tile run's 19.62 mW
 =========  ========  ==============================================  =====================
 
 The tile's timing view carries no power, so signoff counts each tile at its
 own run's figure. The top's own cells and the SRAMs then draw
-329.3 - 13 x 19.62 = 74.2 mW. The SRAM share is an estimate, since their
+328.3 - 13 x 19.62 = 73.2 mW. The SRAM share is an estimate, since their
 views give no power.
 
 The static drop budget of 3% for each rail is split into 1.0% inside the tile
@@ -171,11 +172,12 @@ chip's grid up to the cluster's M9 pins is outside this budget.
 level      limit    VDD         VSS         run                    met
 =========  =======  ==========  ==========  =====================  ========
 tile       1.0%     0.70%       0.68%       ``tile-route-7``       yes
-cluster    2.0%     1.977%      1.909%      ``signoff-cluster-3``  yes
+cluster    2.0%     1.98%       1.91%       ``signoff-cluster-4``  yes
 =========  =======  ==========  ==========  =====================  ========
 
-The cluster's worst VDD drop, 13.8 mV, lies in ``gen_tile[7]`` at (657.72,
-162.90) um, and its worst VSS drop, 13.4 mV, in ``gen_tile[5]``. The
+The cluster's worst VDD drop is 13.8 mV and its worst VSS drop 13.4 mV
+(``signoff-cluster-4``); on ``signoff-cluster-3``, with the same grid, they
+lay in ``gen_tile[7]`` at (657.72, 162.90) um and in ``gen_tile[5]``. The
 cluster's margin to its 2.0% is 0.02 points on VDD.
 
 Timing across the levels
@@ -293,21 +295,20 @@ and ``gather_ack`` as gather.
 What is not signed off
 ----------------------
 
-The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-3``).
-Its open rows in ``signoff/pending`` are these.
+The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-4``).
+Its misses are these; all but ``record`` have a row in ``signoff/pending``.
 
 ==============  ==========================================================================  =====================
 item            figure                                                                      run
 ==============  ==========================================================================  =====================
-routing         2 router markers on M3 after 24 passes, a VDD short and a VSS spacing       ``cluster-route-9``
-LVS             1 short, VDD to ``net35119``                                                ``signoff-cluster-3``
-slack           setup -299.0 ps at SS in func, hold -143.3 ps at SS and -67.5 ps at FF      ``signoff-cluster-3``
-clocks          port register skew 68.6 ps against 46.9, clock slew 72.6 ps against 60      ``signoff-cluster-3``
-electrical      272 pins over 0.32 ns of slew at SS, 4 pins over their capacitance          ``signoff-cluster-3``
-crossings       the result FIFO's request into its synchronizer is decoded from a 2-bit     ``signoff-cluster-3``
-                state register (RTL)
+slack           setup -154.6 ps at SS in func, hold -41.3 ps at SS and -47.1 ps at FF       ``signoff-cluster-4``
+clocks          port register skew 76.4 ps against 46.9, clock slew 82.2 ps against 60      ``signoff-cluster-4``
+electrical      80 pins over 0.32 ns of slew at SS                                          ``signoff-cluster-4``
+record          ``runs/signoff.csv`` holds the figures of ``signoff-cluster-3``             ``signoff-cluster-4``
 flat timing     fails where the cluster fails, with every tile instance searched            ``make flat-timing``
 ==============  ==========================================================================  =====================
+
+Routing (no marker), LVS and the crossings pass on ``cluster-route-11``.
 
 The tile of ``tile-route-7`` passes its whole signoff run with the release
 bars, as do its stage balance (110.1 ps), fanout (24), scan shift with the

@@ -94,6 +94,12 @@ cluster-grt-11     global rt.   -114.5      -           -50.4    0         -    
 cluster-grt-12     global rt.   -170.6      -           -78.7    0         -       -              cluster-grt-11.rst
 tile-route-9       final        +52.5       0           +4.7     0         0       5,591          tile-route-9.rst
 signoff-tile-4     signoff      +52.5       0           +4.7     -         0       5,591          tile-route-9.rst
+cluster-place-10   placement    -           -           -        -         -       -              cluster-route-11.rst
+cluster-cts-20     clock tree   -2.7        -           +10.0    -         -       -              cluster-route-11.rst
+cluster-grt-13     global rt.   -157.5      -           -55.8    0         -       -              cluster-route-11.rst
+cluster-route-11   final        -154.6      -           -47.1    0         0       7,663          cluster-route-11.rst
+signoff-cluster-4  signoff      -154.6      -           -47.1    -         0       7,663          signoff-cluster-4.rst
+cluster-eco-1      ECO          running     -           -        -         -       -              cluster-eco-1.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -169,3 +175,6 @@ end.
 tree-step database, for the comparison of ``cluster-grt-10`` to
 ``cluster-grt-12``, whose figures are those after the global-route step's
 repair, on its parasitics.
+``cluster-grt-13``'s figures are those after the global-route step's repair,
+on its parasitics. ``cluster-route-11``'s timing figures are those of its
+whole signoff run, ``signoff-cluster-4``.

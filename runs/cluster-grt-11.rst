@@ -1,5 +1,5 @@
 cluster-grt-10 to -12: hold buffers of the kit's delay cell
-============================================================
+===========================================================
 
 Three tree and global-route steps on copies of one placement, each with 3
 threads: ``make edv_cluster-cts``, then ORFS ``do-5_1_grt``. The
@@ -59,7 +59,12 @@ and the west square's to 30%, and the step ends with setup 40 ps better.
 The repeaters at the tree step take a further 13% off the buffers but
 leave setup 56 ps worse after the repair, into ``u_ref_buffer.request_open[0]``
 and an SRAM's address, so they stay off. ``cluster-grt-11``'s worst setup
-paths end at ``u_ref_buffer.free_map[*]``. Its clock leaf buffers read up to
+paths end at ``u_ref_buffer.free_map[*]``. After its chain step the worst
+of them (-164.82 ps, from ``u_ref_buffer.order_head[3][0]``) was launched
+227 ps after its capture clock, before 84.8 ps of pessimism removal: its
+leaf ``clkbuf_leaf_180_clk_regs`` took 179.9 ps behind
+``clkbuf_4_9__f_clk_regs``, a level-4 net of 79.9 fF and 18 loads that the
+tree step sized on its M7 estimate. Its clock leaf buffers read up to
 426 ps of input slew on the global route, which the ECO's clock repeaters
 (``cluster-rep-1``) are there to take.
 

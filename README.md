@@ -22,55 +22,47 @@ are in [runs/](runs/README.rst).
 ## Status
 
 The tile's figures come from the flow scripts of commit `baa8e28`, built
-again with the same result on a new machine at commit `89613e8`
-([tile-route-8](runs/tile-route-8.rst)). The cluster's routed database was
-built on the global-route step of commit `2e26505` and signed off at commit
-`2b44709`. Each figure below names the run that made it. The tile is signed
-off and the cluster is not.
+again with the same result on this machine at commit `5761101`
+([tile-route-9](runs/tile-route-9.rst)). The cluster's figures come from
+its build at commit `5761101` on those tile views, routed and signed off
+at commit `6bb0679` ([cluster-route-11](runs/cluster-route-11.rst),
+[signoff-cluster-4](runs/signoff-cluster-4.rst)). Each figure below names
+the run that made it. The tile is signed off and the cluster is not.
 
-- **Tile.** `tile-route-7` is signed off: its whole signoff run ends
-  SIGNOFF PASS, with the release bars too ([tile-route-7](runs/tile-route-7.rst)),
-  and so does that of its exact rebuild `tile-route-8` (`signoff-tile-3`). It is
-  `tile-route-6`'s flow with a 20% slew margin on the scan-net split, which
-  brought the scan enable's worst leaf pin from 0.327 ns to 0.3132 ns against
-  0.32 ns. The stage balance is 110.1 ps against 120, and every flop clone
-  shadows its original in scan shift.
+- **Tile.** Signed off: the whole signoff run ends SIGNOFF PASS on
+  `tile-route-7` with the release bars too ([tile-route-7](runs/tile-route-7.rst)),
+  and on its exact rebuilds `tile-route-8` and `tile-route-9`
+  (`signoff-tile-3`, `signoff-tile-4`). The stage balance is 110.1 ps
+  against 120, and every flop clone shadows its original in scan shift.
 - **Cluster.** Not signed off. Its whole signoff run on the routed database
-  of [cluster-route-9](runs/cluster-route-9.rst) ends SIGNOFF FAIL
-  ([signoff-cluster-3](runs/signoff-cluster-3.rst)). These pass: the RTL
-  comparison, the static drop (1.98% on VDD and 1.91% on VSS against 2.0%),
-  DRC, power, the benches and the gate-level runs. These are missed:
-  - setup by 299.0 ps at SS, from `core_reset` through the gather
-    registers' hold buffers;
-  - hold by 143.3 ps at SS (scan inputs into a tile) and by 67.5 ps at FF;
-  - port-register skew, at 68.6 ps against 46.9;
-  - slew, on 272 pins;
-  - routing: the router's last two markers on M3 are left, a short to
-    VDD among them, which LVS finds as well;
-  - crossings: the result FIFO's request into its synchronizer was decoded
-    from a 2-bit state register in the RTL. After that run the request
-    became a register of its own, with the bench passing. The cluster has
-    been built again from the changed RTL to its global route, not yet
-    routed.
+  of [cluster-route-11](runs/cluster-route-11.rst) ends SIGNOFF FAIL
+  ([signoff-cluster-4](runs/signoff-cluster-4.rst)). These pass: the RTL
+  comparison, the crossings (with the result FIFO's request register),
+  routing with no marker, LVS, DRC, the static drop (1.977% against
+  2.0%), power, the benches and the gate-level runs. These are missed:
+  - setup by 154.6 ps at SS in func (3,302 endpoints);
+  - hold by 41.3 ps at SS and 47.1 ps at FF, in func and shift;
+  - port-register skew, at 76.4 ps against 46.9;
+  - slew, on 80 pins at SS, and clock slew at 82.2 ps against 60 on 7 pins;
+  - `record`, since `runs/signoff.csv` still holds the figures of the run
+    before (`signoff-cluster-3`).
 
-  The gather registers are clocked about 180 ps after the register tree's
-  mean, behind a 110 um clock net that the tree step sized on its M7
-  estimate ([cluster-route-8](runs/cluster-route-8.rst)). Their hold
-  buffers fill the square where the markers lie. The global-route step now
-  builds the clock chains of SLVT buffers and launches `core_reset` at the
-  register tree's mean. On the changed RTL it reads setup -165.5 ps and hold
-  -24.6 ps on global-route parasitics, with no overflow
-  ([cluster-grt-7](runs/cluster-cts-17.rst), commit `3e3dfc6`). Its
-  detailed route was stopped after 12 passes at 1,207 markers, nearly all
-  in the west square of 3,297 hold buffers
-  ([cluster-route-10](runs/cluster-route-10.rst)). Those buffers hold each
-  bit from `gen_tile[3]` against gather registers that the register tree
-  clocks last, behind 451 ps of input slew on one of its nets on the global
-  route. Clock repeaters take that slew away
-  ([cluster-rep-1](runs/cluster-rep-1.rst)). Every open item is in
-  [signoff/pending](signoff/pending) with its figure.
+  Hold buffers are now the kit's delay cell HB4xp67. With BUFx2 the
+  global-route step had left 3,297 of them in one square at the west end
+  of the middle channel, where the router did not converge
+  ([cluster-route-10](runs/cluster-route-10.rst)); with HB4xp67 it left 748
+  there and the route reached no marker after 14 passes
+  ([cluster-grt-11](runs/cluster-grt-11.rst), [cluster-route-11](runs/cluster-route-11.rst)).
+  The setup and hold misses follow from the register tree: its level-4
+  nets are sized on the tree step's M7 estimate, and on the global route
+  some leaves arrive up to 180 ps late behind them. The ECO, which places
+  clock repeaters and repairs slew, setup and hold on the routed
+  parasitics, is not yet part of `make edv_cluster-all`. On a copy of the
+  routed database its repair took setup from -154.6 to -14.7 ps and hold
+  to -1.9 ps before its route ([cluster-eco-1](runs/cluster-eco-1.rst)).
+  Every open item is in [signoff/pending](signoff/pending) with its figure.
 
-The RTL is frozen but for one change after the cluster's last signoff run, the result FIFO's request register ([signoff-cluster-3](runs/signoff-cluster-3.rst)). The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
+The RTL is frozen but for one change, the result FIFO's request register, made after [signoff-cluster-3](runs/signoff-cluster-3.rst) and built in [cluster-route-11](runs/cluster-route-11.rst). The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
 58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2).
 
 | target | limit | measured | run |
@@ -79,25 +71,26 @@ The RTL is frozen but for one change after the cluster's last signoff run, the r
 | tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst) |
 | tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst) |
 | tile slew | 0.32 ns | 0.3132 ns, 0 pins over | [tile-route-7](runs/tile-route-7.rst) |
-| cluster setup at SS | no miss | -299.0 ps in func on the routed database (1,228 endpoints); -165.5 ps on the newer global-route step's parasitics, changed RTL | [signoff-cluster-3](runs/signoff-cluster-3.rst), [cluster-grt-7](runs/cluster-cts-17.rst) |
-| cluster hold at SS and FF | no miss | -143.3 ps at SS and -67.5 ps at FF on the routed database, in func and shift | [signoff-cluster-3](runs/signoff-cluster-3.rst) |
-| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-2](runs/signoff-tile-2.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
-| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 68.6 ps at SS, 15 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
+| cluster slew | 0.32 ns; clock pins 60 ps | 80 pins over at SS, worst 0.407 ns; clock slew 82.2 ps at TT on 7 pins (open) | [signoff-cluster-4](runs/signoff-cluster-4.rst) |
+| cluster setup at SS | no miss | -154.6 ps in func on the routed database (3,302 endpoints); shift +564.7 ps | [signoff-cluster-4](runs/signoff-cluster-4.rst) |
+| cluster hold at SS and FF | no miss | -41.3 ps at SS and -47.1 ps at FF on the routed database, in func and shift | [signoff-cluster-4](runs/signoff-cluster-4.rst) |
+| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-4](runs/tile-route-9.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
+| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 76.4 ps at SS, 310 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
 | stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-7](runs/tile-route-7.rst) |
 | pass latency | at most 8 cycles, identical in every instance | 8, RTL assertions in every bench run | bench |
 | fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout`, [tile-route-7](runs/tile-route-7.rst) |
 | scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 272 chains of 292 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
 | tile utilization | 58% | 57.9% at the floorplan (68.0% routed) | [tile-route-7](runs/tile-route-7.rst) |
 | die area | frozen outline: tile 8,627 um2, cluster 193,408 um2 | 8,626.7 and 193,407.8 um2 | signoff `goals` |
-| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-7) + 66,441 (cluster-route-9) = 496,780 | signoff `placement` |
+| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-9) + 49,572 (cluster-route-11) = 479,911 | signoff `placement` |
 | plain channels between tiles | at most 12 um | 8.64 um | [cluster-place-4](runs/cluster-place-4.rst) |
 | SLVT share | at most 25% at each level | tile 10.3%, cluster 5.5% | `make floorplan-final` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
-| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 1.977% on VDD and 1.909% on VSS | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
-| power | SRAMs at 3 mW each | tile 19.6 mW; cluster 329.3 mW with the tiles, 74.2 mW without them (workload activity, TT) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
-| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows; the cluster router left 2 markers (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
-| LVS | no class beyond a stock block's | tile pass; cluster 1 short, VDD to net35119 (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-3](runs/signoff-cluster-3.rst) |
+| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 1.977% | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
+| power | SRAMs at 3 mW each | tile 19.6 mW; cluster 328.3 mW with the tiles and SRAMs, 303.6 mW of it in them (workload activity, TT) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
+| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows, router 0 markers | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
+| LVS | no class beyond a stock block's | tile pass; cluster pass | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
-| global route overflow | none | tile 0; cluster 0 | [tile-route-7](runs/tile-route-7.rst), [cluster-grt-5](runs/cluster-grt-5.rst) |
+| global route overflow | none | tile 0; cluster 0 | [tile-route-9](runs/tile-route-9.rst), [cluster-grt-13](runs/cluster-route-11.rst) |
 | flat timing | as each level alone | every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails | `make flat-timing` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
@@ -115,6 +108,10 @@ is not signed off: the tile is, and the cluster is not.
   [signoff/pending](signoff/pending), each with its figure and cause.
 - `make handoff` writes both levels' views from these databases to
   `build/handoff`, with a manifest of each file and its source.
+- Since then the cluster was built again on the changed RTL and its whole
+  signoff run on `cluster-route-11` ends SIGNOFF FAIL with smaller misses
+  ([signoff-cluster-4](runs/signoff-cluster-4.rst)); no release run was
+  made on it either.
 - `make signoff` has not been run from a clean checkout for this release.
   Each level's figures come from the runs named above, on databases that
   the flow built stage by stage.
