@@ -186,24 +186,24 @@ Timing across the levels
 Hold inside the tile is repaired with a 12 ps margin (``HOLD_SLACK_MARGIN``
 in ``flow/edv_tile/config.mk``), because flat timing on the clock-tree
 cluster read the tile's hold 12.0 ps worse at FF than the tile alone
-(``flat-tile-routed``). On the final databases of ``tile-route-7`` and
-``cluster-route-9`` ``make flat-timing``, one search for each tile instance,
+(``flat-tile-routed``). On the final databases of ``tile-route-9`` and
+``cluster-route-11`` ``make flat-timing``, one search for each tile instance,
 gives:
 
 =====================================  =================  ===============  =====================
 figure                                 tile or its views  flat             run
 =====================================  =================  ===============  =====================
-hold at FF inside a tile               +4.7 ps            +4.7 ps          ``signoff-cluster-3``
-setup at SS inside a tile              +52.5 ps           +52.5 ps         ``signoff-cluster-3``
-hold at FF into a tile                 -67.5 ps           -80.1 ps         ``signoff-cluster-3``
-hold at SS, whole cluster              -143.3 ps          -150.2 ps        ``signoff-cluster-3``
-setup at SS, whole cluster             -299.0 ps          -299.0 ps        ``signoff-cluster-3``
+hold at FF inside a tile               +4.7 ps            +4.7 ps          ``signoff-cluster-4``
+setup at SS inside a tile              +52.5 ps           +52.5 ps         ``signoff-cluster-4``
+hold at FF, whole cluster              -47.1 ps           -47.1 ps         ``signoff-cluster-4``
+hold at SS, whole cluster              -41.3 ps           -58.8 ps         ``signoff-cluster-4``
+setup at SS, whole cluster             -154.6 ps          -155.7 ps        ``signoff-cluster-4``
 =====================================  =================  ===============  =====================
 
 Inside the tiles flat hold reads 0.0 ps worse than the tile alone at both
-corners, within the 12 ps margin. Across the tile's edge, at FF, flat hold
-reads 12.6 ps worse than the tile's views do, so the cluster's timing is
-judged flat with ``make flat-timing``.
+corners, within the 12 ps margin. For the whole cluster flat hold reads
+17.5 ps worse than with the tile's views at SS and the same at FF, so the
+cluster's timing is judged flat with ``make flat-timing``.
 
 SRAM views
 ----------

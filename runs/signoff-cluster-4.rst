@@ -45,3 +45,24 @@ The ECO (``make edv_cluster-eco``), which places clock repeaters and
 repairs slew, setup and hold on the routed parasitics, is not part of
 ``make edv_cluster-all`` and has not run on this database. Its repair on a
 copy, before its route, is in ``runs/cluster-eco-1.rst``.
+
+Project checks
+--------------
+
+``make project-checks`` on the final databases of ``tile-route-9`` and
+``cluster-route-11``, after this run:
+
+- ``make scan-shift`` passes: 272 cluster chains, 36,148 bits, 5,239 clone
+  bits equal to their originals; the tile's 19 chains with 403 clones; every
+  bad input fails.
+- ``make four-state`` passes on both synthesized netlists and fails on both
+  bad inputs.
+- ``make stage-balance`` (110.1 ps) and ``make fanout`` (24) pass.
+- ``make floorplan-final`` passes at both levels: the cluster's 272 chains
+  traced, 293 to 392 flops, 247 through a tile; SLVT 8.7% of the cluster's
+  49,572 cells and 10.3% of the tile's.
+- ``make flat-timing`` fails where the cluster alone fails. Every tile
+  instance is searched, and inside the tiles hold is 0.0 ps worse flat
+  (+23.2 ps at SS, +4.7 ps at FF). For the whole cluster: setup -155.7 ps
+  at SS (3,312 endpoints), hold -58.8 ps at SS (256) and -47.1 ps at FF
+  (412). Its own bad inputs fail as they should.

@@ -79,19 +79,19 @@ The RTL is frozen but for one change, the result FIFO's request register, made a
 | stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-7](runs/tile-route-7.rst) |
 | pass latency | at most 8 cycles, identical in every instance | 8, RTL assertions in every bench run | bench |
 | fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout`, [tile-route-7](runs/tile-route-7.rst) |
-| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 272 chains of 292 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
+| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 272 chains of 293 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-9](runs/tile-route-9.rst) and [cluster-route-11](runs/signoff-cluster-4.rst) |
 | tile utilization | 58% | 57.9% at the floorplan (68.0% routed) | [tile-route-7](runs/tile-route-7.rst) |
 | die area | frozen outline: tile 8,627 um2, cluster 193,408 um2 | 8,626.7 and 193,407.8 um2 | signoff `goals` |
 | placed cells | about 432,000 in all | 13 x 33,103 (tile-route-9) + 49,572 (cluster-route-11) = 479,911 | signoff `placement` |
 | plain channels between tiles | at most 12 um | 8.64 um | [cluster-place-4](runs/cluster-place-4.rst) |
-| SLVT share | at most 25% at each level | tile 10.3%, cluster 5.5% | `make floorplan-final` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
+| SLVT share | at most 25% at each level | tile 10.3%, cluster 8.7% | `make floorplan-final` on [tile-route-9](runs/tile-route-9.rst) and [cluster-route-11](runs/signoff-cluster-4.rst) |
 | static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 1.977% | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
 | power | SRAMs at 3 mW each | tile 19.6 mW; cluster 328.3 mW with the tiles and SRAMs, 303.6 mW of it in them (workload activity, TT) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
 | DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows, router 0 markers | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
 | LVS | no class beyond a stock block's | tile pass; cluster pass | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
 | global route overflow | none | tile 0; cluster 0 | [tile-route-9](runs/tile-route-9.rst), [cluster-grt-13](runs/cluster-route-11.rst) |
-| flat timing | as each level alone | every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails | `make flat-timing` on [tile-route-7](runs/tile-route-7.rst) and [cluster-route-9](runs/signoff-cluster-3.rst) |
+| flat timing | as each level alone | every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails (setup -155.7 ps, hold -58.8 ps at SS, -47.1 ps at FF) | `make flat-timing` on [tile-route-9](runs/tile-route-9.rst) and [cluster-route-11](runs/signoff-cluster-4.rst) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 ## Release 1.0
