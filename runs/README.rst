@@ -99,7 +99,7 @@ cluster-cts-20     clock tree   -2.7        -           +10.0    -         -    
 cluster-grt-13     global rt.   -157.5      -           -55.8    0         -       -              cluster-route-11.rst
 cluster-route-11   final        -154.6      -           -47.1    0         0       7,663          cluster-route-11.rst
 signoff-cluster-4  signoff      -154.6      -           -47.1    -         0       7,663          signoff-cluster-4.rst
-cluster-eco-1      ECO          running     -           -        -         -       -              cluster-eco-1.rst
+cluster-eco-1      ECO          stopped     -           -        -         -       -              cluster-eco-1.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work

@@ -23,3 +23,12 @@ legalization                                49,174 unchanged cells locked; 1,546
 
 These figures are the resizer's, on the routed parasitics with its own
 estimates for the changed nets. 3,818 nets are routed again.
+
+Its detailed route, of the changed nets on the routed database, took 25
+minutes for its first pass, which left 9,615 markers, and about 20 for its
+second, which left 1,470. It was stopped in its third pass so that the
+session could close, and wrote no database. An ECO route that starts with
+more markers than the whole route's second pass (3,105) is not an ECO in
+time; the repair's gain is to be brought into the global-route step, or the
+ECO's new cells legalized with less disturbance, before it joins
+``make edv_cluster-all``.

@@ -59,7 +59,8 @@ the run that made it. The tile is signed off and the cluster is not.
   clock repeaters and repairs slew, setup and hold on the routed
   parasitics, is not yet part of `make edv_cluster-all`. On a copy of the
   routed database its repair took setup from -154.6 to -14.7 ps and hold
-  to -1.9 ps before its route ([cluster-eco-1](runs/cluster-eco-1.rst)).
+  to -1.9 ps before its route, but that route still had 1,470 markers after
+  two passes and was stopped ([cluster-eco-1](runs/cluster-eco-1.rst)).
   Every open item is in [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen but for one change, the result FIFO's request register, made after [signoff-cluster-3](runs/signoff-cluster-3.rst) and built in [cluster-route-11](runs/cluster-route-11.rst). The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
