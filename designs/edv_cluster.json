@@ -76,7 +76,8 @@
       "+test=drain",
       "+test=reuse",
       "+test=short",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=drained"
     ]
   },
   "spec": "doc/specification.rst",

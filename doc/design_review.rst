@@ -5,6 +5,8 @@ The design was reviewed twice on paper, against concrete failing cases. The
 faults of the first review (R1 to R10) were fixed before any RTL was written.
 The second review (S1 to S6) found faults in the FIFO, dispatcher, mask queue,
 packer, reference buffer and parser rules, which the specification settles.
+Three faults of the frozen RTL (F1 to F3) were found later by bench runs and
+mended with the specification (``runs/bench-mends.rst``).
 Each row names the bench run or flow run that covers it once that run exists
 and passes. Bench runs are the ``+test=`` names of ``tb/edv_cluster_tb.sv``,
 and flow runs are recorded in ``runs/``.
@@ -152,3 +154,25 @@ and flow runs are recorded in ``runs/``.
        one-beat flush packet is defined for the source to send
      - ``reset_compute`` (reset between the beats of a candidate whose second
        beat looks like a configuration)
+   * - F1
+     - ``res_tvalid`` stayed high from the assertion of ``fabric_rst_n`` to
+       the next ``fabric_clk`` edge, which could complete a transfer of a
+       beat that the reset discards
+     - high
+     - The port is gated by the fabric reset synchronizer's output, which is
+       asserted asynchronously
+     - Port checks in every bench run, and ``reset_fabric`` (resets under a
+       beat on the port, free and stalled)
+   * - F2
+     - A segment of 64 went to three tiles in three waves, because a tile
+       holding the masks took runs up to its limit of 24
+     - medium
+     - A held set takes a run only when empty or when it would hold at most
+       eight with the run
+     - ``tiles`` (64 results within 300 cycles)
+   * - F3
+     - With every result drained the eight-entry result FIFO held one packet,
+       and throughput fell to 375 cells a tile a cycle
+     - high
+     - Sixteen entries, derived from the crossing loop
+     - ``drained`` (at least 486 cells a tile a cycle)

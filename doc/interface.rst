@@ -10,7 +10,7 @@ Cluster ports
 -------------
 
 ``TILES`` is 13 in this release (see the specification, sizes). The scan width
-is ``SCAN_CHAINS = 19 * TILES + 25`` (272 with 13 tiles).
+is ``SCAN_CHAINS = 19 * TILES + 29`` (276 with 13 tiles).
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ is ``SCAN_CHAINS = 19 * TILES + 25`` (272 with 13 tiles).
      - out
      - 1
      - ``clk``
-     - Job stream ready, driven from a register
+     - Job stream ready, from a register, gated low by the compute reset
    * - ``res_tdata``
      - out
      - 256
@@ -69,7 +69,7 @@ is ``SCAN_CHAINS = 19 * TILES + 25`` (272 with 13 tiles).
      - out
      - 1
      - ``fabric_clk``
-     - Result stream valid, driven from a register
+     - Result stream valid, from a register, gated low by the fabric reset
    * - ``res_tlast``
      - out
      - 1
@@ -84,7 +84,9 @@ is ``SCAN_CHAINS = 19 * TILES + 25`` (272 with 13 tiles).
      - in
      - 1
      -
-     - Scan shift enable, 0 in functional mode
+     - Scan shift enable, 0 in functional mode. Shift does not keep
+       functional state. Both resets must be applied after shift, before
+       functional use
    * - ``scan_in``
      - in
      - ``SCAN_CHAINS``
@@ -97,8 +99,8 @@ is ``SCAN_CHAINS = 19 * TILES + 25`` (272 with 13 tiles).
      - Scan chain outputs, one per chain
 
 Scan chain ``19 * t + k`` (k from 0 to 18) runs through tile ``t``. Chains
-``19 * TILES`` to ``19 * TILES + 23`` are the cluster's own ``clk`` chains and
-chain ``19 * TILES + 24`` is the ``fabric_clk`` chain. Scan flops are inserted
+``19 * TILES`` to ``19 * TILES + 27`` are the cluster's own ``clk`` chains and
+chain ``19 * TILES + 28`` is the ``fabric_clk`` chain. Scan flops are inserted
 after synthesis, so the RTL ties the cluster's own ``scan_out`` bits low.
 
 Both streams follow the AXI4-Stream rules. ``tvalid`` never depends on
@@ -189,17 +191,20 @@ beat  bits      width  field
 0     1:0       2      type, 2
 0     7:2       6      segment index
 0     247:8     240    query bases 0 to 79, base ``i`` at bit ``8 + 3i``
-0     255:248   8      reserved
+0     255:248   8      reserved, ignored
 1     143:0     144    query bases 80 to 127, base ``80 + j`` at bit ``3j``
-1     255:144   112    reserved
+1     255:144   112    reserved, ignored
 ====  ========  =====  ==================================================
 
-The index names a row of the mask queue. A segment whose row is still in use by
-an earlier segment with the same index waits on its first beat, with
-``job_tready`` low, until that row is free. Only then are its length rules
-checked. When a segment is accepted, every tile's copy of the masks of
-that index is marked stale, so new runs of the new segment always load fresh
-masks.
+The index names a row of the mask queue. A segment stays open until a
+candidate with the last flag is accepted, and a dropped candidate does not
+count. A segment with ``job_tlast`` high on its first beat is dropped at once.
+Any other segment whose row is still in use by an earlier segment with the same
+index waits on its first beat, with ``job_tready`` low, until that row is free,
+and only then is its second beat checked. A segment sent on the index of an
+open segment therefore waits until a compute reset, and the source must not
+send one. When a segment is accepted, every tile's copy of the masks of that
+index is marked stale, so new runs of the new segment always load fresh masks.
 
 Candidate
 ~~~~~~~~~
@@ -228,7 +233,7 @@ byte     bits  field
                configured default
 1        5:0   segment index
 1        6     last candidate of its segment
-1        7     reserved
+1        7     reserved, ignored
 2        7:0   candidate tag, bits 7 to 0
 3        7:0   candidate tag, bits 15 to 8
 =======  ====  ==============================================================
@@ -253,8 +258,11 @@ A packet is dropped, and counted once, in these cases:
   segment packet of that index has been accepted since the row was last freed
   or because the last candidate of that segment has already been accepted
 
-A candidate dropped on its second beat leaves no trace beyond the count. The
-count is 15 bits wide, wraps, and is reported in every result record.
+A packet is counted at the end of the cycle after the parser reads the beat
+that breaks the rule. That is the first beat in every case except a second beat
+with ``job_tlast`` low. A candidate dropped on its second beat leaves no trace
+beyond the count. The count is 15 bits wide, wraps, and is reported in every
+result record.
 
 Result packets
 --------------
@@ -301,12 +309,15 @@ reset             effect
 ``rst_n``         Clears the whole compute domain, tiles included, with every clock
                   gate open. ``job_tready`` falls as soon as ``rst_n`` is asserted
                   and rises only after the reset has been released in the farthest
-                  tile, at the earliest 8 ``clk`` cycles after ``rst_n`` rises.
+                  tile, no earlier than the eighth rising ``clk`` edge after
+                  ``rst_n`` rises.
                   Work in the compute domain is lost. Result packets already
                   published to the result FIFO still leave whole on the result
                   port, and a packet being written is discarded.
-``fabric_rst_n``  Clears the read side of the result FIFO and the output register,
-                  and holds ``res_tvalid`` low. Packets in the FIFO are discarded,
+``fabric_rst_n``  Clears the read side of the result FIFO and the output register.
+                  ``res_tvalid`` is low from the assertion of ``fabric_rst_n``,
+                  at power-up as well, until a whole packet is published after
+                  the release. Packets in the FIFO are discarded,
                   and so is a packet that the packer is writing when the write
                   side sees the realign request. The packer holds its beats until
                   the two sides of the FIFO have realigned, so no result that has
@@ -354,7 +365,8 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Dispatcher, choice of tile
      - A tile that holds the run's masks in a set with room, else the next
        enabled tile with a free set, counting round from the last tile
-       chosen.
+       chosen. A set has room when it is empty or when, with the run, it would
+       hold at most eight candidates not yet judged.
 
 Tile ports
 ----------

@@ -161,17 +161,18 @@ Accepted candidates enter a 32-entry dispatch queue in arrival order. The
 dispatcher deals them in runs of consecutive candidates of one segment. It
 deals a run of eight while at least 16 such candidates are queued, and deals
 the rest of a group (1 to 15) as one run once the group is closed by the last
-flag or by a candidate of another segment. So a segment of nine goes to one
-tile as one run, and a segment of 64 goes out in runs of eight to eight tiles.
-Eight candidates a segment are needed for full throughput, not for correct
-results.
+flag or by a candidate of another segment.
 
 For each tile and each of its two mask sets the dispatcher keeps the segment
-held and the count of candidates dealt but not yet finished. A run goes to a
+held and the count of candidates dealt but not yet judged. A run goes to a
 tile that holds its segment in a set with room, else to the next enabled tile,
-counting round, that has a set with no candidates. A tile takes a run only
-while its count over both sets plus the run stays at most 24, so its candidate
-queue (16 entries) never overflows. When the tile does not hold the masks, the
+counting round, that has a set with no candidates. A set has room when it is
+empty or when it would hold at most eight candidates with the run. A tile
+takes a run only while its count over both sets plus the run stays at most 24,
+so its candidate queue (16 entries) never overflows. For example, a segment of
+nine goes to one tile as one run, and a segment of 64 goes out in runs of
+eight to eight tiles. Eight candidates a segment are needed for full
+throughput, not for correct results. When the tile does not hold the masks, the
 dispatcher reads the mask row and sends the four mask words before the
 assignments. The count of a set falls when the tile's result for it reaches
 the packer, and a set with a zero count can be reloaded. No pass in the tile
@@ -311,15 +312,39 @@ packets into the result FIFO, beat by beat, and marks the last.
 Result FIFO
 ~~~~~~~~~~~
 
-Eight entries of 257 bits (data and last) in flip-flops, written on ``clk`` and
-read on ``fabric_clk``. The write side publishes a Gray-coded count of whole
-packets, which steps by one at every ``tlast``, through ``edv_sync`` on each
-bit. The read side reads entries while its own packet count differs from the
-published one, up to and including each ``tlast`` entry. The read entry
-pointer goes back to the write side in Gray code for the full check. Both
+Sixteen entries of 257 bits (data and last) in flip-flops, written on ``clk``
+and read on ``fabric_clk``. The write side publishes a Gray-coded count of
+whole packets, which steps by one at every ``tlast``, through ``edv_sync`` on
+each bit. The read side reads entries while its own packet count differs from
+the published one, up to and including each ``tlast`` entry. The read entry
+pointer goes back to the write side in Gray code for the full check. The
+pointers, the packet counts and ``write_free`` are five bits wide. Both
 crossing counts step by one, so a skewed sample is either the old or the new
-value. The packet format keeps packets at five beats or fewer, so a packet
-always fits.
+value.
+
+The packer reserves every beat of a packet before it takes a record, and an
+entry is free to it again only after the loop below. Each synchronizer is
+counted as two whole cycles, which includes the wait for the first edge.
+
+===============================================  =======  ==============
+step                                             ``clk``  ``fabric_clk``
+===============================================  =======  ==============
+last beat written, packet count published        1
+count through ``edv_sync``                                2
+five beats read, read pointer stepped with each           5
+read pointer through ``edv_sync``                2
+``write_free`` register                          1
+total                                            3.75 ns  8.75 ns
+===============================================  =======  ==============
+
+The loop is 12.5 ns, about 13 ``clk`` cycles. At the target of 486 cells a
+tile a cycle, the 13 tiles finish 0.31 candidates of 160 bases a cycle. Every
+four of them make a five-beat packet (one result beat and four checkpoint
+beats), and the port must carry 0.39 beats a cycle, about one packet a loop.
+Sixteen entries hold two such packets in flight and the five beats that the
+open packet reserves (15 entries). With eight entries a packet would wait a
+full loop for the one before it, and the port would carry only about 0.30
+beats a cycle.
 
 Resets
 ------
@@ -333,7 +358,10 @@ The compute reset reaches the tiles through a reset pipeline of register
 stages in the channel and two stages inside each tile. ``job_tready`` is the
 AND of the skid buffer's ready and a reset-done register that a matching
 chain sets one cycle after the reset has left the farthest tile, and the
-asynchronously asserted synchronizer output forces it low at once.
+asynchronously asserted synchronizer output forces it low at once. In the same
+way ``res_tvalid`` is the output register's valid ANDed with the fabric reset
+synchronizer's output, which forces it low as soon as ``fabric_rst_n`` is
+asserted.
 
 The result FIFO keeps its packets across a compute reset. Its storage and the
 published write state (the packet count and the entry pointer at the last
@@ -358,9 +386,11 @@ clock           ``func``    ``shift``   reaches
 ``fabric_clk``  1.25 ns     10 ns       FIFO read side and the output register
 ==============  ==========  ==========  ===========================================
 
-The two clocks are asynchronous. The only crossings are the FIFO's two Gray
-pointers, the realign request and acknowledge, the FIFO entries read under the
-published count, and the two resets. In ``shift`` mode ``scan_en`` is 1 and is
+The two clocks are asynchronous. Function depends neither on their ratio nor
+on either clock stopping outside a reset, and the throughput target holds at
+the rated clocks. The only crossings are the FIFO's two Gray pointers, the
+realign request and acknowledge, the FIFO entries read under the published
+count, and the two resets. In ``shift`` mode ``scan_en`` is 1 and is
 timed as an input.
 
 Sizes and margins
@@ -425,10 +455,11 @@ TILES    cells        from 432,000
 14       450,543      +18,543
 =======  ===========  ===============
 
-So ``TILES`` is 13. With the RTL of the freeze the top has 33,982 cells of
-its own and the tile 29,186, which makes 413,400. The top's 8,477 scan flops
-fill 24 chains of 341 on ``clk`` and one of 293 on ``fabric_clk``, so the
-cluster has 19 x 13 + 25 = 272 scan chains.
+So ``TILES`` is 13. With the RTL of the freeze the top had 33,982 cells of
+its own and the tile 29,186, which made 413,400. The result FIFO's 16
+entries bring the top to 38,436 cells and 10,524 scan flops (417,854 cells
+in all). They fill 28 chains of 364 or 365 flops on ``clk`` and one of 307
+on ``fabric_clk``, so the cluster has 19 x 13 + 29 = 276 scan chains.
 
 ==========================  ======================  =====
 macro                       size (um)               count

@@ -17,7 +17,7 @@ EXPECT_DEPTH = 4096
 RESET_HOLD = 16  # the shortest reset the interface allows, in edges of the reset's own clock
 
 # Script operations, as the testbench decodes them
-END, BEAT, IDLE, RESET_COMPUTE, RESET_FABRIC, READY, WAIT_RESULTS, MARK, CHECK_ARRIVED, HEADER = range(10)
+END, BEAT, IDLE, RESET_COMPUTE, RESET_FABRIC, READY, WAIT_RESULTS, MARK, CHECK_ARRIVED, HEADER, CHECK_SPREAD, CHECK_RATE = range(12)
 FREE, STALLED, HALF, QUARTER, SIXTEENTH = range(5)
 
 
@@ -65,6 +65,12 @@ class Script:
     def check_arrived(self, least):
         self.op(CHECK_ARRIVED, least)
 
+    def check_spread(self, most):
+        self.op(CHECK_SPREAD, most)
+
+    def check_rate(self, least):
+        self.op(CHECK_RATE, least)
+
     def compute_reset(self, hold=RESET_HOLD):
         self.op(RESET_COMPUTE, hold)
         self.cycles += hold + 200
@@ -73,11 +79,12 @@ class Script:
         self.cluster.compute_reset()
         self.settled = len(self.cluster.accepted)
 
-    def fabric_reset(self, allowance, hold=RESET_HOLD):
-        # The allowance is the most results the reset may discard from the 8 FIFO entries and the output register.
-        # That is 7 with the port stalled and a checkpoint beat for every record, 11 with a free port, where one
-        # packet may be cut halfway, and 36 when one-beat packets of four records can fill the FIFO.
-        self.op(RESET_FABRIC, hold, 0, allowance)
+    def fabric_reset(self, allowance, hold=RESET_HOLD, on_beat=False):
+        # The allowance is the most results the reset may discard from the 16 FIFO entries and the output register,
+        # 17 beats in all. With the port stalled and a checkpoint beat for every record they hold at least four
+        # packets of at most five beats, so 13 records. A free port adds a packet cut halfway, 17 in all, and
+        # one-beat packets of four records can fill all 17 beats with 68.
+        self.op(RESET_FABRIC, hold, int(on_beat), allowance)
 
     def config(self, threshold=16, default_length=40, checkpoint=96, mask=0xFFFF, reserved=0, gap=0):
         self.beat(model.config_beat(threshold, default_length, checkpoint, mask, reserved), True, gap)
@@ -276,7 +283,7 @@ def reset_fabric():
     for _ in range(6):
         script.run(8, 160)
     script.idle(250)
-    script.fabric_reset(allowance=11)
+    script.fabric_reset(allowance=17)
     for _ in range(3):
         script.run(8, 160)
     script.wait_results()
@@ -286,7 +293,7 @@ def reset_fabric():
     within = lambda s, query, bases: s.scored(query, bases, lambda best, end: best <= 16, most_edits=6)
     script.run(40, 160, reference=within)
     script.idle(2500)
-    script.fabric_reset(allowance=7)
+    script.fabric_reset(allowance=13)
     script.idle(60)
     script.ready(FREE)
     script.wait_results()
@@ -295,7 +302,7 @@ def reset_fabric():
     script.ready(HALF)
     for _ in range(2):
         script.run(9, 160)
-    script.fabric_reset(allowance=36)
+    script.fabric_reset(allowance=68)
     script.run(9, 160)
     script.ready(FREE)
     script.wait_results()
@@ -304,6 +311,25 @@ def reset_fabric():
     script.fabric_reset(allowance=0)
     script.idle(100)
     script.run(1, 160)
+    script.wait_results()
+
+    # Result port free, reset while a beat is on it
+    for _ in range(4):
+        script.run(8, 160)
+    script.fabric_reset(allowance=17, on_beat=True)
+    script.run(8, 160)
+    script.wait_results()
+
+    # Result port stalled, reset under a waiting beat, every record drained
+    script.config(threshold=255)
+    script.ready(STALLED)
+    for _ in range(2):
+        script.run(8, 160)
+    script.idle(1000)
+    script.fabric_reset(allowance=13, on_beat=True)
+    script.idle(60)
+    script.ready(FREE)
+    script.run(8, 160)
     script.wait_results()
     script.write()
 
@@ -404,6 +430,14 @@ def configuration():
 def tiles():
     script = Script("tiles", 106)
     script.flush()
+
+    # One segment of 64 with every tile enabled goes out in runs of eight to eight tiles. A tile given two runs
+    # ends the second 320 cycles (40 passes of 8) after the first, and packing hides at most 16.
+    script.mark()
+    script.run(64, 160, index=2, length_field=40)
+    script.wait_results()
+    script.check_spread(300)
+
     for _ in range(8):
         script.run(8, 160)
 
@@ -630,7 +664,19 @@ def malformed():
     script.write()
 
 
-RUNS = [workload, reset_compute, reset_fabric, last_column, configuration, tiles, idle_link, drain, reuse, short_windows, malformed]
+def drained():
+    script = Script("drained", 114)
+    script.flush()
+    script.config(threshold=255, default_length=40, checkpoint=96)
+    for _ in range(65):
+        script.run(16, 160)
+    script.wait_results()
+    script.check_rate(486)
+    script.write()
+
+
+RUNS = [workload, reset_compute, reset_fabric, last_column, configuration, tiles, idle_link, drain, reuse, short_windows, malformed,
+        drained]
 
 
 def main():

@@ -24,8 +24,8 @@ module edv_cluster #(
   input  logic                res_tready,
 
   input  logic                scan_en,
-  input  logic [19*TILES+24:0] scan_in,
-  output logic [19*TILES+24:0] scan_out
+  input  logic [19*TILES+28:0] scan_in,
+  output logic [19*TILES+28:0] scan_out
 );
 
   // Quadrants, west-north, west-south, east-north and east-south, share the
@@ -521,7 +521,7 @@ module edv_cluster #(
   logic [255:0] fifo_data;
   logic         fifo_advance;
   logic         fifo_last;
-  logic [3:0]   fifo_free;
+  logic [4:0]   fifo_free;
   logic         fifo_hold;
   logic         packet_busy;
 
@@ -701,7 +701,7 @@ module edv_cluster #(
   // The cluster's own chains are stitched after synthesis
   logic unused_scan_in;
 
-  assign scan_out[19*TILES +: 25] = '0;
-  assign unused_scan_in = ^scan_in[19*TILES +: 25];
+  assign scan_out[19*TILES +: 29] = '0;
+  assign unused_scan_in = ^scan_in[19*TILES +: 29];
 
 endmodule

@@ -2,8 +2,9 @@
 // Candidates wait in a 32-entry queue beside a small queue of groups of
 // consecutive candidates of one segment. A run of eight is dealt while the
 // head group holds at least 16, or the rest of a closed group as one run, and
-// it goes to a tile that holds its masks or else to the next enabled tile
-// with an empty set.
+// it goes to a tile that holds its masks in a set with room, or else to the
+// next enabled tile with an empty set. A set has room while the run would
+// leave it at most eight candidates not yet judged, or when it is empty.
 module edv_dispatcher #(
   parameter int TILES = 16
 ) (
@@ -45,6 +46,7 @@ module edv_dispatcher #(
 );
 
   localparam int LIMIT = 24;
+  localparam int SET_LIMIT = 8;
   localparam int GROUPS = 4;
 
   localparam logic [2:0] STATE_IDLE   = 3'd0;
@@ -225,16 +227,18 @@ module edv_dispatcher #(
   logic [TILES-1:0] free_ok_next;
   logic [TILES-1:0] free_set_next;
   logic [5:0]       room_limit;
+  logic [4:0]       set_room_limit;
 
   always_comb begin
     room_limit = 6'(LIMIT) - 6'(run_length);
+    set_room_limit = (run_length < 4'(SET_LIMIT)) ? 5'(SET_LIMIT) - 5'(run_length) : '0;
     for (int t = 0; t < TILES; t++) begin
       logic [1:0] holds;
       logic [1:0] empty;
       logic       room;
       for (int s = 0; s < 2; s++) begin
-        holds[s] = held_valid[2*t+s] && same_segment[2*t+s];
         empty[s] = outstanding[2*t+s] == '0;
+        holds[s] = held_valid[2*t+s] && same_segment[2*t+s] && (outstanding[2*t+s] <= set_room_limit);
       end
       room = 6'(outstanding[2*t]) + 6'(outstanding[2*t+1]) <= room_limit;
       hold_ok_next[t] = tile_enable[t] && room && (holds != '0);

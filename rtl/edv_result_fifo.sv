@@ -1,6 +1,6 @@
-// Result FIFO between clk and fabric_clk. Eight entries of data and last are
-// written on clk in 64-bit quarters, so the packer can place each record as it
-// comes. They are read on fabric_clk while the read side's packet count
+// Result FIFO between clk and fabric_clk. Sixteen entries of data and last
+// are written on clk in 64-bit quarters, so the packer can place each record
+// as it comes. They are read on fabric_clk while the read side's packet count
 // differs from the Gray count that the write side publishes at each last
 // beat. A fabric reset raises a realign request, which the write side answers
 // between packets by clearing its pointers and published count.
@@ -14,7 +14,7 @@ module edv_result_fifo (
   input  logic         write_advance,
   input  logic         write_last,
   input  logic         write_busy,
-  output logic [3:0]   write_free,
+  output logic [4:0]   write_free,
   output logic         write_hold,
 
   input  logic         fabric_clk,
@@ -25,36 +25,38 @@ module edv_result_fifo (
   input  logic         res_tready
 );
 
-  function automatic logic [3:0] to_gray(input logic [3:0] value);
+  localparam int DEPTH = 16;
+
+  function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [3:0] from_gray(input logic [3:0] value);
-    logic [3:0] binary;
-    binary[3] = value[3];
-    for (int i = 2; i >= 0; i--) begin
+  function automatic logic [4:0] from_gray(input logic [4:0] value);
+    logic [4:0] binary;
+    binary[4] = value[4];
+    for (int i = 3; i >= 0; i--) begin
       binary[i] = binary[i+1] ^ value[i];
     end
     return binary;
   endfunction
 
   // Storage, not reset
-  logic [255:0] entry_data [8];
-  logic [7:0]   entry_last;
+  logic [255:0]     entry_data [DEPTH];
+  logic [DEPTH-1:0] entry_last;
 
   // Write side
-  logic [3:0] write_pointer;
-  logic [3:0] published_pointer;
-  logic [3:0] published_count;
-  logic [3:0] published_gray;
-  logic [3:0] read_gray_sync;
+  logic [4:0] write_pointer;
+  logic [4:0] published_pointer;
+  logic [4:0] published_count;
+  logic [4:0] published_gray;
+  logic [4:0] read_gray_sync;
   logic       request_sync;
   logic       acknowledge;
   logic [1:0] settle;
   logic       realign;
-  logic [3:0] pointer_next;
-  logic [3:0] used;
-  logic [2:0] write_entry;
+  logic [4:0] pointer_next;
+  logic [4:0] used;
+  logic [3:0] write_entry;
 
   localparam logic [1:0] READ_REQUEST = 2'd0;
   localparam logic [1:0] READ_WAIT    = 2'd1;
@@ -63,12 +65,13 @@ module edv_result_fifo (
   logic [1:0] read_state;
   logic       request;
   logic       acknowledge_sync;
-  logic [3:0] count_gray_sync;
-  logic [3:0] read_pointer;
-  logic [3:0] read_gray;
-  logic [3:0] read_count;
-  logic [3:0] read_count_gray;
-  logic [7:0] read_select;
+  logic [4:0] count_gray_sync;
+  logic [4:0] read_pointer;
+  logic [4:0] read_gray;
+  logic [4:0] read_count;
+  logic [4:0] read_count_gray;
+  logic [DEPTH-1:0] read_select;
+  logic       output_valid;
   logic       available;
   logic       load;
   logic [255:0] read_data;
@@ -77,12 +80,12 @@ module edv_result_fifo (
 
   assign realign = request_sync && !write_busy;
   assign write_hold = request_sync;
-  assign pointer_next = write_pointer + 4'(write_advance);
-  assign write_entry = write_pointer[2:0] + write_offset;
+  assign pointer_next = write_pointer + 5'(write_advance);
+  assign write_entry = write_pointer[3:0] + 4'(write_offset);
   assign used = pointer_next - from_gray(read_gray_sync);
 
   // Entry quarters on gated clocks
-  for (genvar e = 0; e < 8; e++) begin : gen_entry
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     logic [255:0] data;
     logic         last;
 
@@ -92,7 +95,7 @@ module edv_result_fifo (
 
       edv_clock_gate u_gate (
         .clk         (clk),
-        .enable      (write_quarters[q] && write_entry == 3'(e)),
+        .enable      (write_quarters[q] && write_entry == 4'(e)),
         .test_enable (scan_en),
         .gated_clk   (quarter_clk)
       );
@@ -105,7 +108,7 @@ module edv_result_fifo (
     end
 
     always_ff @(posedge clk) begin
-      if (write_advance && write_pointer[2:0] == 3'(e)) begin
+      if (write_advance && write_pointer[3:0] == 4'(e)) begin
         last <= write_last;
       end
     end
@@ -116,21 +119,21 @@ module edv_result_fifo (
 
   // Both crossing counts must step by exactly one Gray bit, so that a skewed
   // sample on the other side is either the old or the new count.
-  function automatic logic one_bit_step(input logic [3:0] current, input logic [3:0] following);
-    logic [3:0] flipped;
+  function automatic logic one_bit_step(input logic [4:0] current, input logic [4:0] following);
+    logic [4:0] flipped;
     flipped = current ^ following;
-    return (flipped != '0) && ((flipped & (flipped - 4'd1)) == '0);
+    return (flipped != '0) && ((flipped & (flipped - 5'd1)) == '0);
   endfunction
 
   always_ff @(posedge clk) begin
     if (!realign && write_advance && write_last) begin
-      assert (one_bit_step(published_gray, to_gray(published_count + 4'd1)));
+      assert (one_bit_step(published_gray, to_gray(published_count + 5'd1)));
     end
   end
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_reset && load) begin
-      assert (one_bit_step(read_gray, to_gray(read_pointer + 4'd1)));
+      assert (one_bit_step(read_gray, to_gray(read_pointer + 5'd1)));
     end
   end
 
@@ -151,8 +154,8 @@ module edv_result_fifo (
       published_gray <= '0;
     end else if (write_advance && write_last) begin
       published_pointer <= pointer_next;
-      published_count <= published_count + 4'd1;
-      published_gray <= to_gray(published_count + 4'd1);
+      published_count <= published_count + 5'd1;
+      published_gray <= to_gray(published_count + 5'd1);
     end
   end
 
@@ -174,14 +177,14 @@ module edv_result_fifo (
       // The read pointer synchronizer restarts with the compute reset, so
       // the free count stays at zero until it has refilled.
       if (settle[1] && !realign) begin
-        write_free <= 4'd8 - used;
+        write_free <= 5'(DEPTH) - used;
       end else begin
         write_free <= '0;
       end
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : gen_read_sync
+  for (genvar i = 0; i < 5; i++) begin : gen_read_sync
     edv_sync u_sync (
       .clk   (clk),
       .reset (reset),
@@ -200,14 +203,19 @@ module edv_result_fifo (
   // Read side. The request is a register of its own, so that the
   // synchronizer takes a flop's output, not a decode of read_state.
   assign available = (read_state == READ_RUN) && (read_count_gray != count_gray_sync);
-  assign load = available && (!res_tvalid || res_tready);
+  assign load = available && (!output_valid || res_tready);
+
+  // The port is gated by the reset synchronizer's output, which is asserted
+  // asynchronously, so res_tvalid falls with fabric_rst_n and not at the next
+  // fabric_clk edge.
+  assign res_tvalid = output_valid && !fabric_reset;
 
   // One-hot entry select. The fabric reset clears the select terms, so the
   // output register loads zero while it is held in reset.
   always_comb begin
     read_data = '0;
     read_last = 1'b0;
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < DEPTH; e++) begin
       if (read_select[e] && !fabric_reset) begin
         read_data = read_data | entry_data[e];
         read_last = read_last | entry_last[e];
@@ -235,8 +243,8 @@ module edv_result_fifo (
       read_gray <= '0;
       read_count <= '0;
       read_count_gray <= '0;
-      read_select <= 8'd1;
-      res_tvalid <= 1'b0;
+      read_select <= DEPTH'(1);
+      output_valid <= 1'b0;
     end else begin
       case (read_state)
         READ_REQUEST: begin
@@ -255,21 +263,21 @@ module edv_result_fifo (
       endcase
 
       if (load) begin
-        res_tvalid <= 1'b1;
-        read_select <= {read_select[6:0], read_select[7]};
-        read_pointer <= read_pointer + 4'd1;
-        read_gray <= to_gray(read_pointer + 4'd1);
+        output_valid <= 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_pointer <= read_pointer + 5'd1;
+        read_gray <= to_gray(read_pointer + 5'd1);
         if (read_last) begin
-          read_count <= read_count + 4'd1;
-          read_count_gray <= to_gray(read_count + 4'd1);
+          read_count <= read_count + 5'd1;
+          read_count_gray <= to_gray(read_count + 5'd1);
         end
       end else if (res_tready) begin
-        res_tvalid <= 1'b0;
+        output_valid <= 1'b0;
       end
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : gen_count_sync
+  for (genvar i = 0; i < 5; i++) begin : gen_count_sync
     edv_sync u_sync (
       .clk   (fabric_clk),
       .reset (fabric_reset),

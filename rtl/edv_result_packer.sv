@@ -34,7 +34,7 @@ module edv_result_packer (
   output logic [255:0] fifo_data,
   output logic         fifo_advance,
   output logic         fifo_last,
-  input  logic [3:0]   fifo_free,
+  input  logic [4:0]   fifo_free,
   input  logic         fifo_hold,
   output logic         packet_busy
 );
@@ -85,7 +85,7 @@ module edv_result_packer (
 
   logic        draining;
   logic [2:0]  ahead;
-  logic [3:0]  reserved;
+  logic [4:0]  reserved;
   logic        room;
   logic        close;
   logic        drain_free;
@@ -96,9 +96,9 @@ module edv_result_packer (
     ahead = 3'(out_drain[0]) + 3'(out_drain[1]) + 3'(out_drain[2]) + 3'(out_drain[3]);
     packet_busy = (slot_count != '0) || draining;
     // beats still owed to the FIFO, and what this record would add
-    reserved = 4'(ahead) + 4'(data_pending) + 4'(slot_count != '0) +
-               4'(slot_drain[0]) + 4'(slot_drain[1]) + 4'(slot_drain[2]) + 4'(slot_drain[3]);
-    room = fifo_free >= reserved + 4'(slot_count == '0) + 4'(drain);
+    reserved = 5'(ahead) + 5'(data_pending) + 5'(slot_count != '0) +
+               5'(slot_drain[0]) + 5'(slot_drain[1]) + 5'(slot_drain[2]) + 5'(slot_drain[3]);
+    room = fifo_free >= reserved + 5'(slot_count == '0) + 5'(drain);
     close = ((slot_count == 3'd4) || (slot_count != '0 && idle == 5'(IDLE_LIMIT))) && !draining;
 
     out_first = '0;

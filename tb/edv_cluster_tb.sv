@@ -3,8 +3,8 @@
 
 module edv_cluster_tb;
 
-  localparam int SCAN_CHAINS = 272;
-  localparam int TILES = (SCAN_CHAINS - 25) / 19;
+  localparam int SCAN_CHAINS = 276;
+  localparam int TILES = (SCAN_CHAINS - 29) / 19;
   localparam int SCRIPT_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 4096;
   localparam int MAX_ERRORS = 20;
@@ -16,6 +16,8 @@ module edv_cluster_tb;
   localparam int RESET_HOLD = 16;
   localparam real FABRIC_PERIOD = 1.25;
   localparam real SETTLE = 0.05;
+  localparam real EDGE_CLEARANCE = 0.05;
+  localparam real PORT_DELAY = 0.005;
   localparam logic [31:0] MAGIC = 32'hED5CA5E5;
 
   // Script operations
@@ -29,12 +31,14 @@ module edv_cluster_tb;
   localparam logic [7:0] OP_MARK = 8'd7;
   localparam logic [7:0] OP_CHECK_ARRIVED = 8'd8;
   localparam logic [7:0] OP_HEADER = 8'd9;
+  localparam logic [7:0] OP_CHECK_SPREAD = 8'd10;
+  localparam logic [7:0] OP_CHECK_RATE = 8'd11;
 
   // Ports
   logic clk = 1'b0;
   logic fabric_clk = 1'b0;
   logic rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b1;
   logic [255:0] job_tdata = '0;
   logic job_tvalid = 1'b0;
   logic job_tlast = 1'b0;
@@ -265,10 +269,32 @@ module edv_cluster_tb;
     $display("compute reset %0d released before cycle %0d", compute_resets, cycle + 1);
   endtask
 
-  task automatic fabric_reset(input int hold, input int allowance, input int sent);
+  function automatic real edge_distance(input real now, input real half_period);
+    real phase = now - half_period * $floor(now / half_period);
+    return (phase < half_period - phase) ? phase : half_period - phase;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (edge_distance($realtime, clk_period / 2.0) < EDGE_CLEARANCE ||
+           edge_distance($realtime, FABRIC_PERIOD / 2.0) < EDGE_CLEARANCE) #(0.01);
+  endtask
+
+  task automatic fabric_reset(input int hold, input int allowance, input int sent, input bit on_beat);
     int exposed_now = 0;
+    int waited = 0;
     fabric_step();
+    while (on_beat && res_tvalid !== 1'b1) begin
+      if (waited++ > STALL_LIMIT) begin
+        error("no result beat on the port to reset under");
+        break;
+      end
+      fabric_step();
+    end
+    if (on_beat) $display("fabric reset under a result beat, res_tready %0d", res_tready);
+
+    // Assertion clear of every clock edge
     #(0.3 * FABRIC_PERIOD);
+    clear_of_edges();
     fabric_rst_n = 1'b0;
     fabric_resets++;
     allowance_of[fabric_resets] = allowance;
@@ -353,7 +379,8 @@ module edv_cluster_tb;
             automatic int hold = arg;
             automatic int allowance = int'(data[15:0]);
             automatic int sent = position;
-            fabric_reset(hold, allowance, sent);
+            automatic bit on_beat = script[position][256];
+            fabric_reset(hold, allowance, sent, on_beat);
           join_none
         OP_READY: ready_mode = arg;
         OP_WAIT_RESULTS: wait_results(arg);
@@ -361,6 +388,8 @@ module edv_cluster_tb;
         OP_CHECK_ARRIVED:
           if (records_received - mark < arg)
             error($sformatf("%0d results arrived after the reset, at least %0d expected", records_received - mark, arg));
+        OP_CHECK_SPREAD: check_spread(mark, arg);
+        OP_CHECK_RATE: check_rate(arg);
         OP_END: break;
         default: error($sformatf("unknown script operation %0d at line %0d", op, position));
       endcase
@@ -528,6 +557,25 @@ module edv_cluster_tb;
     end
   end
 
+  // Result port during the fabric reset
+  // res_tvalid must fall with fabric_rst_n itself, not at the next fabric_clk edge, so it is sampled just after
+  // every assertion and just before every edge, where a beat taken would belong to a packet the reset discards.
+  always @(negedge fabric_rst_n) begin
+    #(PORT_DELAY);
+    if (res_tvalid !== 1'b0) error($sformatf("res_tvalid %b just after fabric_rst_n fell", res_tvalid));
+  end
+
+  initial begin
+    #(PORT_DELAY);
+    if (res_tvalid !== 1'b0) error($sformatf("res_tvalid %b at power-up with fabric_rst_n low", res_tvalid));
+    #(FABRIC_PERIOD / 2.0 - 2 * PORT_DELAY);
+    forever begin
+      if (!fabric_rst_n && res_tvalid !== 1'b0)
+        error($sformatf("res_tvalid %b at a fabric_clk edge during the fabric reset, res_tready %b", res_tvalid, res_tready));
+      #(FABRIC_PERIOD);
+    end
+  end
+
   // Protocol checks in the clk domain
   // Sampled at the falling edge, where the bench's own inputs and the registered outputs are both settled.
   logic source_held = 1'b0;
@@ -574,12 +622,12 @@ module edv_cluster_tb;
   end
 
   // Throughput over the steady window
-  task automatic report_throughput();
+  task automatic steady_window(output real per_cycle);
     int first = arrivals / 4;
     int last = (3 * arrivals) / 4;
     longint cells = 0;
     longint cycles;
-    real per_cycle;
+    per_cycle = -1.0;
     if (arrivals < 8) begin
       error("too few results for a throughput window");
       return;
@@ -592,8 +640,36 @@ module edv_cluster_tb;
     end
     per_cycle = real'(cells) / real'(cycles);
     $display("steady window: results %0d to %0d of %0d, %0d cells in %0d cycles", first, last, arrivals, cells, cycles);
+  endtask
+
+  task automatic report_throughput();
+    real per_cycle;
+    steady_window(per_cycle);
+    if (per_cycle < 0.0) return;
     $display("FIGURE cells_per_cycle %0.1f", per_cycle);
     $display("FIGURE cells_per_tile_cycle %0.1f", per_cycle / TILES);
+  endtask
+
+  // The workload figure stays with the workload run, so a check of its own prints under the test's name.
+  task automatic check_rate(input int least);
+    real per_cycle;
+    steady_window(per_cycle);
+    if (per_cycle < 0.0) return;
+    $display("FIGURE %s_cells_per_tile_cycle %0.1f", test_name, per_cycle / TILES);
+    if (per_cycle / TILES < real'(least))
+      error($sformatf("%0.1f cells a tile a cycle over the steady window, at least %0d expected", per_cycle / TILES, least));
+  endtask
+
+  // Arrival spread since a mark
+  task automatic check_spread(input int mark, input int most);
+    longint spread;
+    if (arrivals - mark < 2) begin
+      error("too few results for an arrival spread");
+      return;
+    end
+    spread = arrival_cycle[arrivals - 1] - arrival_cycle[mark];
+    $display("results %0d to %0d arrived over %0d cycles, %0d allowed", mark, arrivals - 1, spread, most);
+    if (spread > most) error($sformatf("results arrived over %0d cycles, at most %0d expected", spread, most));
   endtask
 
   // Final accounting
@@ -633,7 +709,10 @@ module edv_cluster_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // fabric_rst_n falls at time zero instead of starting low, because the kit's flop model takes its asynchronous
+  // set and reset on an edge only.
   initial begin
+    fabric_rst_n = 1'b0;
     idle_source();
     load_cases();
     // Both resets held for at least 16 edges of their own clocks

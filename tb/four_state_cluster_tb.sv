@@ -5,7 +5,7 @@ module four_state_cluster_tb;
 
   localparam real PERIOD = 10.0;
   localparam real FABRIC_PERIOD = 13.0;
-  localparam int SCAN_CHAINS = 272;
+  localparam int SCAN_CHAINS = 276;
   localparam int MAX_ERRORS = 20;
 
   int reset_cycles = 16;

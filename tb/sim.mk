@@ -3,7 +3,7 @@
 BUILD ?= build/verif/sim
 JOBS ?= 4
 PERIOD_NS ?= 0.938
-TESTS ?= workload reset_compute reset_fabric last_column config tiles idle drain reuse short malformed
+TESTS ?= workload reset_compute reset_fabric last_column config tiles idle drain reuse short malformed drained
 
 DESIGN ?= $(wildcard rtl/*.sv) $(wildcard models/fakeram*.v) tb/kit_cells.v
 BENCH := tb/edv_cluster_tb.sv
@@ -13,6 +13,7 @@ PROGRAM := $(BUILD)/obj/edv_cluster_tb
 
 all: $(TESTS)
 	@grep -h -e "^FIGURE" $(BUILD)/workload.log 2>/dev/null || true
+	@grep -h -e "^FIGURE drained" $(BUILD)/drained.log 2>/dev/null || true
 	@failed=0; for test in $(TESTS); do \
 	  verdict=$$(grep -v -e "^- " -e "^FIGURE" $(BUILD)/$$test.log | grep . | tail -1); \
 	  echo "$$test: $$verdict"; [ "$$verdict" = "BENCH PASS" ] || failed=1; \
