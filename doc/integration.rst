@@ -240,7 +240,7 @@ file                                          contents
                                               open between the straps for the cluster's buses
 ``edv_cluster.lef``                           cluster abstract by ``write_abstract_lef``, every layer
                                               blocked from x = 0 to 912.864 um and only the pins open
-``edv_<level>_slow.lib``, ``_fast.lib``       timing views in the functional mode at SS and FF
+``edv_<level>_slow.lib``, ``_fast.lib``       timing views at SS and FF for both modes
 ``edv_tile.v``, ``edv_cluster.v``             final netlists
 ``edv_<level>_slow.spef``, ``_fast.spef``     parasitics of the final databases
 ``edv_<level>_func.sdc``, ``_shift.sdc``      constraints of both modes
@@ -251,7 +251,13 @@ file                                          contents
 The cluster's Liberty views are written by ``write_timing_model`` in
 ``flow/handoff/cluster_abstract.tcl``, one corner to an OpenROAD session,
 because with several corners loaded the fast view gets the slow corner's
-clock to output. The platform's RC rules hold a single model, so the SPEF of
+clock to output. They are written from ``edv_cluster_func.sdc`` without its
+case analysis on ``scan_en``, since a pin held that way gets no arc in a view.
+So ``scan_en`` has setup and hold arcs, and the views time both modes: a
+``func`` mode above holds ``scan_en`` at 0 by its own case analysis, and a
+``shift`` mode times it to every scan flop and clock gate. The tile's views
+(``make edv_tile-abstract``) are written the same way, so the cluster's
+``shift`` mode in signoff times ``scan_en`` into each tile. The platform's RC rules hold a single model, so the SPEF of
 both corners is one extraction, the same that the flow and signoff write
 for every corner. The target fails if an input is missing or if the tile's
 abstract is older than the tile's database.

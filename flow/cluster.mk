@@ -46,6 +46,10 @@ edv_cluster-cts:
 	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 		EDV_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_SHIFT_HOLD_MARGIN=10
 
+# Detailed routing takes most of the machine. Its result depends on the
+# thread count, so the count is fixed here.
+EDV_CLUSTER_ROUTE_THREADS ?= 14
+
 # The detailed route ends after DETAILED_ROUTE_END_ITERATION passes.
 # flow/edv_cluster/route_fix.tcl, which routes the nets of the markers left
 # again, is not part of the flow, because on cluster-route-9 its router took
@@ -53,7 +57,7 @@ edv_cluster-cts:
 edv_cluster-route:
 	test -f $(EDV_CLUSTER_RESULTS)/4_cts.odb
 	$(EDV_CLUSTER_ORFS) clean_route
-	$(EDV_CLUSTER_ORFS) do-route
+	$(EDV_CLUSTER_ORFS) NUM_CORES=$(EDV_CLUSTER_ROUTE_THREADS) do-route
 
 edv_cluster-final:
 	test -f $(EDV_CLUSTER_RESULTS)/5_route.odb

@@ -26,16 +26,26 @@ source $::env(SET_RC_TCL)
 
 # write_timing_model adds the driving cell of the clock port to every arc,
 # so the views are written from the functional SDC without driving cells.
+# The scan enable's case analysis is left out too, because a pin held by case
+# analysis gets no arc in the view. The views then carry scan_en's setup and
+# hold arcs for the cluster's shift mode, while the cluster's func mode holds
+# the pin at 0 by its own case analysis.
 set sdc_in [open $::env(EDV_TILE_SDC)]
 set sdc_file $out_dir/edv_tile_abstract.sdc
 set sdc_out [open $sdc_file w]
+set case_lines 0
 foreach line [split [read $sdc_in] "\n"] {
-  if { ![string match "set_driving_cell *" $line] } {
+  if { [string match "set_case_analysis *scan_en*" $line] } {
+    incr case_lines
+  } elseif { ![string match "set_driving_cell *" $line] } {
     puts $sdc_out $line
   }
 }
 close $sdc_in
 close $sdc_out
+if { $case_lines != 1 } {
+  error "abstract: expected one case analysis on scan_en in $::env(EDV_TILE_SDC), found $case_lines"
+}
 read_sdc $sdc_file
 
 set spef_file $::env(RESULTS_DIR)/$stem.spef
@@ -47,7 +57,17 @@ if { [file exists $spef_file] } {
 if { $stem != "3_place" } {
   set_propagated_clock [all_clocks]
 }
-write_timing_model -library_name edv_tile_$corner -cell_name edv_tile $out_dir/edv_tile_$corner.lib
+set lib_file $out_dir/edv_tile_$corner.lib
+write_timing_model -library_name edv_tile_$corner -cell_name edv_tile $lib_file
+
+# scan_en must have its setup and hold arcs
+set lib [open $lib_file]
+set lib_text [read $lib]
+close $lib
+if { ![regexp {pin\("scan_en"\) \{[^\}]*timing\(\) \{\s*related_pin : "clk";\s*timing_type : hold_rising} $lib_text] \
+  || ![regexp {pin\("scan_en"\) \{[^\}]*\}[^\}]*\}[^\}]*\}\s*timing\(\) \{\s*related_pin : "clk";\s*timing_type : setup_rising} $lib_text] } {
+  error "abstract: no setup and hold arcs on scan_en in $lib_file"
+}
 
 if { $corner != "slow" } {
   exit
