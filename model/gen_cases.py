@@ -446,6 +446,13 @@ def tiles():
         script.config(threshold=30, mask=1 << tile | (0xE000 if tile % 4 == 0 else 0))
         script.run(8, 160)
         script.run(3, 160)
+        script.wait_results()
+
+        # A run of eight ends in one wave of about 45 cycles, and a slot left out adds one 320 later, so 160
+        script.mark()
+        script.run(8, 160)
+        script.wait_results()
+        script.check_spread(160)
 
     # Masks with no tile below TILES are refused, so the mask before them stays
     for mask in (0x8000, 0x0000, 0x00F0, 0xE000, 0x2000, 0x8001):
@@ -515,7 +522,7 @@ def drain():
     script.ready(FREE)
     script.wait_results(timeout=240)
 
-    # Large segments behind a quarter-rate port, so that every reference row is in use and rows are reused at once
+    # Large segments behind a quarter-rate port, so that up to 150 reference rows are in use and rows are reused at once
     script.config(threshold=255)
     script.ready(QUARTER)
     for _ in range(8):
@@ -523,6 +530,11 @@ def drain():
     script.ready(FREE)
     script.wait_results(timeout=12000)
     script.config()
+
+    # Segments of twelve at full rate. Two sets of twelve keep every tile at 24 candidates, so the reference buffer
+    # runs out of rows and the top rows are written and freed while the rows below them are still being read.
+    for _ in range(70):
+        script.run(12, 160)
     script.write()
 
 
