@@ -200,6 +200,10 @@ hold at SS, whole cluster              -41.3 ps           -58.8 ps         ``sig
 setup at SS, whole cluster             -154.6 ps          -155.7 ps        ``signoff-cluster-4``
 =====================================  =================  ===============  =====================
 
+``make flat-timing`` times the ``func`` mode only. In ``shift`` the paths
+across the tile boundary are timed by signoff's cluster run through the
+tile's views, which carry ``scan_en``'s arcs (see Hand-off).
+
 Inside the tiles flat hold reads 0.0 ps worse than the tile alone at both
 corners, within the 12 ps margin. For the whole cluster flat hold reads
 17.5 ps worse than with the tile's views at SS and the same at FF, so the

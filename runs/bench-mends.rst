@@ -85,3 +85,28 @@ also pass. The power-up check of ``res_tvalid`` catches the old RTL only from
 a start state with ones in the registers (``+verilator+rand+reset+1`` or
 ``+2``), not from the default start at zero. The 5 ps sampling assumes
 zero-delay simulation.
+
+Mutants
+-------
+
+``signoff run signoff/edv_cluster.toml --only lock,design,bench,mutants,coverage``
+on the mended RTL drew a new set of mutants. Two of them survived the bench
+above, so two checks were added (commit ``ea88e79``):
+
+- A slot that never takes a candidate (one tile's ``request_outstanding``
+  bit stuck at 1) ends a run of eight in two waves, 320 cycles apart. The
+  ``tiles`` run now gives each tile alone a run of eight and checks that its
+  results arrive within 160 cycles (38 to 44 on the mended RTL, 303 with
+  the fault).
+- One row's free-map comparator with bit 5 of the returned row inverted
+  frees that row when its partner 32 rows away returns. The ``drain`` run
+  now ends with 70 segments of twelve, which use all 256 reference rows
+  (150 before), and catches the fault on 17 more rows. On 72 rows it still
+  survives (``signoff/pending``, ``mutant_survivors``).
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 51 s
+   PASS  mutants      2 of 2 items passed, 954 s
+   96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
