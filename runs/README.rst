@@ -100,6 +100,8 @@ cluster-grt-13     global rt.   -157.5      -           -55.8    0         -    
 cluster-route-11   final        -154.6      -           -47.1    0         0       7,663          cluster-route-11.rst
 signoff-cluster-4  signoff      -154.6      -           -47.1    -         0       7,663          signoff-cluster-4.rst
 cluster-eco-1      ECO          stopped     -           -        -         -       -              cluster-eco-1.rst
+bench-mends        RTL bench    -           -           -        -         -       -              bench-mends.rst
+tile-route-10      final        +52.5       0           +4.7     0         0       5,591          tile-route-10.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work

@@ -15,18 +15,18 @@ edv_cluster,setup_slack_ns,-0.299012
 edv_cluster,synth_cells,34009
 edv_cluster,timed_endpoints,50285
 edv_cluster,wire_length_um,1.30234e+06
-edv_tile,bench_cells_per_cycle,6676.5
-edv_tile,bench_cells_per_tile_cycle,513.6
-edv_tile,bench_cycles,6428
-edv_tile,cell_area_um2,5586.95
+edv_tile,bench_cells_per_cycle,6691
+edv_tile,bench_cells_per_tile_cycle,514.7
+edv_tile,bench_cycles,6279
+edv_tile,cell_area_um2,5590.57
 edv_tile,core_area_um2,8269.31
 edv_tile,die_area_um2,8626.69
 edv_tile,excepted_endpoints,0
 edv_tile,exceptions,1
-edv_tile,hold_slack_ns,0.003565
+edv_tile,hold_slack_ns,0.004733
 edv_tile,period_ns,0.938
-edv_tile,power_mw,19.6094
-edv_tile,setup_slack_ns,0.044207
+edv_tile,power_mw,20.1445
+edv_tile,setup_slack_ns,0.052528
 edv_tile,synth_cells,29186
 edv_tile,timed_endpoints,39920
-edv_tile,wire_length_um,216836
+edv_tile,wire_length_um,216910
