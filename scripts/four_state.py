@@ -16,7 +16,9 @@ RESULTS = {
     "edv_cluster": "build/edv_cluster/results/asap7/edv_cluster/base",
 }
 BENCH = {"edv_tile": "tb/four_state_tile_tb.sv", "edv_cluster": "tb/four_state_cluster_tb.sv"}
-BAD_PORT = {"edv_tile": "req_valid", "edv_cluster": "res_tvalid"}
+# res_tvalid is gated by the fabric reset synchronizer, so the cluster's bad
+# input takes res_tlast, which a flop drives through an inverter alone.
+BAD_PORT = {"edv_tile": "req_valid", "edv_cluster": "res_tlast"}
 SRAM_MODELS = ["models/fakeram7_64x256.v", "models/fakeram_256x128.v"]
 
 FLOP = re.compile(r"^DFF[HL]QNx\d+_ASAP7_75t_")

@@ -117,6 +117,20 @@ is not signed off: the tile is, and the cluster is not.
   Each level's figures come from the runs named above, on databases that
   the flow built stage by stage.
 
+## Scripts outside the flow
+
+These scripts stay in the tree but are not part of `make all`, `make signoff`
+or CI. Each names the commit at which it last ran and its record. They still
+run on the current layout, and none is needed by it.
+
+| script | what it does | last run |
+|---|---|---|
+| `make edv_cluster-eco` (`flow/common/eco.tcl`, `flow/edv_cluster/clock_repeaters.tcl`) | clock repeaters, slew, setup and hold repair on the routed cluster, then its route | commit `6bb0679`, [cluster-eco-1](runs/cluster-eco-1.rst), stopped in its route |
+| `make edv_tile-eco` | slew and hold repair on the routed tile | on tile-route-6, recorded at commit `e812dd5`, [tile-eco-4](runs/tile-eco-4.rst), not used |
+| `flow/edv_cluster/route_fix.tcl` | routes again the nets of the router's last markers | commit `d86b5f1`, [cluster-route-9](runs/cluster-route-9.rst) |
+| `flow/edv_cluster/hold_branches.tcl` | moves hold delay from a D pin to the hold path's own gate input | commit `48e72b4`, [cluster-grt-5](runs/cluster-grt-5.rst) |
+| `flow/edv_cluster/repeater_trial.tcl` | clock repeaters on the global-route step's database, not written | commit `c1eb515`, [cluster-rep-1](runs/cluster-rep-1.rst) |
+
 ## Tools
 
 The project needs, on the machine: the `signoff` command (the project's
