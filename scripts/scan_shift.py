@@ -627,7 +627,7 @@ def main():
         top_name = args.top or args.level
         if args.level == "edv_cluster" and not block_files:
             block_files = [netlist_of("edv_tile", args.stage, out_dir)]
-        fabric_default = "271" if args.level == "edv_cluster" else ""
+        fabric_default = "last" if args.level == "edv_cluster" else ""
     elif args.netlist:
         top_file = verilog_of(pathlib.Path(args.netlist), out_dir)
         top_name = args.top
@@ -635,7 +635,6 @@ def main():
     else:
         parser.error("give --level or --netlist")
     fabric_text = args.fabric_chains if args.fabric_chains is not None else fabric_default
-    fabric_chains = {int(item) for item in fabric_text.split(",") if item}
 
     for path in [top_file] + block_files:
         if not path.is_file():
@@ -670,6 +669,9 @@ def main():
     if traced.errors:
         print("SCAN FAIL: chain trace")
         return 1
+    # The cluster's fabric_clk chain is its last one, whatever the scan width.
+    fabric_chains = {len(traced.chains) - 1 if item == "last" else int(item)
+                     for item in fabric_text.split(",") if item}
     for chain in fabric_chains:
         if chain >= len(traced.chains):
             raise SystemExit(f"fabric chain {chain} does not exist")
