@@ -102,6 +102,11 @@ signoff-cluster-4  signoff      -154.6      -           -47.1    -         0    
 cluster-eco-1      ECO          stopped     -           -        -         -       -              cluster-eco-1.rst
 bench-mends        RTL bench    -           -           -        -         -       -              bench-mends.rst
 tile-route-10      final        +52.5       0           +4.7     0         0       5,591          tile-route-10.rst
+cluster-place-11   placement    +31.3       0           -61.0    -         -       -              cluster-route-12.rst
+cluster-cts-21     clock tree   -1.4        -           +10.0    -         -       -              cluster-route-12.rst
+cluster-grt-14     global rt.   -140.7      -           -157.9   0         -       -              cluster-route-12.rst
+cluster-route-12   final        -186.0      -           -192.2   0         0       8,927          cluster-route-12.rst
+signoff-cluster-5  signoff      -186.0      -           -192.2   -         0       8,927          signoff-cluster-5.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -180,3 +185,7 @@ repair, on its parasitics.
 ``cluster-grt-13``'s figures are those after the global-route step's repair,
 on its parasitics. ``cluster-route-11``'s timing figures are those of its
 whole signoff run, ``signoff-cluster-4``.
+``cluster-place-11``'s figures are its place report's (setup at SS, hold at
+FF, ideal clocks). ``cluster-grt-14``'s are those after the global-route
+step's repair, on its parasitics, and ``cluster-route-12``'s those of its
+whole signoff run, ``signoff-cluster-5`` (hold at SS, the worse corner).
