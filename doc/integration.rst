@@ -6,8 +6,8 @@ The cluster is one hardened partition, ``edv_cluster``, of 913.680 x
 The accelerator places eight of them in its cluster column, each between the
 chaining cluster on its north edge and the traceback cluster on its south
 edge. The tile is signed off on ``tile-route-7`` and its exact rebuild
-``tile-route-9``. The cluster is not, and its whole signoff run on
-``cluster-route-11`` fails (``signoff-cluster-4``), but its views are good
+``tile-route-10``. The cluster is not, and its whole signoff run on
+``cluster-route-12`` fails (``signoff-cluster-5``), but its views are good
 for floorplanning and early chip timing. Every figure
 names the record in ``runs/`` of the run that made it.
 
@@ -63,8 +63,8 @@ functional bound of 938 ps and have no hold check, as in ``func``. A tester
 that shifts the two clocks apart must first time that case again.
 
 The cluster's timing views carry its insertion delay. ``clk`` reaches the
-port registers 0.853 ns after the pin on average at SS, and the latest
-0.929 ns, 76.4 ps after that mean (``signoff-cluster-4``). Inside each tile
+port registers 0.903 ns after the pin on average at SS, and the earliest
+0.855 ns, 48.2 ps before that mean (``signoff-cluster-5``). Inside each tile
 its own tree adds 342.5 ps at SS and 218.0 ps at FF (the views of
 ``tile-route-7``), which the cluster's clock chains allow for.
 
@@ -146,21 +146,21 @@ Power and IR drop
 The power figures are at TT in the functional mode, with the activity of the
 bench's ``workload`` run (``bench-workload``). That run streams 160-base
 windows in segments of 8, 9, 12, 15 and 64 candidates with the job link
-kept full, for 6,029 ns, and keeps every tile busy (513.6 cells per tile and
-cycle in ``signoff-cluster-4``). The activity comes from a simulation without
+kept full, for 5,889 ns, and keeps every tile busy (514.7 cells per tile and
+cycle in ``signoff-cluster-5``). The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 =========  ========  ==============================================  =====================
 level      power     covers                                          run
 =========  ========  ==============================================  =====================
-tile       19.62 mW  one tile                                        ``tile-route-7``
-cluster    328.3 mW  the top's cells, the SRAMs at 3 mW each and     ``signoff-cluster-4``
-                     13 tiles at the tile run's 19.62 mW
+tile       20.14 mW  one tile                                        ``tile-route-10``
+cluster    336.3 mW  the top's cells, the SRAMs at 3 mW each and     ``signoff-cluster-5``
+                     13 tiles at the tile run's 20.14 mW
 =========  ========  ==============================================  =====================
 
 The tile's timing view carries no power, so signoff counts each tile at its
 own run's figure. The top's own cells and the SRAMs then draw
-328.3 - 13 x 19.62 = 73.2 mW. The SRAM share is an estimate, since their
+336.3 - 13 x 20.14 = 74.5 mW. The SRAM share is an estimate, since their
 views give no power.
 
 The static drop budget of 3% for each rail is split into 1.0% inside the tile
@@ -171,14 +171,15 @@ chip's grid up to the cluster's M9 pins is outside this budget.
 =========  =======  ==========  ==========  =====================  ========
 level      limit    VDD         VSS         run                    met
 =========  =======  ==========  ==========  =====================  ========
-tile       1.0%     0.70%       0.68%       ``tile-route-7``       yes
-cluster    2.0%     1.98%       1.91%       ``signoff-cluster-4``  yes
+tile       1.0%     0.71%       0.70%       ``tile-route-10``      yes
+cluster    2.0%     2.03%       1.96%       ``signoff-cluster-5``  no
 =========  =======  ==========  ==========  =====================  ========
 
-The cluster's worst VDD drop is 13.8 mV and its worst VSS drop 13.4 mV
-(``signoff-cluster-4``); on ``signoff-cluster-3``, with the same grid, they
-lay in ``gen_tile[7]`` at (657.72, 162.90) um and in ``gen_tile[5]``. The
-cluster's margin to its 2.0% is 0.02 points on VDD.
+The cluster's worst VDD drop is 14.2 mV, in ``gen_tile[7]`` at (657.72,
+162.90) um, and its worst VSS drop 13.7 mV, in ``gen_tile[5]``
+(``signoff-cluster-5``). VDD is 0.03 points over the cluster's 2.0%, since
+the result FIFO's 16 entries raised the cluster's power from 328.3 to
+336.3 mW on the same grid.
 
 Timing across the levels
 ------------------------
@@ -186,18 +187,18 @@ Timing across the levels
 Hold inside the tile is repaired with a 12 ps margin (``HOLD_SLACK_MARGIN``
 in ``flow/edv_tile/config.mk``), because flat timing on the clock-tree
 cluster read the tile's hold 12.0 ps worse at FF than the tile alone
-(``flat-tile-routed``). On the final databases of ``tile-route-9`` and
-``cluster-route-11`` ``make flat-timing``, one search for each tile instance,
+(``flat-tile-routed``). On the final databases of ``tile-route-10`` and
+``cluster-route-12`` ``make flat-timing``, one search for each tile instance,
 gives:
 
 =====================================  =================  ===============  =====================
 figure                                 tile or its views  flat             run
 =====================================  =================  ===============  =====================
-hold at FF inside a tile               +4.7 ps            +4.7 ps          ``signoff-cluster-4``
-setup at SS inside a tile              +52.5 ps           +52.5 ps         ``signoff-cluster-4``
-hold at FF, whole cluster              -47.1 ps           -47.1 ps         ``signoff-cluster-4``
-hold at SS, whole cluster              -41.3 ps           -58.8 ps         ``signoff-cluster-4``
-setup at SS, whole cluster             -154.6 ps          -155.7 ps        ``signoff-cluster-4``
+hold at FF inside a tile               +4.7 ps            +4.7 ps          ``signoff-cluster-5``
+setup at SS inside a tile              +52.5 ps           +52.5 ps         ``signoff-cluster-5``
+hold at FF, whole cluster              -141.4 ps          -141.4 ps        ``signoff-cluster-5``
+hold at SS, whole cluster              -192.2 ps          -182.4 ps        ``signoff-cluster-5``
+setup at SS, whole cluster             -186.0 ps          -189.8 ps        ``signoff-cluster-5``
 =====================================  =================  ===============  =====================
 
 ``make flat-timing`` times the ``func`` mode only. In ``shift`` the paths
@@ -206,8 +207,9 @@ tile's views, which carry ``scan_en``'s arcs (see Hand-off).
 
 Inside the tiles flat hold reads 0.0 ps worse than the tile alone at both
 corners, within the 12 ps margin. For the whole cluster flat hold reads
-17.5 ps worse than with the tile's views at SS and the same at FF, so the
-cluster's timing is judged flat with ``make flat-timing``.
+9.8 ps better than with the tile's views at SS and the same at FF, and flat
+setup 3.8 ps worse, so the cluster's timing is judged flat with
+``make flat-timing`` as well.
 
 SRAM views
 ----------
@@ -305,20 +307,20 @@ and ``gather_ack`` as gather.
 What is not signed off
 ----------------------
 
-The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-4``).
-Its misses are these; all but ``record`` have a row in ``signoff/pending``.
+The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-5``).
+Its misses are these, and each has a row in ``signoff/pending``.
 
 ==============  ==========================================================================  =====================
 item            figure                                                                      run
 ==============  ==========================================================================  =====================
-slack           setup -154.6 ps at SS in func, hold -41.3 ps at SS and -47.1 ps at FF       ``signoff-cluster-4``
-clocks          port register skew 76.4 ps against 46.9, clock slew 82.2 ps against 60      ``signoff-cluster-4``
-electrical      80 pins over 0.32 ns of slew at SS                                          ``signoff-cluster-4``
-record          ``runs/signoff.csv`` holds the figures of ``signoff-cluster-3``             ``signoff-cluster-4``
+slack           setup -186.0 ps at SS in func, hold -192.2 ps at SS and -141.4 ps at FF     ``signoff-cluster-5``
+clocks          port register skew 48.2 ps against 46.9, clock slew 87.6 ps against 60      ``signoff-cluster-5``
+electrical      148 pins over 0.32 ns of slew at SS                                         ``signoff-cluster-5``
+ir              static drop on VDD 2.03% against 2.0%                                       ``signoff-cluster-5``
 flat timing     fails where the cluster fails, with every tile instance searched            ``make flat-timing``
 ==============  ==========================================================================  =====================
 
-Routing (no marker), LVS and the crossings pass on ``cluster-route-11``.
+Routing (no marker), LVS, DRC and the crossings pass on ``cluster-route-12``.
 
 The tile of ``tile-route-7`` passes its whole signoff run with the release
 bars, as do its stage balance (110.1 ps), fanout (24), scan shift with the

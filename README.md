@@ -21,78 +21,74 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The tile's figures come from the flow scripts of commit `baa8e28`, built
-again with the same result on this machine at commit `5761101`
-([tile-route-9](runs/tile-route-9.rst)). The cluster's figures come from
-its build at commit `5761101` on those tile views, routed and signed off
-at commit `6bb0679` ([cluster-route-11](runs/cluster-route-11.rst),
-[signoff-cluster-4](runs/signoff-cluster-4.rst)). Each figure below names
+The figures come from the scripts of commit `ea88e79`: the tile built as
+[tile-route-10](runs/tile-route-10.rst), which repeats tile-route-9, and the
+cluster built on its views as [cluster-route-12](runs/cluster-route-12.rst).
+Both were signed at commit `9f4b333` (`signoff-tile-5`,
+[signoff-cluster-5](runs/signoff-cluster-5.rst)). Each figure below names
 the run that made it. The tile is signed off and the cluster is not.
 
 - **Tile.** Signed off: the whole signoff run ends SIGNOFF PASS on
-  `tile-route-7` with the release bars too ([tile-route-7](runs/tile-route-7.rst)),
-  and on its exact rebuilds `tile-route-8` and `tile-route-9`
-  (`signoff-tile-3`, `signoff-tile-4`). The stage balance is 110.1 ps
-  against 120, and every flop clone shadows its original in scan shift.
-- **Cluster.** Not signed off. Its whole signoff run on the routed database
-  of [cluster-route-11](runs/cluster-route-11.rst) ends SIGNOFF FAIL
-  ([signoff-cluster-4](runs/signoff-cluster-4.rst)). These pass: the RTL
-  comparison, the crossings (with the result FIFO's request register),
-  routing with no marker, LVS, DRC, the static drop (1.977% against
-  2.0%), power, the benches and the gate-level runs. These are missed:
-  - setup by 154.6 ps at SS in func (3,302 endpoints);
-  - hold by 41.3 ps at SS and 47.1 ps at FF, in func and shift;
-  - port-register skew, at 76.4 ps against 46.9;
-  - slew, on 80 pins at SS, and clock slew at 82.2 ps against 60 on 7 pins;
-  - `record`, since `runs/signoff.csv` still holds the figures of the run
-    before (`signoff-cluster-3`).
+  tile-route-10, as it did on tile-route-7 with the release bars
+  ([tile-route-7](runs/tile-route-7.rst)). The stage balance is 110.1 ps
+  against 120, and every flop clone shadows its original in scan shift. The
+  tile's timing views now carry `scan_en`'s setup and hold arcs, so the
+  cluster's `shift` mode times `scan_en` into every tile.
+- **Cluster.** Not signed off. Its whole signoff run on cluster-route-12
+  ends SIGNOFF FAIL ([signoff-cluster-5](runs/signoff-cluster-5.rst)).
+  These pass: the RTL comparison, the crossings, routing with no marker,
+  LVS, DRC, power, the benches (the `drained` run included), the gate-level
+  runs and the levels check. These are missed:
+  - setup by 186.0 ps at SS in func (2,056 endpoints);
+  - hold by 192.2 ps at SS and 141.4 ps at FF, in func and shift, and the
+    shift hold of `scan_en` into one tile by 12.3 ps;
+  - port-register skew, at 48.2 ps against 46.9 (5 of 521 registers);
+  - slew, on 148 pins at SS, and clock slew at 87.6 ps against 60 on 5 pins;
+  - the static drop on VDD, at 2.0306% against the cluster's 2.0%, which
+    the result FIFO's 2,056 new flops pushed over.
 
-  Hold buffers are now the kit's delay cell HB4xp67. With BUFx2 the
-  global-route step had left 3,297 of them in one square at the west end
-  of the middle channel, where the router did not converge
-  ([cluster-route-10](runs/cluster-route-10.rst)); with HB4xp67 it left 748
-  there and the route reached no marker after 14 passes
-  ([cluster-grt-11](runs/cluster-grt-11.rst), [cluster-route-11](runs/cluster-route-11.rst)).
-  The setup and hold misses follow from the register tree: its level-4
-  nets are sized on the tree step's M7 estimate, and on the global route
-  some leaves arrive up to 180 ps late behind them. The ECO, which places
-  clock repeaters and repairs slew, setup and hold on the routed
-  parasitics, is not yet part of `make edv_cluster-all`. On a copy of the
-  routed database its repair took setup from -154.6 to -14.7 ps and hold
-  to -1.9 ps before its route, but that route still had 1,470 markers after
-  two passes and was stopped ([cluster-eco-1](runs/cluster-eco-1.rst)).
+  The setup, hold and slew misses follow from the register tree: its
+  level-4 nets are sized on the tree step's M7 estimate, and on the global
+  route some leaves arrive up to 267 ps late behind them. The ECO, which
+  places clock repeaters and repairs slew, setup and hold on the routed
+  parasitics, is not part of `make edv_cluster-all` and has not run on
+  this layout ([cluster-eco-1](runs/cluster-eco-1.rst) is its last run).
   Every open item is in [signoff/pending](signoff/pending) with its figure.
 
-The RTL is frozen but for one change, the result FIFO's request register, made after [signoff-cluster-3](runs/signoff-cluster-3.rst) and built in [cluster-route-11](runs/cluster-route-11.rst). The tile's outline is 92.880 x 92.880 um (8,626.7 um2, from
-58% utilization) and the cluster's 913.680 x 211.680 um (193,407.8 um2).
+The RTL is frozen but for the changes that bench runs gave reasons for, the
+last three in [bench-mends](runs/bench-mends.rst): `res_tvalid` falls with
+`fabric_rst_n`, a held mask set takes at most eight candidates, and the
+result FIFO has 16 entries. They are built in cluster-route-12. The tile's
+outline is 92.880 x 92.880 um (8,626.7 um2, from 58% utilization) and the
+cluster's 913.680 x 211.680 um (193,407.8 um2).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `cells_per_tile_cycle` | 8,192 cells a cycle for 16 tiles (512 a tile) | 513.6 a tile, 6,676.5 for 13 tiles | bench `test=workload` |
-| tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst) |
-| tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst) |
+| throughput, `cells_per_tile_cycle` | 8,192 cells a cycle for 16 tiles (512 a tile); at least 486 a tile over the steady window | 514.7 a tile, 6,691 for 13 tiles; 509.8 a tile with every result drained | bench `test=workload`, `test=drained` |
+| tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst), repeated on [tile-route-10](runs/tile-route-10.rst) |
+| tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst), repeated on [tile-route-10](runs/tile-route-10.rst) |
 | tile slew | 0.32 ns | 0.3132 ns, 0 pins over | [tile-route-7](runs/tile-route-7.rst) |
-| cluster slew | 0.32 ns; clock pins 60 ps | 80 pins over at SS, worst 0.407 ns; clock slew 82.2 ps at TT on 7 pins (open) | [signoff-cluster-4](runs/signoff-cluster-4.rst) |
-| cluster setup at SS | no miss | -154.6 ps in func on the routed database (3,302 endpoints); shift +564.7 ps | [signoff-cluster-4](runs/signoff-cluster-4.rst) |
-| cluster hold at SS and FF | no miss | -41.3 ps at SS and -47.1 ps at FF on the routed database, in func and shift | [signoff-cluster-4](runs/signoff-cluster-4.rst) |
-| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-4](runs/tile-route-9.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
-| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 76.4 ps at SS, 310 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
-| stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-7](runs/tile-route-7.rst) |
+| cluster slew | 0.32 ns; clock pins 60 ps | 148 pins over at SS, worst 0.555 ns; clock slew 87.6 ps at TT on 5 pins (open) | [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| cluster setup at SS | no miss | -186.0 ps in func on the routed database (2,056 endpoints); shift +467.8 ps, `scan_en` into the tiles +3.32 ns | [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| cluster hold at SS and FF | no miss | -192.2 ps at SS and -141.4 ps at FF on the routed database, in func and shift; `scan_en` into `gen_tile[4]` -12.3 ps in shift | [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-5](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 48.2 ps at SS, 5 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-10](runs/tile-route-10.rst) |
 | pass latency | at most 8 cycles, identical in every instance | 8, RTL assertions in every bench run | bench |
-| fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout`, [tile-route-7](runs/tile-route-7.rst) |
-| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 272 chains of 293 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-9](runs/tile-route-9.rst) and [cluster-route-11](runs/signoff-cluster-4.rst) |
+| fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout` on [tile-route-10](runs/tile-route-10.rst), signoff `equiv` |
+| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 276 chains of 307 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-route-12](runs/signoff-cluster-5.rst) |
 | tile utilization | 58% | 57.9% at the floorplan (68.0% routed) | [tile-route-7](runs/tile-route-7.rst) |
 | die area | frozen outline: tile 8,627 um2, cluster 193,408 um2 | 8,626.7 and 193,407.8 um2 | signoff `goals` |
-| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-9) + 49,572 (cluster-route-11) = 479,911 | signoff `placement` |
+| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-10) + 55,471 (cluster-route-12) = 485,810 | signoff `placement` |
 | plain channels between tiles | at most 12 um | 8.64 um | [cluster-place-4](runs/cluster-place-4.rst) |
-| SLVT share | at most 25% at each level | tile 10.3%, cluster 8.7% | `make floorplan-final` on [tile-route-9](runs/tile-route-9.rst) and [cluster-route-11](runs/signoff-cluster-4.rst) |
-| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.70%; cluster 1.977% | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
-| power | SRAMs at 3 mW each | tile 19.6 mW; cluster 328.3 mW with the tiles and SRAMs, 303.6 mW of it in them (workload activity, TT) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
-| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows, router 0 markers | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
-| LVS | no class beyond a stock block's | tile pass; cluster pass | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-4](runs/signoff-cluster-4.rst) |
+| SLVT share | at most 25% at each level | tile 10.3%, cluster 8.8% | `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-route-12](runs/signoff-cluster-5.rst) |
+| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.71%; cluster 2.0306% on VDD (open), 1.96% on VSS | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| power | SRAMs at 3 mW each | tile 20.1 mW; cluster 336.3 mW with the tiles and SRAMs, 310.5 mW of it in them (workload activity, TT) | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows, router 0 markers | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| LVS | no class beyond a stock block's | tile pass; cluster pass | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
-| global route overflow | none | tile 0; cluster 0 | [tile-route-9](runs/tile-route-9.rst), [cluster-grt-13](runs/cluster-route-11.rst) |
-| flat timing | as each level alone | every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails (setup -155.7 ps, hold -58.8 ps at SS, -47.1 ps at FF) | `make flat-timing` on [tile-route-9](runs/tile-route-9.rst) and [cluster-route-11](runs/signoff-cluster-4.rst) |
+| global route overflow | none | tile 0; cluster 0 | [tile-route-10](runs/tile-route-10.rst), [cluster-grt-14](runs/cluster-route-12.rst) |
+| flat timing | as each level alone | `func` mode, every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails (setup -189.8 ps, hold -182.4 ps at SS, -141.4 ps at FF). `shift` across the tile boundary is timed by signoff through the tile's views | `make flat-timing` on [tile-route-10](runs/tile-route-10.rst) and [cluster-route-12](runs/signoff-cluster-5.rst) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 ## Release 1.0
@@ -105,17 +101,24 @@ is not signed off: the tile is, and the cluster is not.
   `tile-route-7` ([tile-route-7](runs/tile-route-7.rst)).
 - The cluster's whole signoff run on `cluster-route-9` ends SIGNOFF FAIL
   ([signoff-cluster-3](runs/signoff-cluster-3.rst)), so no release run was
-  made at that level. Its misses are listed under Status and in
-  [signoff/pending](signoff/pending), each with its figure and cause.
+  made at that level. Its misses are listed in that record.
 - `make handoff` writes both levels' views from these databases to
   `build/handoff`, with a manifest of each file and its source.
 - Since then the cluster was built again on the changed RTL and its whole
   signoff run on `cluster-route-11` ends SIGNOFF FAIL with smaller misses
   ([signoff-cluster-4](runs/signoff-cluster-4.rst)); no release run was
   made on it either.
+- The RTL was then mended for three faults that bench runs found
+  ([bench-mends](runs/bench-mends.rst)) and the cluster laid out again. Its
+  whole signoff run on `cluster-route-12` ends SIGNOFF FAIL
+  ([signoff-cluster-5](runs/signoff-cluster-5.rst)), with larger setup and
+  hold misses, a smaller port skew miss and a static drop 0.03 points over
+  its share; no release run was made on it.
 - `make signoff` has not been run from a clean checkout for this release.
   Each level's figures come from the runs named above, on databases that
-  the flow built stage by stage.
+  the flow built stage by stage. tile-route-10 and cluster-route-12 were
+  built that way from an empty build folder, with the make targets that
+  `make signoff` calls.
 
 ## Scripts outside the flow
 
