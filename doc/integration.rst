@@ -14,7 +14,7 @@ names the record in ``runs/`` of the run that made it.
 Pins
 ----
 
-The counts are read from the routed cluster database of ``cluster-route-5``.
+The counts are read from the routed cluster database of ``cluster-route-12``.
 There are no pins on the east edge.
 
 =====  =====  ====  ==========================================================  ===========================
@@ -24,7 +24,7 @@ north  M5     130   ``job_*``, alternating with M7, 0.773 um apart              
 north  M7     129   ``job_*``
 south  M5     130   ``res_*``, in the same order as the north edge              x = 407.916 to 607.260
 south  M7     129   ``res_*``
-west   M6     549   ``scan_in``, ``scan_out``, ``scan_en``, clocks and resets   y = 2.000 to 209.680
+west   M6     557   ``scan_in``, ``scan_out``, ``scan_en``, clocks and resets   y = 2.000 to 209.680
 top    M9     170   ``VDD`` and ``VSS``, 85 vertical straps each                y = 1.071 to 210.609
 =====  =====  ====  ==========================================================  ===========================
 
@@ -103,7 +103,7 @@ ports                        clock           mode   max (ps)   min (ps)  notes
 ``rst_n``, ``fabric_rst_n``  none            both   938 bound  no check  asynchronous assertion
 ===========================  ==============  =====  =========  ========  ===================================
 
-Chain 271 and its pins run on ``fabric_clk`` and every other chain on
+Chain 275 and its pins run on ``fabric_clk`` and every other chain on
 ``clk``. Note that both SDC files source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, so a chip flow that reads them needs that file or its
 own procedure of the same name.
@@ -113,27 +113,29 @@ Scan
 
 Scan is full, and every chain has its own ``scan_in`` and ``scan_out`` bit
 on the west end. The lengths below are those of ``scan_chains.txt`` in the
-final databases of ``tile-route-5`` and ``cluster-route-5``.
+final databases of ``tile-route-10`` and ``cluster-route-12``.
 
 ==============  ======  ===================================  ==============  ==========================
 chains          count   runs through                         clock           flops a chain
 ==============  ======  ===================================  ==============  ==========================
 0 to 246        247     tile ``t`` holds ``19 * t`` to       ``clk``         392, or 391 for chain
                         ``19 * t + 18``                                      ``k`` = 1, 2, 3, 10, 12, 16
-247 to 270      24      the cluster's own logic              ``clk``         341
-271             1       FIFO read side, output register      ``fabric_clk``  293
+247 to 274      28      the cluster's own logic              ``clk``         365, or 364 for chains
+                                                                             247, 258 and 261
+275             1       FIFO read side, output register      ``fabric_clk``  307
 ==============  ======  ===================================  ==============  ==========================
 
 Shift runs at 100 MHz with ``scan_en`` high, which also opens every clock
 gate, so a full load takes 392 shift clocks. Every scan flop is an SDFH
 with only an inverted output, so each stage inverts and a chain of L flops
 returns the bit that went in inverted L times. For example, a tile chain of
-392 flops returns it true and the cluster's own chains of 341 return it
-inverted. The chain order is written to ``scan_chains.txt`` at placement and
-changed after the clock tree, so the final netlist is the reference for
+392 flops and the cluster's own chains of 364 return it true, while the
+chains of 365 and the ``fabric_clk`` chain of 307 return it inverted. The
+chain order is written to ``scan_chains.txt`` at placement and changed
+after the clock tree, so the final netlist is the reference for
 pattern generation. The tile's 403 flop clones (``tile-cts-2``) are not on a
 chain and load D in every capture cycle. ``make scan-shift`` passes on the
-final netlists of ``tile-route-5`` and ``cluster-route-5``.
+final netlists of ``tile-route-10`` and ``cluster-route-12``.
 
 On the west edge the chains of the south tile row come first from the
 south, then the cluster's own chains around the clocks and resets, then the
