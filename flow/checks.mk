@@ -26,6 +26,7 @@ edv_cluster-all:
 	$(MAKE) edv_cluster-cts
 	$(MAKE) edv_cluster-route
 	$(MAKE) edv_cluster-final
+	$(MAKE) edv_cluster-eco
 
 # signoff, tile first, since the cluster reads the tile's views and GDS
 signoff-tile:

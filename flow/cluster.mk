@@ -65,12 +65,17 @@ edv_cluster-final:
 	$(EDV_CLUSTER_ORFS) do-finish
 	$(EDV_CLUSTER_ORFS) do-gds
 
-# Clock repeaters where a clock pin's slew exceeds 150 ps at SS, then slew,
-# setup and hold repair on the routed database, with hold in both modes
-# (flow/common/eco.tcl, as at the tile), then the final report and GDS again
-# from its database.
+# The ECO on the routed database (flow/common/eco.tcl), at the route's thread
+# count: M7 straps over the tile centres that have none within 1.5 um,
+# repeaters on clock nets whose worst load slew exceeds 80 ps at SS (20 of
+# 1,434 clock nets on cluster-route-12, up to 609 ps), then slew,
+# setup and hold repair in both modes on the routed parasitics, and the
+# detailed route of the changed nets, which may take 24 passes as the whole
+# route does. The final report and GDS are then written again from its
+# database.
 edv_cluster-eco:
 	test -f $(EDV_CLUSTER_RESULTS)/6_final.odb
-	$(EDV_CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_ECO_SETUP=1 EDV_ECO_CLOCK_SLEW=150
+	$(EDV_CLUSTER_ORFS) NUM_CORES=$(EDV_CLUSTER_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_ECO_SETUP=1 EDV_ECO_CLOCK_SLEW=80 \
+		EDV_ECO_TILE_STRAPS=1.5 EDV_ECO_ROUTE_PASSES=24
 	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds

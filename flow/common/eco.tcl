@@ -19,6 +19,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# M7 straps over the tile centres, where the level asks for them
+# (flow/edv_cluster/tile_straps.tcl). Signal wires that they cover are left to
+# the detailed route below.
+if { [info exists ::env(EDV_ECO_TILE_STRAPS)] } {
+  source $::env(EDV_ROOT)/flow/edv_cluster/tile_straps.tcl
+  puts "ECO: [add_tile_straps $::env(EDV_ECO_TILE_STRAPS)] tiles get M7 straps at their centre"
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -28,6 +36,23 @@ if { [info exists ::env(EDV_ECO_CLOCK_SLEW)] } {
   source $::env(EDV_ROOT)/flow/edv_cluster/clock_repeaters.tcl
   puts "ECO: [repeat_slow_clock_nets $::env(EDV_ECO_CLOCK_SLEW)] clock nets repeated"
 }
+
+# The clock network's cells keep their masters and places through the
+# repairs, so that the tree is changed only by the repeaters above.
+set clock_cells {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
+    }
+  }
+}
+puts "ECO: [llength $clock_cells] clock network cells held"
 
 # Slew, with the scan enable free for this repair only, as in placement.
 unset_case_analysis [get_ports scan_en]
@@ -51,6 +76,10 @@ set ::clock_tree_built 1
 read_sdc $::env(EDV_ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 edv_with_hold_cells { repair_timing_helper -hold }
+
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 
 # Only new and resized cells move. Every cell with its old master and place
 # is locked while the new ones are legalized, so that the wires of cells that
@@ -117,6 +146,19 @@ foreach net [dict values $changed] {
 }
 puts "ECO: $new_cells new cells, [dict size $changed] nets routed again"
 
+# The router rips up the clock root nets beside its markers too. With their
+# double-spacing rule, cluster-eco-2's first route stalled at 2,117 markers,
+# 926 of them between such nets and the M1 and M2 rails, so every net is
+# routed with the default rule here.
+set rules_dropped 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr rules_dropped
+  }
+}
+puts "ECO: non-default rule taken off $rules_dropped nets"
+
 global_route -end_incremental
 
 # Detailed routing can stop with DRT-1231 (a pin without an access point) on
@@ -140,8 +182,12 @@ proc eco_route_nets_of_inst { block name } {
   }
   return $count
 }
+set ::eco_route_passes 20
+if { [info exists ::env(EDV_ECO_ROUTE_PASSES)] } {
+  set ::eco_route_passes $::env(EDV_ECO_ROUTE_PASSES)
+}
 proc eco_detailed_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::eco_route_passes -verbose 1
 }
 set attempt 0
 while { 1 } {
@@ -170,7 +216,8 @@ set drc_stream [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $drc_stream]]
 close $drc_stream
 if { $markers > 0 } {
-  error "ECO: $markers routing rule markers left after detailed routing"
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_unfinished.odb
+  error "ECO: $markers routing rule markers left after detailed routing, database in 6_eco_unfinished.odb"
 }
 
 # The flow's final report and GDS steps run again from 6_1_fill.odb
