@@ -10,7 +10,7 @@ EDV_CLUSTER_RESULTS = $(EDV_CLUSTER_WORK)/results/asap7/edv_cluster/base
 EDV_CLUSTER_SYNTH_V = $(EDV_CLUSTER_RESULTS)/1_2_yosys.v
 EDV_CLUSTER_PLACED_ODB = $(EDV_CLUSTER_RESULTS)/3_place.odb
 
-.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final edv_cluster-eco
+.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final edv_cluster-eco edv_cluster-eco-2
 
 # Each stage starts again from the database that the previous one saved.
 edv_cluster-synth:
@@ -76,6 +76,16 @@ edv_cluster-final:
 edv_cluster-eco:
 	test -f $(EDV_CLUSTER_RESULTS)/6_final.odb
 	$(EDV_CLUSTER_ORFS) NUM_CORES=$(EDV_CLUSTER_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_ECO_SETUP=1 EDV_ECO_CLOCK_SLEW=80 \
+		EDV_ECO_TILE_STRAPS=1.5 EDV_ECO_ROUTE_PASSES=24
+	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds
+
+# A second round on the first round's routed parasitics. The first round's
+# new nets had no parasitics while it repaired, so that its hold buffers and
+# clock repeaters were timed without wire (runs/cluster-eco-2.rst).
+edv_cluster-eco-2:
+	test -f $(EDV_CLUSTER_RESULTS)/6_final.odb
+	$(EDV_CLUSTER_ORFS) NUM_CORES=$(EDV_CLUSTER_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
 		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_ECO_SETUP=1 EDV_ECO_CLOCK_SLEW=80 \
 		EDV_ECO_TILE_STRAPS=1.5 EDV_ECO_ROUTE_PASSES=24
 	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds
