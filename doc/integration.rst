@@ -7,7 +7,7 @@ The accelerator places eight of them in its cluster column, each between the
 chaining cluster on its north edge and the traceback cluster on its south
 edge. The tile is signed off on ``tile-route-7`` and its exact rebuild
 ``tile-route-10``. The cluster is not, and its whole signoff run on
-``cluster-route-12`` fails (``signoff-cluster-5``), but its views are good
+``cluster-eco-3`` fails (``signoff-cluster-6``), but its views are good
 for floorplanning and early chip timing. Every figure
 names the record in ``runs/`` of the run that made it.
 
@@ -63,8 +63,8 @@ functional bound of 938 ps and have no hold check, as in ``func``. A tester
 that shifts the two clocks apart must first time that case again.
 
 The cluster's timing views carry its insertion delay. ``clk`` reaches the
-port registers 0.903 ns after the pin on average at SS, and the earliest
-0.855 ns, 48.2 ps before that mean (``signoff-cluster-5``). Inside each tile
+port registers 0.931 ns after the pin on average at SS, and the latest
+0.984 ns, 53.1 ps after that mean (``signoff-cluster-6``). Inside each tile
 its own tree adds 342.5 ps at SS and 218.0 ps at FF (the views of
 ``tile-route-7``), which the cluster's clock chains allow for.
 
@@ -174,14 +174,14 @@ chip's grid up to the cluster's M9 pins is outside this budget.
 level      limit    VDD         VSS         run                    met
 =========  =======  ==========  ==========  =====================  ========
 tile       1.0%     0.71%       0.70%       ``tile-route-10``      yes
-cluster    2.0%     2.03%       1.96%       ``signoff-cluster-5``  no
+cluster    2.0%     1.12%       0.93%       ``signoff-cluster-6``  yes
 =========  =======  ==========  ==========  =====================  ========
 
-The cluster's worst VDD drop is 14.2 mV, in ``gen_tile[7]`` at (657.72,
-162.90) um, and its worst VSS drop 13.7 mV, in ``gen_tile[5]``
-(``signoff-cluster-5``). VDD is 0.03 points over the cluster's 2.0%, since
-the result FIFO's 16 entries raised the cluster's power from 328.3 to
-336.3 mW on the same grid.
+The cluster's worst VDD drop is 7.9 mV, at ``delaybuf_11_clk`` at (416.18,
+133.65) um, a clock buffer at a row end beside a tile, and its worst VSS
+drop 6.5 mV (``signoff-cluster-6``). The analysis draws each tile's current
+at the centre of its M6 pins, so every tile centre has a VDD and a VSS strap
+on M7 within 1.5 um (``flow/edv_cluster/tile_straps.tcl``).
 
 Timing across the levels
 ------------------------
@@ -309,20 +309,20 @@ and ``gather_ack`` as gather.
 What is not signed off
 ----------------------
 
-The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-5``).
+The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-6``).
 Its misses are these, and each has a row in ``signoff/pending``.
 
 ==============  ==========================================================================  =====================
 item            figure                                                                      run
 ==============  ==========================================================================  =====================
-slack           setup -186.0 ps at SS in func, hold -192.2 ps at SS and -141.4 ps at FF     ``signoff-cluster-5``
-clocks          port register skew 48.2 ps against 46.9, clock slew 87.6 ps against 60      ``signoff-cluster-5``
-electrical      148 pins over 0.32 ns of slew at SS                                         ``signoff-cluster-5``
-ir              static drop on VDD 2.03% against 2.0%                                       ``signoff-cluster-5``
+slack           setup -217.3 ps at SS in func, hold -15.7 ps at SS and -52.3 ps at FF       ``signoff-cluster-6``
+clocks          port register skew 53.1 ps against 46.9, clock slew 120 ps against 60       ``signoff-cluster-6``
+electrical      36 pins over 0.32 ns of slew at SS                                          ``signoff-cluster-6``
 flat timing     fails where the cluster fails, with every tile instance searched            ``make flat-timing``
 ==============  ==========================================================================  =====================
 
-Routing (no marker), LVS, DRC and the crossings pass on ``cluster-route-12``.
+Routing (no marker), LVS, DRC, the crossings and the static drop pass on
+``cluster-eco-3``.
 
 The tile of ``tile-route-7`` passes its whole signoff run with the release
 bars, as do its stage balance (110.1 ps), fanout (24), scan shift with the

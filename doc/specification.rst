@@ -619,6 +619,14 @@ split into 1.0% inside the tile and 2.0% from the cluster's pins to the tile's
 pins, because the two drops add. The routed tile's drop of 0.79% (run
 ``signoff-tile-2``) set the tile's share. Each SRAM is counted at 3 mW.
 
+Signoff's drop analysis draws a tile's current at the centre of each of its
+M6 pins. The cluster's M7 straps keep a 10.8 um pitch while the tiles stand
+101.52 um apart, so a tile's centre can lie up to 4.7 um from its nearest
+strap, and that length of a 0.288 um pin took 10.9 mV of the cluster's
+14.2 mV (``cluster-eco-2``). The ECO stage therefore adds a VDD and a VSS
+strap on M7 over the centre of every tile that has no strap of each net
+within 1.5 um, nine of the 13 (``flow/edv_cluster/tile_straps.tcl``).
+
 The SRAMs' own grids keep a halo of 0.5 um, inside the rows' 0.54 um, because
 the core grid places no via in a halo. With a 1.0 um halo the rows beside
 each SRAM were fed only from their ends, 35 um apart, and the routed cluster

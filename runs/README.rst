@@ -107,6 +107,9 @@ cluster-cts-21     clock tree   -1.4        -           +10.0    -         -    
 cluster-grt-14     global rt.   -140.7      -           -157.9   0         -       -              cluster-route-12.rst
 cluster-route-12   final        -186.0      -           -192.2   0         0       8,927          cluster-route-12.rst
 signoff-cluster-5  signoff      -186.0      -           -192.2   -         0       8,927          signoff-cluster-5.rst
+cluster-eco-2      ECO          -327.3      -           -77.9    -         0       -              cluster-eco-2.rst
+cluster-eco-3      ECO          -217.3      -           -52.3    -         0       9,256          cluster-eco-2.rst
+signoff-cluster-6  signoff      -217.3      -           -52.3    -         0       9,256          signoff-cluster-6.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -189,3 +192,8 @@ whole signoff run, ``signoff-cluster-4``.
 FF, ideal clocks). ``cluster-grt-14``'s are those after the global-route
 step's repair, on its parasitics, and ``cluster-route-12``'s those of its
 whole signoff run, ``signoff-cluster-5`` (hold at SS, the worse corner).
+``cluster-eco-2``'s timing figures are those of a signoff run on its
+database that was stopped after its timing checks (hold at FF in shift, the
+worst), and ``cluster-eco-3``'s those of its whole signoff run,
+``signoff-cluster-6`` (hold at FF in shift); their DRC figure is the
+router's.

@@ -3,19 +3,19 @@ edv_cluster,bench_cells_per_cycle,6691
 edv_cluster,bench_cells_per_tile_cycle,514.7
 edv_cluster,bench_cycles,6279
 edv_cluster,bench_drained_cells_per_tile_cycle,509.8
-edv_cluster,cell_area_um2,8926.94
+edv_cluster,cell_area_um2,9255.46
 edv_cluster,core_area_um2,191072
 edv_cluster,die_area_um2,193408
 edv_cluster,excepted_endpoints,1680
 edv_cluster,exceptions,15
-edv_cluster,hold_slack_ns,-0.192149
+edv_cluster,hold_slack_ns,-0.052263
 edv_cluster,max_delays_ns,0.938
 edv_cluster,period_ns,0.938
-edv_cluster,power_mw,336.291
-edv_cluster,setup_slack_ns,-0.185983
+edv_cluster,power_mw,336.393
+edv_cluster,setup_slack_ns,-0.217284
 edv_cluster,synth_cells,38436
 edv_cluster,timed_endpoints,60784
-edv_cluster,wire_length_um,1.33704e+06
+edv_cluster,wire_length_um,1.36698e+06
 edv_tile,bench_cells_per_cycle,6691
 edv_tile,bench_cells_per_tile_cycle,514.7
 edv_tile,bench_cycles,6279

@@ -21,39 +21,38 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The figures come from the scripts of commit `ea88e79`: the tile built as
-[tile-route-10](runs/tile-route-10.rst), which repeats tile-route-9, and the
-cluster built on its views as [cluster-route-12](runs/cluster-route-12.rst).
-Both were signed at commit `9f4b333` (`signoff-tile-5`,
-[signoff-cluster-5](runs/signoff-cluster-5.rst)). Each figure below names
+The tile's figures come from [tile-route-10](runs/tile-route-10.rst), built
+on the scripts of commit `ea88e79` and signed at commit `9f4b333`
+(`signoff-tile-5`). The cluster was built on its views as
+[cluster-route-12](runs/cluster-route-12.rst) and then repaired by the two
+ECO rounds of `make edv_cluster-all`, `cluster-eco-2` and `cluster-eco-3`
+([cluster-eco-2](runs/cluster-eco-2.rst)), and signed at commit `8ce3e8b`
+([signoff-cluster-6](runs/signoff-cluster-6.rst)). Each figure below names
 the run that made it. The tile is signed off and the cluster is not.
 
 - **Tile.** Signed off: the whole signoff run ends SIGNOFF PASS on
   tile-route-10, as it did on tile-route-7 with the release bars
   ([tile-route-7](runs/tile-route-7.rst)). The stage balance is 110.1 ps
   against 120, and every flop clone shadows its original in scan shift. The
-  tile's timing views now carry `scan_en`'s setup and hold arcs, so the
+  tile's timing views carry `scan_en`'s setup and hold arcs, so the
   cluster's `shift` mode times `scan_en` into every tile.
-- **Cluster.** Not signed off. Its whole signoff run on cluster-route-12
-  ends SIGNOFF FAIL ([signoff-cluster-5](runs/signoff-cluster-5.rst)).
-  These pass: the RTL comparison, the crossings, routing with no marker,
-  LVS, DRC, power, the benches (the `drained` run included), the gate-level
-  runs and the levels check. These are missed:
-  - setup by 186.0 ps at SS in func (2,056 endpoints);
-  - hold by 192.2 ps at SS and 141.4 ps at FF, in func and shift, and the
-    shift hold of `scan_en` into one tile by 12.3 ps;
-  - port-register skew, at 48.2 ps against 46.9 (5 of 521 registers);
-  - slew, on 148 pins at SS, and clock slew at 87.6 ps against 60 on 5 pins;
-  - the static drop on VDD, at 2.0306% against the cluster's 2.0%, which
-    the result FIFO's 2,056 new flops pushed over.
+- **Cluster.** Not signed off. Its whole signoff run after the ECO ends
+  SIGNOFF FAIL ([signoff-cluster-6](runs/signoff-cluster-6.rst)). These
+  pass: the RTL comparison, the crossings, routing with no marker, LVS,
+  DRC, power, load, the static drop (VDD 1.12%, VSS 0.93% against 2.0%),
+  the benches, the gate-level runs and the levels check. These are missed:
+  - setup by 217.3 ps at SS in func (3,416 endpoints), against 186.0 ps
+    before the ECO;
+  - hold by 25.0 ps at FF in func, and in shift by 15.7 ps at SS and
+    52.3 ps at FF, from `scan_en`;
+  - port-register skew, at 53.1 ps against 46.9 (28 of 521 registers);
+  - slew, on 36 pins at SS, and clock slew at 120 ps against 60 on 1 pin.
 
-  The setup, hold and slew misses follow from the register tree: its
-  level-4 nets are sized on the tree step's M7 estimate, and on the global
-  route some leaves arrive up to 267 ps late behind them. The ECO, which
-  places clock repeaters and repairs slew, setup and hold on the routed
-  parasitics, is not part of `make edv_cluster-all` and has not run on
-  this layout ([cluster-eco-1](runs/cluster-eco-1.rst) is its last run).
-  Every open item is in [signoff/pending](signoff/pending) with its figure.
+  The ECO rounds repair on the routed parasitics, but the nets that a round
+  makes have no parasitics while it repairs. The first round's hold buffers
+  were timed without their wires, and the second round's hold repair put
+  delay cells on the `free_map` paths that now miss setup. Every open item
+  is in [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen but for the changes that bench runs gave reasons for, the
 last three in [bench-mends](runs/bench-mends.rst): `res_tvalid` falls with
@@ -68,27 +67,27 @@ cluster's 913.680 x 211.680 um (193,407.8 um2).
 | tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst), repeated on [tile-route-10](runs/tile-route-10.rst) |
 | tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst), repeated on [tile-route-10](runs/tile-route-10.rst) |
 | tile slew | 0.32 ns | 0.3132 ns, 0 pins over | [tile-route-7](runs/tile-route-7.rst) |
-| cluster slew | 0.32 ns; clock pins 60 ps | 148 pins over at SS, worst 0.555 ns; clock slew 87.6 ps at TT on 5 pins (open) | [signoff-cluster-5](runs/signoff-cluster-5.rst) |
-| cluster setup at SS | no miss | -186.0 ps in func on the routed database (2,056 endpoints); shift +467.8 ps, `scan_en` into the tiles +3.32 ns | [signoff-cluster-5](runs/signoff-cluster-5.rst) |
-| cluster hold at SS and FF | no miss | -192.2 ps at SS and -141.4 ps at FF on the routed database, in func and shift; `scan_en` into `gen_tile[4]` -12.3 ps in shift | [signoff-cluster-5](runs/signoff-cluster-5.rst) |
-| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-5](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
-| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 48.2 ps at SS, 5 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| cluster slew | 0.32 ns; clock pins 60 ps | 36 pins over at SS, worst 0.592 ns (open); clock slew 120 ps at TT on 1 pin (open) | [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| cluster setup at SS | no miss | -217.3 ps in func on the routed database (3,416 endpoints, open); shift passes | [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| cluster hold at SS and FF | no miss | func -0.9 ps at SS and -25.0 ps at FF; shift -15.7 ps at SS and -52.3 ps at FF, from `scan_en` (open) | [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-5](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 53.1 ps at SS, 28 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
 | stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-10](runs/tile-route-10.rst) |
 | pass latency | at most 8 cycles, identical in every instance | 8, RTL assertions in every bench run | bench |
 | fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout` on [tile-route-10](runs/tile-route-10.rst), signoff `equiv` |
-| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 276 chains of 307 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-route-12](runs/signoff-cluster-5.rst) |
+| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 276 chains of 307 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-3](runs/signoff-cluster-6.rst) |
 | tile utilization | 58% | 57.9% at the floorplan (68.0% routed) | [tile-route-7](runs/tile-route-7.rst) |
 | die area | frozen outline: tile 8,627 um2, cluster 193,408 um2 | 8,626.7 and 193,407.8 um2 | signoff `goals` |
-| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-10) + 55,471 (cluster-route-12) = 485,810 | signoff `placement` |
+| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-10) + 58,469 (cluster-eco-3) = 488,808 | signoff `placement` |
 | plain channels between tiles | at most 12 um | 8.64 um | [cluster-place-4](runs/cluster-place-4.rst) |
-| SLVT share | at most 25% at each level | tile 10.3%, cluster 8.8% | `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-route-12](runs/signoff-cluster-5.rst) |
-| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.71%; cluster 2.0306% on VDD (open), 1.96% on VSS | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
-| power | SRAMs at 3 mW each | tile 20.1 mW; cluster 336.3 mW with the tiles and SRAMs, 310.5 mW of it in them (workload activity, TT) | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
-| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows, router 0 markers | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
-| LVS | no class beyond a stock block's | tile pass; cluster pass | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-5](runs/signoff-cluster-5.rst) |
+| SLVT share | at most 25% at each level | tile 10.3%, cluster 10.0% | `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-3](runs/signoff-cluster-6.rst) |
+| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.71%; cluster 1.12% on VDD, 0.93% on VSS | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| power | SRAMs at 3 mW each | tile 20.1 mW; cluster 336.4 mW with the tiles and SRAMs (workload activity, TT) | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows, router 0 markers | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| LVS | no class beyond a stock block's | tile pass; cluster pass | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
 | global route overflow | none | tile 0; cluster 0 | [tile-route-10](runs/tile-route-10.rst), [cluster-grt-14](runs/cluster-route-12.rst) |
-| flat timing | as each level alone | `func` mode, every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails (setup -189.8 ps, hold -182.4 ps at SS, -141.4 ps at FF). `shift` across the tile boundary is timed by signoff through the tile's views | `make flat-timing` on [tile-route-10](runs/tile-route-10.rst) and [cluster-route-12](runs/signoff-cluster-5.rst) |
+| flat timing | as each level alone | `func` mode, every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails (setup -217.3 ps, hold -0.9 ps at SS, -25.0 ps at FF). `shift` across the tile boundary is timed by signoff through the tile's views | `make flat-timing` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-3](runs/signoff-cluster-6.rst) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 ## Release 1.0
@@ -114,11 +113,18 @@ is not signed off: the tile is, and the cluster is not.
   ([signoff-cluster-5](runs/signoff-cluster-5.rst)), with larger setup and
   hold misses, a smaller port skew miss and a static drop 0.03 points over
   its share; no release run was made on it.
+- Two ECO rounds, now the last stages of `make edv_cluster-all`, repaired
+  that layout on its routed parasitics and added M7 straps over the tile
+  centres. The whole signoff run after them ends SIGNOFF FAIL
+  ([signoff-cluster-6](runs/signoff-cluster-6.rst)): hold, slew and the
+  static drop are much better, and setup, port skew and clock slew worse;
+  no release run was made on it.
 - `make signoff` has not been run from a clean checkout for this release.
   Each level's figures come from the runs named above, on databases that
   the flow built stage by stage. tile-route-10 and cluster-route-12 were
   built that way from an empty build folder, with the make targets that
-  `make signoff` calls.
+  `make signoff` calls, and the ECO rounds ran on cluster-route-12 with
+  `make edv_cluster-eco` and `make edv_cluster-eco-2`.
 
 ## Scripts outside the flow
 
@@ -128,7 +134,6 @@ run on the current layout, and none is needed by it.
 
 | script | what it does | last run |
 |---|---|---|
-| `make edv_cluster-eco` (`flow/common/eco.tcl`, `flow/edv_cluster/clock_repeaters.tcl`) | clock repeaters, slew, setup and hold repair on the routed cluster, then its route | commit `6bb0679`, [cluster-eco-1](runs/cluster-eco-1.rst), stopped in its route |
 | `make edv_tile-eco` | slew and hold repair on the routed tile | on tile-route-6, recorded at commit `e812dd5`, [tile-eco-4](runs/tile-eco-4.rst), not used |
 | `flow/edv_cluster/route_fix.tcl` | routes again the nets of the router's last markers | commit `d86b5f1`, [cluster-route-9](runs/cluster-route-9.rst) |
 | `flow/edv_cluster/hold_branches.tcl` | moves hold delay from a D pin to the hold path's own gate input | commit `48e72b4`, [cluster-grt-5](runs/cluster-grt-5.rst) |
@@ -149,7 +154,7 @@ make cases                 # regenerate tests/cases from the reference model
 make sim                   # every bench run in Verilator
 make edv_tile-all          # tile: synth, floorplan, place, cts, route, final, abstract (each also alone)
 make edv_tile-eco          # slew and hold ECO on the routed tile, with a 10% slew margin
-make edv_cluster-all       # cluster on the tile's views: synth to final
+make edv_cluster-all       # cluster on the tile's views: synth to final, then two ECO rounds
 make signoff-runs          # signoff at both levels, tile first
 make project-checks        # scan shift, four-state, stage balance, fanout, floorplan, flat timing
 make signoff               # all of the above from a clean checkout (hours, outside CI)
