@@ -28,6 +28,7 @@ edv_cluster-all:
 	$(MAKE) edv_cluster-final
 	$(MAKE) edv_cluster-eco
 	$(MAKE) edv_cluster-eco-2
+	$(MAKE) edv_cluster-eco-3
 
 # signoff, tile first, since the cluster reads the tile's views and GDS
 signoff-tile:

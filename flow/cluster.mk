@@ -10,7 +10,7 @@ EDV_CLUSTER_RESULTS = $(EDV_CLUSTER_WORK)/results/asap7/edv_cluster/base
 EDV_CLUSTER_SYNTH_V = $(EDV_CLUSTER_RESULTS)/1_2_yosys.v
 EDV_CLUSTER_PLACED_ODB = $(EDV_CLUSTER_RESULTS)/3_place.odb
 
-.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final edv_cluster-eco edv_cluster-eco-2
+.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final edv_cluster-eco edv_cluster-eco-2 edv_cluster-eco-3
 
 # Each stage starts again from the database that the previous one saved.
 edv_cluster-synth:
@@ -88,4 +88,21 @@ edv_cluster-eco-2:
 	$(EDV_CLUSTER_ORFS) NUM_CORES=$(EDV_CLUSTER_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
 		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_ECO_SETUP=1 EDV_ECO_CLOCK_SLEW=80 \
 		EDV_ECO_TILE_STRAPS=1.5 EDV_ECO_ROUTE_PASSES=24
+	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds
+
+# A third round on the second round's routed parasitics. The second round's
+# shift-mode hold repair, timed on shift's 10 ns clock, had put delay cells
+# on gates that functional paths share (runs/cluster-eco-4.rst). This round
+# removes hold buffers that miss setup by over 20 ps where both corners keep
+# 15 ps of hold without them, repairs setup by sizing only, and in shift
+# repairs only the paths from the scan ports, with the functional SDC's hold
+# exceptions between the clocks taken off. Its clock repeaters also take
+# clock nets with one load, such as the one that read 120 ps of clock slew
+# at TT on cluster-eco-3.
+edv_cluster-eco-3:
+	test -f $(EDV_CLUSTER_RESULTS)/6_final.odb
+	$(EDV_CLUSTER_ORFS) NUM_CORES=$(EDV_CLUSTER_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_3 \
+		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_ECO_SETUP=2 EDV_ECO_CLOCK_SLEW=80 \
+		EDV_ECO_TILE_STRAPS=1.5 EDV_ECO_ROUTE_PASSES=24 EDV_ECO_UNHOLD="-20 15" EDV_ECO_SHIFT_SCAN_ONLY=1 \
+		EDV_ECO_CLOCK_SINGLE_LOADS=1
 	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds

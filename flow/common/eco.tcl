@@ -12,11 +12,27 @@ source $::env(EDV_ROOT)/flow/common/hold_cells.tcl
 report_worst_slack -max
 report_worst_slack -min
 
-# places and masters before the repair
+# places and masters before the repair, and the pins of each net
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set net_pins_before [$net getName] [eco_net_pins $net]
+  }
 }
 
 # M7 straps over the tile centres, where the level asks for them
@@ -31,10 +47,12 @@ remove_fillers
 global_route -start_incremental
 
 # Clock repeaters, where the level asks for them (flow/edv_cluster/clock_repeaters.tcl).
-# The limit is in ps at the slowest corner.
+# The limit is in ps at the slowest corner. With EDV_ECO_CLOCK_SINGLE_LOADS = 1
+# a net with one load is repeated too.
 if { [info exists ::env(EDV_ECO_CLOCK_SLEW)] } {
   source $::env(EDV_ROOT)/flow/edv_cluster/clock_repeaters.tcl
-  puts "ECO: [repeat_slow_clock_nets $::env(EDV_ECO_CLOCK_SLEW)] clock nets repeated"
+  set single_loads [expr { [info exists ::env(EDV_ECO_CLOCK_SINGLE_LOADS)] && $::env(EDV_ECO_CLOCK_SINGLE_LOADS) == 1 }]
+  puts "ECO: [repeat_slow_clock_nets $::env(EDV_ECO_CLOCK_SLEW) $single_loads] clock nets repeated"
 }
 
 # The clock network's cells keep their masters and places through the
@@ -59,11 +77,91 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold buffers that cost setup. The shift-mode hold repair of cluster-eco-3
+# timed its buffers against shift's 10 ns clock, and put them on gates that
+# functional paths share (runs/cluster-eco-4.rst). Where the level asks for
+# it, each hold buffer whose output misses setup by more than the first
+# figure (ps) goes, worst first, if at both corners the functional hold slack
+# at its output exceeds its own delay by the second figure. The slacks are
+# read again after each removal.
+proc eco_hold_room { cell } {
+  set in_pin [get_pins -of_objects $cell -filter "direction==input"]
+  set out_pin [get_pins -of_objects $cell -filter "direction==output"]
+  # the cell's delay at the fast corner (earliest arrivals) and at the slow
+  # corner (latest arrivals)
+  set delay(fast) [expr { max([get_property $out_pin arrival_min_rise] - [get_property $in_pin arrival_min_rise],
+                              [get_property $out_pin arrival_min_fall] - [get_property $in_pin arrival_min_fall]) }]
+  set delay(slow) [expr { max([get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise],
+                              [get_property $out_pin arrival_max_fall] - [get_property $in_pin arrival_max_fall]) }]
+  set room 1e9
+  foreach scene {slow fast} {
+    foreach end [find_timing_paths -through $out_pin -path_delay min -scenes $scene -group_path_count 1] {
+      set room [expr { min($room, [get_property $end slack] - $delay($scene)) }]
+    }
+  }
+  return $room
+}
+if { [info exists ::env(EDV_ECO_UNHOLD)] } {
+  lassign $::env(EDV_ECO_UNHOLD) unhold_setup unhold_room
+  set candidates {}
+  foreach cell [get_cells -quiet hold*] {
+    set master [get_property $cell ref_name]
+    if { ![regexp {^(HB|BUF)} $master] } {
+      continue
+    }
+    set slack [get_property [get_pins -of_objects $cell -filter "direction==output"] slack_max]
+    if { $slack < $unhold_setup } {
+      lappend candidates [list [get_full_name $cell] $slack]
+    }
+  }
+  set removed 0
+  set kept 0
+  foreach entry [lsort -real -index 1 $candidates] {
+    set cell [get_cells [lindex $entry 0]]
+    set out_pin [get_pins -of_objects $cell -filter "direction==output"]
+    if { [get_property $out_pin slack_max] >= $unhold_setup } {
+      continue
+    }
+    if { [eco_hold_room $cell] < $unhold_room } {
+      incr kept
+      continue
+    }
+    # remove_buffers refuses these cells (RSZ-0097), so the loads move to
+    # the input net by odb
+    set inst [$block findInst [get_full_name $cell]]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if { [llength [$out_net getBTerms]] > 0 || [$in_net isSpecial] || [$out_net isSpecial] } {
+      incr kept
+      continue
+    }
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm getInst] != $inst } {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  puts "ECO: [llength $candidates] hold buffers under $unhold_setup ps of setup slack, $removed removed, $kept kept for their hold"
+  # report_worst_slack read -1705.60 ps here on cluster-eco-3, against
+  # -112.87 ps on the worst path that report_checks found, so the paths are
+  # reported instead
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
+}
+
 # Setup, where the level asks for it. On the cluster the reset fan-out's
 # BUFx2 repeaters and the gather registers' hold buffers were left behind
 # setup after the global route's hold repair (cluster-grt-6).
+# With EDV_ECO_SETUP = 2 the repair only resizes and swaps pins, so that it
+# makes no net without parasitics.
 if { [info exists ::env(EDV_ECO_SETUP)] && $::env(EDV_ECO_SETUP) == 1 } {
   repair_timing_helper -setup
+} elseif { [info exists ::env(EDV_ECO_SETUP)] && $::env(EDV_ECO_SETUP) == 2 } {
+  repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 
 # hold, functional mode
@@ -72,9 +170,49 @@ edv_with_hold_cells { repair_timing_helper -hold }
 # Hold, shift mode. The shift SDC is read over the functional one, and it
 # gives the scan enable its port budget with the same clocks.
 unset_case_analysis [get_ports scan_en]
+set scan_only [expr { [info exists ::env(EDV_ECO_SHIFT_SCAN_ONLY)] && $::env(EDV_ECO_SHIFT_SCAN_ONLY) == 1 }]
+if { $scan_only } {
+  # The functional SDC's hold exceptions between the two clocks outlive the
+  # shift SDC read over it, and hid scan_en's fabric_clk-launched hold paths
+  # that signoff's shift mode times (runs/cluster-eco-4.rst).
+  # Its max delays between them bound scan_en's shift paths to 938 ps, so
+  # that the hold repair found no setup room on them, and its setup false
+  # paths from the scan ports are functional only.
+  unset_path_exceptions -from [get_clocks clk] -to [get_clocks fabric_clk]
+  unset_path_exceptions -from [get_clocks fabric_clk] -to [get_clocks clk]
+  unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
+}
 set ::clock_tree_built 1
 read_sdc $::env(EDV_ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+if { $scan_only } {
+  # Shift's clock is 10 ns, so a shift repair cannot see functional setup.
+  # Its hold repair takes only the paths that start at the scan ports; the
+  # others have the same hold paths as in func, repaired above.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [string map {\\ {}} [$inst getName]]
+    }
+  }
+  set_false_path -hold -from [all_registers]
+  set macro_cells [get_cells $macros]
+  if { [llength $macro_cells] != [llength $macros] } {
+    error "ECO: [llength $macros] macros in the database, [llength $macro_cells] found by name"
+  }
+  set_false_path -hold -from $macro_cells
+  set other_ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if { $name ni {clk fabric_clk scan_en} && ![string match scan_in* $name] } {
+      lappend other_ports $port
+    }
+  }
+  set_false_path -hold -from $other_ports
+  puts "ECO: shift hold repair on scan_en and [llength [get_ports scan_in*]] scan inputs only"
+  report_worst_slack -min
+}
 edv_with_hold_cells { repair_timing_helper -hold }
 
 foreach inst $clock_cells {
@@ -136,6 +274,16 @@ foreach inst [$block getInsts] {
     if { $net != "NULL" && ![$net isSpecial] } {
       dict set changed [$net getName] $net
     }
+  }
+}
+# and every net whose pins changed, such as those of a removed buffer
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] != [eco_net_pins $net] } {
+    dict set changed $name $net
   }
 }
 foreach net [dict values $changed] {

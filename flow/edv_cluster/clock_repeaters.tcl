@@ -46,8 +46,10 @@ proc cr_centre { iterm } {
 # Each clock net driven by a buffer whose worst load slew exceeds limit_ps
 # gets one repeater, a copy of its driver: the loads farther from the driver
 # than half the farthest one move to it, and it sits halfway between the
-# driver and their centroid. Returns the nets repeated.
-proc repeat_slow_clock_nets { limit_ps } {
+# driver and their centroid. A net whose loads all lie that far is left
+# alone, and so is a net with one load unless single_loads is 1; its repeater
+# then takes the load. Returns the nets repeated.
+proc repeat_slow_clock_nets { limit_ps { single_loads 0 } } {
   set block [ord::get_db_block]
   set slow {}
   foreach net [$block getNets] {
@@ -99,7 +101,7 @@ proc repeat_slow_clock_nets { limit_ps } {
         incr sum_y $y
       }
     }
-    if { [llength $far] == 0 || [llength $far] == [llength $loads] } {
+    if { [llength $far] == 0 || ([llength $far] == [llength $loads] && !($single_loads && [llength $loads] == 1)) } {
       continue
     }
     set far_x [expr { $sum_x / [llength $far] }]
