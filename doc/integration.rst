@@ -7,7 +7,7 @@ The accelerator places eight of them in its cluster column, each between the
 chaining cluster on its north edge and the traceback cluster on its south
 edge. The tile is signed off on ``tile-route-7`` and its exact rebuild
 ``tile-route-10``. The cluster is not, and its whole signoff run on
-``cluster-eco-3`` fails (``signoff-cluster-6``), but its views are good
+``cluster-eco-4`` ends open (``signoff-cluster-7``), but its views are good
 for floorplanning and early chip timing. Every figure
 names the record in ``runs/`` of the run that made it.
 
@@ -64,7 +64,7 @@ that shifts the two clocks apart must first time that case again.
 
 The cluster's timing views carry its insertion delay. ``clk`` reaches the
 port registers 0.931 ns after the pin on average at SS, and the latest
-0.984 ns, 53.1 ps after that mean (``signoff-cluster-6``). Inside each tile
+0.984 ns, 52.8 ps after that mean (``signoff-cluster-7``). Inside each tile
 its own tree adds 342.5 ps at SS and 218.0 ps at FF (the views of
 ``tile-route-7``), which the cluster's clock chains allow for.
 
@@ -174,12 +174,12 @@ chip's grid up to the cluster's M9 pins is outside this budget.
 level      limit    VDD         VSS         run                    met
 =========  =======  ==========  ==========  =====================  ========
 tile       1.0%     0.71%       0.70%       ``tile-route-10``      yes
-cluster    2.0%     1.12%       0.93%       ``signoff-cluster-6``  yes
+cluster    2.0%     1.12%       0.93%       ``signoff-cluster-7``  yes
 =========  =======  ==========  ==========  =====================  ========
 
 The cluster's worst VDD drop is 7.9 mV, at ``delaybuf_11_clk`` at (416.18,
 133.65) um, a clock buffer at a row end beside a tile, and its worst VSS
-drop 6.5 mV (``signoff-cluster-6``). The analysis draws each tile's current
+drop 6.5 mV (``signoff-cluster-7``). The analysis draws each tile's current
 at the centre of its M6 pins, so every tile centre has a VDD and a VSS strap
 on M7 within 1.5 um (``flow/edv_cluster/tile_straps.tcl``).
 
@@ -309,20 +309,20 @@ and ``gather_ack`` as gather.
 What is not signed off
 ----------------------
 
-The cluster's whole signoff run ended SIGNOFF FAIL (``signoff-cluster-6``).
+The cluster's whole signoff run ended SIGNOFF OPEN (``signoff-cluster-7``).
 Its misses are these, and each has a row in ``signoff/pending``.
 
 ==============  ==========================================================================  =====================
 item            figure                                                                      run
 ==============  ==========================================================================  =====================
-slack           setup -217.3 ps at SS in func, hold -15.7 ps at SS and -52.3 ps at FF       ``signoff-cluster-6``
-clocks          port register skew 53.1 ps against 46.9, clock slew 120 ps against 60       ``signoff-cluster-6``
-electrical      36 pins over 0.32 ns of slew at SS                                          ``signoff-cluster-6``
+slack           setup -71.5 ps at SS in func, hold -4.4 ps at FF in func and shift          ``signoff-cluster-7``
+clocks          port register skew 52.8 ps against 46.9                                     ``signoff-cluster-7``
+electrical      30 pins over 0.32 ns of slew at SS                                          ``signoff-cluster-7``
 flat timing     fails where the cluster fails, with every tile instance searched            ``make flat-timing``
 ==============  ==========================================================================  =====================
 
-Routing (no marker), LVS, DRC, the crossings and the static drop pass on
-``cluster-eco-3``.
+Routing (no marker), LVS, DRC, the crossings, clock slew and the static
+drop pass on ``cluster-eco-4``.
 
 The tile of ``tile-route-7`` passes its whole signoff run with the release
 bars, as do its stage balance (110.1 ps), fanout (24), scan shift with the

@@ -110,6 +110,8 @@ signoff-cluster-5  signoff      -186.0      -           -192.2   -         0    
 cluster-eco-2      ECO          -327.3      -           -77.9    -         0       -              cluster-eco-2.rst
 cluster-eco-3      ECO          -217.3      -           -52.3    -         0       9,256          cluster-eco-2.rst
 signoff-cluster-6  signoff      -217.3      -           -52.3    -         0       9,256          signoff-cluster-6.rst
+cluster-eco-4      ECO          -71.5       -           -4.4     -         0       9,259          cluster-eco-4.rst
+signoff-cluster-7  signoff      -71.5       -           -4.4     -         0       9,259          signoff-cluster-7.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -196,4 +198,6 @@ whole signoff run, ``signoff-cluster-5`` (hold at SS, the worse corner).
 database that was stopped after its timing checks (hold at FF in shift, the
 worst), and ``cluster-eco-3``'s those of its whole signoff run,
 ``signoff-cluster-6`` (hold at FF in shift); their DRC figure is the
-router's.
+router's. ``cluster-eco-4``'s timing figures are those of its whole signoff
+run, ``signoff-cluster-7`` (hold at FF, equal in func and shift), and its
+DRC figure the router's.

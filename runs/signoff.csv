@@ -3,16 +3,16 @@ edv_cluster,bench_cells_per_cycle,6691
 edv_cluster,bench_cells_per_tile_cycle,514.7
 edv_cluster,bench_cycles,6279
 edv_cluster,bench_drained_cells_per_tile_cycle,509.8
-edv_cluster,cell_area_um2,9255.46
+edv_cluster,cell_area_um2,9258.53
 edv_cluster,core_area_um2,191072
 edv_cluster,die_area_um2,193408
 edv_cluster,excepted_endpoints,1680
 edv_cluster,exceptions,15
-edv_cluster,hold_slack_ns,-0.052263
+edv_cluster,hold_slack_ns,-0.004403
 edv_cluster,max_delays_ns,0.938
 edv_cluster,period_ns,0.938
-edv_cluster,power_mw,336.393
-edv_cluster,setup_slack_ns,-0.217284
+edv_cluster,power_mw,336.42
+edv_cluster,setup_slack_ns,-0.07147
 edv_cluster,synth_cells,38436
 edv_cluster,timed_endpoints,60784
 edv_cluster,wire_length_um,1.36698e+06

@@ -24,10 +24,11 @@ are in [runs/](runs/README.rst).
 The tile's figures come from [tile-route-10](runs/tile-route-10.rst), built
 on the scripts of commit `ea88e79` and signed at commit `9f4b333`
 (`signoff-tile-5`). The cluster was built on its views as
-[cluster-route-12](runs/cluster-route-12.rst) and then repaired by the two
+[cluster-route-12](runs/cluster-route-12.rst) and then repaired by the three
 ECO rounds of `make edv_cluster-all`, `cluster-eco-2` and `cluster-eco-3`
-([cluster-eco-2](runs/cluster-eco-2.rst)), and signed at commit `8ce3e8b`
-([signoff-cluster-6](runs/signoff-cluster-6.rst)). Each figure below names
+([cluster-eco-2](runs/cluster-eco-2.rst)) and `cluster-eco-4`
+([cluster-eco-4](runs/cluster-eco-4.rst)), and signed at commit `c94175c`
+([signoff-cluster-7](runs/signoff-cluster-7.rst)). Each figure below names
 the run that made it. The tile is signed off and the cluster is not.
 
 - **Tile.** Signed off: the whole signoff run ends SIGNOFF PASS on
@@ -37,22 +38,22 @@ the run that made it. The tile is signed off and the cluster is not.
   tile's timing views carry `scan_en`'s setup and hold arcs, so the
   cluster's `shift` mode times `scan_en` into every tile.
 - **Cluster.** Not signed off. Its whole signoff run after the ECO ends
-  SIGNOFF FAIL ([signoff-cluster-6](runs/signoff-cluster-6.rst)). These
+  SIGNOFF OPEN ([signoff-cluster-7](runs/signoff-cluster-7.rst)). These
   pass: the RTL comparison, the crossings, routing with no marker, LVS,
   DRC, power, load, the static drop (VDD 1.12%, VSS 0.93% against 2.0%),
-  the benches, the gate-level runs and the levels check. These are missed:
-  - setup by 217.3 ps at SS in func (3,416 endpoints), against 186.0 ps
+  hold at SS and TT, clock slew (59.0 ps at TT against 60), the benches,
+  the gate-level runs and the levels check. These are missed:
+  - setup by 71.5 ps at SS in func (2,578 endpoints), against 186.0 ps
     before the ECO;
-  - hold by 25.0 ps at FF in func, and in shift by 15.7 ps at SS and
-    52.3 ps at FF, from `scan_en`;
-  - port-register skew, at 53.1 ps against 46.9 (28 of 521 registers);
-  - slew, on 36 pins at SS, and clock slew at 120 ps against 60 on 1 pin.
+  - hold by 4.4 ps at FF (3 endpoints, the same in func and shift);
+  - port-register skew, at 52.8 ps against 46.9 (30 of 521 registers);
+  - slew, on 30 pins at SS.
 
   The ECO rounds repair on the routed parasitics, but the nets that a round
-  makes have no parasitics while it repairs. The first round's hold buffers
-  were timed without their wires, and the second round's hold repair put
-  delay cells on the `free_map` paths that now miss setup. Every open item
-  is in [signoff/pending](signoff/pending) with its figure.
+  makes or joins have none while it repairs. The third round removed the
+  delay cells that the second round's shift-mode hold repair had put on
+  functional paths, and repaired setup by sizing alone. Every open item is
+  in [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen but for the changes that bench runs gave reasons for, the
 last three in [bench-mends](runs/bench-mends.rst): `res_tvalid` falls with
@@ -67,27 +68,27 @@ cluster's 913.680 x 211.680 um (193,407.8 um2).
 | tile setup at SS (0.63 V, 100 C) | no miss at 1,066 MHz | +52.5 ps, extracted | [tile-route-7](runs/tile-route-7.rst), repeated on [tile-route-10](runs/tile-route-10.rst) |
 | tile hold at SS and FF | no miss | +4.7 ps at FF, +23.2 ps at SS, the same in shift | [tile-route-7](runs/tile-route-7.rst), repeated on [tile-route-10](runs/tile-route-10.rst) |
 | tile slew | 0.32 ns | 0.3132 ns, 0 pins over | [tile-route-7](runs/tile-route-7.rst) |
-| cluster slew | 0.32 ns; clock pins 60 ps | 36 pins over at SS, worst 0.592 ns (open); clock slew 120 ps at TT on 1 pin (open) | [signoff-cluster-6](runs/signoff-cluster-6.rst) |
-| cluster setup at SS | no miss | -217.3 ps in func on the routed database (3,416 endpoints, open); shift passes | [signoff-cluster-6](runs/signoff-cluster-6.rst) |
-| cluster hold at SS and FF | no miss | func -0.9 ps at SS and -25.0 ps at FF; shift -15.7 ps at SS and -52.3 ps at FF, from `scan_en` (open) | [signoff-cluster-6](runs/signoff-cluster-6.rst) |
-| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-5](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
-| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 53.1 ps at SS, 28 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| cluster slew | 0.32 ns; clock pins 60 ps | 30 pins over at SS, worst 0.592 ns (open); clock slew 59.0 ps at TT, none over | [signoff-cluster-7](runs/signoff-cluster-7.rst) |
+| cluster setup at SS | no miss | -71.5 ps in func on the routed database (2,578 endpoints, open); shift passes | [signoff-cluster-7](runs/signoff-cluster-7.rst) |
+| cluster hold at SS and FF | no miss | +20.9 ps at SS; -4.4 ps at FF in func and shift (3 endpoints, open) | [signoff-cluster-7](runs/signoff-cluster-7.rst) |
+| uncertainty, budgets | setup 28 / 38 ps, hold 8 ps; job inputs 375 ps, results 560 ps | in the SDC of each mode, checked by signoff `sdc` | [signoff-tile-5](runs/tile-route-10.rst), [signoff-cluster-7](runs/signoff-cluster-7.rst) |
+| port-register skew | 5% of the period, 46.9 ps | tile 30.5 ps; cluster 52.8 ps at SS, 30 of 521 registers over (open) | [tile-route-7](runs/tile-route-7.rst), [signoff-cluster-7](runs/signoff-cluster-7.rst) |
 | stage balance | within 120 ps | 110.1 ps | `make stage-balance` on [tile-route-10](runs/tile-route-10.rst) |
 | pass latency | at most 8 cycles, identical in every instance | 8, RTL assertions in every bench run | bench |
 | fanout of a tile flop | at most 24 loads, equivalence holds | 24; equivalence passes | `make fanout` on [tile-route-10](runs/tile-route-10.rst), signoff `equiv` |
-| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 276 chains of 307 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-3](runs/signoff-cluster-6.rst) |
+| scan | full scan, chains of at most 400 flops, shift at 100 MHz | tile 19 chains of 391 to 392 with 403 clones shadowing; cluster 276 chains of 307 to 392; shift passes on both final netlists | `make scan-shift`, `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-4](runs/signoff-cluster-7.rst) |
 | tile utilization | 58% | 57.9% at the floorplan (68.0% routed) | [tile-route-7](runs/tile-route-7.rst) |
 | die area | frozen outline: tile 8,627 um2, cluster 193,408 um2 | 8,626.7 and 193,407.8 um2 | signoff `goals` |
-| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-10) + 58,469 (cluster-eco-3) = 488,808 | signoff `placement` |
+| placed cells | about 432,000 in all | 13 x 33,103 (tile-route-10) + 58,485 (cluster-eco-4) = 488,824 | signoff `placement` |
 | plain channels between tiles | at most 12 um | 8.64 um | [cluster-place-4](runs/cluster-place-4.rst) |
-| SLVT share | at most 25% at each level | tile 10.3%, cluster 10.0% | `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-3](runs/signoff-cluster-6.rst) |
-| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.71%; cluster 1.12% on VDD, 0.93% on VSS | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
-| power | SRAMs at 3 mW each | tile 20.1 mW; cluster 336.4 mW with the tiles and SRAMs (workload activity, TT) | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
-| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows, router 0 markers | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
-| LVS | no class beyond a stock block's | tile pass; cluster pass | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-6](runs/signoff-cluster-6.rst) |
+| SLVT share | at most 25% at each level | tile 10.3%, cluster 10.1% | `make floorplan-final` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-4](runs/signoff-cluster-7.rst) |
+| static IR drop | 3% a rail, 1.0% tile and 2.0% cluster | tile 0.71%; cluster 1.12% on VDD, 0.93% on VSS | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-7](runs/signoff-cluster-7.rst) |
+| power | SRAMs at 3 mW each | tile 20.1 mW; cluster 336.4 mW with the tiles and SRAMs (workload activity, TT) | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-7](runs/signoff-cluster-7.rst) |
+| DRC | no violation | tile 0; cluster 0 in the judged rules on 405 of 2,024 windows, router 0 markers | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-7](runs/signoff-cluster-7.rst) |
+| LVS | no class beyond a stock block's | tile pass; cluster pass | [tile-route-10](runs/tile-route-10.rst), [signoff-cluster-7](runs/signoff-cluster-7.rst) |
 | antennas | no violation | the kit has no antenna rules (N/A) | signoff `antenna` |
 | global route overflow | none | tile 0; cluster 0 | [tile-route-10](runs/tile-route-10.rst), [cluster-grt-14](runs/cluster-route-12.rst) |
-| flat timing | as each level alone | `func` mode, every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails (setup -217.3 ps, hold -0.9 ps at SS, -25.0 ps at FF). `shift` across the tile boundary is timed by signoff through the tile's views | `make flat-timing` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-3](runs/signoff-cluster-6.rst) |
+| flat timing | as each level alone | `func` mode, every tile instance searched; inside-tile hold 0.0 ps worse flat, within the 12 ps margin; fails where the cluster fails (setup -71.5 ps at SS, hold -4.4 ps at FF). `shift` across the tile boundary is timed by signoff through the tile's views | `make flat-timing` on [tile-route-10](runs/tile-route-10.rst) and [cluster-eco-4](runs/signoff-cluster-7.rst) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 ## Release 1.0
@@ -113,18 +114,22 @@ is not signed off: the tile is, and the cluster is not.
   ([signoff-cluster-5](runs/signoff-cluster-5.rst)), with larger setup and
   hold misses, a smaller port skew miss and a static drop 0.03 points over
   its share; no release run was made on it.
-- Two ECO rounds, now the last stages of `make edv_cluster-all`, repaired
-  that layout on its routed parasitics and added M7 straps over the tile
-  centres. The whole signoff run after them ends SIGNOFF FAIL
+- Two ECO rounds, stages of `make edv_cluster-all`, repaired that layout
+  on its routed parasitics and added M7 straps over the tile centres. The
+  whole signoff run after them ends SIGNOFF FAIL
   ([signoff-cluster-6](runs/signoff-cluster-6.rst)): hold, slew and the
-  static drop are much better, and setup, port skew and clock slew worse;
-  no release run was made on it.
+  static drop are much better, and setup, port skew and clock slew worse.
+  A third round, now the last stage, ends SIGNOFF OPEN
+  ([signoff-cluster-7](runs/signoff-cluster-7.rst)) with setup at -71.5 ps,
+  hold at -4.4 ps, port skew at 52.8 ps and 30 slew pins left; no release
+  run was made on either.
 - `make signoff` has not been run from a clean checkout for this release.
   Each level's figures come from the runs named above, on databases that
   the flow built stage by stage. tile-route-10 and cluster-route-12 were
   built that way from an empty build folder, with the make targets that
   `make signoff` calls, and the ECO rounds ran on cluster-route-12 with
-  `make edv_cluster-eco` and `make edv_cluster-eco-2`.
+  `make edv_cluster-eco`, `make edv_cluster-eco-2` and
+  `make edv_cluster-eco-3`.
 
 ## Scripts outside the flow
 
