@@ -10,7 +10,7 @@ EDV_CLUSTER_RESULTS = $(EDV_CLUSTER_WORK)/results/asap7/edv_cluster/base
 EDV_CLUSTER_SYNTH_V = $(EDV_CLUSTER_RESULTS)/1_2_yosys.v
 EDV_CLUSTER_PLACED_ODB = $(EDV_CLUSTER_RESULTS)/3_place.odb
 
-.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final edv_cluster-eco edv_cluster-eco-2 edv_cluster-eco-3
+.PHONY: edv_cluster-synth edv_cluster-floorplan edv_cluster-place edv_cluster-cts edv_cluster-route edv_cluster-final edv_cluster-eco edv_cluster-eco-2 edv_cluster-eco-3 edv_cluster-eco-4
 
 # Each stage starts again from the database that the previous one saved.
 edv_cluster-synth:
@@ -105,4 +105,17 @@ edv_cluster-eco-3:
 		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_ECO_SETUP=2 EDV_ECO_CLOCK_SLEW=80 \
 		EDV_ECO_TILE_STRAPS=1.5 EDV_ECO_ROUTE_PASSES=24 EDV_ECO_UNHOLD="-20 15" EDV_ECO_SHIFT_SCAN_ONLY=1 \
 		EDV_ECO_CLOCK_SINGLE_LOADS=1
+	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds
+
+# A fourth round on the third round's routed parasitics, with the same
+# settings, and the port registers over 35 ps from their clock's mean
+# arrival, measured as for the port budgets, moved to leaf nets within 40 um
+# that sit nearer it, at most 6 to a leaf. The limit is 46.9 ps, and
+# u_parser.entry_count[0] read 52.8 ps on cluster-eco-4.
+edv_cluster-eco-4:
+	test -f $(EDV_CLUSTER_RESULTS)/6_final.odb
+	$(EDV_CLUSTER_ORFS) NUM_CORES=$(EDV_CLUSTER_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_4 \
+		EDV_ECO_SHIFT_SDC=$(CURDIR)/constraints/edv_cluster_shift.sdc EDV_ECO_SETUP=2 EDV_ECO_CLOCK_SLEW=80 \
+		EDV_ECO_TILE_STRAPS=1.5 EDV_ECO_ROUTE_PASSES=24 EDV_ECO_UNHOLD="-20 15" EDV_ECO_SHIFT_SCAN_ONLY=1 \
+		EDV_ECO_CLOCK_SINGLE_LOADS=1 EDV_ECO_PORT_ALIGN="35 40 6"
 	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds

@@ -55,6 +55,20 @@ if { [info exists ::env(EDV_ECO_CLOCK_SLEW)] } {
   puts "ECO: [repeat_slow_clock_nets $::env(EDV_ECO_CLOCK_SLEW) $single_loads] clock nets repeated"
 }
 
+# Port registers onto leaf nets nearer their clock's mean arrival, measured
+# as for the port budgets (flow/edv_cluster/port_clocks.tcl), where the level
+# asks for it: the window and the reach in ps and um, and the most registers
+# a leaf takes.
+if { [info exists ::env(EDV_ECO_PORT_ALIGN)] } {
+  source $::env(EDV_ROOT)/flow/edv_cluster/sram_clocks.tcl
+  source $::env(EDV_ROOT)/flow/edv_cluster/tile_clocks.tcl
+  source $::env(EDV_ROOT)/flow/edv_cluster/port_clocks.tcl
+  # the mean clock arrival as the constraints' helper measures it
+  source /opt/signoff/sdc.tcl
+  lassign $::env(EDV_ECO_PORT_ALIGN) align_window align_reach align_most
+  puts "ECO: [align_port_registers {clk fabric_clk} $align_window $align_reach $align_most 1] port registers moved to other leaf nets"
+}
+
 # The clock network's cells keep their masters and places through the
 # repairs, so that the tree is changed only by the repeaters above.
 set clock_cells {}

@@ -61,9 +61,39 @@ proc pc_port_registers { clock_ports depth } {
 
 # window: how far (ps) from the mean a port register may stay, at each corner.
 # reach: furthest leaf net driver, in um. most: sinks added to one leaf net.
-proc align_port_registers { clock_ports window reach most } {
+# Each register's clock arrival at the fast and the slow corner, and each
+# clock's mean over its registers, as the port skew check of signoff takes
+# them: the clock_arrival helper of the SDC, which takes the middle of the
+# early and late arrival at each corner and leaves macros out.
+proc pc_measured_arrivals { clock_ports } {
+  set arrivals [dict create]
+  set means [dict create]
+  foreach clock $clock_ports {
+    lassign [::clock_arrival::measure $clock] name pins corner_means
+    foreach corner {fast slow} {
+      if { ![dict exists $corner_means $corner] } {
+        error "port_clocks: no $corner arrival for $clock"
+      }
+    }
+    dict for { pin corners } $pins {
+      dict set arrivals [sta::get_full_name [$pin instance]] \
+        [list [sta::time_sta_ui [dict get $corners fast]] [sta::time_sta_ui [dict get $corners slow]]]
+    }
+    dict set means $clock [list [sta::time_sta_ui [dict get $corner_means fast]] \
+      [sta::time_sta_ui [dict get $corner_means slow]]]
+  }
+  return [list $arrivals $means]
+}
+
+# With measured 1, arrivals and means are pc_measured_arrivals', and the
+# clock ports' nets must carry the clocks' names.
+proc align_port_registers { clock_ports window reach most { measured 0 } } {
   set block [ord::get_db_block]
   set reach_dbu [ord::microns_to_dbu $reach]
+  set registers [pc_port_registers $clock_ports 6]
+  if { $measured } {
+    lassign [pc_measured_arrivals $clock_ports] measured_arrivals measured_means
+  }
 
   # every register's arrival, each leaf net's sinks, and the mean arrival
   # under each clock root
@@ -78,24 +108,38 @@ proc align_port_registers { clock_ports window reach most } {
     if { $net == "NULL" } {
       continue
     }
-    lassign [sc_arrivals [$inst getName]/CLK] early late
+    if { $measured } {
+      set sta_name [string map {\\ {}} [$inst getName]]
+      if { ![dict exists $measured_arrivals $sta_name] } {
+        continue
+      }
+      lassign [dict get $measured_arrivals $sta_name] early late
+    } else {
+      lassign [sc_arrivals [$inst getName]/CLK] early late
+    }
     if { ![dict exists $roots [$net getName]] } {
       dict set roots [$net getName] [pc_root $net]
     }
     set root [dict get $roots [$net getName]]
+    dict lappend leaves [$net getName] [list $early $late]
     if { ![dict exists $sums $root] } {
       dict set sums $root {0.0 0.0 0}
     }
     lassign [dict get $sums $root] e l n
     dict set sums $root [list [expr { $e + $early }] [expr { $l + $late }] [expr { $n + 1 }]]
-    dict lappend leaves [$net getName] [list $early $late]
   }
   set means [dict create]
   dict for { root sum } $sums {
     lassign $sum e l n
     dict set means $root [list [expr { $e / $n }] [expr { $l / $n }]]
-    puts [format "Mean clock arrival under %s: %.1f/%.1f ps at FF/SS, %d registers" $root \
-      [expr { $e / $n }] [expr { $l / $n }] $n]
+    if { $measured } {
+      if { ![dict exists $measured_means $root] } {
+        error "port_clocks: the clock tree's root net $root carries no clock of that name"
+      }
+      dict set means $root [dict get $measured_means $root]
+    }
+    lassign [dict get $means $root] e l
+    puts [format "Mean clock arrival under %s: %.1f/%.1f ps at FF/SS, %d registers" $root $e $l $n]
   }
 
   # leaf nets with their sinks' mean arrival, domain and driver place
@@ -120,14 +164,21 @@ proc align_port_registers { clock_ports window reach most } {
   set moved 0
   set outside 0
   set added [dict create]
-  set registers [pc_port_registers $clock_ports 6]
   foreach flop $registers {
     set clk_pin [$flop findITerm CLK]
     set net [$clk_pin getNet]
     if { $net == "NULL" } {
       continue
     }
-    lassign [sc_arrivals [$flop getName]/CLK] early late
+    if { $measured } {
+      set sta_name [string map {\\ {}} [$flop getName]]
+      if { ![dict exists $measured_arrivals $sta_name] } {
+        continue
+      }
+      lassign [dict get $measured_arrivals $sta_name] early late
+    } else {
+      lassign [sc_arrivals [$flop getName]/CLK] early late
+    }
     lassign [dict get $means [dict get $roots [$net getName]]] mean_early mean_late
     set off [expr { max(abs($early - $mean_early), abs($late - $mean_late)) }]
     if { $off <= $window } {
