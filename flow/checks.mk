@@ -29,7 +29,6 @@ edv_cluster-all:
 	$(MAKE) edv_cluster-eco
 	$(MAKE) edv_cluster-eco-2
 	$(MAKE) edv_cluster-eco-3
-	$(MAKE) edv_cluster-eco-4
 
 # signoff, tile first, since the cluster reads the tile's views and GDS
 signoff-tile:

@@ -107,11 +107,13 @@ edv_cluster-eco-3:
 		EDV_ECO_CLOCK_SINGLE_LOADS=1
 	$(EDV_CLUSTER_ORFS) do-6_final.sdc do-6_report do-gds
 
-# A fourth round on the third round's routed parasitics, with the same
-# settings, and the port registers over 35 ps from their clock's mean
-# arrival, measured as for the port budgets, moved to leaf nets within 40 um
-# that sit nearer it, at most 6 to a leaf. The limit is 46.9 ps, and
-# u_parser.entry_count[0] read 52.8 ps on cluster-eco-4.
+# A fourth round, outside make edv_cluster-all: on cluster-eco-4 it left
+# port skew at 52.8 ps and broke clock slew and hold at TT
+# (runs/cluster-eco-5.rst). It takes the third round's settings, and moves
+# the port registers over 35 ps from their clock's mean arrival, measured as
+# for the port budgets, to leaf nets within 40 um that sit nearer it, at
+# most 6 to a leaf. The limit is 46.9 ps, and u_parser.entry_count[0] read
+# 52.8 ps on cluster-eco-4.
 edv_cluster-eco-4:
 	test -f $(EDV_CLUSTER_RESULTS)/6_final.odb
 	$(EDV_CLUSTER_ORFS) NUM_CORES=$(EDV_CLUSTER_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_4 \

@@ -112,6 +112,8 @@ cluster-eco-3      ECO          -217.3      -           -52.3    -         0    
 signoff-cluster-6  signoff      -217.3      -           -52.3    -         0       9,256          signoff-cluster-6.rst
 cluster-eco-4      ECO          -71.5       -           -4.4     -         0       9,259          cluster-eco-4.rst
 signoff-cluster-7  signoff      -71.5       -           -4.4     -         0       9,259          signoff-cluster-7.rst
+cluster-eco-5      ECO          -73.9       -           -10.4    -         0       -              cluster-eco-5.rst
+signoff-cluster-8  signoff      stopped     -           -        -         -       -              cluster-eco-5.rst
 =================  ===========  ==========  ==========  =======  ========  ======  =============  ========================
 
 ``tile-stage-bal.`` and ``cluster-gather`` were placed in separate work
@@ -200,4 +202,6 @@ worst), and ``cluster-eco-3``'s those of its whole signoff run,
 ``signoff-cluster-6`` (hold at FF in shift); their DRC figure is the
 router's. ``cluster-eco-4``'s timing figures are those of its whole signoff
 run, ``signoff-cluster-7`` (hold at FF, equal in func and shift), and its
-DRC figure the router's.
+DRC figure the router's. ``cluster-eco-5``'s are those of
+``signoff-cluster-8``, which was stopped after its timing and clock checks;
+that round is not kept.

@@ -143,6 +143,7 @@ run on the current layout, and none is needed by it.
 | `flow/edv_cluster/route_fix.tcl` | routes again the nets of the router's last markers | commit `d86b5f1`, [cluster-route-9](runs/cluster-route-9.rst) |
 | `flow/edv_cluster/hold_branches.tcl` | moves hold delay from a D pin to the hold path's own gate input | commit `48e72b4`, [cluster-grt-5](runs/cluster-grt-5.rst) |
 | `flow/edv_cluster/repeater_trial.tcl` | clock repeaters on the global-route step's database, not written | commit `c1eb515`, [cluster-rep-1](runs/cluster-rep-1.rst) |
+| `make edv_cluster-eco-4` | a fourth cluster ECO round, with the port registers moved to leaf nets nearer their clock's mean arrival | on cluster-eco-4 at commit `7cb98fe`, [cluster-eco-5](runs/cluster-eco-5.rst), not used: clock slew and hold worse, port skew not mended |
 
 ## Tools
 
