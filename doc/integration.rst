@@ -112,8 +112,8 @@ Scan
 ----
 
 Scan is full, and every chain has its own ``scan_in`` and ``scan_out`` bit
-on the west end. The lengths below are those of ``scan_chains.txt`` in the
-final databases of ``tile-route-10`` and ``cluster-route-12``.
+on the west end. The lengths below are those that ``make scan-shift``
+traces in the final netlists of ``tile-route-10`` and ``cluster-eco-4``.
 
 ==============  ======  ===================================  ==============  ==========================
 chains          count   runs through                         clock           flops a chain
@@ -135,7 +135,8 @@ chain order is written to ``scan_chains.txt`` at placement and changed
 after the clock tree, so the final netlist is the reference for
 pattern generation. The tile's 403 flop clones (``tile-cts-2``) are not on a
 chain and load D in every capture cycle. ``make scan-shift`` passes on the
-final netlists of ``tile-route-10`` and ``cluster-route-12``.
+final netlists of ``tile-route-10`` and ``cluster-eco-4``, through 276
+chains (``signoff-cluster-7``).
 
 On the west edge the chains of the south tile row come first from the
 south, then the cluster's own chains around the clocks and resets, then the
@@ -156,13 +157,13 @@ cell delays, so glitch power is left out.
 level      power     covers                                          run
 =========  ========  ==============================================  =====================
 tile       20.14 mW  one tile                                        ``tile-route-10``
-cluster    336.3 mW  the top's cells, the SRAMs at 3 mW each and     ``signoff-cluster-5``
+cluster    336.4 mW  the top's cells, the SRAMs at 3 mW each and     ``signoff-cluster-7``
                      13 tiles at the tile run's 20.14 mW
 =========  ========  ==============================================  =====================
 
 The tile's timing view carries no power, so signoff counts each tile at its
 own run's figure. The top's own cells and the SRAMs then draw
-336.3 - 13 x 20.14 = 74.5 mW. The SRAM share is an estimate, since their
+336.4 - 13 x 20.14 = 74.6 mW. The SRAM share is an estimate, since their
 views give no power.
 
 The static drop budget of 3% for each rail is split into 1.0% inside the tile
@@ -190,17 +191,18 @@ Hold inside the tile is repaired with a 12 ps margin (``HOLD_SLACK_MARGIN``
 in ``flow/edv_tile/config.mk``), because flat timing on the clock-tree
 cluster read the tile's hold 12.0 ps worse at FF than the tile alone
 (``flat-tile-routed``). On the final databases of ``tile-route-10`` and
-``cluster-route-12`` ``make flat-timing``, one search for each tile instance,
+``cluster-eco-4`` ``make flat-timing``, one search for each tile instance,
 gives:
 
 =====================================  =================  ===============  =====================
 figure                                 tile or its views  flat             run
 =====================================  =================  ===============  =====================
-hold at FF inside a tile               +4.7 ps            +4.7 ps          ``signoff-cluster-5``
-setup at SS inside a tile              +52.5 ps           +52.5 ps         ``signoff-cluster-5``
-hold at FF, whole cluster              -141.4 ps          -141.4 ps        ``signoff-cluster-5``
-hold at SS, whole cluster              -192.2 ps          -182.4 ps        ``signoff-cluster-5``
-setup at SS, whole cluster             -186.0 ps          -189.8 ps        ``signoff-cluster-5``
+hold at FF inside a tile               +4.7 ps            +4.7 ps          ``signoff-cluster-7``
+hold at SS inside a tile               +23.2 ps           +23.2 ps         ``signoff-cluster-7``
+setup at SS inside a tile              +52.5 ps           +52.5 ps         ``signoff-cluster-7``
+hold at FF, whole cluster              -4.4 ps            -4.4 ps          ``signoff-cluster-7``
+hold at SS, whole cluster              +20.9 ps           +18.9 ps         ``signoff-cluster-7``
+setup at SS, whole cluster             -71.5 ps           -71.5 ps         ``signoff-cluster-7``
 =====================================  =================  ===============  =====================
 
 ``make flat-timing`` times the ``func`` mode only. In ``shift`` the paths
@@ -209,8 +211,8 @@ tile's views, which carry ``scan_en``'s arcs (see Hand-off).
 
 Inside the tiles flat hold reads 0.0 ps worse than the tile alone at both
 corners, within the 12 ps margin. For the whole cluster flat hold reads
-9.8 ps better than with the tile's views at SS and the same at FF, and flat
-setup 3.8 ps worse, so the cluster's timing is judged flat with
+1.9 ps worse than with the tile's views at SS and the same at FF, and flat
+setup the same, so the cluster's timing is judged flat with
 ``make flat-timing`` as well.
 
 SRAM views

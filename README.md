@@ -160,7 +160,7 @@ make cases                 # regenerate tests/cases from the reference model
 make sim                   # every bench run in Verilator
 make edv_tile-all          # tile: synth, floorplan, place, cts, route, final, abstract (each also alone)
 make edv_tile-eco          # slew and hold ECO on the routed tile, with a 10% slew margin
-make edv_cluster-all       # cluster on the tile's views: synth to final, then two ECO rounds
+make edv_cluster-all       # cluster on the tile's views: synth to final, then three ECO rounds
 make signoff-runs          # signoff at both levels, tile first
 make project-checks        # scan shift, four-state, stage balance, fanout, floorplan, flat timing
 make signoff               # all of the above from a clean checkout (hours, outside CI)
